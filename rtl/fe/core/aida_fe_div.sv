@@ -1,0 +1,107 @@
+// Iterative divider
+
+module aida_fe_div (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        start,
+  input  logic [1:0]  start_thread,
+  input  logic [31:0] dividend,
+  input  logic [31:0] divisor,
+  input  logic        signed_op,
+  input  logic        remainder_op,
+  input  logic        consume,
+  output logic        busy,
+  output logic        ready,
+  output logic [1:0]  owner,
+  output logic [31:0] result
+);
+
+  logic        gclk;
+  logic        busy_q;
+  logic        ready_q;
+  logic [1:0]  owner_q;
+  logic [5:0]  count_q;
+  logic [31:0] remainder_q;
+  logic [31:0] quotient_q;
+  logic [31:0] divisor_q;
+  logic        negate_quotient_q;
+  logic        negate_remainder_q;
+  logic        remainder_op_q;
+  logic [31:0] result_q;
+  logic        dividend_negative;
+  logic        divisor_negative;
+  logic [32:0] shifted;
+  logic [32:0] trial;
+  logic        fix_step;
+  logic [31:0] magnitude;
+
+  // Gate the datapath while no division runs
+  aida_clock_gate u_gate (
+    .clk(clk_core),
+    .enable(start | busy_q),
+    .test_mode(test_mode),
+    .rst_n(rst_n),
+    .gclk(gclk)
+  );
+
+  assign dividend_negative = signed_op & dividend[31];
+  assign divisor_negative = signed_op & divisor[31];
+  assign shifted = {remainder_q, quotient_q[31]};
+  assign trial = shifted - {1'b0, divisor_q};
+  assign fix_step = busy_q && count_q == 6'd0;
+  assign magnitude = remainder_op_q ? remainder_q : quotient_q;
+
+  // Run 32 restoring steps, then one step for the sign
+  always_ff @(posedge gclk) begin
+    if (start) begin
+      remainder_q <= 32'd0;
+      quotient_q <= dividend_negative ? -dividend : dividend;
+      divisor_q <= divisor_negative ? -divisor : divisor;
+      negate_quotient_q <= (dividend_negative ^ divisor_negative) && divisor != 32'd0;
+      negate_remainder_q <= dividend_negative;
+      remainder_op_q <= remainder_op;
+      count_q <= 6'd32;
+    end else if (busy_q && !fix_step) begin
+      if (trial[32]) begin
+        remainder_q <= shifted[31:0];
+        quotient_q <= {quotient_q[30:0], 1'b0};
+      end else begin
+        remainder_q <= trial[31:0];
+        quotient_q <= {quotient_q[30:0], 1'b1};
+      end
+      count_q <= count_q - 6'd1;
+    end else if (fix_step) begin
+      if (remainder_op_q ? negate_remainder_q : negate_quotient_q) begin
+        result_q <= -magnitude;
+      end else begin
+        result_q <= magnitude;
+      end
+    end
+  end
+
+  // Track the owner until it takes the result
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      ready_q <= 1'b0;
+      owner_q <= 2'd0;
+    end else begin
+      if (start) begin
+        busy_q <= 1'b1;
+        owner_q <= start_thread;
+      end else if (fix_step) begin
+        busy_q <= 1'b0;
+        ready_q <= 1'b1;
+      end else if (consume) begin
+        ready_q <= 1'b0;
+      end
+    end
+  end
+
+  assign busy = busy_q;
+  assign ready = ready_q;
+  assign owner = owner_q;
+  assign result = result_q;
+
+endmodule
