@@ -143,16 +143,13 @@ class AidaModel:
     def fetch(self, pc):
         return int.from_bytes(self.imem[pc:pc + 4], "little")
 
+    # A misaligned halfword or word goes to its aligned containing unit
     def load(self, address, size, thread):
-        address &= DMEM_MASK
-        if address % size:
-            raise ModelError(f"thread {thread.number} pc {thread.pc:#06x}: misaligned {size}-byte load at {address:#06x}")
+        address &= DMEM_MASK & ~(size - 1)
         return int.from_bytes(self.dmem[address:address + size], "little")
 
     def store(self, address, size, value, thread):
-        address &= DMEM_MASK
-        if address % size:
-            raise ModelError(f"thread {thread.number} pc {thread.pc:#06x}: misaligned {size}-byte store at {address:#06x}")
+        address &= DMEM_MASK & ~(size - 1)
         self.dmem[address:address + size] = (value & ((1 << (8 * size)) - 1)).to_bytes(size, "little")
 
     def read_row(self, address):
