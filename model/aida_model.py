@@ -117,6 +117,7 @@ class Thread:
         self.running = start is not None
         self.started = start is not None
         self.x = [0] * 32
+        self.defined = [True] + [False] * 31
         self.rowmask = MROWMASK_RESET
         self.instructions = 0
         self.halt_reason = None
@@ -135,6 +136,10 @@ class AidaModel:
         self.mreg = [[[bytearray(ROW_BYTES) for _ in range(ROWS)] for _ in range(MREGS)]
                      for _ in range(THREADS)]
         self.acc = [[0] * ACCUMULATORS for _ in range(THREADS)]
+
+        # Registers and accumulators start undefined; a row or sum built from undefined data stays so
+        self.mdef = [[[False] * ROWS for _ in range(MREGS)] for _ in range(THREADS)]
+        self.accdef = [[False] * ACCUMULATORS for _ in range(THREADS)]
         self.executed = 0
         self.stats = {"mdot": 0, "matrix": 0, "mld": 0, "mst": 0}
 
@@ -201,6 +206,7 @@ class AidaModel:
                           | (((word >> 20) & 1) << 11) | (((word >> 21) & 0x3FF) << 1), 21)
         a = x[rs1]
         b = x[rs2]
+        self.check_sources(thread, word, opcode, funct3, rs1, rs2)
         next_pc = (thread.pc + 4) & IMEM_MASK
         result = None
         note = ""
@@ -274,9 +280,24 @@ class AidaModel:
 
         return self.finish(thread, word, result, rd, next_pc, note)
 
+    def check_sources(self, thread, word, opcode, funct3, rs1, rs2):
+        reads = []
+        if opcode in (0x33, 0x23, 0x63):
+            reads = [rs1, rs2]
+        elif opcode in (0x13, 0x03, 0x67) or opcode == 0x73 and funct3 in (1, 2, 3):
+            reads = [rs1]
+        elif opcode == asm.OPCODE_CUSTOM0 and funct3 in (0, 1):
+            reads = [rs1, rs2]
+        elif opcode == asm.OPCODE_CUSTOM0 and funct3 == 3:
+            reads = [rs2]
+        for register in reads:
+            if not thread.defined[register]:
+                raise ModelError(f"thread {thread.number} pc {thread.pc:#06x}: reads x{register} before writing it")
+
     def finish(self, thread, word, result, rd, next_pc, note):
         if result is not None and rd != 0:
             thread.x[rd] = result & WORD_MASK
+            thread.defined[rd] = True
         if self.trace:
             written = f"x{rd}={thread.x[rd]:#010x}" if result is not None and rd != 0 else ""
             source = self.program.listing.get(thread.pc, (0, ""))[1]
@@ -366,6 +387,8 @@ class AidaModel:
     def matrix(self, thread, funct3, funct7, rd, rs1, rs2):
         registers = self.mreg[thread.number]
         accumulator = self.acc[thread.number]
+        defined = self.mdef[thread.number]
+        accdef = self.accdef[thread.number]
         size = funct7 & 1
         op = funct7 >> 1
         self.stats["matrix"] += 1
@@ -376,12 +399,16 @@ class AidaModel:
                 data = self.read_row(base + row * pitch)
                 if self.row_enabled(thread, row):
                     registers[rd][row] = data
+                    defined[rd][row] = True
             self.stats["mld"] += 1
             return f"m{rd} <- rows at {base & DMEM_MASK:#06x} pitch {to_signed(pitch, 32)}"
 
         if funct3 == 1:
             base, pitch = thread.x[rs1], thread.x[rs2]
             for row in range(ROWS):
+                if not defined[rd][row]:
+                    raise ModelError(f"thread {thread.number} pc {thread.pc:#06x}: mst stores row {row} of m{rd}, "
+                                     f"which holds undefined data")
                 self.write_row(base + row * pitch, registers[rd][row])
             self.stats["mst"] += 1
             return f"m{rd} -> rows at {base & DMEM_MASK:#06x} pitch {to_signed(pitch, 32)}"
@@ -389,17 +416,22 @@ class AidaModel:
         if funct3 == 2:
             results = [elementwise(op, size, registers[rs1][row], registers[rs2][row], registers[rd][row])
                        for row in range(ROWS)]
+            valid = [defined[rs1][row] and (op == 6 or defined[rs2][row]) and (op != 7 or defined[rd][row])
+                     for row in range(ROWS)]
             for row in range(ROWS):
                 if self.row_enabled(thread, row):
                     registers[rd][row] = results[row]
+                    defined[rd][row] = valid[row]
             return f"{ELEMENTWISE_NAMES[op]}.{'bh'[size]} m{rd}, m{rs1}, m{rs2}"
 
         if funct3 == 3:
             amount = thread.x[rs2]
             results = [shift(op, size, registers[rs1][row], amount) for row in range(ROWS)]
+            valid = [defined[rs1][row] for row in range(ROWS)]
             for row in range(ROWS):
                 if self.row_enabled(thread, row):
                     registers[rd][row] = results[row]
+                    defined[rd][row] = valid[row]
             return f"{SHIFT_NAMES[op]}.{'bh'[size]} m{rd}, m{rs1} by {amount % (8 << size)}"
 
         if funct3 == 4:
@@ -409,16 +441,19 @@ class AidaModel:
                 if self.row_enabled(thread, row):
                     total = accumulator[row] + dot(size, registers[rs1][row], vector)
                     accumulator[row] = total & WORD_MASK
+                    accdef[row] = accdef[row] and defined[rs1][row] and defined[rs2][vector_row]
             self.stats["mdot"] += 1
             return "acc " + " ".join(f"{value:08x}" for value in accumulator)
 
         if funct7 == 0:
             accumulator[:] = [0] * ACCUMULATORS
+            accdef[:] = [True] * ACCUMULATORS
             return "acc cleared"
 
         row = rs2 & 7
         if self.row_enabled(thread, row):
             registers[rd][row] = bytearray(b"".join(value.to_bytes(4, "little") for value in accumulator))
+            defined[rd][row] = all(accdef)
         return f"m{rd}[{row}] <- acc"
 
     # Scheduling

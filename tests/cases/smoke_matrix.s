@@ -134,6 +134,10 @@ int16_main:
     li      t0, -40
     mld     m2, (t1), t0
 
+    # Give the masked destinations defined rows first
+    mmov.h  m3, m2
+    mmov.h  m7, m1
+
     # Masked rows only matter in the row-mask revision
     li      t0, 0x5A
     csrw    mrowmask, t0
@@ -187,13 +191,16 @@ int16_main:
     mdot.h  m0, m1, 6
     csrwi   mrowmask, 0x1F
     mdot.h  m2, m2, 1
+    li      t0, 0xFF
+    csrw    mrowmask, t0
     mmov.h  m6, m0
+    csrwi   mrowmask, 0x1F
     maccmv  m6, 0
     maccmv  m6, 6
     addi    s2, s2, 0x100
     mst     m6, (s2), s1
 
-    # Masked load: in the row-mask revision m7 keeps its zero rows
+    # Masked load: in the row-mask revision rows 4 to 7 keep m1's data
     csrwi   mrowmask, 0x0F
     li      t0, 32
     mld     m7, (s0), t0
