@@ -141,7 +141,7 @@ module aida_fe_decode (
         matrix_code = LOP_STORE;
       end
       3'b010: begin
-        legal_matrix = funct7[6:4] == 3'd0 && rd_matrix && rs1_matrix && (rs2_matrix || 4'(element_op) == LOP_MOV);
+        legal_matrix = funct7[6:4] == 3'd0 && rd_matrix && rs1_matrix && rs2_matrix;
         matrix_lane = 1'b1;
         matrix_code = 4'(element_op);
       end
