@@ -1,0 +1,99 @@
+# Aida-MVU build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+LEVELS := aida_lane aida_fe aida_mvu
+PARTITIONS := aida_lane aida_fe
+SIGNOFF ?= signoff
+PYTHON ?= python3
+STAMP := $(PYTHON) flow/scripts/stamp.py
+
+# RTL files of a level, from its design file
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# The top is synthesized around its partitions
+blackboxes_aida_mvu := $(PARTITIONS)
+
+-include tools/synth.mk
+-include tools/pnr.mk
+-include flow/layout.mk
+
+.PHONY: help model cases lint bench synth early check-floorplan signoff ci place route final FORCE
+FORCE:
+
+help:
+	@echo "targets: model cases lint bench synth synth-LEVEL place route final early check-floorplan signoff ci"
+	@echo "levels: $(LEVELS)"
+
+# Protocol models, run outside CI
+model:
+	@test -f model/model.mk || { echo "model: model/model.mk is missing"; exit 1; }
+	$(MAKE) -f model/model.mk
+
+# Test cases from their assembly
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Per-level rules
+define level_rules
+
+# Lint
+.PHONY: lint-$(1)
+lint-$(1): $$(LINT_CELLS)
+	@echo "lint: $(1)"
+	$$(call lint_rtl,$(1),$(call design_files,$(1)))
+
+# Synthesis, redone when the content of its inputs changes
+build/$(1)/synth/inputs.sha256: FORCE
+	@mkdir -p build/$(1)/synth
+	@$$(STAMP) $$@ $$(SYNTH_SCRIPT) flow/constraints/$(1).sdc designs/$(1).json $(call design_files,$(1))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+	@echo "synth: $(1)"
+	$$(call synthesize,$(1),$(call design_files,$(1)),$$(blackboxes_$(1)))
+
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+
+# Bench on the RTL
+.PHONY: bench-$(1)
+bench-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench --out build/signoff_work/$(1)_bench
+
+# Constraints and taps on the placed DEF, or on the netlist before placement
+.PHONY: early-$(1)
+early-$(1): build/$(1)/synth/$(1).v
+	$$(SIGNOFF) run signoff/$(1).toml --early $$(firstword $$(wildcard build/$(1)/layout/placed.def) build/$(1)/synth/$(1).v) \
+	  --out build/signoff_work/$(1)_early
+
+# Whole sign-off of the level
+.PHONY: signoff-$(1)
+signoff-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(TOOL_THREADS)
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+lint: $(addprefix lint-,$(LEVELS))
+bench: $(addprefix bench-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+# Layout stages, from the layout make include
+place: $(addprefix place-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+
+# Placed design and flow settings against the floorplan and scan targets
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py
+
+# Every level in order, each partition before the top
+signoff: final
+	$(MAKE) signoff-aida_lane
+	$(MAKE) signoff-aida_fe
+	$(MAKE) signoff-aida_mvu
+
+# What CI runs on every landing
+ci: lint bench synth route early check-floorplan
