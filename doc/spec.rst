@@ -216,8 +216,10 @@ Number   Name         Access  Reset  Meaning
 0xF14    mhartid      RO      --     thread number 0 to 3
 =======  ===========  ======  =====  ==============================================
 
-Note that test programs must never store a value derived from cycle or mcycle,
-because the reference model returns its own instruction count there.
+Note that the reference model returns its own instruction count for cycle and
+mcycle. A test program may store a value derived from them only inside a
+range that it declares with .measure, which the testbench excludes from the
+comparison.
 
 Instruction set
 ---------------
@@ -590,8 +592,8 @@ register before writing it, that stores a matrix row built from undefined
 data, or that does not halt within 2,000,000 instructions. It also runs every
 case with the threads interleaved in reverse order and in three seeded random
 bursts, and fails it if the final scratchpad differs from the round-robin
-result. A program must therefore leave the same memory whatever the order of
-its threads.
+result, except in the ranges declared with .measure. A program must therefore
+leave the same memory whatever the order of its threads.
 
 Assembler syntax
 ~~~~~~~~~~~~~~~~
@@ -614,6 +616,8 @@ Directive                   Effect
 .space N [, FILL]           reserve N bytes
 .align N, .balign N         align to 2^N bytes, or to N bytes, with zeros
 .equ NAME, V (or .set)      define a constant
+.measure ADDR, SIZE         scratchpad bytes that hold measurements, which the
+                            interleaving check skips
 ==========================  ===================================================
 
 Integer registers are x0 to x31 or their ABI names, matrix registers m0 to m7.

@@ -260,6 +260,7 @@ class Program:
         self.imem = bytearray(IMEM_BYTES)
         self.dmem = bytearray(DMEM_BYTES)
         self.starts = [None] * THREADS
+        self.measure = []
         self.symbols = {}
         self.listing = {}
         self.source = ""
@@ -629,6 +630,15 @@ class Assembler:
                         self.fail(f"{mnemonic} {rest} is not a power of two")
                     padding = -location[section] % boundary
                     emit(bytes(padding), section)
+                elif mnemonic == ".measure":
+                    parts = split_operands(rest)
+                    if len(parts) != 2:
+                        self.fail(".measure takes a scratchpad address and a size")
+                    start, size = self.value(parts[0], True), self.value(parts[1], True)
+                    if size <= 0 or not 0 <= start < start + size <= DMEM_BYTES:
+                        self.fail(f".measure range {rest} outside the scratchpad")
+                    if final:
+                        program.measure.append((start, start + size))
                 elif mnemonic in (".equ", ".set"):
                     parts = split_operands(rest)
                     if len(parts) != 2:

@@ -34,9 +34,9 @@ def hex_file(name, values, digits):
     return header(name) + "".join(f"{value:0{digits}x}\n" for value in values)
 
 
-def first_difference(left, right):
-    for offset in range(0, len(left), 8):
-        if left[offset:offset + 8] != right[offset:offset + 8]:
+def first_difference(left, right, skipped):
+    for offset in range(len(left)):
+        if left[offset] != right[offset] and not any(low <= offset < high for low, high in skipped):
             return offset
     return None
 
@@ -56,10 +56,10 @@ def build_case(source, name):
         for order, seed in schedules:
             for revision, reference in ((False, base), (True, masked)):
                 other = aida_model.run_program(program, row_mask_revision=revision, order=order, seed=seed)
-                offset = first_difference(reference.dmem, other.dmem)
+                offset = first_difference(reference.dmem, other.dmem, program.measure)
                 if offset is not None:
                     raise CaseError(f"final scratchpad depends on thread interleaving "
-                                    f"(word {offset:#06x}, {order} schedule {seed})")
+                                    f"(byte {offset:#06x}, {order} schedule {seed})")
     except aida_model.ModelError as error:
         raise CaseError(f"model: {error}")
 
