@@ -1,0 +1,194 @@
+Aida-MVU design review
+======================
+
+The plan was reviewed against the requirements before design work by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. Findings R1 to R14 came from the first review and
+R15 to R18 from a second review of the revised plan. Every fix is now part of
+the specification. A run is named by its testbench test (+test=NAME) and, where
+it matters, the test program in tests/cases that it runs. Entries marked
+planned name a run or program that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An eight-row store at 0x0103 with pitch 64 leaves partial edge words
+       in banks 0 and 4 on every row. Without byte enables each of those
+       banks needs a read and a write per row, so the store takes 16 cycles
+       instead of 8.
+     - serious, open
+     - None is possible with single-port banks. Whole-word rows run at one
+       per cycle, contiguous stores merge the shared edge words, and the
+       remaining case runs at 2 cycles per row. The specification states
+       each rate and keeps the shortfall as an open item.
+     - +test=strided with store_rate (planned), FIGURE
+       store_cycles_per_row for each case
+   * - R2
+     - A scalar sw to 0x1000 reads bank 0, a strided edge read of the same
+       word wins the next cycle, the scalar write lands, and the strided
+       write then restores the old bytes. sw was also not treated as a
+       partial write of the 8-byte word.
+     - serious
+     - Every write narrower than 8 bytes is a read-modify-write whose write
+       takes the bank in the cycle right after its read, ahead of every
+       other requester.
+     - +test=strided with strided_busy (planned), +test=dma
+   * - R3
+     - A DMA beat takes a bank during row 5 of a strided load, rows 5 to 7
+       slip and row 7 meets an elementwise write-back in the same bank. With
+       the strided unit always first, a DMA beat to banks 0 and 4 can wait
+       forever.
+     - serious
+     - Load rows are elastic (valid, address and row enable), no
+       register-writing operation issues while a load writes, the strided
+       unit and AXI4 share the banks in round-robin order, a losing scalar
+       access replays, and store rows are requested at the drain rate.
+     - +test=random with DMA traffic beside the threads, +test=dma with a
+       bound of 64 cycles on every AXI4 wait
+   * - R4
+     - mst m2, (a0) waits on the scoreboard while the next lw t1, 0(a0)
+       reads the old data. mld followed by sw is the mirror case.
+     - serious
+     - Decode holds a thread's scalar access while that thread has a strided
+       access queued or in flight. FENCE orders threads and DMA.
+     - +test=strided with strided_order (planned), smoke_matrix
+   * - R5
+     - Fetching after write-back gives 0.8 instructions per cycle, a
+       scoreboard on the accumulator gives 4 dot products in 9 cycles, and
+       loads and row moves in issue slots give 112 MACs per cycle.
+     - serious
+     - Fetch in the write-back cycle, no hazard between dot products on one
+       accumulator, no lane issue slot for loads and row moves. The peak
+       needs two or more threads.
+     - +test=workload, FIGURE dot_macs_per_cycle of at least 128
+   * - R6
+     - With the AXI4 write path's gate enable low or unknown in reset, the
+       gated flops never take their reset, so awready and bvalid stay
+       unknown or stale. A closed accumulator gate keeps stale sums.
+     - serious
+     - The clock-gate wrapper enables its gate while the domain's reset is
+       asserted, and the gate latch counts in the minimum reset length.
+     - four-state simulation from unknown state after each reset (planned),
+       gate-level runs of every test from random start states
+   * - R7
+     - A reset on one side of the AHB-to-CSR handshake clears data that the
+       other side is sampling. A core reset during a read returns cleared
+       data with OKAY, and a toggle handshake replays the last write after a
+       core reset.
+     - serious
+     - Four-phase handshake with only request and acknowledge reset, the
+       core reset synchronized into clk_fab, ERROR for any transfer that saw
+       the core reset, and the CSR block serves a request only after seeing
+       it low.
+     - +test=reset_core, +test=reset_fab and +test=reset_all, each with a
+       reset in every cycle of a CSR read and write at the minimum length
+   * - R8
+     - A registered-high wready completes a beat at the edge that resets the
+       AXI4 slave. An AHB address phase sampled one edge before the slave
+       leaves reset is dropped with OKAY.
+     - serious
+     - AXI4 ready and valid outputs are ANDed with the synchronized core
+       reset. AHB transfers during reset are refused with ERROR (see R17).
+     - +test=reset_core (transfers at the reset edges), +test=reset_fab
+       (an access during and in the first cycle after the reset)
+   * - R9
+     - Load rows reach the lanes cycles after their operation, and a single
+       mask register is overwritten by the next operation before rows 4 to
+       7 of the first are written. The row-mask change could then not be
+       made in the lane alone.
+     - serious
+     - The front end sends ld_rowen with every load row and the top sends
+       acc_rowen with every accumulator row. Each row slot carries a valid
+       bit that alone gates its writes and clears its partial sum, and 25 ps
+       of slack is kept on those endpoints.
+     - smoke_matrix and its row-mask image, bench runs of the row-mask
+       revision with masks changing every operation (planned), equivalence
+       of the patched lane (planned)
+   * - R10
+     - With one feed point per bump at 50 um pitch, a recorded 2.7% drop at
+       1.6 W/mm2 scales to 3.5 to 3.7% at this block's 2 W/mm2, above the
+       top's share.
+     - serious
+     - Bumps modelled as points along the M9 straps under a 16 um pad, wide
+       M8 and M9 straps, and the limit shared as 0.5% per partition and 2.5%
+       at the top.
+     - sign-off IR-drop check at every level (planned)
+   * - R11
+     - An outline sized from pre-scan area reaches 69 to 77% utilization
+       after scan, hold buffers and repair, and 12 um lane gaps make the die
+       1.53 times wider than tall.
+     - serious
+     - Utilization is measured on the routed partition, cores are sized
+       with scan, hold buffers and 15% growth, lane gaps are 4 um, and the
+       outline is fixed from a placed trial with scan.
+     - floorplan and scan check on every placed level in CI (planned)
+   * - R12
+     - Stitching by location can route a synchronizer's first stage into
+       another flop's scan input or end a chain on it, which the crossings
+       check rejects.
+     - minor
+     - The first stage is stitched straight to its second stage, and no
+       chain ends on a first stage.
+     - sign-off crossings check in both modes, scan shift simulation through
+       every chain (planned)
+   * - R13
+     - At R = 3 the row groups map to banks {0, 1, 2}, {3, 0, 1} and {2, 3},
+       and 8 / R is not whole.
+     - minor
+     - Issue interval ceil(8/R) and read multiplexing below R = 4.
+     - not run, because R stays at 4. A bench run at the new R is needed if
+       it is lowered.
+   * - R14
+     - If the row mask were read when the operation issues, a dot product
+       waiting on the scoreboard would take a later mrowmask write.
+     - minor
+     - Mask, base and pitch are copied into the queue entry at decode.
+     - smoke_matrix (mrowmask writes behind queued operations, checked
+       against its row-mask image), +test=matrix with matrix_hazard
+       (planned)
+   * - R15
+     - maccmv writes its row through the lanes' acc port while another
+       thread's elementwise result reaches the same register-file bank in
+       the same cycle, so one of the two writes is lost.
+     - serious
+     - Accumulator row moves come under the same all-thread write-port
+       exclusion as loads.
+     - +test=matrix with matrix_acc (planned), and the lane assertion that
+       at most one write source drives each bank per cycle
+   * - R16
+     - The core reset's asynchronous assertion was used as ordinary data in
+       clk_fab, so the AHB slave's state flops and error flop could resolve
+       it in different cycles and disagree about a transfer.
+     - serious
+     - Each reset synchronizer has two retiming flops behind its two
+       asynchronously asserted stages, so every flop sees a reset that is
+       synchronous on both edges. The minimum reset lengths were raised to
+       cover the two added cycles.
+     - +test=reset_core and +test=reset_all at the minimum lengths, sign-off
+       crossings check
+   * - R17
+     - After the fab reset, the AHB slave served an address phase held in
+       unreset flops, so random power-up contents could perform a CSR write
+       that no master requested.
+     - serious
+     - A transfer captured before or during the fab reset is never
+       forwarded. During the reset the slave answers with the two-cycle
+       ERROR from response flops that reach idle from any state.
+     - +test=reset_fab (an access during the reset and in the first cycle
+       after it), gate-level runs from random start states
+   * - R18
+     - A strided load that waits for register writes to drain can wait
+       forever while other threads keep issuing, or collide with a result
+       issued while it waited.
+     - serious
+     - The issue unit stops register-writing operations of every thread,
+       drains them, runs the load, and lets the waiting operations issue
+       before the next load or move.
+     - +test=strided with strided_busy (planned), +test=random
