@@ -1,0 +1,13 @@
+# Detailed route stage
+
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+
+flow_open 6_grt clocked
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+detailed_route -output_drc $report_dir/7_drt.drc -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+flow_report 7_drt
+flow_save 7_drt
