@@ -1,0 +1,278 @@
+// Strided store rows
+
+module aida_fe_lsu_store (
+  input  logic         clk,
+  input  logic         gclk,
+  input  logic         rst_n,
+
+  input  logic         start,
+  input  logic [13:0]  base,
+  input  logic [13:0]  pitch,
+
+  input  logic [3:0]   st_valid,
+  input  logic [11:0]  st_row,
+  input  logic [255:0] st_data,
+
+  output logic [7:0]   word_valid,
+  output logic [63:0]  word_addr,
+  output logic [511:0] word_data,
+  output logic [63:0]  word_mask,
+  input  logic [7:0]   word_gnt,
+  input  logic         rmw_busy,
+
+  output logic         finish,
+  output logic         st_done
+);
+
+  logic [3:0]   st_valid_q;
+  logic [2:0]   st_row_q [4];
+  logic [255:0] st_data_q;
+  logic [255:0] buffer_q [8];
+  logic [7:0]   arrived_q [4];
+
+  logic         active_q;
+  logic [3:0]   take_row_q;
+  logic [13:0]  row_addr_q;
+  logic         row_ready;
+  logic         take;
+  logic [255:0] row_data;
+
+  logic         spread_valid_q;
+  logic [2:0]   spread_row_q;
+  logic [10:0]  spread_word_q;
+  logic [319:0] spread_data_q;
+  logic [39:0]  spread_mask_q;
+
+  logic         carry_valid_q;
+  logic [63:0]  carry_data_q;
+  logic [7:0]   carry_mask_q;
+  logic         contiguous;
+  logic         hold;
+  logic         push;
+  logic [7:0]   need;
+  logic [7:0]   new_addr [8];
+  logic [63:0]  new_data [8];
+  logic [7:0]   new_mask [8];
+
+  logic [7:0]   head_valid_q;
+  logic [7:0]   tail_valid_q;
+  logic [7:0]   head_addr_q [8];
+  logic [63:0]  head_data_q [8];
+  logic [7:0]   head_mask_q [8];
+  logic [7:0]   tail_addr_q [8];
+  logic [63:0]  tail_data_q [8];
+  logic [7:0]   tail_mask_q [8];
+
+  logic         done_q;
+
+  // Register the lane inputs
+  always_ff @(posedge clk) begin
+    st_valid_q <= st_valid;
+    for (int k = 0; k < 4; k++) begin
+      st_row_q[k] <= st_row[3 * k +: 3];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    st_data_q <= st_data;
+  end
+
+  // Collect the eight rows, each lane fills its own slice
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (st_valid_q[k]) begin
+        buffer_q[st_row_q[k]][64 * k +: 64] <= st_data_q[64 * k +: 64];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n || start) begin
+        arrived_q[k] <= 8'h00;
+      end else if (st_valid_q[k]) begin
+        arrived_q[k][st_row_q[k]] <= 1'b1;
+      end
+    end
+  end
+
+  // Take the rows in order once every lane has delivered
+  always_comb begin
+    row_ready = active_q && !take_row_q[3];
+    for (int k = 0; k < 4; k++) begin
+      row_ready = row_ready && arrived_q[k][take_row_q[2:0]];
+    end
+  end
+
+  assign take = row_ready && (!spread_valid_q || push);
+  assign row_data = buffer_q[take_row_q[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      take_row_q <= 4'd0;
+      spread_valid_q <= 1'b0;
+    end else begin
+      if (start) begin
+        active_q <= 1'b1;
+      end else if (finish) begin
+        active_q <= 1'b0;
+      end
+      if (start) begin
+        take_row_q <= 4'd0;
+      end else if (take) begin
+        take_row_q <= take_row_q + 4'd1;
+      end
+      if (take) begin
+        spread_valid_q <= 1'b1;
+      end else if (push) begin
+        spread_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      row_addr_q <= base;
+    end else if (take) begin
+      row_addr_q <= row_addr_q + pitch;
+    end
+  end
+
+  // Stage 1: place the row at its byte offset within five words
+  always_ff @(posedge gclk) begin
+    if (take) begin
+      spread_row_q <= take_row_q[2:0];
+      spread_word_q <= row_addr_q[13:3];
+      spread_data_q <= {64'h0, row_data} << {row_addr_q[2:0], 3'b000};
+      spread_mask_q <= {8'h00, 32'hFFFF_FFFF} << row_addr_q[2:0];
+    end
+  end
+
+  // Stage 2: hand each word to its bank queue
+  assign contiguous = pitch == 14'd32;
+  assign hold = contiguous && spread_row_q != 3'd7 && spread_mask_q[39:32] != 8'h00;
+
+  // A contiguous store keeps its partial last word back and merges it with the next row's first word
+  always_comb begin
+    logic [2:0] first_bank;
+    logic [7:0] first_line;
+    first_bank = spread_word_q[2:0];
+    first_line = spread_word_q[10:3];
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] index;
+      logic [63:0] data;
+      logic [7:0] mask;
+      index = 3'(b) - first_bank;
+      data = 64'h0;
+      mask = 8'h00;
+      for (int i = 0; i < 5; i++) begin
+        if (index == 3'(i)) begin
+          data = spread_data_q[64 * i +: 64];
+          mask = spread_mask_q[8 * i +: 8];
+        end
+      end
+      if (index == 3'd0 && carry_valid_q) begin
+        data = data | carry_data_q;
+        mask = mask | carry_mask_q;
+      end
+      need[b] = mask != 8'h00 && !(index == 3'd4 && hold);
+      new_addr[b] = first_line + 8'(3'(b) < first_bank);
+      new_data[b] = data;
+      new_mask[b] = mask;
+    end
+  end
+
+  assign push = spread_valid_q && (need & tail_valid_q) == 8'h00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      carry_valid_q <= 1'b0;
+    end else if (push) begin
+      carry_valid_q <= hold;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (push && hold) begin
+      carry_data_q <= spread_data_q[256 +: 64];
+      carry_mask_q <= spread_mask_q[32 +: 8];
+    end
+  end
+
+  // Two-entry queue per bank keeps each bank's words in row order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 8'h00;
+      tail_valid_q <= 8'h00;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        logic enter;
+        enter = push && need[b];
+        if (word_gnt[b]) begin
+          head_valid_q[b] <= tail_valid_q[b] || enter;
+          tail_valid_q[b] <= 1'b0;
+        end else if (enter) begin
+          head_valid_q[b] <= 1'b1;
+          tail_valid_q[b] <= head_valid_q[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int b = 0; b < 8; b++) begin
+      logic enter;
+      enter = push && need[b];
+      if (word_gnt[b]) begin
+        if (tail_valid_q[b]) begin
+          head_addr_q[b] <= tail_addr_q[b];
+          head_data_q[b] <= tail_data_q[b];
+          head_mask_q[b] <= tail_mask_q[b];
+        end else begin
+          head_addr_q[b] <= new_addr[b];
+          head_data_q[b] <= new_data[b];
+          head_mask_q[b] <= new_mask[b];
+        end
+      end else if (enter && !head_valid_q[b]) begin
+        head_addr_q[b] <= new_addr[b];
+        head_data_q[b] <= new_data[b];
+        head_mask_q[b] <= new_mask[b];
+      end
+      if (enter && head_valid_q[b] && !(word_gnt[b] && !tail_valid_q[b])) begin
+        tail_addr_q[b] <= new_addr[b];
+        tail_data_q[b] <= new_data[b];
+        tail_mask_q[b] <= new_mask[b];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      word_addr[8 * b +: 8] = head_addr_q[b];
+      word_data[64 * b +: 64] = head_data_q[b];
+      word_mask[8 * b +: 8] = head_mask_q[b];
+    end
+  end
+
+  assign word_valid = head_valid_q;
+
+  // Finish once the last word, and its read-modify-write, is in the macro
+  assign finish = active_q && take_row_q[3] && !spread_valid_q && head_valid_q == 8'h00
+                  && !carry_valid_q && !rmw_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= finish;
+    end
+  end
+
+  assign st_done = done_q;
+
+  // Checks
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (word_gnt & ~head_valid_q) == 8'h00);
+
+endmodule
