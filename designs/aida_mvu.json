@@ -21,7 +21,10 @@
     "rtl/fe/mem/aida_fe_axi_read.sv",
     "rtl/fe/mem/aida_fe_axi_write.sv",
     "rtl/fe/mem/aida_fe_imem.sv",
+    "rtl/fe/mem/aida_fe_lsu.sv",
     "rtl/fe/mem/aida_fe_lsu_load.sv",
+    "rtl/fe/mem/aida_fe_lsu_store.sv",
+    "rtl/fe/mem/aida_fe_mem.sv",
     "rtl/fe/mem/aida_fe_row_align.sv",
     "rtl/fe/mem/aida_fe_spad.sv",
     "rtl/lane/aida_lane.sv",

@@ -19,8 +19,8 @@ sdc = ["flow/constraints/aida_fe_shift.sdc"]
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = ["ctl_*", "sts_*", "accc_*", "op_*", "ld_*", "st_*"]
@@ -31,7 +31,7 @@ output_ns = [0.0, 0.582]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]

@@ -24,12 +24,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-# AXI4 slave, 410 ps outside the die and 40 ps across the west strip
+# AXI4 slave, 410 ps outside the die and 20 ps for the top's port buffer and the west strip
 set axi_in [get_ports -filter "direction == input" axi_*]
 set axi_out [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$core -max 450 $axi_in
+set_input_delay {*}$core -max 430 $axi_in
 set_input_delay {*}$core -min 0 $axi_in
-set_output_delay {*}$core -max 450 $axi_out
+set_output_delay {*}$core -max 430 $axi_out
 set_output_delay {*}$core -min 0 $axi_out
 
 # Thread control and status to the CSR block
@@ -49,8 +49,8 @@ set_output_delay {*}$core -min 0 $lane_out
 set_input_delay {*}$core -max 582 [get_ports st_*]
 set_input_delay {*}$core -min 0 [get_ports st_*]
 
-# Synchronized core reset from the top
-set_input_delay {*}$core -max 300 [get_ports rst_n]
+# Synchronized core reset from the top's west strip, which also gates the AXI4 ready and valid outputs
+set_input_delay {*}$core -max 250 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan chains
