@@ -11,12 +11,12 @@ MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram_256x64.lib
 
 # Synthesis of one level: $(1) level, $(2) RTL files, $(3) black boxes
 define synthesize
-	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_SDC=flow/constraints/$(1).sdc \
+	@SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_SDC=flow/constraints/$(1).sdc \
 	SYNTH_FILES="$(2)" SYNTH_BLACKBOXES="$(3)" SYNTH_THREADS=$(TOOL_THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(GATESYN) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 \
 	  || { tail -n 30 build/$(1)/synth/synth.log; exit 1; }
-	grep -E '^synth:|FLOW-04[0-2]' build/$(1)/synth/synth.log || true
+	@grep -E '^synth:|FLOW-04[0-2]' build/$(1)/synth/synth.log || true
 endef
 SYNTH_SCRIPT := tools/synth.tcl tools/synth.mk
 

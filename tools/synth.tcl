@@ -37,6 +37,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Count port delays from the registers' clock edge, as sign-off counts them from the mean clock arrival.
+# The default estimate adds the clock tree's depth to inputs and takes it from outputs.
+set_layout_estimate -figures {latency 0 latency_growth 0}
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
