@@ -90,22 +90,27 @@ proc flow_set_rc {} {
   set_extraction_rules_file $platform/rcx_patterns.rules
 }
 
-# Open the previous stage's database with its timing set up.
+# Read the constraints, after the tree with port budgets from the mean clock arrival.
 # Scan enable and test mode are left free of the SDC's case analysis, so that shift paths get hold repair too.
-proc flow_open {stage {options {}}} {
-  global build_dir dont_use_cells
-  flow_read_libs
-  read_db $build_dir/layout/$stage.odb
-  if {"clocked" in $options} {
+proc flow_read_sdc {clocked} {
+  if {$clocked} {
     set ::clock_tree_built 1
   }
   read_sdc $::env(FLOW_SDC)
   foreach port {scan_en test_mode} {
     unset_case_analysis [get_ports $port]
   }
-  if {"clocked" in $options} {
+  if {$clocked} {
     set_propagated_clock [all_clocks]
   }
+}
+
+# Open the previous stage's database with its timing set up
+proc flow_open {stage {options {}}} {
+  global build_dir dont_use_cells
+  flow_read_libs
+  read_db $build_dir/layout/$stage.odb
+  flow_read_sdc [expr {"clocked" in $options}]
   flow_set_rc
   set_dont_use $dont_use_cells
   if {"slvt" ni $options} {

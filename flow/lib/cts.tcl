@@ -128,6 +128,7 @@ puts "clock: $hung macro clock pins fed by [dict size $buffers] buffers at regis
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+flow_read_sdc 1
 estimate_parasitics -placement
 report_clock_skew > $report_dir/4_cts_skew.rpt
 report_clock_latency > $report_dir/4_cts_latency.rpt

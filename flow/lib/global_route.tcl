@@ -5,13 +5,6 @@ source $::env(FLOW_ROOT)/flow/lib/common.tcl
 flow_open 5_repair clocked
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The row-mask bands have steered placement, and are taken off before the placement checks
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 check_placement
 
 # Keep room on the crowded lower layers

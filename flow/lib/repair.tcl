@@ -23,26 +23,65 @@ if {[llength $macro_pins]} {
   set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_pins
 }
 
+# Repair setup in RVT and LVT first, then let SLVT take what is left
+set_dont_use *_ASAP7_75t_SL
 repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# Hold the SLVT share to its limit
-set cells 0
-set slvt 0
+# Hold the SLVT share to its limit, giving the cells with most slack back their LVT twins
+proc repair_slvt_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] eq "CORE" && [string match *_ASAP7_75t_SL [$master getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+set core_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
+  if {![$master isBlock] && [$master getType] eq "CORE"} {
+    incr core_cells
   }
 }
-set share [expr {100.0 * $slvt / $cells}]
-puts [format "repair: %d of %d cells are SLVT (%.1f%%, limit %.0f%%)" $slvt $cells $share $slvt_limit_pct]
+set slvt [repair_slvt_cells]
+set allowed [expr {int($core_cells * $slvt_limit_pct / 100.0)}]
+puts "repair: [llength $slvt] of $core_cells cells are SLVT, $allowed allowed"
+if {[llength $slvt] > $allowed} {
+  set ranked {}
+  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+    set slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "" && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    lappend ranked [list $slack $cell]
+  }
+  set excess [expr {[llength $slvt] - $allowed}]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+    set cell [lindex $entry 1]
+    set twin [regsub {_SL$} [get_property $cell ref_name] _L]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  }
+  puts "repair: $excess SLVT cells with the most slack went back to LVT"
+  set_dont_use *_ASAP7_75t_SL
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+}
+set slvt [llength [repair_slvt_cells]]
+set share [expr {100.0 * $slvt / $core_cells}]
+puts [format "repair: %d of %d cells are SLVT (%.1f%%, limit %.0f%%)" $slvt $core_cells $share $slvt_limit_pct]
 if {$share > $slvt_limit_pct} {
   error "repair: the SLVT share is over its limit"
 }

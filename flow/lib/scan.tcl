@@ -116,7 +116,8 @@ proc scan_position {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order stitching units in column strips, serpentine in y, one strip a chain
+# Order stitching units in column strips, one strip a chain, running down its west half and back up its east half.
+# Both ends of every chain then lie at the north edge, where the scan ports are.
 proc scan_split {units count} {
   set sorted [lsort -integer -index 1 $units]
   set total [llength $sorted]
@@ -125,11 +126,10 @@ proc scan_split {units count} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set strip [lrange $sorted $first $last]
-    if {$chain % 2} {
-      lappend chains [lsort -integer -increasing -index 2 $strip]
-    } else {
-      lappend chains [lsort -integer -decreasing -index 2 $strip]
-    }
+    set half [expr {[llength $strip] / 2}]
+    set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+    lappend chains [concat $down $up]
   }
   return $chains
 }

@@ -1,0 +1,139 @@
+# Front-end floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set site_width 0.054
+set row_height 0.27
+
+# Read the lane's outline and north-edge pins from its floorplan
+set lane_def [file dirname $build_dir]/aida_lane/layout/1_floorplan.def
+set file [open $lane_def]
+set text [read $file]
+close $file
+regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> lane_width lane_height
+set lane_dbu 1000.0
+regexp {UNITS DISTANCE MICRONS (\d+)} $text -> lane_dbu
+set lane_width [expr {$lane_width / double($lane_dbu)}]
+set lane_pins [dict create]
+foreach {all name x} [regexp -all -inline {\- (\S+) \+ NET [^;]*?\+ PLACED \( (-?\d+) -?\d+ \)} $text] {
+  dict set lane_pins $name [expr {$x / double($lane_dbu)}]
+}
+puts "floorplan: lane $lane_width um wide with [dict size $lane_pins] pins, from $lane_def"
+
+# Span the lanes and size the height from the netlist
+set die_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_gap}]
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_area [flow_core_area $target_utilization $growth]
+set core_height [flow_snap [expr {$core_area / $core_width}] $row_height]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Find the SRAMs: instruction SRAM in the west, scratchpad banks in the east
+set imem {}
+set spad {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $ram_master} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp $imem_regexp $name -> index]} {
+    lappend imem [list $index $name]
+  } elseif {[regexp $spad_regexp $name -> index]} {
+    lappend spad [list $index $name]
+  } else {
+    error "floorplan: $name is neither instruction SRAM nor scratchpad"
+  }
+}
+set imem [lmap entry [lsort -integer -index 0 $imem] {lindex $entry 1}]
+set spad [lmap entry [lsort -integer -index 0 $spad] {lindex $entry 1}]
+if {[llength $imem] != 4 || [llength $spad] != 8} {
+  error "floorplan: found [llength $imem] instruction SRAMs and [llength $spad] scratchpad banks"
+}
+
+# Stand them in back-to-back pairs, two high against the north edge, pins facing the logic
+set master [[ord::get_db] findMaster $ram_master]
+set ram_width [expr {[$master getWidth] / double($dbu)}]
+set ram_height [expr {[$master getHeight] / double($dbu)}]
+set core_left $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+set imem_x [snap_down [expr {$core_left + $ram_west_logic}] $site_width]
+set spad_x1 [snap_down [expr {$core_right - $ram_east_logic - 2 * $ram_width}] $site_width]
+set spad_x0 [snap_down [expr {$spad_x1 - $ram_column_gap - 2 * $ram_width}] $site_width]
+set columns [list $imem_x [lrange $imem 0 3] $spad_x0 [lrange $spad 0 3] $spad_x1 [lrange $spad 4 7]]
+foreach {x names} $columns {
+  foreach {name} $names slot {0 1 2 3} {
+    set column [expr {$slot % 2}]
+    set row [expr {$slot / 2}]
+    set y [expr {$core_top - (2 - $row) * $ram_height}]
+    set orient [expr {$column ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list [expr {$x + $column * $ram_width}] $y] -orientation $orient -exact
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Put each lane's op_, ld_ and st_ bits right above that lane's own pin, lanes 1 and 3 mirrored
+set lane_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^((?:op|ld|st)_[a-z0-9]+)\[(\d+)\]$} $name -> base bit]} {
+    if {[regexp {^(?:op|ld|st)_} $name]} {
+      set base $name
+      set bit 0
+    } else {
+      continue
+    }
+  }
+  lappend lane_ports [list $name $base $bit]
+}
+set widths [dict create]
+foreach entry $lane_ports {
+  lassign $entry name base bit
+  if {![dict exists $widths $base] || [dict get $widths $base] <= $bit} {
+    dict set widths $base [expr {$bit + 1}]
+  }
+}
+set lane_low inf
+set lane_high -inf
+foreach entry $lane_ports {
+  lassign $entry name base bit
+  set lane_bits [expr {[dict get $widths $base] / $lane_count}]
+  set lane [expr {$bit / $lane_bits}]
+  set lane_bit [expr {$bit % $lane_bits}]
+  set lane_name [expr {$lane_bits > 1 || [dict exists $lane_pins $base\[0\]] ? "$base\[$lane_bit\]" : $base}]
+  if {![dict exists $lane_pins $lane_name]} {
+    error "floorplan: the lane has no pin $lane_name for $name"
+  }
+  set lane_x [dict get $lane_pins $lane_name]
+  set lane_low [expr {min($lane_low, $lane_x)}]
+  set lane_high [expr {max($lane_high, $lane_x)}]
+  if {$lane in $mirrored_lanes} {
+    set lane_x [expr {$lane_width - $lane_x}]
+  }
+  set x [expr {$lane * ($lane_width + $lane_gap) + $lane_x}]
+  place_pin -pin_name $name -layer $pin_ver_layer -location [list $x 0] -pin_size {0.024 0.084}
+}
+
+# Control and status go over lane 0 and the accumulator commands over lane 1, beside their port groups
+set free_low [expr {$lane_high + 2.0}]
+set free_high [expr {$lane_width - 2.0}]
+set_io_pin_constraint -pin_names [get_ports {ctl_* sts_*}] -region bottom:[format %.2f $free_low]-[format %.2f $free_high]
+set accc_low [expr {$lane_width + $lane_gap + 2.0}]
+set accc_high [expr {$lane_width + $lane_gap + $lane_width - $lane_high - 2.0}]
+set_io_pin_constraint -pin_names [get_ports accc_*] -region bottom:[format %.2f $accc_low]-[format %.2f $accc_high]
+
+# AXI4, clock, reset and scan come from the west strip
+set_io_pin_constraint -pin_names [get_ports {axi_* clk_core rst_n scan_* test_mode}] -region left:*
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0

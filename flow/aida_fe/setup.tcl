@@ -1,0 +1,46 @@
+# Front-end settings
+
+# Layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_hor_layer M4
+set pin_ver_layer M5
+set grid_pin_layer M6
+
+# Outline, spanning the four lanes below
+set core_margin 1.08
+set target_utilization 0.62
+set growth 0.15
+set lane_count 4
+set lane_gap 4.0
+set mirrored_lanes {1 3}
+
+# SRAM pairs along the north edge
+set ram_master fakeram_256x64
+set imem_regexp {u_imem\.i(\d+)\.}
+set spad_regexp {u_spad\.b(\d+)\.}
+set ram_west_logic 24.0
+set ram_east_logic 20.0
+set ram_column_gap 24.0
+set macro_halo 1.08
+set macro_clock_pins {clk}
+
+# Placement
+set place_density 0.66
+
+# Scan chains by clock domain: clock port, first and last chain index
+set scan_domains {{clk_core 0 15}}
+set scan_skip_patterns {}
+set sync_first_pattern {*stage1_q*}
+
+# Power grid
+set grid_script $flow_root/flow/lib/grid_partition.tcl
+
+# Repair
+set setup_margin 10
+set hold_margin 5
+set macro_hold_margin 20
+set slvt_limit_pct 25
+
+# Routing
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

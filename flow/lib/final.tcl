@@ -1,0 +1,40 @@
+# Final stage
+
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+
+flow_open 7_drt clocked
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Fill the rows after routing with fillers alone, since decaps there can break spacing to wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
+
+# Write the hand-off views
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_def $final_dir/$level.def
+write_verilog $final_dir/$level.v
+write_abstract_lef -bloat_occupied_layers $final_dir/$level.lef
+
+# Time the extracted layout
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final_dir/$level.spef
+report_clock_skew > $report_dir/8_final_skew.rpt
+
+# Count the router's remaining violations
+set violations 0
+if {[file exists $report_dir/7_drt.drc]} {
+  set file [open $report_dir/7_drt.drc]
+  foreach line [split [read $file] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $file
+} else {
+  set violations unknown
+}
+flow_report 8_final
+flow_metrics 8_final [list router_violations $violations]
+flow_save 8_final

@@ -1,0 +1,36 @@
+# Timing view of a partition, one corner a session
+
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+
+set corner $::env(FLOW_CORNER)
+set tag [string toupper $corner]
+
+# Only this corner's libraries are read, since a session with several gives every view the slow clock-to-output
+flow_read_lefs
+foreach file [flow_corner_libs $tag] {
+  read_liberty $file
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $build_dir/layout/8_final.odb
+
+# Drop the driving cells, which would count into every arc of the view
+set final_dir $build_dir/final
+set source [open $::env(FLOW_SDC)]
+set views_sdc [open $final_dir/views_$corner.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $views_sdc $line
+  }
+}
+close $source
+close $views_sdc
+set ::clock_tree_built 1
+read_sdc $final_dir/views_$corner.sdc
+set_propagated_clock [all_clocks]
+
+flow_set_rc
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -library_name ${level}_$corner -cell_name $level $final_dir/${level}_$corner.lib
+puts "views: wrote $final_dir/${level}_$corner.lib"
