@@ -219,6 +219,9 @@ module aida_fe_core
   logic        x_is_load_q;
   logic        x_is_store_q;
   logic        x_is_mul_q;
+  logic        x_mul_signed_a_q;
+  logic        x_mul_signed_b_q;
+  logic        x_mul_high_q;
   logic        x_is_div_q;
   logic        x_is_csr_q;
   logic        x_is_fence_q;
@@ -259,6 +262,9 @@ module aida_fe_core
     x_is_load_q <= d_is_load;
     x_is_store_q <= d_is_store;
     x_is_mul_q <= d_is_mul;
+    x_mul_signed_a_q <= if_data[13:12] != 2'b11;
+    x_mul_signed_b_q <= if_data[13:12] == 2'b01;
+    x_mul_high_q <= if_data[13:12] != 2'b00;
     x_is_div_q <= d_is_div;
     x_is_csr_q <= d_is_csr;
     x_is_fence_q <= d_is_fence;
@@ -343,9 +349,10 @@ module aida_fe_core
   assign x_halt_fire = x_fire && x_is_halt_q;
 
   // Execute: CSR, multiplier and divider
+  logic        m_mul_high;
   logic [31:0] x_csr_read_data;
   logic [7:0]  x_rowmask;
-  logic [31:0] m_mul_result;
+  logic [63:0] m_product;
 
   aida_fe_csr u_csr (
     .clk_core(clk_core),
@@ -364,10 +371,11 @@ module aida_fe_core
     .enable(x_valid_q && x_is_mul_q),
     .operand_a(x_rs1_value_q),
     .operand_b(x_rs2_value_q),
-    .signed_a(x_funct3[1:0] != 2'b11),
-    .signed_b(x_funct3[1:0] == 2'b01),
-    .high(x_funct3[1:0] != 2'b00),
-    .result(m_mul_result)
+    .signed_a(x_mul_signed_a_q),
+    .signed_b(x_mul_signed_b_q),
+    .high(x_mul_high_q),
+    .product(m_product),
+    .product_high(m_mul_high)
   );
 
   aida_fe_div u_div (
@@ -464,7 +472,7 @@ module aida_fe_core
   // Execute to memory
   logic        m_valid_q;
   logic [1:0]  m_thread_q;
-  logic [31:0] m_pc_q;
+  logic [31:0] m_next_pc_q;
   logic [4:0]  m_rd_q;
   logic        m_write_rd_q;
   logic [31:0] m_result_q;
@@ -496,7 +504,7 @@ module aida_fe_core
 
   always_ff @(posedge clk_core) begin
     m_thread_q <= x_thread_q;
-    m_pc_q <= x_pc_q;
+    m_next_pc_q <= x_next_pc;
     m_rd_q <= x_instruction_q[11:7];
     m_write_rd_q <= x_writes_rd_q && x_instruction_q[11:7] != 5'd0;
     m_result_q <= x_result;
@@ -520,6 +528,9 @@ module aida_fe_core
 
   // Memory to write-back
   logic        w_is_load_q;
+  logic        w_is_mul_q;
+  logic        w_mul_high_q;
+  logic [63:0] w_product_q;
   logic [2:0]  w_funct3_q;
   logic [1:0]  w_offset_q;
   logic [31:0] w_result_q;
@@ -539,7 +550,16 @@ module aida_fe_core
     w_is_load_q <= m_is_load_q;
     w_funct3_q <= m_funct3_q;
     w_offset_q <= m_address_q[1:0];
-    w_result_q <= m_is_mul_q ? m_mul_result : m_result_q;
+    w_is_mul_q <= m_is_mul_q;
+    w_mul_high_q <= m_mul_high;
+    w_result_q <= m_result_q;
+  end
+
+  // Take the product whole, the word is chosen in write-back where there is time
+  always_ff @(posedge clk_core) begin
+    if (m_is_mul_q) begin
+      w_product_q <= m_product;
+    end
   end
 
   // Write-back: extract and extend the loaded unit
@@ -550,7 +570,9 @@ module aida_fe_core
   assign w_half = w_offset_q[1] ? dm_rdata[31:16] : dm_rdata[15:0];
 
   always_comb begin
-    if (!w_is_load_q) begin
+    if (w_is_mul_q) begin
+      w_data = w_mul_high_q ? w_product_q[63:32] : w_product_q[31:0];
+    end else if (!w_is_load_q) begin
       w_data = w_result_q;
     end else begin
       case (w_funct3_q)
@@ -563,15 +585,13 @@ module aida_fe_core
     end
   end
 
-  // Update program counters and run state
+  // Advance the program counter from the memory stage, a replay leaves it on its own instruction
   always_ff @(posedge clk_core) begin
     for (int t = 0; t < 4; t++) begin
       if (start_thread[t]) begin
         pc_q[t] <= ctl_start_pc_q[32*t +: 32];
-      end else if (m_denied && m_thread_q == 2'(t)) begin
-        pc_q[t] <= m_pc_q;
-      end else if (x_fire && !x_is_halt_q && x_thread_q == 2'(t)) begin
-        pc_q[t] <= x_next_pc;
+      end else if (m_valid_q && !m_denied && m_thread_q == 2'(t)) begin
+        pc_q[t] <= m_next_pc_q;
       end
     end
   end

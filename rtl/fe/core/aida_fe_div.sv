@@ -22,7 +22,7 @@ module aida_fe_div (
   logic        ready_q;
   logic [1:0]  owner_q;
   logic [5:0]  count_q;
-  logic [31:0] remainder_q;
+  logic [33:0] remainder_q;
   logic [31:0] quotient_q;
   logic [31:0] divisor_q;
   logic        negate_quotient_q;
@@ -31,10 +31,14 @@ module aida_fe_div (
   logic [31:0] result_q;
   logic        dividend_negative;
   logic        divisor_negative;
-  logic [32:0] shifted;
-  logic [32:0] trial;
+  logic [33:0] shifted;
+  logic [33:0] next_remainder;
   logic        fix_step;
-  logic [31:0] magnitude;
+  logic        remainder_negative;
+  logic        negate;
+  logic [31:0] fix_value;
+  logic [31:0] fix_addend;
+  logic [1:0]  fix_carry;
 
   // Gate the datapath while no division runs
   aida_clock_gate u_gate (
@@ -47,15 +51,32 @@ module aida_fe_div (
 
   assign dividend_negative = signed_op & dividend[31];
   assign divisor_negative = signed_op & divisor[31];
-  assign shifted = {remainder_q, quotient_q[31]};
-  assign trial = shifted - {1'b0, divisor_q};
-  assign fix_step = busy_q && count_q == 6'd0;
-  assign magnitude = remainder_op_q ? remainder_q : quotient_q;
 
-  // Run 32 restoring steps, then one step for the sign
+  // Non-restoring step: the sign flop alone picks add or subtract, so no result select follows the adder
+  assign shifted = {remainder_q[32:0], quotient_q[31]};
+  assign next_remainder = remainder_q[33] ? shifted + {2'b00, divisor_q} : shifted - {2'b00, divisor_q};
+  assign fix_step = busy_q && count_q == 6'd0;
+
+  // Final step: correct a negative remainder and apply the sign in one sum
+  assign remainder_negative = remainder_q[33];
+  assign negate = remainder_op_q ? negate_remainder_q : negate_quotient_q;
+
+  always_comb begin
+    if (remainder_op_q) begin
+      fix_value = negate ? ~remainder_q[31:0] : remainder_q[31:0];
+      fix_addend = remainder_negative ? (negate ? ~divisor_q : divisor_q) : 32'd0;
+      fix_carry = negate ? (remainder_negative ? 2'd2 : 2'd1) : 2'd0;
+    end else begin
+      fix_value = negate ? ~quotient_q : quotient_q;
+      fix_addend = 32'd0;
+      fix_carry = {1'b0, negate};
+    end
+  end
+
+  // Run 32 steps, then the fix step
   always_ff @(posedge gclk) begin
     if (start) begin
-      remainder_q <= 32'd0;
+      remainder_q <= 34'd0;
       quotient_q <= dividend_negative ? -dividend : dividend;
       divisor_q <= divisor_negative ? -divisor : divisor;
       negate_quotient_q <= (dividend_negative ^ divisor_negative) && divisor != 32'd0;
@@ -63,20 +84,11 @@ module aida_fe_div (
       remainder_op_q <= remainder_op;
       count_q <= 6'd32;
     end else if (busy_q && !fix_step) begin
-      if (trial[32]) begin
-        remainder_q <= shifted[31:0];
-        quotient_q <= {quotient_q[30:0], 1'b0};
-      end else begin
-        remainder_q <= trial[31:0];
-        quotient_q <= {quotient_q[30:0], 1'b1};
-      end
+      remainder_q <= next_remainder;
+      quotient_q <= {quotient_q[30:0], !next_remainder[33]};
       count_q <= count_q - 6'd1;
     end else if (fix_step) begin
-      if (remainder_op_q ? negate_remainder_q : negate_quotient_q) begin
-        result_q <= -magnitude;
-      end else begin
-        result_q <= magnitude;
-      end
+      result_q <= fix_value + fix_addend + 32'(fix_carry);
     end
   end
 

@@ -115,7 +115,6 @@ module aida_fe_issue
   logic [2:0]            interval_count_q;
   excl_state_t           excl_state_q;
   logic [1:0]            excl_thread_q;
-  logic [2:0]            excl_reg_q;
   logic [3:0]            waited_q;
   logic [1:0]            lane_first_q;
   logic [1:0]            excl_first_q;
@@ -133,6 +132,7 @@ module aida_fe_issue
   logic                  writers_open;
   logic                  interval_open;
   logic                  load_request;
+  logic                  load_waiting;
   logic                  load_fire;
   logic                  move_fire;
   logic                  lane_fire;
@@ -142,7 +142,10 @@ module aida_fe_issue
   logic                  clear_fire;
   logic                  store_fire;
   logic [ENTRY_BITS-1:0] lane_entry;
-  logic [ENTRY_BITS-1:0] excl_entry;
+  logic [ENTRY_BITS-1:0] excl_entry_q;
+  logic [3:0]            store_candidate;
+  logic [1:0]            store_thread;
+  logic [ENTRY_BITS-1:0] store_entry;
   logic [2:0]            lane_interval;
   logic [3:0]            lane_read_window;
   logic [3:0]            lane_done;
@@ -245,20 +248,31 @@ module aida_fe_issue
   assign writers_open = excl_state_q == EXCL_IDLE;
   assign interval_open = interval_count_q == 3'd0;
 
+  // Choose the one store that may issue from flops alone, so the strided port data settle early
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      store_candidate[t] = head_valid[t] && head[t][F_LANE] && head_store[t];
+    end
+  end
+
+  assign store_thread = round_robin(store_candidate, lane_first_q);
+  assign store_entry = head[store_thread];
+
   // A store needs the strided unit in the same cycle
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       lane_ready[t] = head_valid[t] && head[t][F_LANE] && raw_ok[t] && interval_open
                       && (!head_writes[t] || writers_open)
-                      && (!head_store[t] || (sc_ready && !load_request && strided_free[t]));
+                      && (!head_store[t] || (sc_ready && !load_waiting && strided_free[t] && store_thread == 2'(t)));
     end
   end
 
   // Issue one lane operation
-  assign lane_pick = round_robin(lane_ready, lane_first_q);
+  // A ready store goes first, so that the strided handshake does not wait for the round robin
+  assign store_fire = |(lane_ready & store_candidate);
+  assign lane_pick = store_fire ? store_thread : round_robin(lane_ready, lane_first_q);
   assign lane_fire = |lane_ready;
   assign lane_entry = head[lane_pick];
-  assign store_fire = lane_fire && head_store[lane_pick];
 
   always_comb begin
     if (lane_entry[F_CODE +: 4] == LOP_STORE) begin
@@ -282,10 +296,10 @@ module aida_fe_issue
 
   // Run the exclusive load or move once the writes have drained
   assign excl_pick = round_robin(excl_ready, excl_first_q);
-  assign excl_entry = head[excl_thread_q];
-  assign load_request = excl_state_q == EXCL_DRAIN && drain_count_q == 4'd0 && excl_entry[F_LOAD] && excl_ready[excl_thread_q];
+  // The chosen head stays ready in the drain, because only its own thread could change its scoreboard
+  assign load_request = excl_state_q == EXCL_DRAIN && drain_count_q == 4'd0 && excl_entry_q[F_LOAD];
   assign load_fire = load_request && sc_ready;
-  assign move_fire = excl_state_q == EXCL_DRAIN && drain_count_q == 4'd0 && excl_entry[F_MOVE] && excl_ready[excl_thread_q];
+  assign move_fire = excl_state_q == EXCL_DRAIN && drain_count_q == 4'd0 && excl_entry_q[F_MOVE];
 
   // Clear an accumulator when the command port is free
   assign clear_pick = round_robin(clear_ready, clear_first_q);
@@ -301,21 +315,23 @@ module aida_fe_issue
   end
 
   // Drive the strided unit, a waiting load takes it ahead of a store
+  assign load_waiting = excl_state_q == EXCL_DRAIN && excl_entry_q[F_LOAD];
+
   always_comb begin
     sc_valid = load_request || store_fire;
     sc_store = !load_request;
-    if (load_request) begin
+    if (load_waiting) begin
       sc_thread = excl_thread_q;
-      sc_reg = excl_entry[F_RD +: 3];
-      sc_base = excl_entry[F_BASE +: 14];
-      sc_pitch = excl_entry[F_PITCH +: 14];
-      sc_rowmask = excl_entry[F_ROWMASK +: 8];
+      sc_reg = excl_entry_q[F_RD +: 3];
+      sc_base = excl_entry_q[F_BASE +: 14];
+      sc_pitch = excl_entry_q[F_PITCH +: 14];
+      sc_rowmask = excl_entry_q[F_ROWMASK +: 8];
     end else begin
-      sc_thread = lane_pick;
-      sc_reg = lane_entry[F_RS1 +: 3];
-      sc_base = lane_entry[F_BASE +: 14];
-      sc_pitch = lane_entry[F_PITCH +: 14];
-      sc_rowmask = lane_entry[F_ROWMASK +: 8];
+      sc_thread = store_thread;
+      sc_reg = store_entry[F_RS1 +: 3];
+      sc_base = store_entry[F_BASE +: 14];
+      sc_pitch = store_entry[F_PITCH +: 14];
+      sc_rowmask = store_entry[F_ROWMASK +: 8];
     end
   end
 
@@ -324,7 +340,6 @@ module aida_fe_issue
     if (!rst_n) begin
       excl_state_q <= EXCL_IDLE;
       excl_thread_q <= 2'd0;
-      excl_reg_q <= 3'd0;
       excl_first_q <= 2'd0;
       waited_q <= 4'd0;
     end else begin
@@ -333,6 +348,7 @@ module aida_fe_issue
           if (|excl_ready && waited_q == 4'd0) begin
             excl_state_q <= EXCL_DRAIN;
             excl_thread_q <= excl_pick;
+            excl_entry_q <= head[excl_pick];
             excl_first_q <= excl_pick + 2'd1;
           end
           if (lane_fire && head_writes[lane_pick]) begin
@@ -345,7 +361,6 @@ module aida_fe_issue
             excl_state_q <= EXCL_IDLE;
           end else if (load_fire) begin
             excl_state_q <= EXCL_LOAD;
-            excl_reg_q <= excl_entry[F_RD +: 3];
           end
         end
         default: begin
@@ -411,16 +426,16 @@ module aida_fe_issue
         for (int g = 0; g < 8; g++) begin
           if (lane_here && head_writes[t] && lane_entry[F_RD +: 3] == 3'(g)) begin
             raw_count_q[t][g] <= RAW_HOLD;
-          end else if (move_here && excl_entry[F_RD +: 3] == 3'(g)) begin
+          end else if (move_here && excl_entry_q[F_RD +: 3] == 3'(g)) begin
             raw_count_q[t][g] <= MOVE_HOLD;
-          end else if (ld_done && excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t) && excl_reg_q == 3'(g)) begin
+          end else if (ld_done && excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t) && excl_entry_q[F_RD +: 3] == 3'(g)) begin
             raw_count_q[t][g] <= LOAD_HOLD;
           end else if (raw_count_q[t][g] != 3'd0) begin
             raw_count_q[t][g] <= raw_count_q[t][g] - 3'd1;
           end
         end
         if (load_here) begin
-          load_busy_q[t][excl_entry[F_RD +: 3]] <= 1'b1;
+          load_busy_q[t][excl_entry_q[F_RD +: 3]] <= 1'b1;
         end else if (ld_done && excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t)) begin
           load_busy_q[t] <= 8'd0;
         end
@@ -504,7 +519,7 @@ module aida_fe_issue
   // Accumulator command port
   logic [7:0] excl_rowmask;
 
-  assign excl_rowmask = excl_entry[F_ROWMASK +: 8];
+  assign excl_rowmask = excl_entry_q[F_ROWMASK +: 8];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -518,9 +533,9 @@ module aida_fe_issue
     if (move_fire) begin
       accc_op <= 1'b1;
       accc_thread <= excl_thread_q;
-      accc_reg <= excl_entry[F_RD +: 3];
-      accc_row <= excl_entry[F_VROW +: 3];
-      accc_rowen <= excl_rowmask[excl_entry[F_VROW +: 3]];
+      accc_reg <= excl_entry_q[F_RD +: 3];
+      accc_row <= excl_entry_q[F_VROW +: 3];
+      accc_rowen <= excl_rowmask[excl_entry_q[F_VROW +: 3]];
     end else if (clear_fire) begin
       accc_op <= 1'b0;
       accc_thread <= clear_pick;

@@ -14,35 +14,58 @@ module aida_fe_mqueue #(
   output logic             empty
 );
 
-  localparam int DEPTH = 4;
+  localparam int TAIL = 3;
 
-  logic [WIDTH-1:0] entry_q [DEPTH];
-  logic [2:0]       count_q;
-  logic [2:0]       count_after_pop;
+  logic [WIDTH-1:0] head_q;
+  logic             head_valid_q;
+  logic [WIDTH-1:0] tail_q [TAIL];
+  logic [1:0]       read_q;
+  logic [1:0]       write_q;
+  logic [1:0]       tail_count_q;
+  logic             tail_empty;
+  logic             to_head;
+  logic             to_tail;
 
-  assign head = entry_q[0];
-  assign head_valid = count_q != 3'd0;
-  assign full = count_q == 3'(DEPTH);
-  assign empty = count_q == 3'd0;
-  assign count_after_pop = pop ? count_q - 3'd1 : count_q;
+  // Keep the head in its own register, so the issue unit reads it straight from flops
+  assign head = head_q;
+  assign head_valid = head_valid_q;
+  assign full = head_valid_q && tail_count_q == 2'(TAIL);
+  assign empty = !head_valid_q;
+  assign tail_empty = tail_count_q == 2'd0;
+  assign to_head = push && (!head_valid_q || (pop && tail_empty));
+  assign to_tail = push && !to_head;
 
-  // Keep the head in entry 0 so the issue unit reads it straight from flops
+  // Write a pushed entry into the tail whenever a head exists; the pointer moves only if it stays there
   always_ff @(posedge clk_core) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && 3'(i) == count_after_pop) begin
-        entry_q[i] <= push_data;
-      end else if (pop && i < DEPTH - 1) begin
-        entry_q[i] <= entry_q[i + 1];
-      end
+    if (push && head_valid_q) begin
+      tail_q[write_q] <= push_data;
     end
   end
 
-  // Count entries
+  always_ff @(posedge clk_core) begin
+    if (to_head) begin
+      head_q <= push_data;
+    end else if (pop && !tail_empty) begin
+      head_q <= tail_q[read_q];
+    end
+  end
+
+  // Advance pointers and counts
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      count_q <= 3'd0;
+      head_valid_q <= 1'b0;
+      read_q <= 2'd0;
+      write_q <= 2'd0;
+      tail_count_q <= 2'd0;
     end else begin
-      count_q <= count_after_pop + 3'(push);
+      head_valid_q <= to_head || (head_valid_q && !(pop && tail_empty));
+      if (to_tail) begin
+        write_q <= write_q == 2'(TAIL - 1) ? 2'd0 : write_q + 2'd1;
+      end
+      if (pop && !tail_empty) begin
+        read_q <= read_q == 2'(TAIL - 1) ? 2'd0 : read_q + 2'd1;
+      end
+      tail_count_q <= tail_count_q + 2'(to_tail) - 2'(pop && !tail_empty);
     end
   end
 

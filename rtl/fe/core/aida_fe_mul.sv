@@ -8,39 +8,84 @@ module aida_fe_mul (
   input  logic        signed_a,
   input  logic        signed_b,
   input  logic        high,
-  output logic [31:0] result
+  output logic [63:0] product,
+  output logic        product_high
 );
 
-  logic signed [16:0] a_high;
-  logic signed [16:0] a_low;
-  logic signed [16:0] b_high;
-  logic signed [16:0] b_low;
-  logic signed [33:0] product_ll_q;
-  logic signed [33:0] product_lh_q;
-  logic signed [33:0] product_hl_q;
-  logic signed [33:0] product_hh_q;
-  logic               high_q;
-  logic signed [63:0] product;
+  localparam int DIGITS = 17;
 
-  // Split the sign-extended operands into 17-bit halves
-  assign a_high = {signed_a & operand_a[31], operand_a[31:16]};
-  assign a_low = {1'b0, operand_a[15:0]};
-  assign b_high = {signed_b & operand_b[31], operand_b[31:16]};
-  assign b_low = {1'b0, operand_b[15:0]};
+  logic [32:0] a_extended;
+  logic [33:0] b_extended;
+  logic [33:0] a_double;
+  logic [63:0] row [DIGITS + 1];
+  logic [63:0] level1 [12];
+  logic [63:0] level2 [8];
+  logic [63:0] level3 [6];
+  logic [63:0] level4 [4];
+  logic [63:0] partial_q [4];
+  logic        high_q;
 
-  // Stage one: four partial products in execute
+  // Add three rows without carry propagation
+  function automatic logic [127:0] carry_save(input logic [63:0] x, input logic [63:0] y, input logic [63:0] z);
+    logic [63:0] sum;
+    logic [63:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  assign a_extended = {signed_a & operand_a[31], operand_a};
+  assign b_extended = {{2{signed_b & operand_b[31]}}, operand_b};
+  assign a_double = {a_extended, 1'b0};
+
+  // Recode b in radix 4 and build one row per digit, negation completed by the last row
+  always_comb begin
+    row[DIGITS] = 64'd0;
+    for (int j = 0; j < DIGITS; j++) begin
+      logic [2:0]  triplet;
+      logic        one;
+      logic        two;
+      logic        negative;
+      logic [33:0] magnitude;
+      logic [33:0] digit_row;
+      triplet = {b_extended[2*j+1], b_extended[2*j], j == 0 ? 1'b0 : b_extended[2*j-1]};
+      one = triplet[0] ^ triplet[1];
+      two = (triplet == 3'b011) || (triplet == 3'b100);
+      negative = triplet[2] && triplet != 3'b111;
+      magnitude = two ? a_double : (one ? {a_extended[32], a_extended} : 34'd0);
+      digit_row = negative ? ~magnitude : magnitude;
+      row[j] = 64'({{30{digit_row[33]}}, digit_row} << (2 * j));
+      row[DIGITS][2*j] = negative;
+    end
+  end
+
+  // Reduce eighteen rows to four in execute
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      {level1[2*i+1], level1[2*i]} = carry_save(row[3*i], row[3*i+1], row[3*i+2]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      {level2[2*i+1], level2[2*i]} = carry_save(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    end
+    {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
+    {level3[3], level3[2]} = carry_save(level2[3], level2[4], level2[5]);
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    {level4[1], level4[0]} = carry_save(level3[0], level3[1], level3[2]);
+    {level4[3], level4[2]} = carry_save(level3[3], level3[4], level3[5]);
+  end
+
   always_ff @(posedge clk_core) begin
     if (enable) begin
-      product_ll_q <= a_low * b_low;
-      product_lh_q <= a_low * b_high;
-      product_hl_q <= a_high * b_low;
-      product_hh_q <= a_high * b_high;
+      for (int k = 0; k < 4; k++) begin
+        partial_q[k] <= level4[k];
+      end
       high_q <= high;
     end
   end
 
-  // Stage two: sum in the memory stage, 64 bits are enough modulo 2^64
-  assign product = (64'(product_hh_q) <<< 32) + (64'(product_lh_q) <<< 16) + (64'(product_hl_q) <<< 16) + 64'(product_ll_q);
-  assign result = high_q ? product[63:32] : product[31:0];
+  // Add the four rows in the memory stage, exact modulo 2^64
+  assign product = partial_q[0] + partial_q[1] + partial_q[2] + partial_q[3];
+  assign product_high = high_q;
 
 endmodule
