@@ -49,6 +49,7 @@ module aida_accumulator
   logic [GROUP_BITS-1:0] sum_group_q;
 
   logic [ROW_VALUE_BITS-1:0] acc_q [THREADS];
+  logic [31:0]               slot_current [ROWS_PER_CYCLE];
   logic [31:0]               slot_total [ROWS_PER_CYCLE];
 
   logic       move_valid_q;
@@ -102,10 +103,14 @@ module aida_accumulator
     end
   end
 
+  aida_reduce_pair u_sum (
+    .clk(clk),
+    .psum_a(pair01_sum),
+    .psum_b(pair23_sum),
+    .pair_sum(sum_q)
+  );
+
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
-      sum_q[32*slot +: 32] <= pair01_sum[32*slot +: 32] + pair23_sum[32*slot +: 32];
-    end
     sum_thread_q <= pair_thread_q;
     sum_group_q <= pair_group_q;
   end
@@ -113,19 +118,21 @@ module aida_accumulator
   // Read each slot's accumulator row and add its sum
   always_comb begin
     for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
-      logic [31:0] current;
-      current = '0;
+      slot_current[slot] = '0;
       for (int thread = 0; thread < THREADS; thread++) begin
         for (int group = 0; group < ROW_GROUPS; group++) begin
           if (group * ROWS_PER_CYCLE + slot < ROWS) begin
             if (sum_thread_q == 2'(thread) && sum_group_q == GROUP_BITS'(group)) begin
-              current = acc_q[thread][32*(group*ROWS_PER_CYCLE+slot) +: 32];
+              slot_current[slot] = acc_q[thread][32*(group*ROWS_PER_CYCLE+slot) +: 32];
             end
           end
         end
       end
-      slot_total[slot] = current + sum_q[32*slot +: 32];
     end
+  end
+
+  for (genvar slot = 0; slot < ROWS_PER_CYCLE; slot++) begin : g_total
+    assign slot_total[slot] = slot_current[slot] + sum_q[32*slot +: 32];
   end
 
   // Accumulators (E10), one clock gate per thread

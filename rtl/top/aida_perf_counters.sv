@@ -13,6 +13,18 @@ module aida_perf_counters (
   logic [31:0] groups_q;
   logic [31:0] elapsed_q;
   logic [31:0] window_q;
+  logic [31:0] groups_next;
+  logic [31:0] elapsed_next;
+
+  // Increment the upper half beside the lower one, since a whole 32-bit chain misses the clock
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [15:0] high;
+    high = (&value[15:0]) ? value[31:16] + 16'd1 : value[31:16];
+    return {high, value[15:0] + 16'd1};
+  endfunction
+
+  assign groups_next = increment(groups_q);
+  assign elapsed_next = increment(elapsed_q);
 
   // Count groups and the span from the first to the latest one
   always_ff @(posedge clk) begin
@@ -24,11 +36,11 @@ module aida_perf_counters (
     end else begin
       if (group_done) begin
         seen_q <= 1'b1;
-        groups_q <= groups_q + 32'd1;
-        window_q <= elapsed_q + 32'd1;
+        groups_q <= groups_next;
+        window_q <= elapsed_next;
       end
       if (seen_q || group_done) begin
-        elapsed_q <= elapsed_q + 32'd1;
+        elapsed_q <= elapsed_next;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Lane pair reduction
+// Registered partial-sum adder
 
 module aida_reduce_pair
   import aida_pkg::*;
@@ -11,7 +11,7 @@ module aida_reduce_pair
 
   logic [32*ROWS_PER_CYCLE-1:0] pair_q;
 
-  // Add the two lanes slot by slot
+  // Add the two inputs slot by slot
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
       pair_q[32*slot +: 32] <= psum_a[32*slot +: 32] + psum_b[32*slot +: 32];
