@@ -97,7 +97,6 @@ module aida_fe
   logic [7:0]   sc_rowmask;
   logic         sc_ready;
   logic         ld_done;
-  logic         st_done;
   logic [3:0]   sc_busy_thread;
 
   // The flow stitches the chains after placement
@@ -204,7 +203,7 @@ module aida_fe
     .sc_rowmask(sc_rowmask),
     .sc_ready(sc_ready),
     .ld_done(ld_done),
-    .st_done(st_done),
+    .st_done(),
     .sc_busy_thread(sc_busy_thread),
     .ld_valid(ld_valid),
     .ld_rowen(ld_rowen),

@@ -25,6 +25,7 @@ module aida_fe_mqueue #(
   logic             tail_empty;
   logic             to_head;
   logic             to_tail;
+  logic [WIDTH-1:0] tail_head;
 
   // Keep the head in its own register, so the issue unit reads it straight from flops
   assign head = head_q;
@@ -34,6 +35,15 @@ module aida_fe_mqueue #(
   assign tail_empty = tail_count_q == 2'd0;
   assign to_head = push && (!head_valid_q || (pop && tail_empty));
   assign to_tail = push && !to_head;
+
+  // Read pointer stays below three
+  always_comb begin
+    case (read_q)
+      2'd1: tail_head = tail_q[1];
+      2'd2: tail_head = tail_q[2];
+      default: tail_head = tail_q[0];
+    endcase
+  end
 
   // Write a pushed entry into the tail whenever a head exists; the pointer moves only if it stays there
   always_ff @(posedge clk_core) begin
@@ -46,7 +56,7 @@ module aida_fe_mqueue #(
     if (to_head) begin
       head_q <= push_data;
     end else if (pop && !tail_empty) begin
-      head_q <= tail_q[read_q];
+      head_q <= tail_head;
     end
   end
 
