@@ -68,7 +68,7 @@ $(LAYOUT_BUILD)/$(1)/layout/1_floorplan.odb: $(LAYOUT_BUILD)/$(1)/stamps/1_floor
 $(LAYOUT_BUILD)/$(1)/final/$(1).def $(LAYOUT_BUILD)/$(1)/final/$(1).v: $(LAYOUT_BUILD)/$(1)/layout/8_final.odb
 	@test -f $$@
 
-$(LAYOUT_BUILD)/$(1)/final/$(1).lef: $(LAYOUT_BUILD)/$(1)/layout/8_final.odb
+$(LAYOUT_BUILD)/$(1)/final/$(1).lef: $(LAYOUT_BUILD)/$(1)/final/$(1)_ss.lib
 	@test -f $$@
 
 $(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(LAYOUT_BUILD)/$(1)/final/$(1).def
@@ -102,14 +102,16 @@ $(LAYOUT_BUILD)/$(1)/layout/$(3).odb: $(LAYOUT_BUILD)/$(1)/stamps/$(3).key
 	$(call layout_run,$(1),$(3))
 endef
 
-# Timing views of a partition, one corner a session
+# Timing views of a partition, one corner a session, from the final stage or from an earlier one for a first top floorplan
+LAYOUT_VIEW_STAGE ?= 8_final
+
 define layout_view
-$(LAYOUT_BUILD)/$(1)/stamps/view_$(2).key: $(LAYOUT_BUILD)/$(1)/layout/8_final.odb FORCE
-	@$(STAMP) $$@ $(LAYOUT_BUILD)/$(1)/layout/8_final.odb $(call layout_sdc,$(1)) $(call layout_scripts,$(1),view)
+$(LAYOUT_BUILD)/$(1)/stamps/view_$(2).key: $(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_VIEW_STAGE).odb FORCE
+	@$(STAMP) $$@ $(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_VIEW_STAGE).odb $(call layout_sdc,$(1)) $(call layout_scripts,$(1),view)
 
 $(LAYOUT_BUILD)/$(1)/final/$(1)_$(2).lib: $(LAYOUT_BUILD)/$(1)/stamps/view_$(2).key
 	@mkdir -p $(LAYOUT_BUILD)/$(1)/logs && echo "layout: $(1) view $(2)"
-	$(call layout_env,$(1)) FLOW_CORNER=$(2) $(PNR_RUN) -log $(LAYOUT_BUILD)/$(1)/logs/view_$(2).log flow/lib/views.tcl
+	$(call layout_env,$(1)) FLOW_CORNER=$(2) FLOW_VIEW_STAGE=$(LAYOUT_VIEW_STAGE) $(PNR_RUN) -log $(LAYOUT_BUILD)/$(1)/logs/view_$(2).log flow/lib/views.tcl
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))

@@ -15,7 +15,6 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
-write_abstract_lef -bloat_occupied_layers $final_dir/$level.lef
 
 # Time the extracted layout
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

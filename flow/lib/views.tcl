@@ -13,7 +13,9 @@ foreach file [flow_corner_libs $tag] {
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
-read_db $build_dir/layout/8_final.odb
+set view_stage $::env(FLOW_VIEW_STAGE)
+read_db $build_dir/layout/$view_stage.odb
+puts "views: $level at $corner from $view_stage"
 
 # Drop the driving cells, which would count into every arc of the view
 set final_dir $build_dir/final
@@ -31,6 +33,18 @@ read_sdc $final_dir/views_$corner.sdc
 set_propagated_clock [all_clocks]
 
 flow_set_rc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$view_stage eq "8_final" || $view_stage eq "7_drt"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {$view_stage eq "6_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# The abstract is written once, beside the slow view
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $final_dir/$level.lef
+  puts "views: wrote $final_dir/$level.lef"
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $final_dir/${level}_$corner.lib
 puts "views: wrote $final_dir/${level}_$corner.lib"
