@@ -41,6 +41,8 @@ module aida_fe_axi (
   output logic [13:4]  mem_addr,
   output logic [127:0] mem_wdata,
   output logic [15:0]  mem_strobe,
+  output logic [1:0]   mem_any,
+  output logic [1:0]   mem_full,
   input  logic         mem_gnt,
   input  logic [127:0] imem_rdata,
   input  logic [127:0] spad_rdata
@@ -51,6 +53,8 @@ module aida_fe_axi (
   logic         beat_valid;
   logic         beat_imem;
   logic [13:4]  beat_addr;
+  logic [1:0]   beat_any;
+  logic [1:0]   beat_full;
   logic         beat_gnt;
   logic         request_valid;
   logic         request_imem;
@@ -94,6 +98,8 @@ module aida_fe_axi (
     .beat_addr(beat_addr),
     .beat_data(mem_wdata),
     .beat_strobe(mem_strobe),
+    .beat_any(beat_any),
+    .beat_full(beat_full),
     .beat_gnt(beat_gnt)
   );
 
@@ -127,6 +133,8 @@ module aida_fe_axi (
   assign mem_write = pick_write;
   assign mem_imem = pick_write ? beat_imem : request_imem;
   assign mem_addr = pick_write ? beat_addr : request_addr;
+  assign mem_any = pick_write ? beat_any : 2'b11;
+  assign mem_full = beat_full;
   assign beat_gnt = pick_write && mem_gnt;
   assign request_gnt = !pick_write && mem_gnt;
 

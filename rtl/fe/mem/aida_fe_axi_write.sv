@@ -30,6 +30,8 @@ module aida_fe_axi_write
   output logic [13:4]  beat_addr,
   output logic [127:0] beat_data,
   output logic [15:0]  beat_strobe,
+  output logic [1:0]   beat_any,
+  output logic [1:0]   beat_full,
   input  logic         beat_gnt
 );
 
@@ -67,14 +69,16 @@ module aida_fe_axi_write
   logic         dmem_q;
   logic [8:0]   left_q;
 
-  // Beat queue
+  // Beat queue, the head is entry 0
   logic [127:0] entry_data [4];
   logic [15:0]  entry_strobe [4];
   logic [13:4]  entry_addr [4];
+  logic [1:0]   entry_any [4];
+  logic [1:0]   entry_full [4];
   logic [3:0]   entry_last;
-  logic [1:0]   write_pointer_q;
-  logic [1:0]   read_pointer_q;
   logic [2:0]   count_q;
+  logic [15:0]  push_strobe;
+  logic [2:0]   push_index;
 
   logic         aw_accept;
   logic         w_accept;
@@ -117,7 +121,7 @@ module aida_fe_axi_write
 
   assign aw_accept = awvalid_q && aw_open_q;
   assign w_accept = wvalid_q && w_open_q;
-  assign clock_enable = awready_q || wready_q || w_open_q;
+  assign clock_enable = awready_q || wready_q || w_open_q || count_q != 3'd0;
 
   // Accept one burst at a time, ready is offered every other cycle while idle
   always_ff @(posedge clk) begin
@@ -159,29 +163,42 @@ module aida_fe_axi_write
     end
   end
 
-  // Queue the accepted beats with their address and lanes
+  // Queue the accepted beats with their address and lanes, and shift the queue on each pop
+  assign push_strobe = wstrb_q & beat_lanes(address_q[3:0], size_q);
+  assign push_index = count_q - 3'(pop);
+
   always_ff @(posedge gclk) begin
-    if (w_accept) begin
-      entry_data[write_pointer_q] <= wdata_q;
-      entry_strobe[write_pointer_q] <= wstrb_q & beat_lanes(address_q[3:0], size_q);
-      entry_addr[write_pointer_q] <= address_q[13:4];
+    for (int i = 0; i < 4; i++) begin
+      if (w_accept && push_index == 3'(i)) begin
+        entry_data[i] <= wdata_q;
+        entry_strobe[i] <= push_strobe;
+        entry_addr[i] <= address_q[13:4];
+        entry_any[i] <= {push_strobe[15:8] != 8'h00, push_strobe[7:0] != 8'h00};
+        entry_full[i] <= {push_strobe[15:8] == 8'hFF, push_strobe[7:0] == 8'hFF};
+      end else if (pop && i < 3) begin
+        entry_data[i] <= entry_data[i + 1];
+        entry_strobe[i] <= entry_strobe[i + 1];
+        entry_addr[i] <= entry_addr[i + 1];
+        entry_any[i] <= entry_any[i + 1];
+        entry_full[i] <= entry_full[i + 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (w_accept) begin
-      entry_last[write_pointer_q] <= left_q == 9'd1;
+    for (int i = 0; i < 4; i++) begin
+      if (w_accept && push_index == 3'(i)) begin
+        entry_last[i] <= left_q == 9'd1;
+      end else if (pop && i < 3) begin
+        entry_last[i] <= entry_last[i + 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer_q <= 2'd0;
-      read_pointer_q <= 2'd0;
       count_q <= 3'd0;
     end else begin
-      write_pointer_q <= write_pointer_q + 2'(w_accept);
-      read_pointer_q <= read_pointer_q + 2'(pop);
       count_q <= count_next;
     end
   end
@@ -189,10 +206,12 @@ module aida_fe_axi_write
   // Write the head beat, a beat outside the map is dropped
   assign beat_valid = count_q != 3'd0 && (imem_q || dmem_q);
   assign beat_imem = imem_q;
-  assign beat_addr = entry_addr[read_pointer_q];
-  assign beat_data = entry_data[read_pointer_q];
-  assign beat_strobe = entry_strobe[read_pointer_q];
-  assign head_last = entry_last[read_pointer_q];
+  assign beat_addr = entry_addr[0];
+  assign beat_data = entry_data[0];
+  assign beat_strobe = entry_strobe[0];
+  assign beat_any = entry_any[0];
+  assign beat_full = entry_full[0];
+  assign head_last = entry_last[0];
   assign pop = count_q != 3'd0 && (beat_gnt || !(imem_q || dmem_q));
 
   // Respond once the last beat is written

@@ -14,6 +14,8 @@ module aida_fe_imem (
   input  logic [12:4]  axi_addr,
   input  logic [127:0] axi_wdata,
   input  logic [15:0]  axi_strobe,
+  input  logic [1:0]   axi_half_any,
+  input  logic [1:0]   axi_half_full,
   output logic         axi_gnt,
   output logic [127:0] axi_rdata
 );
@@ -45,10 +47,8 @@ module aida_fe_imem (
   // AXI4 beat covers macros 2k and 2k+1
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      logic [7:0] half_mask;
-      half_mask = axi_strobe[8 * (m % 2) +: 8];
-      axi_need[m] = axi_valid && axi_addr[4] == 1'(m / 2) && (!axi_write || half_mask != 8'h00);
-      axi_full[m] = half_mask == 8'hFF;
+      axi_need[m] = axi_valid && axi_addr[4] == 1'(m / 2) && (!axi_write || axi_half_any[m % 2]);
+      axi_full[m] = axi_half_full[m % 2];
     end
   end
 

@@ -40,11 +40,12 @@ module aida_fe_lsu (
   input  logic [511:0] bank_data
 );
 
-  logic         start;
+  logic         start_q;
   logic         busy_q;
-  logic [3:0]   busy_thread_q;
+  logic         store_q;
   logic [1:0]   thread_q;
   logic [2:0]   reg_q;
+  logic [13:0]  base_q;
   logic [13:0]  pitch_q;
   logic [7:0]   rowmask_q;
   logic         load_finish;
@@ -52,27 +53,30 @@ module aida_fe_lsu (
   logic         clock;
 
   // Take one strided access at a time
-  assign start = sc_valid && sc_ready;
   assign sc_ready = !busy_q;
-  assign sc_busy_thread = busy_thread_q;
+  assign sc_busy_thread = {4{busy_q}} & (4'h1 << thread_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
-      busy_thread_q <= 4'h0;
-    end else if (start) begin
-      busy_q <= 1'b1;
-      busy_thread_q <= 4'h1 << sc_thread;
-    end else if (load_finish || store_finish) begin
-      busy_q <= 1'b0;
-      busy_thread_q <= 4'h0;
+      start_q <= 1'b0;
+    end else begin
+      start_q <= sc_valid && !busy_q;
+      if (sc_valid && !busy_q) begin
+        busy_q <= 1'b1;
+      end else if (load_finish || store_finish) begin
+        busy_q <= 1'b0;
+      end
     end
   end
 
+  // Register the command at the boundary, the issue logic before it is long
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!busy_q) begin
+      store_q <= sc_store;
       thread_q <= sc_thread;
       reg_q <= sc_reg;
+      base_q <= sc_base;
       pitch_q <= sc_pitch;
       rowmask_q <= sc_rowmask;
     end
@@ -81,7 +85,7 @@ module aida_fe_lsu (
   // Gate the datapath while no access is in flight
   aida_clock_gate u_gate (
     .clk(clk),
-    .enable(busy_q || start),
+    .enable(busy_q),
     .test_mode(test_mode),
     .rst_n(rst_n),
     .gclk(clock)
@@ -91,8 +95,8 @@ module aida_fe_lsu (
     .clk(clk),
     .gclk(clock),
     .rst_n(rst_n),
-    .start(start && !sc_store),
-    .base(sc_base),
+    .start(start_q && !store_q),
+    .base(base_q),
     .pitch(pitch_q),
     .thread(thread_q),
     .destination(reg_q),
@@ -116,8 +120,8 @@ module aida_fe_lsu (
     .clk(clk),
     .gclk(clock),
     .rst_n(rst_n),
-    .start(start && sc_store),
-    .base(sc_base),
+    .start(start_q && store_q),
+    .base(base_q),
     .pitch(pitch_q),
     .st_valid(st_valid),
     .st_row(st_row),

@@ -77,6 +77,8 @@ module aida_fe_mem (
   logic [13:4]  mem_addr;
   logic [127:0] mem_wdata;
   logic [15:0]  mem_strobe;
+  logic [1:0]   mem_any;
+  logic [1:0]   mem_full;
   logic         imem_gnt;
   logic         spad_gnt;
   logic [127:0] imem_rdata;
@@ -133,6 +135,8 @@ module aida_fe_mem (
     .mem_addr(mem_addr),
     .mem_wdata(mem_wdata),
     .mem_strobe(mem_strobe),
+    .mem_any(mem_any),
+    .mem_full(mem_full),
     .mem_gnt(mem_imem ? imem_gnt : spad_gnt),
     .imem_rdata(imem_rdata),
     .spad_rdata(spad_rdata)
@@ -150,6 +154,8 @@ module aida_fe_mem (
     .axi_addr(mem_addr[12:4]),
     .axi_wdata(mem_wdata),
     .axi_strobe(mem_strobe),
+    .axi_half_any(mem_any),
+    .axi_half_full(mem_full),
     .axi_gnt(imem_gnt),
     .axi_rdata(imem_rdata)
   );
@@ -180,6 +186,8 @@ module aida_fe_mem (
     .axi_addr(mem_addr),
     .axi_wdata(mem_wdata),
     .axi_strobe(mem_strobe),
+    .axi_half_any(mem_any),
+    .axi_half_full(mem_full),
     .axi_gnt(spad_gnt),
     .axi_rdata(spad_rdata)
   );

@@ -31,6 +31,8 @@ module aida_fe_spad (
   input  logic [13:4]  axi_addr,
   input  logic [127:0] axi_wdata,
   input  logic [15:0]  axi_strobe,
+  input  logic [1:0]   axi_half_any,
+  input  logic [1:0]   axi_half_full,
   output logic         axi_gnt,
   output logic [127:0] axi_rdata
 );
@@ -49,6 +51,7 @@ module aida_fe_spad (
   logic [7:0]  rmw_mask_q [8];
   logic [63:0] rmw_data_q [8];
   logic [7:0]  rmw_start;
+  logic [7:0]  rmw_capture;
 
   logic [2:0]  scalar_bank;
   logic [7:0]  scalar_hit;
@@ -107,10 +110,8 @@ module aida_fe_spad (
   // AXI4 beat covers banks 2k and 2k+1
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      logic [7:0] half_mask;
-      half_mask = axi_strobe[8 * (b % 2) +: 8];
-      axi_need[b] = axi_valid && axi_addr[5:4] == 2'(b / 2) && (!axi_write || half_mask != 8'h00);
-      axi_full[b] = half_mask == 8'hFF;
+      axi_need[b] = axi_valid && axi_addr[5:4] == 2'(b / 2) && (!axi_write || axi_half_any[b % 2]);
+      axi_full[b] = axi_half_full[b % 2];
       store_full[b] = store_mask[8 * b +: 8] == 8'hFF;
     end
   end
@@ -191,18 +192,30 @@ module aida_fe_spad (
     end
   end
 
+  // Capture a candidate whenever the bank is free, so that the enable waits on no grant.
+  // Only a started read-modify-write uses the capture, and a scalar or strided word that is taken always wins the capture.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      rmw_capture[b] = (scalar_take[b] && dm_write)
+                       || (store_take[b] && !store_full[b])
+                       || (avail[b] && axi_write && !axi_full[b] && axi_need[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      if (rmw_start[b]) begin
-        rmw_addr_q[b] <= bank_addr[b];
+      if (rmw_capture[b]) begin
         rmw_store_q[b] <= store_take[b];
         if (scalar_take[b]) begin
+          rmw_addr_q[b] <= dm_addr[13:6];
           rmw_mask_q[b] <= scalar_mask;
           rmw_data_q[b] <= scalar_data;
         end else if (store_take[b]) begin
+          rmw_addr_q[b] <= store_addr[8 * b +: 8];
           rmw_mask_q[b] <= store_mask[8 * b +: 8];
           rmw_data_q[b] <= store_data[64 * b +: 64];
         end else begin
+          rmw_addr_q[b] <= axi_addr[13:6];
           rmw_mask_q[b] <= axi_strobe[8 * (b % 2) +: 8];
           rmw_data_q[b] <= axi_wdata[64 * (b % 2) +: 64];
         end
@@ -271,6 +284,8 @@ module aida_fe_spad (
       $onehot0({rmw_q[b], scalar_take[b], load_take[b], store_take[b], axi_take[b]}));
     assert property (@(posedge clk) disable iff (!rst_n)
       rmw_start[b] |=> bank_ce[b] && bank_we[b] && bank_addr[b] == $past(bank_addr[b]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      rmw_start[b] |-> rmw_capture[b]);
   end
 
 endmodule
