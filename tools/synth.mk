@@ -37,20 +37,30 @@ define simulate
 	$(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 endef
 
-# Equivalence of a netlist with the RTL: $(1) level, $(2) RTL files, $(3) black boxes, $(4) netlist, $(5) work folder
-define prove_equal
-	rm -rf $(5) && mkdir -p $(5)/in
-	cp $(4) $(5)/in/netlist.v
-	$(GATESYN) ref --top $(1) --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
-	  $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out --threads $(TOOL_THREADS) -o $(5)/in/ref.v $(2)
-	printf '%s\n' \
-	  "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/netlist.v', 'in/ref.v.boxes']]" \
-	  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
-	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) $(MACRO_LIBS),'$(lib)'))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" \
-	  "clock: [clk_core]" "constants: {scan_en: 0, test_mode: 0}" \
-	  "hints: ['$(CURDIR)/build/$(1)/synth/stages']" "budget_wall_s: 1800" \
-	  "report_json: report.json" "log_file: eqcheck.log" > $(5)/job.yaml
-	cd $(5) && $(EQCHECK) --config job.yaml --threads $(TOOL_THREADS)
-endef
+# Equivalence of a netlist with the RTL: $(1) level, $(2) RTL files, $(3) black boxes, $(4) netlist, $(5) clocks.
+# eqcheck refuses paths through a symbolic link and inputs in its own folder, so it runs in the real build folder
+# with copies of its inputs one folder below.
+EQUIV_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) $(MACRO_LIBS)
 comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define prove_equal
+	@echo "equiv: $(4) against the RTL of $(1)"
+	@rm -rf $(realpath build)/$(1)/equiv && mkdir -p $(realpath build)/$(1)/equiv/in
+	@cp $(4) $(realpath build)/$(1)/equiv/in/netlist.v
+	@cp -r build/$(1)/synth/stages $(realpath build)/$(1)/equiv/in/stages
+	@$(GATESYN) ref --top $(1) --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach lib,$(MACRO_LIBS),--lib $(lib)) $(foreach box,$(3),--blackbox $(box)) \
+	  --threads $(TOOL_THREADS) --findings build/$(1)/equiv/in/ref.found -o build/$(1)/equiv/in/ref.v $(2) \
+	  > build/$(1)/equiv/ref.log 2>&1 || { cat build/$(1)/equiv/ref.log; exit 1; }
+	@printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(5))]" $(if $(word 2,$(5)),"control_rule: off") \
+	  "constants: {scan_en: 0, test_mode: 0}" "hints: ['in/stages']" \
+	  "budget_wall_s: 1800" "threads: $(TOOL_THREADS)" "report_json: report.json" "log_file: eqcheck.log" \
+	  > build/$(1)/equiv/job.yaml
+	cd $(realpath build)/$(1)/equiv && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep 'Verdict' run.log; exit $$status
+endef
