@@ -14,16 +14,19 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 
 # The top is synthesized around its partitions
 blackboxes_aida_mvu := $(PARTITIONS)
+clocks_aida_lane := clk_core
+clocks_aida_fe := clk_core
+clocks_aida_mvu := clk_core clk_fab clk_pass
 
 -include tools/synth.mk
 -include tools/pnr.mk
 -include flow/layout.mk
 
-.PHONY: help model cases lint bench synth early check-floorplan signoff ci place route final FORCE
+.PHONY: help model cases lint bench synth equiv early check-floorplan signoff ci place route final FORCE
 FORCE:
 
 help:
-	@echo "targets: model cases lint bench synth synth-LEVEL place route final early check-floorplan signoff ci"
+	@echo "targets: model cases lint bench synth synth-LEVEL equiv equiv-LEVEL place route final early check-floorplan signoff ci"
 	@echo "levels: $(LEVELS)"
 
 # Protocol models, run outside CI
@@ -56,6 +59,11 @@ build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
 .PHONY: synth-$(1)
 synth-$(1): build/$(1)/synth/$(1).v
 
+# Equivalence of the synthesized netlist, or another given as EQUIV_NETLIST, with the RTL
+.PHONY: equiv-$(1)
+equiv-$(1): build/$(1)/synth/$(1).v
+	$$(call prove_equal,$(1),$(call design_files,$(1)),$$(blackboxes_$(1)),$$(or $$(EQUIV_NETLIST),build/$(1)/synth/$(1).v),$$(clocks_$(1)))
+
 # Bench on the RTL
 .PHONY: bench-$(1)
 bench-$(1):
@@ -64,8 +72,14 @@ bench-$(1):
 # Constraints and taps on the placed DEF, or on the netlist before placement
 .PHONY: early-$(1)
 early-$(1): build/$(1)/synth/$(1).v
-	$$(SIGNOFF) run signoff/$(1).toml --early $$(firstword $$(wildcard build/$(1)/layout/placed.def) build/$(1)/synth/$(1).v) \
+	$$(SIGNOFF) run signoff/$(1).toml --early $$(firstword $$(wildcard build/$(1)/layout/3_place.def) build/$(1)/synth/$(1).v) \
 	  --out build/signoff_work/$(1)_early
+
+# Layout stages: placement, detailed routing, and the final database with its GDS and views
+.PHONY: place-$(1) route-$(1) final-$(1)
+place-$(1): layout-$(1)-place
+route-$(1): layout-$(1)-7_drt
+final-$(1): layout-$(1)
 
 # Whole sign-off of the level
 .PHONY: signoff-$(1)
@@ -78,9 +92,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 lint: $(addprefix lint-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
 synth: $(addprefix synth-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
-# Layout stages, from the layout make include
+# Layout stages at every level
 place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))

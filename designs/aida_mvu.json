@@ -110,6 +110,12 @@
   "model": "model/aida_model.py",
   "macros": [
     {
+      "name": "aida_fe"
+    },
+    {
+      "name": "aida_lane"
+    },
+    {
       "name": "fakeregfile_64x64",
       "model": "rtl/models/fakeregfile_64x64.sv"
     },

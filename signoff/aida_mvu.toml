@@ -26,15 +26,15 @@ output_pct = [0.0, 30.0]
 # Partitions, hardened and signed off at their own level
 [[macro]]
 name = "aida_fe"
-lef = "build/aida_fe/views/aida_fe.lef"
-gds = "build/aida_fe/views/aida_fe.gds"
-lib = { slow = "build/aida_fe/views/aida_fe_ss.lib", typical = "build/aida_fe/views/aida_fe_tt.lib", fast = "build/aida_fe/views/aida_fe_ff.lib" }
+lef = "build/aida_fe/final/aida_fe.lef"
+gds = "build/aida_fe/final/aida_fe.gds"
+lib = { slow = "build/aida_fe/final/aida_fe_ss.lib", typical = "build/aida_fe/final/aida_fe_tt.lib", fast = "build/aida_fe/final/aida_fe_ff.lib" }
 
 [[macro]]
 name = "aida_lane"
-lef = "build/aida_lane/views/aida_lane.lef"
-gds = "build/aida_lane/views/aida_lane.gds"
-lib = { slow = "build/aida_lane/views/aida_lane_ss.lib", typical = "build/aida_lane/views/aida_lane_tt.lib", fast = "build/aida_lane/views/aida_lane_ff.lib" }
+lef = "build/aida_lane/final/aida_lane.lef"
+gds = "build/aida_lane/final/aida_lane.gds"
+lib = { slow = "build/aida_lane/final/aida_lane_ss.lib", typical = "build/aida_lane/final/aida_lane_tt.lib", fast = "build/aida_lane/final/aida_lane_ff.lib" }
 
 # SRAM macros inside the partitions
 [[macro]]
