@@ -59,10 +59,10 @@ reason = "each raw reset asserts its domain's reset synchronizers asynchronously
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.req_q", "u_csr.ack_q", "u_csr.ready_q"]
+from = ["u_ahb_slave.req_q*", "u_csr.ack_q*", "u_csr.ready_q*"]
 reason = "four-phase request and acknowledge between the AHB slave and the CSR block, and the CSR block's ready flag, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.addr_q", "u_ahb_slave.write_q", "u_ahb_slave.wdata_q", "u_csr.rdata_q"]
+from = ["u_ahb_slave.addr_q*", "u_ahb_slave.write_q*", "u_ahb_slave.wdata_q*", "u_csr.rdata_q*"]
 reason = "address, write data and read data are held while the request or acknowledge is high, and are sampled only behind the synchronized handshake"
