@@ -180,7 +180,7 @@ module aida_fe_core
     .matrix_vrow(d_matrix_vrow)
   );
 
-  // Write-back signals used by the register file
+  // Write-back to the register file
   logic        w_valid_q;
   logic [1:0]  w_thread_q;
   logic [4:0]  w_rd_q;
@@ -280,7 +280,7 @@ module aida_fe_core
     x_matrix_vrow_q <= d_matrix_vrow;
   end
 
-  // Execute: ALU, branch and addresses
+  // Compute ALU result, branch and addresses
   logic [2:0]  x_funct3;
   logic [31:0] x_alu_result;
   logic [31:0] x_pc_target;
@@ -329,7 +329,7 @@ module aida_fe_core
     end
   end
 
-  // Execute: replay decisions
+  // Decide replays
   logic x_replay;
   logic x_fire;
   logic x_halt_fire;
@@ -340,7 +340,7 @@ module aida_fe_core
   assign x_div_start = x_valid_q && x_is_div_q && !div_busy && !div_ready;
 
   // A thread replays while its queue is full, while a scalar access would pass its strided
-  // accesses, while a fence or halt waits for its matrix work, and until its quotient is ready
+  // accesses, while a fence or halt waits for its matrix work, and until its quotient is ready.
   assign x_replay = (x_is_matrix_q && queue_full[x_thread_q])
                     || ((x_is_load_q || x_is_store_q) && strided_pending[x_thread_q])
                     || ((x_is_fence_q || x_is_halt_q) && !thread_quiet[x_thread_q])
@@ -348,7 +348,7 @@ module aida_fe_core
   assign x_fire = x_valid_q && !x_replay;
   assign x_halt_fire = x_fire && x_is_halt_q;
 
-  // Execute: CSR, multiplier and divider
+  // Access CSRs, start multiply and divide
   logic        m_mul_high;
   logic [31:0] x_csr_read_data;
   logic [7:0]  x_rowmask;
@@ -395,7 +395,7 @@ module aida_fe_core
     .result(div_result)
   );
 
-  // Execute: result
+  // Select the result
   logic [31:0] x_result;
 
   always_comb begin
@@ -414,7 +414,7 @@ module aida_fe_core
     end
   end
 
-  // Execute: matrix queue push
+  // Push matrix operations
   logic [3:0] x_shamt;
 
   assign x_shamt = x_matrix_size_q ? x_rs2_value_q[3:0] : {1'b0, x_rs2_value_q[2:0]};
@@ -484,7 +484,7 @@ module aida_fe_core
   logic [31:0] m_store_data_q;
   logic [13:0] x_aligned_address;
 
-  // Misaligned halfwords and words access their aligned containing unit
+  // Clear the address bits below the size, so a misaligned access reaches its aligned unit
   always_comb begin
     x_aligned_address = x_address[13:0];
     if (x_funct3[1]) begin
@@ -516,7 +516,7 @@ module aida_fe_core
     m_store_data_q <= x_rs2_value_q;
   end
 
-  // Memory: scalar access
+  // Request the scalar access
   logic m_denied;
 
   assign dm_valid = m_valid_q && (m_is_load_q || m_is_store_q);
@@ -555,14 +555,14 @@ module aida_fe_core
     w_result_q <= m_result_q;
   end
 
-  // Take the product whole, the word is chosen in write-back where there is time
+  // Register the whole product because write-back has time to pick the word.
   always_ff @(posedge clk_core) begin
     if (m_is_mul_q) begin
       w_product_q <= m_product;
     end
   end
 
-  // Write-back: extract and extend the loaded unit
+  // Extract and extend the loaded unit
   logic [7:0]  w_byte;
   logic [15:0] w_half;
 
@@ -585,7 +585,7 @@ module aida_fe_core
     end
   end
 
-  // Advance the program counter from the memory stage, a replay leaves it on its own instruction
+  // Advance the program counter from the memory stage. A replay leaves it on its own instruction.
   always_ff @(posedge clk_core) begin
     for (int t = 0; t < 4; t++) begin
       if (start_thread[t]) begin
@@ -616,7 +616,7 @@ module aida_fe_core
 
   assign sts_running = running_q;
 
-  // One instruction per thread in the pipeline, so stage threads follow the slot
+  // Check that stage threads follow the slot
   a_barrel_order: assert property (@(posedge clk_core) disable iff (!rst_n)
     !x_valid_q || x_thread_q == slot_q - 2'd2);
   a_single_div_owner: assert property (@(posedge clk_core) disable iff (!rst_n)

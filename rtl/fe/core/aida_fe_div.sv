@@ -52,12 +52,12 @@ module aida_fe_div (
   assign dividend_negative = signed_op & dividend[31];
   assign divisor_negative = signed_op & divisor[31];
 
-  // Non-restoring step: the sign flop alone picks add or subtract, so no result select follows the adder
+  // Pick add or subtract from the sign flop alone, so that no result select follows the adder.
   assign shifted = {remainder_q[32:0], quotient_q[31]};
   assign next_remainder = remainder_q[33] ? shifted + {2'b00, divisor_q} : shifted - {2'b00, divisor_q};
   assign fix_step = busy_q && count_q == 6'd0;
 
-  // Final step: correct a negative remainder and apply the sign in one sum
+  // Correct a negative remainder and apply the sign in one sum
   assign remainder_negative = remainder_q[33];
   assign negate = remainder_op_q ? negate_remainder_q : negate_quotient_q;
 

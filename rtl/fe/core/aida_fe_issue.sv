@@ -248,7 +248,7 @@ module aida_fe_issue
   assign writers_open = excl_state_q == EXCL_IDLE;
   assign interval_open = interval_count_q == 3'd0;
 
-  // Choose the one store that may issue from flops alone, so the strided port data settle early
+  // Choose the one store that may issue from flops alone, so that the strided port data settle early.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       store_candidate[t] = head_valid[t] && head[t][F_LANE] && head_store[t];
@@ -268,7 +268,7 @@ module aida_fe_issue
   end
 
   // Issue one lane operation
-  // A ready store goes first, so that the strided handshake does not wait for the round robin
+  // Let a ready store go first, so that the strided handshake does not wait for the round robin.
   assign store_fire = |(lane_ready & store_candidate);
   assign lane_pick = store_fire ? store_thread : round_robin(lane_ready, lane_first_q);
   assign lane_fire = |lane_ready;
@@ -296,7 +296,7 @@ module aida_fe_issue
 
   // Run the exclusive load or move once the writes have drained
   assign excl_pick = round_robin(excl_ready, excl_first_q);
-  // The chosen head stays ready in the drain, because only its own thread could change its scoreboard
+  // The chosen head stays ready during the drain because only its own thread could change its scoreboard.
   assign load_request = excl_state_q == EXCL_DRAIN && drain_count_q == 4'd0 && excl_entry_q[F_LOAD];
   assign load_fire = load_request && sc_ready;
   assign move_fire = excl_state_q == EXCL_DRAIN && drain_count_q == 4'd0 && excl_entry_q[F_MOVE];
@@ -314,7 +314,7 @@ module aida_fe_issue
     end
   end
 
-  // Drive the strided unit, a waiting load takes it ahead of a store
+  // Drive the strided unit, a waiting load ahead of a store
   assign load_waiting = excl_state_q == EXCL_DRAIN && excl_entry_q[F_LOAD];
 
   always_comb begin

@@ -27,7 +27,7 @@ module aida_fe_mqueue #(
   logic             to_tail;
   logic [WIDTH-1:0] tail_head;
 
-  // Keep the head in its own register, so the issue unit reads it straight from flops
+  // Keep the head in its own register, so that the issue unit reads it straight from flops.
   assign head = head_q;
   assign head_valid = head_valid_q;
   assign full = head_valid_q && tail_count_q == 2'(TAIL);
@@ -36,7 +36,7 @@ module aida_fe_mqueue #(
   assign to_head = push && (!head_valid_q || (pop && tail_empty));
   assign to_tail = push && !to_head;
 
-  // Read pointer stays below three
+  // Read the oldest tail entry
   always_comb begin
     case (read_q)
       2'd1: tail_head = tail_q[1];
@@ -45,7 +45,7 @@ module aida_fe_mqueue #(
     endcase
   end
 
-  // Write a pushed entry into the tail whenever a head exists; the pointer moves only if it stays there
+  // Write a pushed entry into the tail whenever a head exists. The pointer moves only if the entry stays there.
   always_ff @(posedge clk_core) begin
     if (push && head_valid_q) begin
       tail_q[write_q] <= push_data;

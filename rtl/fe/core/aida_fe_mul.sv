@@ -38,7 +38,7 @@ module aida_fe_mul (
   assign b_extended = {{2{signed_b & operand_b[31]}}, operand_b};
   assign a_double = {a_extended, 1'b0};
 
-  // Recode b in radix 4 and build one row per digit, negation completed by the last row
+  // Recode b in radix 4 and build one row per digit. The last row completes the negated digits.
   always_comb begin
     row[DIGITS] = 64'd0;
     for (int j = 0; j < DIGITS; j++) begin

@@ -16,7 +16,7 @@ module aida_fe_regfile (
   logic [31:0] regs_q [4][1:31];
   logic [31:0] thread_regs [32];
 
-  // Select the thread first because it comes from a flop and the indices arrive late from the SRAM
+  // Select the thread first, because it comes from a flop and the indices arrive late from the SRAM.
   always_comb begin
     thread_regs[0] = 32'd0;
     for (int i = 1; i < 32; i++) begin
