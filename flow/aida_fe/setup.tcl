@@ -26,7 +26,7 @@ set macro_halo 1.08
 set macro_clock_pins {clk}
 
 # Placement
-set place_density 0.66
+set place_density 0.62
 
 # Scan chains by clock domain: clock port, first and last chain index
 set scan_domains {{clk_core 0 15}}
@@ -43,4 +43,4 @@ set macro_hold_margin 20
 set slvt_limit_pct 25
 
 # Routing
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}

@@ -8,10 +8,10 @@ set pin_ver_layer M5
 set grid_pin_layer M6
 
 # Outline
-set core_height 150.0
+set core_height 140.0
 set core_margin 1.08
 set target_utilization 0.62
-set growth 0.15
+set growth 0.28
 
 # Macro stacks
 set rf_master fakeregfile_64x64
@@ -26,7 +26,7 @@ set eco_band_half_height 3.5
 set eco_band_density 50
 
 # Placement
-set place_density 0.66
+set place_density 0.62
 
 # Scan chains by clock domain: clock port, first and last chain index
 set scan_domains {{clk_core 0 7}}
@@ -43,4 +43,4 @@ set macro_hold_margin 20
 set slvt_limit_pct 25
 
 # Routing
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}

@@ -19,6 +19,7 @@ puts "views: $level at $corner from $view_stage"
 
 # Drop the driving cells, which would count into every arc of the view
 set final_dir $build_dir/final
+file mkdir $final_dir
 set source [open $::env(FLOW_SDC)]
 set views_sdc [open $final_dir/views_$corner.sdc w]
 foreach line [split [read $source] \n] {

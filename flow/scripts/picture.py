@@ -35,10 +35,8 @@ def main():
     lines = [f"read_lef {path}" for path in lef_files(args.platform, args.level, args.def_path)]
     lines += [
         f"read_def {args.def_path}",
-        "gui::set_display_controls {Nets/Power} visible false",
-        "gui::set_display_controls {Nets/Ground} visible false",
-        "gui::set_display_controls {Misc/Instances/Pins} visible true",
-        f"save_image -width {args.width} {args.out}",
+        f"save_image -width {args.width} -display_option {{{{Nets/Power}} false}} "
+        f"-display_option {{{{Nets/Ground}} false}} {args.out}",
     ]
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:

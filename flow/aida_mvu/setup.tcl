@@ -1,0 +1,39 @@
+# Top-level settings
+
+# Layers: signals up to M7, grid on M8 and M9
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pass_pin_layer M7
+
+# Outline from the partitions' abstracts, on the site grid
+set west_strip 11.988
+set channel 12.0
+set lane_gap 3.996
+set mirrored_lanes {1 3}
+set core_margin 0.0
+set macro_halo 0.54
+set macro_clock_pins {}
+
+# Placement
+set place_density 0.62
+
+# Scan chains by clock domain: clock port, first and last chain index.
+# The reset synchronizers stay out of the chains.
+set scan_domains {{clk_core 48 57} {clk_pass 58 62} {clk_fab 63 63}}
+set scan_skip_patterns {*_reset_sync.*}
+set sync_first_pattern {*_sync.stage1_q*}
+
+# Power grid
+set grid_script $flow_root/flow/aida_mvu/grid.tcl
+set grid_pin_layer M9
+
+# Repair
+set setup_margin 10
+set hold_margin 5
+set macro_hold_margin 0
+set slvt_limit_pct 25
+
+# Routing
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
