@@ -28,7 +28,7 @@ $(LINT_CELLS):
 	printf 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' > $@
 
 define lint_rtl
-	$(GATESYN) lint --rules chip --top $(1) --empty-blackboxes --ours $(LINT_CELLS) \
+	$(GATESYN) lint --rules chip --portable --top $(1) --empty-blackboxes --ours $(LINT_CELLS) \
 	  --ours rtl/models/fakeregfile_64x64.sv --ours rtl/models/fakeram_256x64.sv --threads $(TOOL_THREADS) $(2)
 endef
 
