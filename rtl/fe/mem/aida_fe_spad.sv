@@ -70,20 +70,26 @@ module aida_fe_spad (
   logic [1:0]  axi_pair_late_q;
 
   logic [7:0]  avail;
+  logic [7:0]  scalar_blocked;
+  logic [3:0]  axi_wait_q;
+  logic [3:0]  lsu_wait_q;
+  logic        lsu_waiting;
   logic        load_ok;
   logic [7:0]  load_take;
   logic [7:0]  store_full;
   logic [7:0]  store_take;
   logic [7:0]  lsu_reserved;
   logic        favor_axi_q;
+  logic        favor_axi;
 
-  // Scalar request
+  // Scalar request, held off the banks of a row or beat that has waited 8 cycles
   assign scalar_bank = dm_addr[5:3];
-  assign dm_gnt = dm_valid && !rmw_q[scalar_bank];
+  assign scalar_blocked = (axi_wait_q[3] ? axi_reserved : 8'h00) | (lsu_wait_q[3] ? lsu_reserved : 8'h00);
+  assign dm_gnt = dm_valid && !rmw_q[scalar_bank] && !scalar_blocked[scalar_bank];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      scalar_hit[b] = dm_valid && scalar_bank == 3'(b);
+      scalar_hit[b] = dm_valid && scalar_bank == 3'(b) && !scalar_blocked[b];
     end
   end
 
@@ -123,9 +129,18 @@ module aida_fe_spad (
   assign axi_reserved = axi_valid ? axi_need : 8'h00;
   assign lsu_reserved = load_valid ? load_banks : store_valid;
 
-  // The favored side keeps its banks even while it waits, which bounds the other's wait
+  // The favored side keeps its banks even while it waits, which bounds the other's wait.
+  // A side that has waited 8 cycles takes the favor unless the other has too.
   always_comb begin
-    if (favor_axi_q) begin
+    if (axi_wait_q[3] != lsu_wait_q[3]) begin
+      favor_axi = axi_wait_q[3];
+    end else begin
+      favor_axi = favor_axi_q;
+    end
+  end
+
+  always_comb begin
+    if (favor_axi) begin
       axi_gnt = axi_ok;
       load_gnt = load_ok && (load_banks & axi_reserved) == 8'h00;
       store_take = store_valid & avail & ~axi_reserved;
@@ -140,12 +155,33 @@ module aida_fe_spad (
   assign load_take = load_gnt ? load_banks : 8'h00;
   assign store_gnt = store_take;
 
+  // Age the waiting strided and AXI4 requests
+  assign lsu_waiting = (load_valid && !load_gnt) || (store_valid & ~store_take) != 8'h00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wait_q <= 4'd0;
+      lsu_wait_q <= 4'd0;
+    end else begin
+      if (axi_valid && !axi_gnt) begin
+        axi_wait_q <= axi_wait_q + 4'(!axi_wait_q[3]);
+      end else begin
+        axi_wait_q <= 4'd0;
+      end
+      if (lsu_waiting) begin
+        lsu_wait_q <= lsu_wait_q + 4'(!lsu_wait_q[3]);
+      end else begin
+        lsu_wait_q <= 4'd0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       favor_axi_q <= 1'b0;
-    end else if (favor_axi_q && axi_gnt) begin
+    end else if (favor_axi && axi_gnt) begin
       favor_axi_q <= 1'b0;
-    end else if (!favor_axi_q && (load_gnt || store_take != 8'h00)) begin
+    end else if (!favor_axi && (load_gnt || store_take != 8'h00)) begin
       favor_axi_q <= 1'b1;
     end
   end
