@@ -55,7 +55,8 @@ if {[llength $imem] != 4 || [llength $spad] != 8} {
   error "floorplan: found [llength $imem] instruction SRAMs and [llength $spad] scratchpad banks"
 }
 
-# Stand them in back-to-back pairs, two high against the north edge, pins facing the logic
+# Stand them in back-to-back pairs against the north edge, pins facing the logic on both sides.
+# The instruction SRAM pairs go west to east from the west edge, the scratchpad pairs east to west from the east edge.
 set master [[ord::get_db] findMaster $ram_master]
 set ram_width [expr {[$master getWidth] / double($dbu)}]
 set ram_height [expr {[$master getHeight] / double($dbu)}]
@@ -65,18 +66,17 @@ set core_top [expr {$core_margin + $core_height}]
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
-set imem_x [snap_down [expr {$core_left + $ram_west_logic}] $site_width]
-set spad_x1 [snap_down [expr {$core_right - $ram_east_logic - 2 * $ram_width}] $site_width]
-set spad_x0 [snap_down [expr {$spad_x1 - $ram_column_gap - 2 * $ram_width}] $site_width]
-set columns [list $imem_x [lrange $imem 0 3] $spad_x0 [lrange $spad 0 3] $spad_x1 [lrange $spad 4 7]]
-foreach {x names} $columns {
-  foreach {name} $names slot {0 1 2 3} {
-    set column [expr {$slot % 2}]
-    set row [expr {$slot / 2}]
-    set y [expr {$core_top - (2 - $row) * $ram_height}]
-    set orient [expr {$column ? "MY" : "R0"}]
-    place_macro -macro_name $name -location [list [expr {$x + $column * $ram_width}] $y] -orientation $orient -exact
-  }
+set pair_width [expr {2 * $ram_width}]
+set y [expr {$core_top - $ram_height}]
+foreach {first second} $imem index {0 1} {
+  set x [snap_down [expr {$core_left + $ram_west_logic + $index * ($pair_width + $imem_pair_gap)}] $site_width]
+  place_macro -macro_name $first -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name $second -location [list [expr {$x + $ram_width}] $y] -orientation MY -exact
+}
+foreach {first second} $spad index {3 2 1 0} {
+  set x [snap_down [expr {$core_right - $ram_east_logic - $pair_width - $index * ($pair_width + $spad_pair_gap)}] $site_width]
+  place_macro -macro_name $first -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name $second -location [list [expr {$x + $ram_width}] $y] -orientation MY -exact
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

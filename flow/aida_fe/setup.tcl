@@ -19,9 +19,10 @@ set mirrored_lanes {1 3}
 set ram_master fakeram_256x64
 set imem_regexp {u_imem\.i(\d+)\.}
 set spad_regexp {u_spad\.b(\d+)\.}
-set ram_west_logic 24.0
-set ram_east_logic 20.0
-set ram_column_gap 24.0
+set ram_west_logic 20.0
+set ram_east_logic 16.0
+set imem_pair_gap 20.0
+set spad_pair_gap 18.0
 set macro_halo 1.08
 set macro_clock_pins {clk}
 

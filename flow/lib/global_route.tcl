@@ -20,8 +20,12 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion.rpt
+global_route -end_incremental
 check_placement
+
+# Route again from scratch, so that the log ends with one congestion table for the repaired netlist
+file delete -force $report_dir/6_grt_congestion.rpt
+global_route -congestion_report_file $report_dir/6_grt_congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
 flow_report 6_grt

@@ -1,0 +1,355 @@
+Floorplan
+=========
+
+Aida-MVU is laid out at three levels. The lane (``aida_lane``) and the front
+end (``aida_fe``) are hardened partitions, and the top (``aida_mvu``) places
+them as hard macros from their abstracts, with its own logic in a west strip
+and in the channel between the front end and the lanes.
+
+.. code-block:: text
+
+               north: pass_in, clk_pass (M7, over the front end)
+   +-------+--------------------------------------------------+
+   | west  | aida_fe: I-SRAM pair column and core (west),     |
+   | strip | scratchpad pair columns and LSU (east)           |
+   |       +--------------------------------------------------+
+   |       | channel: pass-through flops, reduction tree,     |
+   |       | accumulators                                     |
+   |       +-----------+-+-----------+-+-----------+-+--------+
+   |       | u_lane0   | | u_lane1   | | u_lane2   | | u_lane3|
+   |       | R0        | | MY        | | R0        | | MY     |
+   +-------+-----------+-+-----------+-+-----------+-+--------+
+               south: pass_out (M7, over the lanes)
+
+The scripts that build it are in ``flow/``: one folder a level with its
+settings (``setup.tcl``), floorplan, clock tree and ECO scripts, and the
+shared stages in ``flow/lib``. Every macro, partition and port group is
+found by query (master name and instance name pattern), so the scripts
+follow the netlist.
+
+Sizing
+------
+
+Every partition is sized from its synthesized netlist for 62% utilization on
+the routed partition, counted as standard cells, taps and macros over the
+core. The floorplan stage sums the cell area with every flop counted at the
+area of its scan twin, scales it by the growth from scan netlist to routed
+layout, adds the macros and divides by 0.62:
+
+.. math::
+
+   A_{core} = \frac{1.28\,A_{cells,scan} + A_{macros}}{0.62}
+
+The growth of 28% was measured on the first lane taken through global route
+(4,048 um2 of cells with scan became 5,178 um2 after the clock tree, hold
+buffers and repair), so the first lane outline, sized with 15%, came out at
+66% and was widened.
+
+The die follows from the partitions. With lane die width :math:`w`, lane die
+height :math:`h`, front-end die height :math:`h_F`, a 12 um west strip,
+4 um gaps and a 12 um channel:
+
+.. math::
+
+   W = 12 + 4w + 3 \cdot 4, \qquad H = h + 12 + h_F
+
+The front end spans exactly the four lanes, so its width is :math:`W - 12`
+and its height is its core area over that width. The lane height is the one
+free choice. The register-file stacks need 112 um, so it must be at least
+125 um with the control band. It is set to 140 um because that gives the
+required aspect of about 1.4 with the areas that synthesis gives:
+
+.. list-table:: Outline at the current netlists
+   :header-rows: 1
+
+   * - Level
+     - Cells with scan (um2)
+     - Macros (um2)
+     - Core (um)
+     - Die (um)
+   * - aida_lane
+     - 4,111
+     - 1,873
+     - 82.242 x 140.130
+     - 84.402 x 142.290
+   * - aida_fe
+     - 10,511
+     - 8,427
+     - 347.436 x 101.790
+     - 349.596 x 103.950
+   * - aida_mvu
+     - 1,990 (own)
+     - partitions
+     - 361.584 x 258.120
+     - 361.584 x 258.120
+
+The top die is 361.6 x 258.1 um, an aspect of 1.40. The specification's
+floorplan estimate of 344 x 243 um assumed a front-end core of 27,000 um2,
+and the netlist needs 35,300.
+The partitions have a core margin of 1.08 um (four rows) on every side. All
+x positions at the top are on the 0.054 um site grid, which is why the west
+strip is 11.988 um and the lane gap 3.996 um. The front end stands at the
+first row boundary at or below lane height plus 12 um, which makes the
+channel 11.88 um.
+
+The figures in this section are printed by the floorplan stage
+(``outline:`` lines in ``build/LEVEL/logs/1_floorplan.log``) and move with
+the netlists.
+
+Lane
+----
+
+The eight ``fakeregfile_64x64`` macros (8.36 x 28 um, all pins on one
+vertical M4 edge) stand in two abutted stacks of four against the south
+edge. Copy 0 stands at the west edge of the core and copy 1 at the east
+edge, each with its pin edge towards the centre. Bank 0 is at the top of
+the stack, so that the bank nearest the ports is the first row group.
+
+.. list-table:: Lane macros
+   :header-rows: 1
+
+   * - Instance
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``u_bank{b}.u_copy0``
+     - 1.080
+     - 1.08 + (3 - b) x 28
+     - MY
+   * - ``u_bank{b}.u_copy1``
+     - core right - 8.36
+     - 1.08 + (3 - b) x 28
+     - R0
+
+Row slot b's datapath sits between the two macros of bank b. The placer is
+left free and the placement is checked: in the first placements the cells
+of each ``g_slot[b]`` lay at the height of their bank. The 28 um above the
+stacks holds the operation decode, the load and accumulator row registers
+and the port flops.
+
+Every port is on the north edge, on M5, in groups from west to east. Each
+group takes a share of the edge in proportion to its pin count, with its
+bits in order.
+
+.. list-table:: Lane port groups, west to east
+   :header-rows: 1
+
+   * - Group
+     - Ports
+   * - operations
+     - ``op_*``
+   * - load rows
+     - ``ld_*``
+   * - store rows
+     - ``st_*``
+   * - clock, reset and scan
+     - ``clk_core``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - accumulator rows
+     - ``acc_*``
+   * - partial sums
+     - ``psum_*``
+
+The partial sums end at the east edge, so in the mirrored lanes 1 and 3
+they end at the west edge, next to the partner lane that they are first
+added to. The core is widened where the edge would hold fewer than one pin
+every two M5 tracks.
+
+For the row-mask change, a band 7 um tall across the datapath at the height
+of each bank's write-enable pin gets a placement density limit of 50%. The
+global placer honours it. Legalization treats a partial blockage as a full
+one, so the bands are removed after global placement and their fill is
+reported in ``3_place_bands.rpt`` (about 30% in the first placements).
+
+Front end
+---------
+
+The twelve ``fakeram_256x64`` macros (16.72 x 42 um, pins on one vertical
+M4 edge) stand in back-to-back pairs, two pairs high against the north edge,
+so that every pin edge faces logic. The instruction SRAM
+(``u_imem.i0`` to ``i3``) forms one column in the west, 24 um from the core
+edge, with the AXI4 slave and the core beside it. The scratchpad banks
+(``u_spad.b0`` to ``b7``) form two columns in the east, 24 um apart and
+20 um from the east core edge, with the load/store unit around them. In a
+pair the west macro is R0 (pins west) and the east macro MY (pins east).
+
+.. list-table:: Front-end SRAM columns
+   :header-rows: 1
+
+   * - Column
+     - x of the west macro
+     - Macros (south row, then north row)
+   * - instruction SRAM
+     - core left + 24
+     - i0, i1, then i2, i3
+   * - scratchpad, west
+     - east column - 24 - 2 x 16.72
+     - b0, b1, then b2, b3
+   * - scratchpad, east
+     - core right - 20 - 2 x 16.72
+     - b4, b5, then b6, b7
+
+Each lane's ``op_``, ``ld_`` and ``st_`` bits stand on the south edge
+exactly above that lane's own pin, read from the lane's floorplan, with the
+x mirrored for lanes 1 and 3. The wires across the channel are then straight
+M5 runs. Control and status (``ctl_``, ``sts_``) use the free part of the
+south edge over lane 0, and the accumulator commands (``accc_``) the free
+part over lane 1, towards the centre of the channel. AXI4, the clock, the
+reset and scan are on the west edge, on M4.
+
+Top
+---
+
+.. list-table:: Partition placement
+   :header-rows: 1
+
+   * - Instance
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``u_fe``
+     - 11.988
+     - 154.170
+     - R0
+   * - ``u_lane0``
+     - 11.988
+     - 0
+     - R0
+   * - ``u_lane1``
+     - 100.386
+     - 0
+     - MY
+   * - ``u_lane2``
+     - 188.784
+     - 0
+     - R0
+   * - ``u_lane3``
+     - 277.182
+     - 0
+     - MY
+
+Each pass-through bit has its ``pass_in`` pin on the north edge and its
+``pass_out`` pin on the south edge at the same x, on M7, spread evenly over
+the M7 tracks from the west strip to the east edge and clear of the M7
+straps. Since the partitions use M1 to M6, each bit runs straight down over
+the front end to its three flops in the channel, and on over a lane. The
+pass-through clock and reset enter on the north edge above the west strip.
+AXI4 enters on the west edge at the front end's height, and the AHB-Lite
+slave, the interrupt, the other clocks and resets and scan below it, next
+to the CSR block and the reset synchronizers in the west strip.
+
+Power grid
+----------
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Partitions
+     - Top
+   * - M1, M2
+     - rails on every row
+     - rails on the strip and channel rows
+   * - M4
+     - macro rails, joined to M5
+     - (inside the partitions)
+   * - M5
+     - 0.12 um straps, 4.32 um pitch
+     - the same, outside the partitions
+   * - M6
+     - 0.288 um straps, 4.32 um pitch, block pins
+     - the same, outside the partitions
+   * - M7
+     - not used
+     - 0.544 um straps, 10.8 um pitch, joined to the partitions' M6 pins
+   * - M8, M9
+     - not used
+     - 1.6 um straps, 8 um pitch, M9 as the pins
+
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+0.114 um, because the default via arrays break the kit's via spacing rules.
+The static drop limit of 3% is shared as 0.5% in each partition and 2.5% at
+the top.
+
+Scan chains
+-----------
+
+Flops are swapped for ``SDFH`` scan flops after the floorplan, keeping name,
+place and nets. ``SDFHx1`` has only a QN output, so every chain inverts at
+each flop. After global placement the flops of each clock domain are
+stitched by location: they are sorted by x into one strip a chain, and each
+chain runs down the west half of its strip and back up the east half, so
+that both ends lie near the scan ports. The first stage of a synchronizer
+(``*_sync.stage1_q``) is followed directly by its second stage, so that no
+chain ends on a first stage, and the reset synchronizers stay out of the
+chains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Domain
+     - Chains
+   * - aida_lane
+     - clk_core
+     - scan_in/out[7:0]
+   * - aida_fe
+     - clk_core
+     - scan_in/out[15:0]
+   * - aida_mvu
+     - clk_core
+     - scan_in/out[57:48]
+   * - aida_mvu
+     - clk_pass
+     - scan_in/out[62:58]
+   * - aida_mvu
+     - clk_fab
+     - scan_in/out[63]
+
+Clock tree
+----------
+
+The tree is built from ``BUFx12_ASAP7_75t_L`` with its wires estimated on M5
+and a skew limit of 25 ps. The SRAM clock pins load about 25 fF each, so
+they are taken off their nets before the tree is built and fed afterwards by
+a buffer of their own, taken off the tree two levels above the nearest
+register leaf. The SRAMs then arrive with the registers instead of ahead of
+them, which saves hold buffers on their inputs. For hold repair the SRAM
+clock pins get 20 ps of extra hold uncertainty, because their models are
+typical only.
+
+Layout stages
+-------------
+
+``make layout-LEVEL`` runs a level to its GDS, views and picture;
+``make layout-LEVEL-place`` and ``make layout-LEVEL-route`` stop after
+placement and global route. Each stage saves a database and a DEF in
+``build/LEVEL/layout``, and reruns only when the content of its inputs
+changes. The partition views that the top reads come from the final stage
+unless ``LAYOUT_VIEW_STAGE`` names an earlier one.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Contents
+   * - 1_floorplan
+     - outline, macros, pins, taps, power grid
+   * - 2_scan
+     - scan flop swap
+   * - 3_place
+     - global placement, scan stitch, design repair, legalization
+   * - 4_cts
+     - clock tree, SRAM clock feed
+   * - 5_repair
+     - setup and hold repair, SLVT allowed and held to 25% of the cells
+   * - 6_grt
+     - global route, repair on routed estimates, final global route
+   * - 7_drt
+     - detailed route
+   * - 8_final
+     - fill, DEF, netlist, SPEF, extracted timing
+
+Reports for each stage are in ``build/LEVEL/reports``, and
+``summary.txt`` there gives size, utilization, setup at SS, hold at FF and
+the router's overflow. The tools that run each stage are listed in
+``tools/README.rst``.
