@@ -70,7 +70,7 @@ module aida_fe_spad (
   logic [1:0]  axi_pair_late_q;
 
   logic [7:0]  avail;
-  logic [7:0]  scalar_blocked;
+  logic [7:0]  scalar_blocked_q;
   logic [3:0]  axi_wait_q;
   logic [3:0]  lsu_wait_q;
   logic        lsu_waiting;
@@ -84,12 +84,11 @@ module aida_fe_spad (
 
   // Scalar request, held off the banks of a row or beat that has waited 8 cycles
   assign scalar_bank = dm_addr[5:3];
-  assign scalar_blocked = (axi_wait_q[3] ? axi_reserved : 8'h00) | (lsu_wait_q[3] ? lsu_reserved : 8'h00);
-  assign dm_gnt = dm_valid && !rmw_q[scalar_bank] && !scalar_blocked[scalar_bank];
+  assign dm_gnt = dm_valid && !rmw_q[scalar_bank] && !scalar_blocked_q[scalar_bank];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      scalar_hit[b] = dm_valid && scalar_bank == 3'(b) && !scalar_blocked[b];
+      scalar_hit[b] = dm_valid && scalar_bank == 3'(b) && !scalar_blocked_q[b];
     end
   end
 
@@ -158,11 +157,15 @@ module aida_fe_spad (
   // Age the waiting strided and AXI4 requests
   assign lsu_waiting = (load_valid && !load_gnt) || (store_valid & ~store_take) != 8'h00;
 
+  // The blocked banks are registered to keep the grant logic off the scalar grant, so they follow the request by a cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_wait_q <= 4'd0;
       lsu_wait_q <= 4'd0;
+      scalar_blocked_q <= 8'h00;
     end else begin
+      scalar_blocked_q <= (axi_wait_q >= 4'd7 && axi_valid && !axi_gnt ? axi_need : 8'h00)
+                          | (lsu_wait_q >= 4'd7 && lsu_waiting ? lsu_reserved : 8'h00);
       if (axi_valid && !axi_gnt) begin
         axi_wait_q <= axi_wait_q + 4'(!axi_wait_q[3]);
       end else begin
