@@ -111,4 +111,4 @@ signoff: final
 	$(MAKE) signoff-aida_mvu
 
 # What CI runs on every landing
-ci: lint bench synth route early check-floorplan
+ci: lint bench synth equiv route early check-floorplan
