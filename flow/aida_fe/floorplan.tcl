@@ -67,7 +67,8 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 set pair_width [expr {2 * $ram_width}]
-set y [expr {$core_top - $ram_height}]
+# Keep the macros on the M4 track grid, where their pins are
+set y [snap_down [expr {$core_top - $ram_height}] 0.048]
 foreach {first second} $imem index {0 1} {
   set x [snap_down [expr {$core_left + $ram_west_logic + $index * ($pair_width + $imem_pair_gap)}] $site_width]
   place_macro -macro_name $first -location [list $x $y] -orientation R0 -exact

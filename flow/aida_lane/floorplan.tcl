@@ -48,9 +48,13 @@ set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
-set stack_bottom $core_margin
+
+# Keep every macro on the M4 track grid, where its pins are, so the stack steps by 28.032 um
+set pin_pitch 0.048
+set stack_bottom [flow_snap $core_margin $pin_pitch]
+set stack_pitch [flow_snap $macro_height $pin_pitch]
 foreach bank [lsort -integer [dict keys $rf_macros]] {
-  set y [expr {$stack_bottom + ($rf_banks - 1 - $bank) * $macro_height}]
+  set y [expr {$stack_bottom + ($rf_banks - 1 - $bank) * $stack_pitch}]
   dict set bank_y $bank $y
   place_macro -macro_name [dict get $rf_macros $bank 0] -location [list $core_left $y] -orientation MY -exact
   place_macro -macro_name [dict get $rf_macros $bank 1] -location [list [expr {$core_right - $macro_width}] $y] -orientation R0 -exact
