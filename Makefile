@@ -90,10 +90,13 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 lint: $(addprefix lint-,$(LEVELS))
-bench: $(addprefix bench-,$(LEVELS))
 synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
+
+# The bench compiles once per level, so the levels run side by side
+bench:
+	$(MAKE) -j 3 --output-sync=target $(addprefix bench-,$(LEVELS))
 
 # Layout stages at every level
 place: $(addprefix place-,$(LEVELS))
