@@ -22,7 +22,7 @@ clocks_aida_mvu := clk_core clk_fab clk_pass
 -include tools/pnr.mk
 -include flow/layout.mk
 
-.PHONY: help model cases lint bench synth equiv early check-floorplan signoff ci place route final FORCE
+.PHONY: help model cases lint bench synth equiv early power-sources check-floorplan signoff ci place route final FORCE
 FORCE:
 
 help:
@@ -106,6 +106,14 @@ final: $(addprefix final-,$(LEVELS))
 # Placed design and flow settings against the floorplan and scan targets
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py
+
+# Bump feed points on the top's M9 straps, from its final DEF or else its floorplan
+.PHONY: power-sources
+power-sources:
+	$(PYTHON) scripts/power_sources.py --out signoff/aida_mvu_power.toml \
+	  --def $(firstword $(wildcard build/aida_mvu/final/aida_mvu.def) build/aida_mvu/layout/1_floorplan.def)
+
+signoff-aida_mvu: power-sources
 
 # Every level in order, each partition before the top
 signoff: final

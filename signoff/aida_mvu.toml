@@ -1,5 +1,5 @@
 # Top-level sign-off
-include = "signoff/aida_mvu.limits.toml"
+include = ["signoff/aida_mvu.limits.toml", "signoff/aida_mvu_power.toml"]
 design = "designs/aida_mvu.json"
 patience = 3
 
