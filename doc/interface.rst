@@ -135,7 +135,7 @@ into the SRAM. Responses are OKAY or DECERR, and the response ID is the
 burst's ID. Exclusive access is not supported.
 
 While the core reset is asserted, every AXI4 ready and valid output is low. A
-burst in progress when the core reset asserts is abandoned: the slave sends
+burst in progress when the core reset asserts is abandoned. The slave sends
 no further beats or responses, and write data already accepted may or may not
 reach the SRAM. The master must end its own transfers at that reset too. A
 master may present a transfer in the first cycle after the core reset

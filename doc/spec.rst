@@ -296,8 +296,8 @@ msra     arithmetic right shift by x[rs2] mod element width
 mdot     acc[r] = acc[r] + sum over j of ms1[r][j] * ms2[vrow][j], signed products,
          sum modulo 2^32
 maccz    acc[0..7] = 0
-maccmv   md[row] = {acc[7], ..., acc[0]}, acc[i] at bits 32i+31 to 32i; other rows
-         of md are kept
+maccmv   md[row] = {acc[7], ..., acc[0]}, acc[i] at bits 32i+31 to 32i, and the other
+         rows of md are kept
 =======  =============================================================================
 
 Row mask
@@ -433,22 +433,24 @@ Outline
 ~~~~~~~
 
 Each partition is sized for 62% utilization, measured on the routed partition
-as cells, taps and macros over the core area. The core areas A_L (lane) and
-A_F (front end) come from the synthesized area with scan flops, plus hold
-buffers on the macro inputs and 15% growth through placement, clock tree and
-repair. With the lane height h, the outline is
+as cells, taps and macros over the core area. The core area is the
+synthesized cell area, with every flop counted at the area of its scan twin,
+times the growth through placement, clock tree, hold buffers and repair, plus
+the macros, all divided by 0.62. The growth was planned at 15% and measured at
+28% on the first routed lane, which is the figure now used. With lane die
+width w, lane height h and front-end height H_F, all in um, the die is
 
 .. code-block:: text
 
-   W = 12 + 4 A_L / h + 3 x 4        die width, um
-   H_F = A_F / (W - 12)              front-end height, um
-   H = H_F + 12 + h                  die height, um
+   W = 12 + 4 w + 3 x 4
+   H = h + 12 + H_F
 
-The lane height must be at least 125 um to hold a stack of four 28 um
-register-file macros with the macro halo and the port rows. With the
-estimates A_L = 12,000 um2, A_F = 27,000 um2 and h = 150 um, the die is about
-344 x 243 um, which is 1.42 times wider than tall. The outline is fixed at RTL
-freeze from a placed trial with scan, not from synthesis.
+The front end spans the four lanes, so H_F is its core area over W - 12. The
+lane height is the one free choice. It must be at least 125 um to hold a
+stack of four 28 um register-file macros with the control band, and 140 um
+gives the required aspect of about 1.4 with the synthesized areas. The
+Floorplan document (section Sizing) lists the current outline, about 362 x
+258 um, which is fixed at RTL freeze from a placed trial with scan.
 
 Macros
 ~~~~~~
@@ -511,17 +513,11 @@ shift       10 ns         300 ps               8 ps
 ==========  ============  ===================  ================
 
 Every partition port is a flop output or feeds a flop, with at most buffering
-between, so the boundary budgets are simple.
-
-=====================  ===============  =====================================
-Path                   External delay   Left inside the block
-=====================  ===============  =====================================
-AXI4 in and out        410 ps           472 ps (first flop at the port)
-AHB-Lite in and out    1.0 ns           1.43 ns
-pass_in, pass_out      500 ps           470 ps
-irq                    360 ps           522 ps from its flop
-Lane channel ports     582 ps           300 ps
-=====================  ===============  =====================================
+between, so each boundary budget follows from one register-to-register path.
+A channel crossing between two levels is one cycle, of which each end keeps
+300 ps. The Port budgets document derives the external delay of every port
+group at every level from this rule and from the top-level port delays of the
+requirements (AXI4 410 ps, AHB-Lite 1.0 ns, pass-through 500 ps, irq 360 ps).
 
 The known long paths are the macro read (218 ps before derate) into operand
 flops placed at the pin edge, the 16x16 multiply (two stages), the row rotator
@@ -578,8 +574,8 @@ NAME.expect.hex             2048 lines, final scratchpad words in the base
                             revision
 NAME.expect_rowmask.hex     final scratchpad words in the row-mask revision,
                             written only when they differ from the base
-NAME.info                   one-line summary: threads, instructions per
-                            thread, halt causes, matrix operation counts
+NAME.info                   one-line summary of the threads, instructions
+                            per thread, halt causes and matrix operation counts
 ==========================  =================================================
 
 Every generated file starts with a ``//`` line that names the generator, which
