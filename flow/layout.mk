@@ -39,10 +39,10 @@ layout_inputs_view = flow/lib/views.tcl
 layout_scripts = $(wildcard flow/lib/common.tcl flow/$(1)/setup.tcl $(FLOW_HOOKS) $(layout_inputs_$(2)))
 
 # The front end aligns its lane ports with the lane's own pins
-layout_views_aida_fe = $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.def
+layout_views_aida_fe = $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.ports
 
-$(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.def: $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.odb
-	@test -f $@
+$(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.ports: $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.odb FORCE
+	@$(PYTHON) flow/scripts/lane_ports.py --def $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.def --out $@
 
 # Partition views that the top floorplan reads
 layout_views_aida_mvu = $(foreach block,aida_lane aida_fe,$(LAYOUT_BUILD)/$(block)/final/$(block).lef \

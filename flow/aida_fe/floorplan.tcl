@@ -6,19 +6,21 @@ set site_width 0.054
 set row_height 0.27
 
 # Read the lane's outline and north-edge pins from its floorplan
-set lane_def [file dirname $build_dir]/aida_lane/layout/1_floorplan.def
-set file [open $lane_def]
-set text [read $file]
-close $file
-regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> lane_width lane_height
-set lane_dbu 1000.0
-regexp {UNITS DISTANCE MICRONS (\d+)} $text -> lane_dbu
-set lane_width [expr {$lane_width / double($lane_dbu)}]
+set lane_file [file dirname $build_dir]/aida_lane/layout/1_floorplan.ports
+set file [open $lane_file]
 set lane_pins [dict create]
-foreach {all name x} [regexp -all -inline {\- (\S+) \+ NET [^;]*?\+ PLACED \( (-?\d+) -?\d+ \)} $text] {
-  dict set lane_pins $name [expr {$x / double($lane_dbu)}]
+foreach line [split [read $file] \n] {
+  switch -- [lindex $line 0] {
+    die {
+      set lane_width [lindex $line 1]
+    }
+    pin {
+      dict set lane_pins [lindex $line 1] [lindex $line 2]
+    }
+  }
 }
-puts "floorplan: lane $lane_width um wide with [dict size $lane_pins] pins, from $lane_def"
+close $file
+puts "floorplan: lane $lane_width um wide with [dict size $lane_pins] pins, from $lane_file"
 
 # Span the lanes and size the height from the netlist
 set die_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_gap}]

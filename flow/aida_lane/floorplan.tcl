@@ -49,10 +49,11 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 
-# Keep every macro on the M4 track grid, where its pins are, so the stack steps by 28.032 um
+# Keep every macro on the M4 track grid, where its pins are. The stack steps by 28.08 um, because the
+# macros' full-height M4 obstructions need 0.04 um end to end and 28 um is no whole number of tracks.
 set pin_pitch 0.048
 set stack_bottom [flow_snap $core_margin $pin_pitch]
-set stack_pitch [flow_snap $macro_height $pin_pitch]
+set stack_pitch [flow_snap [expr {$macro_height + 0.04}] $pin_pitch]
 foreach bank [lsort -integer [dict keys $rf_macros]] {
   set y [expr {$stack_bottom + ($rf_banks - 1 - $bank) * $stack_pitch}]
   dict set bank_y $bank $y

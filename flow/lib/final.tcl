@@ -5,8 +5,9 @@ source $::env(FLOW_ROOT)/flow/lib/common.tcl
 flow_open 7_drt clocked
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Fill the rows after routing with fillers alone, since decaps there can break spacing to wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the rows after routing with fillers alone, since decaps there can break spacing to wires.
+# Each threshold flavour needs its own fillers to continue its implant.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 

@@ -25,7 +25,7 @@ check_placement
 
 # Route again from scratch, so that the log ends with one congestion table for the repaired netlist
 file delete -force $report_dir/6_grt_congestion.rpt
-global_route -congestion_report_file $report_dir/6_grt_congestion.rpt -allow_congestion
+global_route -congestion_report_file $report_dir/6_grt_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 flow_report 6_grt
