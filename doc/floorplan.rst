@@ -55,7 +55,7 @@ height :math:`h`, front-end die height :math:`h_F`, a 12 um west strip,
 
 The front end spans exactly the four lanes, so its width is :math:`W - 12`
 and its height is its core area over that width. The lane height is the one
-free choice. The register-file stacks need 112 um, so it must be at least
+free choice. The register-file stacks need 112.3 um, so it must be at least
 125 um with the control band. It is set to 140 um because that gives the
 required aspect of about 1.4 with the areas that synthesis gives:
 
@@ -100,8 +100,7 @@ Lane
 ----
 
 The eight ``fakeregfile_64x64`` macros (8.36 x 28 um, all pins on one
-vertical M4 edge) stand in two abutted stacks of four against the south
-edge. Copy 0 stands at the west edge of the core and copy 1 at the east
+vertical M4 edge) stand in two stacks of four against the south edge. Copy 0 stands at the west edge of the core and copy 1 at the east
 edge, each with its pin edge towards the centre. Bank 0 is at the top of
 the stack, so that the bank nearest the ports is the first row group.
 
@@ -114,12 +113,16 @@ the stack, so that the bank nearest the ports is the first row group.
      - Orientation
    * - ``u_bank{b}.u_copy0``
      - 1.080
-     - 1.08 + (3 - b) x 28
+     - 1.104 + (3 - b) x 28.08
      - MY
    * - ``u_bank{b}.u_copy1``
      - core right - 8.36
-     - 1.08 + (3 - b) x 28
+     - 1.104 + (3 - b) x 28.08
      - R0
+
+The stack steps by 28.08 um rather than 28 um. The pins must lie on the M4
+tracks (0.048 um pitch), which 28 um is not a whole number of, and the
+macros' full-height M4 obstructions need 0.04 um end to end.
 
 Row slot b's datapath sits between the two macros of bank b. The placer is
 left free and the placement is checked: in the first placements the cells
@@ -164,29 +167,32 @@ Front end
 ---------
 
 The twelve ``fakeram_256x64`` macros (16.72 x 42 um, pins on one vertical
-M4 edge) stand in back-to-back pairs, two pairs high against the north edge,
-so that every pin edge faces logic. The instruction SRAM
-(``u_imem.i0`` to ``i3``) forms one column in the west, 24 um from the core
-edge, with the AXI4 slave and the core beside it. The scratchpad banks
-(``u_spad.b0`` to ``b7``) form two columns in the east, 24 um apart and
-20 um from the east core edge, with the load/store unit around them. In a
-pair the west macro is R0 (pins west) and the east macro MY (pins east).
+M4 edge) stand in six back-to-back pairs in one row against the north edge,
+so that every pin edge faces logic. In a pair the west macro is R0 (pins
+west) and the east macro MY (pins east). The two instruction SRAM pairs
+(``u_imem.i0`` to ``i3``) stand in the west, with the AXI4 slave and the core
+beside them. The four scratchpad pairs (``u_spad.b0`` to ``b7``) stand in
+the east, 18 um apart, so that the load/store unit's bank wiring spreads
+over four gaps. A first floorplan with the scratchpad in two columns two
+macros high overflowed global routing by about 12,000 tracks between the
+columns. The 60 um below the row hold the rest of the logic and the lane
+port registers.
 
-.. list-table:: Front-end SRAM columns
+.. list-table:: Front-end SRAM pairs, west to east
    :header-rows: 1
 
-   * - Column
+   * - Pair
      - x of the west macro
-     - Macros (south row, then north row)
+     - Macros
    * - instruction SRAM
-     - core left + 24
-     - i0, i1, then i2, i3
-   * - scratchpad, west
-     - east column - 24 - 2 x 16.72
-     - b0, b1, then b2, b3
-   * - scratchpad, east
-     - core right - 20 - 2 x 16.72
-     - b4, b5, then b6, b7
+     - core left + 20, then + 53.44
+     - i0, i1 and i2, i3
+   * - scratchpad
+     - core right - 16 - 33.44 - n x 51.44, n = 3 to 0
+     - b0, b1 to b6, b7
+
+All macros stand on the M4 track grid (y a multiple of 0.048 um), where
+their pins are, so that the router finds an access point at every pin.
 
 Each lane's ``op_``, ``ld_`` and ``st_`` bits stand on the south edge
 exactly above that lane's own pin, read from the lane's floorplan, with the
