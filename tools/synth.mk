@@ -3,6 +3,7 @@
 GATESYN ?= gatesyn
 POPPY ?= poppy
 EQCHECK ?= eqcheck
+PYTHON ?= python3
 TOOL_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -39,8 +40,8 @@ endef
 
 # Equivalence of a netlist with the RTL: $(1) level, $(2) RTL files, $(3) black boxes, $(4) netlist, $(5) clocks.
 # eqcheck refuses paths through a symbolic link and inputs in its own folder, so it runs in the real build folder
-# with copies of its inputs one folder below.
-EQUIV_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) $(MACRO_LIBS)
+# with copies of its inputs one folder below. The scan outputs leave both sides, since stitching rewires them.
+EQUIV_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*) $(MACRO_LIBS)
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -48,10 +49,10 @@ space := $(empty) $(empty)
 define prove_equal
 	@echo "equiv: $(4) against the RTL of $(1)"
 	@rm -rf $(realpath build)/$(1)/equiv && mkdir -p $(realpath build)/$(1)/equiv/in
-	@cp $(4) $(realpath build)/$(1)/equiv/in/netlist.v
+	@$(PYTHON) scripts/netlist_without_ports.py $(4) build/$(1)/equiv/in/netlist.v --top $(1) --port scan_out
 	@cp -r build/$(1)/synth/stages $(realpath build)/$(1)/equiv/in/stages
 	@$(GATESYN) ref --top $(1) --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach lib,$(MACRO_LIBS),--lib $(lib)) $(foreach box,$(3),--blackbox $(box)) \
-	  --threads $(TOOL_THREADS) --findings build/$(1)/equiv/in/ref.found -o build/$(1)/equiv/in/ref.v $(2) \
+	  --remove-port scan_out --threads $(TOOL_THREADS) --findings build/$(1)/equiv/in/ref.found -o build/$(1)/equiv/in/ref.v $(2) \
 	  > build/$(1)/equiv/ref.log 2>&1 || { cat build/$(1)/equiv/ref.log; exit 1; }
 	@printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/netlist.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
