@@ -40,21 +40,22 @@ cases:
 
 # Per-level rules
 define level_rules
+files_$(1) := $$(call design_files,$(1))
 
 # Lint
 .PHONY: lint-$(1)
 lint-$(1): $$(LINT_CELLS)
 	@echo "lint: $(1)"
-	$$(call lint_rtl,$(1),$(call design_files,$(1)))
+	$$(call lint_rtl,$(1),$$(files_$(1)))
 
 # Synthesis, redone when the content of its inputs changes
 build/$(1)/synth/inputs.sha256: FORCE
 	@mkdir -p build/$(1)/synth
-	@$$(STAMP) $$@ $$(SYNTH_SCRIPT) flow/constraints/$(1).sdc designs/$(1).json $(call design_files,$(1))
+	@$$(STAMP) $$@ $$(SYNTH_SCRIPT) flow/constraints/$(1).sdc designs/$(1).json $$(files_$(1))
 
 build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
 	@echo "synth: $(1)"
-	$$(call synthesize,$(1),$(call design_files,$(1)),$$(blackboxes_$(1)))
+	$$(call synthesize,$(1),$$(files_$(1)),$$(blackboxes_$(1)))
 
 .PHONY: synth-$(1)
 synth-$(1): build/$(1)/synth/$(1).v
@@ -62,7 +63,7 @@ synth-$(1): build/$(1)/synth/$(1).v
 # Equivalence of the synthesized netlist, or another given as EQUIV_NETLIST, with the RTL
 .PHONY: equiv-$(1)
 equiv-$(1): build/$(1)/synth/$(1).v
-	$$(call prove_equal,$(1),$(call design_files,$(1)),$$(blackboxes_$(1)),$$(or $$(EQUIV_NETLIST),build/$(1)/synth/$(1).v),$$(clocks_$(1)))
+	$$(call prove_equal,$(1),$$(files_$(1)),$$(blackboxes_$(1)),$$(or $$(EQUIV_NETLIST),build/$(1)/synth/$(1).v),$$(clocks_$(1)))
 
 # Bench on the RTL
 .PHONY: bench-$(1)
