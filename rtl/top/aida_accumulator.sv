@@ -50,6 +50,7 @@ module aida_accumulator
 
   logic [ROW_VALUE_BITS-1:0] acc_q [THREADS];
   logic [31:0]               slot_current [ROWS_PER_CYCLE];
+  logic [31:0]               current_q [ROWS_PER_CYCLE];
   logic [31:0]               slot_total [ROWS_PER_CYCLE];
 
   logic       move_valid_q;
@@ -115,14 +116,16 @@ module aida_accumulator
     sum_group_q <= pair_group_q;
   end
 
-  // Read each slot's accumulator row and add its sum
+  // Read each slot's accumulator row beside the four-lane sum (E9).
+  // The row read here cannot be stale, because one thread's row group recurs at most every ROW_GROUPS cycles
+  // and its previous update lands at the edge before this read.
   always_comb begin
     for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
       slot_current[slot] = '0;
       for (int thread = 0; thread < THREADS; thread++) begin
         for (int group = 0; group < ROW_GROUPS; group++) begin
           if (group * ROWS_PER_CYCLE + slot < ROWS) begin
-            if (sum_thread_q == 2'(thread) && sum_group_q == GROUP_BITS'(group)) begin
+            if (pair_thread_q == 2'(thread) && pair_group_q == GROUP_BITS'(group)) begin
               slot_current[slot] = acc_q[thread][32*(group*ROWS_PER_CYCLE+slot) +: 32];
             end
           end
@@ -131,8 +134,14 @@ module aida_accumulator
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
+      current_q[slot] <= slot_current[slot];
+    end
+  end
+
   for (genvar slot = 0; slot < ROWS_PER_CYCLE; slot++) begin : g_total
-    assign slot_total[slot] = slot_current[slot] + sum_q[32*slot +: 32];
+    assign slot_total[slot] = current_q[slot] + sum_q[32*slot +: 32];
   end
 
   // Accumulators (E10), one clock gate per thread
@@ -225,6 +234,10 @@ module aida_accumulator
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       psum_valid[0] |-> psum_thread[2*lane +: 2] == psum_thread[1:0] && psum_row[3*lane +: 3] == psum_row[2:0]);
   end
+
+  // Row group of one thread never in two consecutive cycles, which the early accumulator read relies on
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pair_valid_q && sum_valid_q |-> pair_thread_q != sum_thread_q || pair_group_q != sum_group_q);
 
   // Accumulator updated exactly 3 edges after the lanes' psum_valid
   function automatic logic [31:0] row_addend(
