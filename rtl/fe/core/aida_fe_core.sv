@@ -219,6 +219,8 @@ module aida_fe_core
   logic        x_is_load_q;
   logic        x_is_store_q;
   logic        x_is_mul_q;
+  logic [31:0] x_mul_a_q;
+  logic [31:0] x_mul_b_q;
   logic        x_mul_signed_a_q;
   logic        x_mul_signed_b_q;
   logic        x_mul_high_q;
@@ -241,6 +243,14 @@ module aida_fe_core
       x_valid_q <= 1'b0;
     end else begin
       x_valid_q <= d_valid_q;
+    end
+  end
+
+  // Give the multiplier its own operand copies, which keeps its large fan-out off the ALU and branch paths
+  always_ff @(posedge clk_core) begin
+    if (d_is_mul) begin
+      x_mul_a_q <= d_rs1_value;
+      x_mul_b_q <= d_rs2_value;
     end
   end
 
@@ -369,8 +379,8 @@ module aida_fe_core
   aida_fe_mul u_mul (
     .clk_core(clk_core),
     .enable(x_valid_q && x_is_mul_q),
-    .operand_a(x_rs1_value_q),
-    .operand_b(x_rs2_value_q),
+    .operand_a(x_mul_a_q),
+    .operand_b(x_mul_b_q),
     .signed_a(x_mul_signed_a_q),
     .signed_b(x_mul_signed_b_q),
     .high(x_mul_high_q),

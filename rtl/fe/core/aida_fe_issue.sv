@@ -103,6 +103,8 @@ module aida_fe_issue
   logic [3:0]            head_valid;
   logic [3:0]            queue_empty;
   logic [3:0]            pop;
+  logic [3:0]            consumed_q;
+  logic [3:0]            head_live;
 
   logic [2:0]            raw_count_q [4][8];
   logic [7:0]            load_busy_q [4];
@@ -125,7 +127,10 @@ module aida_fe_issue
   logic [3:0]            head_writes;
   logic [3:0]            head_dot;
   logic [3:0]            strided_free;
-  logic [3:0]            lane_ready;
+  logic [3:0]            other_ready;
+  logic                  store_ready;
+  logic [1:0]            other_pick;
+  logic [ENTRY_BITS-1:0] other_entry;
   logic [3:0]            writer_blocked;
   logic [3:0]            excl_ready;
   logic [3:0]            clear_ready;
@@ -210,12 +215,24 @@ module aida_fe_issue
       .rst_n(rst_n),
       .push(push_select[t]),
       .push_data(push_entry),
-      .pop(pop[t]),
+      .pop(consumed_q[t]),
       .head(head[t]),
       .head_valid(head_valid[t]),
       .full(queue_full[t]),
       .empty(queue_empty[t])
     );
+  end
+
+  // Pop a queue in the cycle after its head fired, so that the late fire decision reaches no queue register.
+  // Lane operations issue at most every second cycle, so a consumed head costs them no issue slot.
+  assign head_live = head_valid & ~consumed_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      consumed_q <= 4'd0;
+    end else begin
+      consumed_q <= pop;
+    end
   end
 
   // Judge each thread's head
@@ -238,10 +255,10 @@ module aida_fe_issue
       head_dot[t] = head[t][F_CODE +: 4] == LOP_DOT;
       head_writes[t] = head[t][F_WRITES];
       strided_free[t] = !sc_busy_thread[t] && handshake_q[t] == 2'd0 && !(excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t));
-      writer_blocked[t] = head_valid[t] && head[t][F_LANE] && head_writes[t] && raw_ok[t];
-      excl_ready[t] = head_valid[t] && read_lock_q[t] == 4'd0
+      writer_blocked[t] = head_live[t] && head[t][F_LANE] && head_writes[t] && raw_ok[t];
+      excl_ready[t] = head_live[t] && read_lock_q[t] == 4'd0
                       && ((head[t][F_LOAD] && strided_free[t]) || (head[t][F_MOVE] && dot_count_q[t] == 4'd0));
-      clear_ready[t] = head_valid[t] && head[t][F_CLEAR] && dot_count_q[t] == 4'd0;
+      clear_ready[t] = head_live[t] && head[t][F_CLEAR] && dot_count_q[t] == 4'd0;
     end
   end
 
@@ -251,28 +268,32 @@ module aida_fe_issue
   // Choose the one store that may issue from flops alone, so that the strided port data settle early.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      store_candidate[t] = head_valid[t] && head[t][F_LANE] && head_store[t];
+      store_candidate[t] = head_live[t] && head[t][F_LANE] && head_store[t];
     end
   end
 
   assign store_thread = round_robin(store_candidate, lane_first_q);
   assign store_entry = head[store_thread];
 
-  // A store needs the strided unit in the same cycle
+  // Judge stores apart from other lane operations, because sc_ready arrives late
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      lane_ready[t] = head_valid[t] && head[t][F_LANE] && raw_ok[t] && interval_open
-                      && (!head_writes[t] || writers_open)
-                      && (!head_store[t] || (sc_ready && !load_waiting && strided_free[t] && store_thread == 2'(t)));
+      other_ready[t] = head_live[t] && head[t][F_LANE] && !head_store[t] && raw_ok[t] && interval_open
+                       && (!head_writes[t] || writers_open);
     end
   end
 
+  assign store_ready = store_candidate[store_thread] && raw_ok[store_thread] && interval_open && !load_waiting
+                       && strided_free[store_thread];
+
   // Issue one lane operation
-  // Let a ready store go first, so that the strided handshake does not wait for the round robin.
-  assign store_fire = |(lane_ready & store_candidate);
-  assign lane_pick = store_fire ? store_thread : round_robin(lane_ready, lane_first_q);
-  assign lane_fire = |lane_ready;
-  assign lane_entry = head[lane_pick];
+  // Let a ready store go first. The late sc_ready then only selects between two finished picks.
+  assign other_pick = round_robin(other_ready, lane_first_q);
+  assign other_entry = head[other_pick];
+  assign store_fire = store_ready && sc_ready;
+  assign lane_fire = store_fire || |other_ready;
+  assign lane_pick = store_fire ? store_thread : other_pick;
+  assign lane_entry = store_fire ? store_entry : other_entry;
 
   always_comb begin
     if (lane_entry[F_CODE +: 4] == LOP_STORE) begin
@@ -449,7 +470,7 @@ module aida_fe_issue
           done_value = 4'd1;
         end
         done_count_q[t] <= hold4(done_count_q[t], lane_here || move_here || clear_here, done_value);
-        strided_count_q[t] <= strided_count_q[t] + 3'(push_select[t] && push_strided) - 3'(pop[t] && (head[t][F_LOAD] || (head[t][F_LANE] && head_store[t])));
+        strided_count_q[t] <= strided_count_q[t] + 3'(push_select[t] && push_strided) - 3'(consumed_q[t] && (head[t][F_LOAD] || (head[t][F_LANE] && head_store[t])));
         handshake_q[t] <= {handshake_q[t][0], (load_here || (store_fire && lane_here))};
       end
     end

@@ -26,6 +26,8 @@ module aida_fe_mqueue #(
   logic             to_head;
   logic             to_tail;
   logic [WIDTH-1:0] tail_head;
+  logic             head_load;
+  logic [WIDTH-1:0] head_next;
 
   // Keep the head in its own register, so that the issue unit reads it straight from flops.
   assign head = head_q;
@@ -52,11 +54,13 @@ module aida_fe_mqueue #(
     end
   end
 
+  // Select the next head from flops, so that a late pop only reaches the enable
+  assign head_load = (push && !head_valid_q) || (pop && (push || !tail_empty));
+  assign head_next = tail_empty ? push_data : tail_head;
+
   always_ff @(posedge clk_core) begin
-    if (to_head) begin
-      head_q <= push_data;
-    end else if (pop && !tail_empty) begin
-      head_q <= tail_head;
+    if (head_load) begin
+      head_q <= head_next;
     end
   end
 
