@@ -64,3 +64,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "the write path ends a burst by its AWLEN count, and an assertion alone compares WLAST with it"
