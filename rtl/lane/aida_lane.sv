@@ -62,23 +62,23 @@ module aida_lane #(
   logic            read_start;
   logic [2:0]      read_group;
   logic            read_dot;
+  logic [3:0][3:0] read_b_select;
+  logic [3:0][63:0] read_b_data;
   logic            operand_alu;
   logic            operand_multiply;
-  logic            operand_dot;
   logic            operand_store;
   logic [3:0]      operand_code;
-  logic            operand_size;
+  logic [R-1:0]    operand_size;
   logic [3:0]      operand_shamt;
   logic [2:0]      operand_group;
   logic [2:0]      operand_row;
-  logic [1:0]      operand_vector_bank;
   logic            execute_alu;
   logic            execute_multiply;
-  logic            execute_size;
+  logic [R-1:0]    execute_size;
   logic            product_write;
   logic            product_mac;
   logic            product_dot;
-  logic            product_size;
+  logic [R-1:0]    product_size;
   logic [2:0]      product_group;
   logic [1:0]      product_thread;
   logic [1:0]      result_thread;
@@ -150,16 +150,15 @@ module aida_lane #(
     .read_start(read_start),
     .read_group(read_group),
     .read_dot(read_dot),
+    .read_b_select(read_b_select),
     .operand_alu(operand_alu),
     .operand_multiply(operand_multiply),
-    .operand_dot(operand_dot),
     .operand_store(operand_store),
     .operand_code(operand_code),
     .operand_size(operand_size),
     .operand_shamt(operand_shamt),
     .operand_group(operand_group),
     .operand_row(operand_row),
-    .operand_vector_bank(operand_vector_bank),
     .execute_alu(execute_alu),
     .execute_multiply(execute_multiply),
     .execute_size(execute_size),
@@ -267,24 +266,34 @@ module aida_lane #(
     end
   end
 
+  // Copy 1 data for each bank's operand B flop: its own read, or the dot product's vector row
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_b_data[bank] = '0;
+      for (int source = 0; source < 4; source++) begin
+        read_b_data[bank] = read_b_data[bank] | ({64{read_b_select[bank][source]}} & read1_data[source]);
+      end
+    end
+  end
+
   always_ff @(posedge bank_clk[0]) begin
     operand_a0_q <= read0_data[0];
-    operand_b0_q <= read1_data[0];
+    operand_b0_q <= read_b_data[0];
   end
 
   always_ff @(posedge bank_clk[1]) begin
     operand_a1_q <= read0_data[1];
-    operand_b1_q <= read1_data[1];
+    operand_b1_q <= read_b_data[1];
   end
 
   always_ff @(posedge bank_clk[2]) begin
     operand_a2_q <= read0_data[2];
-    operand_b2_q <= read1_data[2];
+    operand_b2_q <= read_b_data[2];
   end
 
   always_ff @(posedge bank_clk[3]) begin
     operand_a3_q <= read0_data[3];
-    operand_b3_q <= read1_data[3];
+    operand_b3_q <= read_b_data[3];
   end
 
   assign operand_a[0] = operand_a0_q;
@@ -296,15 +305,11 @@ module aida_lane #(
   assign operand_a[3] = operand_a3_q;
   assign operand_b[3] = operand_b3_q;
 
-  // Select each slot's operands; a dot product takes the vector row from one bank of copy 1
+  // Select each slot's operands
   always_comb begin
     for (int slot = 0; slot < R; slot++) begin
       slot_operand_a[slot] = operand_a[slot_bank(operand_group, slot)];
-      if (operand_dot) begin
-        slot_operand_b[slot] = operand_b[operand_vector_bank];
-      end else begin
-        slot_operand_b[slot] = operand_b[slot_bank(operand_group, slot)];
-      end
+      slot_operand_b[slot] = operand_b[slot_bank(operand_group, slot)];
     end
   end
 
@@ -325,15 +330,15 @@ module aida_lane #(
       .operand_alu(operand_alu),
       .operand_multiply(operand_multiply),
       .operand_code(operand_code),
-      .operand_size(operand_size),
+      .operand_size(operand_size[slot]),
       .operand_shamt(operand_shamt),
       .execute_alu(execute_alu),
       .execute_multiply(execute_multiply),
-      .execute_size(execute_size),
+      .execute_size(execute_size[slot]),
       .product_write(product_write),
       .product_mac(product_mac),
       .product_dot(product_dot),
-      .product_size(product_size),
+      .product_size(product_size[slot]),
       .operand_clk(slot_clk[slot]),
       .write_valid_q(slot_write_valid[slot]),
       .result_q(slot_result[slot]),

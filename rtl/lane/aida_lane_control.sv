@@ -21,23 +21,22 @@ module aida_lane_control #(
   output logic            read_start,
   output logic [2:0]      read_group,
   output logic            read_dot,
+  output logic [3:0][3:0] read_b_select,
   output logic            operand_alu,
   output logic            operand_multiply,
-  output logic            operand_dot,
   output logic            operand_store,
   output logic [3:0]      operand_code,
-  output logic            operand_size,
+  output logic [ROWS_PER_CYCLE-1:0]      operand_size,
   output logic [3:0]      operand_shamt,
   output logic [2:0]      operand_group,
   output logic [2:0]      operand_row,
-  output logic [1:0]      operand_vector_bank,
   output logic            execute_alu,
   output logic            execute_multiply,
-  output logic            execute_size,
+  output logic [ROWS_PER_CYCLE-1:0]      execute_size,
   output logic            product_write,
   output logic            product_mac,
   output logic            product_dot,
-  output logic            product_size,
+  output logic [ROWS_PER_CYCLE-1:0]      product_size,
   output logic [2:0]      product_group,
   output logic [1:0]      product_thread,
   output logic [1:0]      result_thread,
@@ -81,18 +80,15 @@ module aida_lane_control #(
     logic [2:0] group;
     logic [2:0] row;
     logic [3:0] code;
-    logic       size;
     logic [3:0] shamt;
     logic [1:0] thread;
     logic [2:0] rd;
-    logic [1:0] vector_bank;
   } front_t;
 
   typedef struct packed {
     logic       alu;
     logic       mac;
     logic       dot;
-    logic       size;
     logic [2:0] group;
     logic [1:0] thread;
     logic [2:0] rd;
@@ -174,6 +170,11 @@ module aida_lane_control #(
   front_t  operand_q;
   back_t   execute_q;
   back_t   product_q;
+  logic       read_size_q;
+  logic [ROWS_PER_CYCLE-1:0]      operand_size_q;
+  logic [3:0][3:0] read_b_select_q;
+  logic [ROWS_PER_CYCLE-1:0]      execute_size_q;
+  logic [ROWS_PER_CYCLE-1:0]      product_size_q;
   logic [1:0] result_thread_q;
   logic [2:0] result_rd_q;
   logic [2:0] result_group_q;
@@ -239,11 +240,9 @@ module aida_lane_control #(
     read_d.group = plan.group;
     read_d.row = plan.row;
     read_d.code = fields.code;
-    read_d.size = fields.size;
     read_d.shamt = fields.shamt;
     read_d.thread = fields.thread;
     read_d.rd = fields.rd;
-    read_d.vector_bank = fields.vrow[1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -258,11 +257,34 @@ module aida_lane_control #(
       execute_q.alu <= operand_q.alu;
       execute_q.mac <= operand_q.mac;
       execute_q.dot <= operand_q.dot;
-      execute_q.size <= operand_q.size;
       execute_q.group <= operand_q.group;
       execute_q.thread <= operand_q.thread;
       execute_q.rd <= operand_q.rd;
       product_q <= execute_q;
+    end
+  end
+
+  // Select copy 1's read data into each bank's operand B flop: its own bank, or the vector bank for a dot product.
+  // The select sits ahead of the operand flops, where the macro read leaves time, and keeps it off the multiplier path.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int source = 0; source < 4; source++) begin
+        if (read_dot) begin
+          read_b_select_q[bank][source] <= (32'(fields.vrow[1:0]) == source);
+        end else begin
+          read_b_select_q[bank][source] <= (source == bank);
+        end
+      end
+    end
+  end
+
+  // Give every slot its own element size, since one flop fanning out to all slots costs gate levels ahead of the multipliers
+  always_ff @(posedge clk) begin
+    read_size_q <= fields.size;
+    for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
+      operand_size_q[slot] <= read_size_q;
+      execute_size_q[slot] <= operand_size_q[slot];
+      product_size_q[slot] <= execute_size_q[slot];
     end
   end
 
@@ -274,21 +296,20 @@ module aida_lane_control #(
 
   assign operand_alu = operand_q.alu;
   assign operand_multiply = operand_q.mac || operand_q.dot;
-  assign operand_dot = operand_q.dot;
   assign operand_store = operand_q.store;
   assign operand_code = operand_q.code;
-  assign operand_size = operand_q.size;
+  assign operand_size = operand_size_q;
+  assign read_b_select = read_b_select_q;
   assign operand_shamt = operand_q.shamt;
   assign operand_group = operand_q.group;
   assign operand_row = operand_q.row;
-  assign operand_vector_bank = operand_q.vector_bank;
   assign execute_alu = execute_q.alu;
   assign execute_multiply = execute_q.mac || execute_q.dot;
-  assign execute_size = execute_q.size;
+  assign execute_size = execute_size_q;
   assign product_write = product_q.alu || product_q.mac;
   assign product_mac = product_q.mac;
   assign product_dot = product_q.dot;
-  assign product_size = product_q.size;
+  assign product_size = product_size_q;
   assign product_group = product_q.group;
   assign product_thread = product_q.thread;
   assign result_thread = result_thread_q;
