@@ -33,9 +33,12 @@ define lint_rtl
 	  --ours rtl/models/fakeregfile_64x64.sv --ours rtl/models/fakeram_256x64.sv --threads $(TOOL_THREADS) $(2)
 endef
 
-# Four-state simulation: $(1) file list, $(2) bench top, $(3) seed, $(4) plusargs
+# Four-state simulation: $(1) file list, $(2) bench top, $(3) seed, $(4) plusargs.
+# The clock-gate cell comes from the kit's own model.
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 define simulate
-	$(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
+	$(POPPY) sim -f $(1) -v $(CELL_MODELS) --top $(2) --seed $(3) $(4)
 endef
 
 # Equivalence of a netlist with the RTL: $(1) level, $(2) RTL files, $(3) black boxes, $(4) netlist, $(5) clocks.
