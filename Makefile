@@ -26,7 +26,7 @@ clocks_aida_mvu := clk_core clk_fab clk_pass
 FORCE:
 
 help:
-	@echo "targets: model cases lint bench synth synth-LEVEL equiv equiv-LEVEL place route final early check-floorplan signoff ci"
+	@echo "targets: model cases lint sim bench synth synth-LEVEL equiv equiv-LEVEL place route final early check-floorplan signoff ci"
 	@echo "levels: $(LEVELS)"
 
 # Protocol models, run outside CI
@@ -98,6 +98,17 @@ early: $(addprefix early-,$(LEVELS))
 # The bench compiles once per level, so the levels run side by side
 bench:
 	$(MAKE) -j 3 --output-sync=target $(addprefix bench-,$(LEVELS))
+
+# One run of the top's bench on the RTL in the four-state simulator, as in make sim TEST=matrix SEED=2
+TEST ?= workload
+SEED ?= 1
+build/sim/aida_mvu.f: designs/aida_mvu.json
+	@mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + [macro["model"] for macro in design["macros"] if "model" in macro] + design["bench"]["files"]))' $< > $@
+
+.PHONY: sim
+sim: build/sim/aida_mvu.f
+	$(call simulate,$<,aida_tb,$(SEED),+test=$(TEST) +seed=$(SEED))
 
 # Layout stages at every level
 place: $(addprefix place-,$(LEVELS))
