@@ -3,6 +3,7 @@
 
 import argparse
 import random
+import struct
 import sys
 
 import asm
@@ -35,14 +36,11 @@ def to_signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+ELEMENT_FORMATS = {(0, True): "<32b", (0, False): "<32B", (1, True): "<16h", (1, False): "<16H"}
+
+
 def row_elements(row, size, signed):
-    bits = 8 if size == 0 else 16
-    step = bits // 8
-    values = []
-    for index in range(0, ROW_BYTES, step):
-        value = int.from_bytes(row[index:index + step], "little")
-        values.append(to_signed(value, bits) if signed else value)
-    return values
+    return list(struct.unpack(ELEMENT_FORMATS[size, signed], row))
 
 
 def pack_row(values, size):
