@@ -104,12 +104,12 @@ core_rst_n  Stops every thread, empties the matrix queues, the issue unit, the
             answers ERROR to every CSR transfer during which it sees this
             reset.
 fab_rst_n   Resets the AHB slave. Transfers during the reset are answered with
-            the two-cycle ERROR response and never reach the CSR block. A CSR
-            access already forwarded completes in clk_core, but its response
-            is lost. Nothing in clk_core is reset.
+            the two-cycle ERROR response and never reach the CSR block. A
+            transfer in progress also ends with ERROR, and its access may or
+            may not have been performed. Nothing in clk_core is reset.
 pass_rst_n  Clears the three pass-through stages, so pass_out is zero from the
-            second clk_pass edge after the reset asserts until three edges
-            after it releases. Nothing else is affected.
+            third clk_pass edge after the port falls until the seventh edge
+            after it rises. Nothing else is affected.
 ==========  ==================================================================
 
 Minimum reset lengths
@@ -127,10 +127,9 @@ pass_rst_n  8 clk_pass cycles                            8 ns
 ==========  ===========================================  ==================
 
 The core figure is derived as follows. The synchronized reset is low for the
-port's low time plus two clk_core cycles. One cycle resets every flop that
-sees it directly, one more opens each gate latch, and the partitions' input
-flops and the pipelines that clear through their valid bits take the rest of
-8 cycles. In clk_fab, the CSR block's ready flag falls on the third clk_core
+port's low time plus two clk_core cycles. One cycle resets every flop, one
+more lets each gate latch open so that the gated flops reset too, and the
+rest of the 8 cycles is margin. In clk_fab, the CSR block's ready flag falls on the third clk_core
 edge after the port falls and reaches the AHB slave through two clk_fab
 flops. The clk_fab copy of the core reset releases at the fourth clk_fab edge
 after the port rises, and it must release after that stale ready flag has
@@ -288,7 +287,7 @@ mmin     signed minimum
 mmax     signed maximum
 mminu    unsigned minimum
 mmaxu    unsigned maximum
-mmov     md[r] = ms1[r] (ms2 is not used)
+mmov     md[r] = ms1[r] (ms2 is not read, but its field must still be legal)
 mmac     md[r][j] = md[r][j] + ms1[r][j] * ms2[r][j], low bits of the product
 msll     md[r][j] = ms1[r][j] shifted left by x[rs2] mod element width
 msrl     logical right shift by x[rs2] mod element width
