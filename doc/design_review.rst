@@ -178,9 +178,9 @@ planned name a run or program that does not exist yet.
        unreset flops, so random power-up contents could perform a CSR write
        that no master requested.
      - serious
-     - A transfer captured before or during the fab reset is never
-       forwarded. During the reset the slave answers with the two-cycle
-       ERROR from response flops that reach idle from any state.
+     - An address phase captured before or during the fab reset is never
+       served after it. During the reset the slave answers with the
+       two-cycle ERROR from response flops that reach idle from any state.
      - +test=reset_fab (an access during the reset and in the first cycle
        after it), gate-level runs from random start states
    * - R18
