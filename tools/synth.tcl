@@ -20,8 +20,8 @@ foreach macro {fakeregfile_64x64 fakeram_256x64} {
   read_liberty $lib_dir/$macro.lib
 }
 
-# Bar cells that scan, the router or the kit's flow can't take.
-# DFFHQx4 has no scan twin with a true output, and scan flops are swapped in after the floorplan.
+# Bar the kit flow's smallest cells, latches and falling-edge flops.
+# DFFHQx4 has no scan twin with a true output, and scan flops are swapped in only after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # Name the sources and the blocks left to their own runs
@@ -73,7 +73,7 @@ foreach cell [get_cells *] {
   } else {
     dict incr counts rvt_cells
   }
-  if {[regexp {^(DFF|SDF|ASYNC)} $master]} {
+  if {[regexp {^(DFF|SDF)} $master]} {
     dict incr counts flops
   } elseif {[string match ICG* $master]} {
     dict incr counts clock_gates
