@@ -10,3 +10,8 @@ proc hook_timing {} {
   set_signoff_aim
   set_signoff_parts -noise_cures 0
 }
+
+# Hold the straight nets to their layer in routing and repair
+proc hook_straight_nets {} {
+  set_net_routing -layers $::straight_layer $::straight_nets
+}
