@@ -87,6 +87,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Limit the cell density beside the SRAM pin edges, which every bank wire has to turn into
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set left $core_left
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span low high
+  if {$low - $left > 1.0} {
+    create_blockage -region [list $left $y $low $core_top] -max_density $pin_edge_density
+  }
+  set left $high
+}
+if {$core_right - $left > 1.0} {
+  create_blockage -region [list $left $y $core_right $core_top] -max_density $pin_edge_density
+}
+
 # Put each lane's op_, ld_ and st_ bits right above that lane's own pin, lanes 1 and 3 mirrored
 set lane_ports {}
 foreach bterm [$block getBTerms] {

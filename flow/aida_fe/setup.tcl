@@ -22,8 +22,9 @@ set spad_regexp {u_spad\.b(\d+)\.}
 set ram_west_logic 20.0
 set ram_east_logic 16.0
 set imem_pair_gap 20.0
-set spad_pair_gap 18.0
+set spad_pair_gap 24.0
 set macro_halo 1.08
+set pin_edge_density 40
 set macro_clock_pins {clk}
 
 # Placement

@@ -7,6 +7,10 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set pass_pin_layer M7
 
+# The pass-through runs on M7 alone over the partitions
+set straight_ports {pass_in* pass_out*}
+set straight_layer M7
+
 # Outline from the partitions' abstracts, on the site grid
 set west_strip 11.988
 set channel 12.0

@@ -117,6 +117,21 @@ proc flow_open {stage {options {}}} {
     set_dont_use *_ASAP7_75t_SL
   }
   flow_hook timing
+  flow_straight_nets
+}
+
+# Nets that cross the partitions on one layer keep that layer and get no buffers,
+# since the top can place no cell over a partition
+proc flow_straight_nets {} {
+  global straight_ports
+  if {![info exists straight_ports]} {
+    return
+  }
+  set nets [get_nets -of_objects [get_ports $straight_ports]]
+  set_dont_touch $nets
+  set ::straight_nets $nets
+  flow_hook straight_nets
+  puts "flow: [llength $nets] nets kept straight on $::straight_layer"
 }
 
 # Save the stage as a database and as DEF for the open tools

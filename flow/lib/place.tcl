@@ -6,6 +6,12 @@ source $flow_root/flow/lib/scan.tcl
 flow_open 2_scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Stand the level's own fixed cells first
+set level_place $flow_root/flow/$level/place.tcl
+if {[file exists $level_place]} {
+  source $level_place
+}
+
 # Spread the cells
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -23,6 +29,13 @@ foreach blockage [$block getBlockages] {
 # Stitch the chains along the placement
 scan_stitch
 global_connect
+
+# Keep the cells that the level stood in place as they are
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Mend slew, load and fanout, the scan enable included
 estimate_parasitics -placement

@@ -127,11 +127,30 @@ proc scan_split {units count} {
     set last [expr {($chain + 1) * $total / $count - 1}]
     set strip [lrange $sorted $first $last]
     set half [expr {[llength $strip] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+    set down [scan_rows [lrange $strip 0 [expr {$half - 1}]] -decreasing]
+    set up [scan_rows [lrange $strip $half end] -increasing]
     lappend chains [concat $down $up]
   }
   return $chains
+}
+
+# Order units row by row, turning at the end of each row, so that no hop runs back across the strip
+proc scan_rows {units order} {
+  set rows [dict create]
+  foreach unit $units {
+    dict lappend rows [lindex $unit 2] $unit
+  }
+  set ordered {}
+  set turn 0
+  foreach y [lsort -integer $order [dict keys $rows]] {
+    set row [lsort -integer -index 1 [dict get $rows $y]]
+    if {$turn} {
+      set row [lreverse $row]
+    }
+    lappend ordered {*}$row
+    set turn [expr {!$turn}]
+  }
+  return $ordered
 }
 
 # Stitch the scan flops of each clock domain into its chains by location
