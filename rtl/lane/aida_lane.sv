@@ -64,6 +64,10 @@ module aida_lane #(
   logic            read_dot;
   logic [3:0][3:0] read_b_select;
   logic [3:0][63:0] read_b_data;
+  logic [1:0]      read_vector_bank;
+  logic            vector_hit;
+  logic            vector_hit_q;
+  logic [63:0]     vector_data_q;
   logic            operand_alu;
   logic            operand_multiply;
   logic            operand_store;
@@ -151,6 +155,7 @@ module aida_lane #(
     .read_group(read_group),
     .read_dot(read_dot),
     .read_b_select(read_b_select),
+    .read_vector_bank(read_vector_bank),
     .operand_alu(operand_alu),
     .operand_multiply(operand_multiply),
     .operand_store(operand_store),
@@ -266,12 +271,33 @@ module aida_lane #(
     end
   end
 
+  // Forward the vector row when its bank writes that row at the read edge.
+  // A producer issued RAW_DISTANCE cycles ahead writes rows 4 to 7 at the very edge at which a dot product reads its vector.
+  assign vector_hit = read_dot && write_enable[read_vector_bank] && (write_address[read_vector_bank] == read1_address[read_vector_bank]);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      vector_hit_q <= 1'b0;
+    end else begin
+      vector_hit_q <= vector_hit;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (vector_hit) begin
+      vector_data_q <= write_data[read_vector_bank];
+    end
+  end
+
   // Copy 1 data for each bank's operand B flop: its own read, or the dot product's vector row
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       read_b_data[bank] = '0;
       for (int source = 0; source < 4; source++) begin
         read_b_data[bank] = read_b_data[bank] | ({64{read_b_select[bank][source]}} & read1_data[source]);
+      end
+      if (vector_hit_q) begin
+        read_b_data[bank] = vector_data_q;
       end
     end
   end

@@ -22,6 +22,7 @@ module aida_lane_control #(
   output logic [2:0]      read_group,
   output logic            read_dot,
   output logic [3:0][3:0] read_b_select,
+  output logic [1:0]      read_vector_bank,
   output logic            operand_alu,
   output logic            operand_multiply,
   output logic            operand_store,
@@ -230,6 +231,7 @@ module aida_lane_control #(
   assign read_start = plan.start;
   assign read_group = plan.group;
   assign read_dot = plan.start && (fields.code == aida_pkg::LOP_DOT);
+  assign read_vector_bank = fields.vrow[1:0];
 
   // Stage pipeline shared by the row slots
   always_comb begin
