@@ -22,21 +22,20 @@ clocks_aida_mvu := clk_core clk_fab clk_pass
 -include tools/pnr.mk
 -include flow/layout.mk
 
-.PHONY: help model cases lint bench synth equiv early power-sources check-floorplan signoff ci place route final FORCE
+.PHONY: help cases cases-check lint bench synth equiv early power-sources check-floorplan signoff ci place route final FORCE
 FORCE:
 
 help:
-	@echo "targets: model cases lint sim bench synth synth-LEVEL equiv equiv-LEVEL place route final early check-floorplan signoff ci"
+	@echo "targets: cases cases-check lint sim bench synth synth-LEVEL equiv equiv-LEVEL place route final early check-floorplan signoff ci"
 	@echo "levels: $(LEVELS)"
-
-# Protocol models, run outside CI
-model:
-	@test -f model/model.mk || { echo "model: model/model.mk is missing"; exit 1; }
-	$(MAKE) -f model/model.mk
 
 # Test cases from their assembly
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# Committed test files against a fresh generation
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
 
 # Per-level rules
 define level_rules
@@ -116,8 +115,20 @@ route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 
 # Placed design and flow settings against the floorplan and scan targets
+latest_def = $(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/layout/7_drt.def build/$(1)/layout/3_place.def) build/$(1)/layout/3_place.def)
+stage_of = $(if $(findstring /final/,$(1)),final,placed)
+partition_lefs := build/aida_lane/final/aida_lane.lef build/aida_fe/final/aida_fe.lef
+
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py aida_lane $(call latest_def,aida_lane) --stage $(call stage_of,$(call latest_def,aida_lane)) \
+	  --floorplan build/aida_lane/layout/1_floorplan.def --settings flow/aida_lane/setup.tcl || status=1; \
+	$(PYTHON) scripts/check_floorplan.py aida_fe $(call latest_def,aida_fe) --stage $(call stage_of,$(call latest_def,aida_fe)) \
+	  --settings flow/aida_fe/setup.tcl || status=1; \
+	$(PYTHON) scripts/check_floorplan.py aida_mvu $(call latest_def,aida_mvu) --stage $(call stage_of,$(call latest_def,aida_mvu)) \
+	  --settings flow/aida_mvu/setup.tcl $(addprefix --lef ,$(partition_lefs)) || status=1; \
+	bash tests/floorplan_fault.sh $(call latest_def,aida_lane) build/aida_lane/layout/1_floorplan.def || status=1; \
+	exit $$status
 
 # Bump feed points on the top's M9 straps, from its final DEF or else its floorplan
 .PHONY: power-sources
@@ -134,4 +145,4 @@ signoff: final
 	$(MAKE) signoff-aida_mvu
 
 # What CI runs on every landing
-ci: lint bench synth equiv route early check-floorplan
+ci: cases-check lint bench synth equiv route early check-floorplan

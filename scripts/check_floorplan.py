@@ -64,11 +64,27 @@ TARGETS = {
 LUMP_CLASSES = ("CORE WELLTAP", "CORE SPACER", "CORE ENDCAP")
 
 failures = []
+state = {"level": "", "section": "inputs", "pending": {}}
 
 
-def fail(message):
+def read_pending(path="signoff/pending"):
+    # Rows of the project's own checks have keys without a colon
+    rows = {}
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
+def fail(message, section=None):
+    key = "floorplan_%s_%s" % (state["level"], section or state["section"])
+    if key in state["pending"]:
+        print("OPEN  %s (listed as %s)" % (message, key))
+        return
     failures.append(message)
-    print("FAIL  " + message)
+    print("FAIL  %s [%s]" % (message, key))
 
 
 def ok(message):
@@ -123,11 +139,11 @@ def check_placement(design, sizes, level, stage, target):
         goal = target["utilization"]
         if stage == "final":
             if abs(utilization - goal) > 2.0:
-                fail("utilization %.2f%% is not within 2 points of %.0f%% on the routed partition" % (utilization, goal))
+                fail("utilization %.2f%% is not within 2 points of %.0f%% on the routed partition" % (utilization, goal), "utilization")
             else:
                 ok("utilization %.2f%% within 2 points of %.0f%%" % (utilization, goal))
         elif utilization > goal + 2.0:
-            fail("utilization %.2f%% at %s is already above %.0f%%" % (utilization, stage, goal))
+            fail("utilization %.2f%% at %s is already above %.0f%%" % (utilization, stage, goal), "utilization")
         else:
             ok("utilization %.2f%% at %s leaves room for growth to %.0f%%" % (utilization, stage, goal))
     if "aspect" in target:
@@ -136,7 +152,7 @@ def check_placement(design, sizes, level, stage, target):
         if low <= aspect <= high:
             ok("outline aspect %.3f" % aspect)
         else:
-            fail("outline aspect %.3f outside %.1f to %.1f" % (aspect, low, high))
+            fail("outline aspect %.3f outside %.1f to %.1f" % (aspect, low, high), "aspect")
 
     # Count macros
     for master, count in target["macro_count"].items():
@@ -391,6 +407,8 @@ def main():
     args = parser.parse_args()
 
     target = TARGETS[args.level]
+    state["level"] = args.level
+    state["pending"] = read_pending()
     for path in [args.def_file] + args.lef:
         if not os.path.exists(path):
             fail("missing input %s" % path)
@@ -404,20 +422,29 @@ def main():
         print("CHECK FAIL")
         return 1
 
+    state["section"] = "placement"
+
     check_placement(design, sizes, args.level, args.stage, target)
+    state["section"] = "pins"
     check_pins(design, target)
+    state["section"] = "layers"
     check_layers(design, target, args.settings)
     if args.level == "aida_lane":
+        state["section"] = "macros"
         check_lane_macros(design, sizes)
         if args.floorplan:
+            state["section"] = "bands"
             check_bands(design, args.floorplan, sizes)
         else:
             fail("the lane check needs --floorplan for the row-mask bands")
     if args.level == "aida_fe":
+        state["section"] = "macros"
         check_fe_macros(design, sizes)
     if args.level == "aida_mvu":
+        state["section"] = "channels"
         check_channels(design, sizes, target)
     if not args.no_chains:
+        state["section"] = "chains"
         trace_chains(design, pin_dirs, target)
 
     print("CHECK %s" % ("FAIL" if failures else "PASS"))
