@@ -214,7 +214,7 @@ module aida_fe_axi_write
   assign head_last = entry_last[0];
   assign pop = count_q != 3'd0 && (beat_gnt || !(imem_q || dmem_q));
 
-  // Respond once the last beat is written
+  // Respond once the last beat is written, and hold the response until bready, which is used before a flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;

@@ -65,7 +65,8 @@ module aida_fe_imem (
     end
   end
 
-  // Drive the macro pins
+  // Drive the macro pins.
+  // The read-modify-write merge runs from a macro's output back into its own data pins in one cycle, so it stays one AND-OR level.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       logic [63:0] byte_mask;

@@ -189,7 +189,8 @@ module aida_fe_spad (
     end
   end
 
-  // Drive the bank pins
+  // Drive the bank pins.
+  // The read-modify-write merge runs from a macro's output back into its own data pins in one cycle, so it stays one AND-OR level.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic [63:0] byte_mask;
