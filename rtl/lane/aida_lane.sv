@@ -79,6 +79,7 @@ module aida_lane #(
   logic            execute_alu;
   logic            execute_multiply;
   logic [R-1:0]    execute_size;
+  logic [R-1:0]    execute_dot;
   logic            product_write;
   logic            product_mac;
   logic            product_dot;
@@ -167,6 +168,7 @@ module aida_lane #(
     .execute_alu(execute_alu),
     .execute_multiply(execute_multiply),
     .execute_size(execute_size),
+    .execute_dot(execute_dot),
     .product_write(product_write),
     .product_mac(product_mac),
     .product_dot(product_dot),
@@ -361,6 +363,7 @@ module aida_lane #(
       .execute_alu(execute_alu),
       .execute_multiply(execute_multiply),
       .execute_size(execute_size[slot]),
+      .execute_dot(execute_dot[slot]),
       .product_write(product_write),
       .product_mac(product_mac),
       .product_dot(product_dot),

@@ -34,6 +34,7 @@ module aida_lane_control #(
   output logic            execute_alu,
   output logic            execute_multiply,
   output logic [ROWS_PER_CYCLE-1:0]      execute_size,
+  output logic [ROWS_PER_CYCLE-1:0]      execute_dot,
   output logic            product_write,
   output logic            product_mac,
   output logic            product_dot,
@@ -175,6 +176,7 @@ module aida_lane_control #(
   logic [ROWS_PER_CYCLE-1:0]      operand_size_q;
   logic [3:0][3:0] read_b_select_q;
   logic [ROWS_PER_CYCLE-1:0]      execute_size_q;
+  logic [ROWS_PER_CYCLE-1:0]      execute_dot_q;
   logic [ROWS_PER_CYCLE-1:0]      product_size_q;
   logic [1:0] result_thread_q;
   logic [2:0] result_rd_q;
@@ -280,12 +282,13 @@ module aida_lane_control #(
     end
   end
 
-  // Give every slot its own element size, since one flop fanning out to all slots costs gate levels ahead of the multipliers
+  // Give every slot its own element size and dot flag, since one flop fanning out to all slots costs gate levels in the multipliers
   always_ff @(posedge clk) begin
     read_size_q <= fields.size;
     for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
       operand_size_q[slot] <= read_size_q;
       execute_size_q[slot] <= operand_size_q[slot];
+      execute_dot_q[slot] <= operand_q.dot;
       product_size_q[slot] <= execute_size_q[slot];
     end
   end
@@ -308,6 +311,7 @@ module aida_lane_control #(
   assign execute_alu = execute_q.alu;
   assign execute_multiply = execute_q.mac || execute_q.dot;
   assign execute_size = execute_size_q;
+  assign execute_dot = execute_dot_q;
   assign product_write = product_q.alu || product_q.mac;
   assign product_mac = product_q.mac;
   assign product_dot = product_q.dot;

@@ -6,6 +6,7 @@ module aida_lane_mul16 (
   input  logic [15:0] operand_a,
   input  logic [15:0] operand_b,
   input  logic        execute_size,
+  input  logic        execute_dot,
   output logic [31:0] product
 );
 
@@ -22,6 +23,7 @@ module aida_lane_mul16 (
   logic        [15:0] low_high_q;
   logic        [15:0] low_low_q;
   logic        [31:0] wide_product;
+  logic        [16:0] pair_sum;
 
   // Extend the bytes to nine bits: the low byte is signed only for int8
   assign a_high = {operand_a[15], operand_a[15:8]};
@@ -46,10 +48,15 @@ module aida_lane_mul16 (
   // Combine the byte products into the int16 product
   assign wide_product = {high_high_q, 16'd0} + {{8{high_low_q[15]}}, high_low_q, 8'd0} + {{8{low_high_q[15]}}, low_high_q, 8'd0} + {16'd0, low_low_q};
 
-  // Stage 2: one int16 product, or two int8 products side by side
+  // Add the two int8 products for a dot product, so that the row sum takes one word per multiplier
+  assign pair_sum = {high_high_q[15], high_high_q} + {low_low_q[15], low_low_q};
+
+  // Stage 2: one int16 product, an int8 pair sum, or two int8 products side by side
   always_ff @(posedge clk) begin
     if (execute_size) begin
       product <= wide_product;
+    end else if (execute_dot) begin
+      product <= {{15{pair_sum[16]}}, pair_sum};
     end else begin
       product <= {high_high_q, low_low_q};
     end

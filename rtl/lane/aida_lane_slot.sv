@@ -20,6 +20,7 @@ module aida_lane_slot #(
   input  logic        execute_alu,
   input  logic        execute_multiply,
   input  logic        execute_size,
+  input  logic        execute_dot,
   input  logic        product_write,
   input  logic        product_mac,
   input  logic        product_dot,
@@ -43,7 +44,6 @@ module aida_lane_slot #(
   logic [63:0] alu_product_q;
   logic [127:0] product_q;
   logic [63:0] mac_sum;
-  logic [31:0] terms [8];
   logic [31:0] row_sum;
 
   // Row group*R+SLOT exists only if it is one of the eight rows
@@ -110,6 +110,7 @@ module aida_lane_slot #(
     .operand_a(operand_a[15:0]),
     .operand_b(operand_b[15:0]),
     .execute_size(execute_size),
+    .execute_dot(execute_dot),
     .product(product_q[31:0])
   );
 
@@ -119,6 +120,7 @@ module aida_lane_slot #(
     .operand_a(operand_a[31:16]),
     .operand_b(operand_b[31:16]),
     .execute_size(execute_size),
+    .execute_dot(execute_dot),
     .product(product_q[63:32])
   );
 
@@ -128,6 +130,7 @@ module aida_lane_slot #(
     .operand_a(operand_a[47:32]),
     .operand_b(operand_b[47:32]),
     .execute_size(execute_size),
+    .execute_dot(execute_dot),
     .product(product_q[95:64])
   );
 
@@ -137,6 +140,7 @@ module aida_lane_slot #(
     .operand_a(operand_a[63:48]),
     .operand_b(operand_b[63:48]),
     .execute_size(execute_size),
+    .execute_dot(execute_dot),
     .product(product_q[127:96])
   );
 
@@ -160,20 +164,8 @@ module aida_lane_slot #(
     end
   end
 
-  // Sum the products of the row: eight int8 or four int16 terms
-  always_comb begin
-    for (int half = 0; half < 4; half++) begin
-      if (product_size) begin
-        terms[2 * half] = product_q[32 * half +: 32];
-        terms[2 * half + 1] = 32'd0;
-      end else begin
-        terms[2 * half] = {{16{product_q[32 * half + 15]}}, product_q[32 * half +: 16]};
-        terms[2 * half + 1] = {{16{product_q[32 * half + 31]}}, product_q[32 * half + 16 +: 16]};
-      end
-    end
-  end
-
-  assign row_sum = terms[0] + terms[1] + terms[2] + terms[3] + terms[4] + terms[5] + terms[6] + terms[7];
+  // Sum the row's four multiplier words
+  assign row_sum = product_q[31:0] + product_q[63:32] + product_q[95:64] + product_q[127:96];
 
   // Zero the partial sum of a slot that carries no row
   always_ff @(posedge mac_clk) begin
