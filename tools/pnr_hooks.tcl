@@ -15,3 +15,9 @@ proc hook_timing {} {
 proc hook_straight_nets {} {
   set_net_routing -layers $::straight_layer $::straight_nets
 }
+
+# Repair setup and hold on the routed layout, routing and extracting again after each round
+proc hook_routed_repair {} {
+  repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
+    -extract_args "-ext_model_file $::platform/rcx_patterns.rules"
+}
