@@ -130,6 +130,9 @@ foreach entry $lane_ports {
 }
 set lane_low inf
 set lane_high -inf
+set track_pitch 0.048
+set track_offset 0.012
+set off_track 0
 foreach entry $lane_ports {
   lassign $entry name base bit
   set lane_bits [expr {[dict get $widths $base] / $lane_count}]
@@ -146,7 +149,16 @@ foreach entry $lane_ports {
     set lane_x [expr {$lane_width - $lane_x}]
   }
   set x [expr {$lane * ($lane_width + $lane_gap) + $lane_x}]
+  set track [expr {round(($x - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+  if {abs($track - $x) > 0.0005} {
+    incr off_track
+    set x $track
+  }
   place_pin -pin_name $name -layer $pin_ver_layer -location [list $x 0] -pin_size {0.024 0.084}
+}
+
+if {$off_track} {
+  puts "floorplan: warning: $off_track lane pins moved onto the M5 tracks, so the lane width or gap is off the track grid"
 }
 
 # Control and status go over lane 0 and the accumulator commands over lane 1, beside their port groups

@@ -12,7 +12,7 @@ set core_margin 1.08
 set target_utilization 0.62
 set growth 0.28
 set lane_count 4
-set lane_gap 3.996
+set lane_gap 4.008
 set mirrored_lanes {1 3}
 
 # SRAM pairs along the north edge

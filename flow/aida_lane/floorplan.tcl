@@ -16,6 +16,14 @@ if {$pin_width > $core_width} {
   puts "outline: core widened from $core_width to $pin_width um for the ports"
   set core_width $pin_width
 }
+# Give the die an odd number of half M5 pitches (0.054 um sites, 8 of them to 0.432 um), so that the pins of
+# the mirrored lanes, at die width less their own x, stay on the M5 tracks of the front end and the top
+set sites [expr {round($core_width / $site_width)}]
+set margin_sites [expr {round(2 * $core_margin / $site_width)}]
+while {($sites + $margin_sites) % 8 != 4} {
+  incr sites
+}
+set core_width [expr {$sites * $site_width}]
 set core_height [flow_snap $core_height $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

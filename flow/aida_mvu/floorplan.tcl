@@ -16,7 +16,8 @@ set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set fe_width [expr {[$fe_master getWidth] / double($dbu)}]
 set fe_height [expr {[$fe_master getHeight] / double($dbu)}]
-set fe_y [snap_down [expr {$lane_height + $channel}] $row_height]
+# Keep every partition origin on the M4 and M5 track grids (0.048 um), where the partitions' pins are
+set fe_y [snap_down [expr {$lane_height + $channel}] 0.048]
 set die_width [expr {$west_strip + $fe_width}]
 set die_height [expr {$fe_y + $fe_height}]
 puts [format "outline: lanes %.3f x %.3f um, front end %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \

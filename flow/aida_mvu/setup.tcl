@@ -12,9 +12,9 @@ set straight_ports {pass_in* pass_out*}
 set straight_layer M7
 
 # Outline from the partitions' abstracts, on the site grid
-set west_strip 11.988
+set west_strip 12.0
 set channel 12.0
-set lane_gap 3.996
+set lane_gap 4.008
 set mirrored_lanes {1 3}
 set core_margin 0.0
 set macro_halo 0.54

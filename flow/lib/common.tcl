@@ -134,6 +134,24 @@ proc flow_straight_nets {} {
   puts "flow: [llength $nets] nets kept straight on $::straight_layer"
 }
 
+# Give the macros' inputs extra hold, which their models lack at the fast corner
+proc flow_macro_hold {} {
+  global macro_clock_pins macro_hold_margin
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin $macro_clock_pins {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          lappend macro_pins [get_pins [$inst getName]/$pin]
+        }
+      }
+    }
+  }
+  if {[llength $macro_pins]} {
+    set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_pins
+  }
+}
+
 # Save the stage as a database and as DEF for the open tools
 proc flow_save {stage} {
   global build_dir

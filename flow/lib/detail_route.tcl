@@ -8,6 +8,11 @@ lassign [split $signal_layers -] bottom_layer top_layer
 
 detailed_route -output_drc $report_dir/7_drt.drc -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# Mend what extraction shows on the routed wires, hold into the macros above all
+flow_macro_hold
+flow_hook routed_repair
+drt::check_drc -output_file $report_dir/7_drt.drc
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 flow_report 7_drt
 flow_save 7_drt

@@ -7,21 +7,8 @@ flow_open 4_cts {clocked slvt}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Give the macros' inputs extra hold, which their models lack at the fast corner
+flow_macro_hold
 set block [ord::get_db_block]
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach pin $macro_clock_pins {
-      if {[$inst findITerm $pin] ne "NULL"} {
-        lappend macro_pins [get_pins [$inst getName]/$pin]
-      }
-    }
-  }
-}
-if {[llength $macro_pins]} {
-  set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_pins
-}
 
 # Repair setup in RVT and LVT first, then let SLVT take what is left
 set_dont_use *_ASAP7_75t_SL
