@@ -42,7 +42,7 @@ module aida_lane #(
 
   localparam int R = ROWS_PER_CYCLE;
 
-  // Bank of the row that slot carries in group
+  // Find the bank and the address half of the row that a slot carries in a group
   function automatic logic [1:0] slot_bank(input logic [2:0] group, input int slot);
     int row_index;
     row_index = 32'(group) * R + slot;
@@ -255,21 +255,12 @@ module aida_lane #(
     .read1_data(read1_data[3])
   );
 
-  // Mark the banks read at each edge, to open their operand clocks
+  // Mark the banks read at each edge to open their operand clocks
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       read_done_q <= 4'd0;
     end else begin
       read_done_q <= read0_enable | read1_enable;
-    end
-  end
-
-  // Operand flops at the macro pins, clocked by the ALU gate of slot (bank mod R)
-  always_comb begin
-    slot_load = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      slot_load[bank % R] = slot_load[bank % R] | read_done_q[bank];
-      bank_clk[bank] = slot_clk[bank % R];
     end
   end
 
@@ -301,6 +292,15 @@ module aida_lane #(
       if (vector_hit_q) begin
         read_b_data[bank] = vector_data_q;
       end
+    end
+  end
+
+  // Clock each bank's operand flops with the ALU gate of slot (bank mod R)
+  always_comb begin
+    slot_load = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      slot_load[bank % R] = slot_load[bank % R] | read_done_q[bank];
+      bank_clk[bank] = slot_clk[bank % R];
     end
   end
 

@@ -75,10 +75,19 @@ module aida_lane_control #(
   } plan_t;
 
   typedef struct packed {
-    logic       alu;
-    logic       mac;
-    logic       dot;
-    logic       store;
+    logic alu;
+    logic mac;
+    logic dot;
+    logic store;
+  } flags_t;
+
+  typedef struct packed {
+    logic alu;
+    logic mac;
+    logic dot;
+  } units_t;
+
+  typedef struct packed {
     logic [2:0] group;
     logic [2:0] row;
     logic [3:0] code;
@@ -88,9 +97,6 @@ module aida_lane_control #(
   } front_t;
 
   typedef struct packed {
-    logic       alu;
-    logic       mac;
-    logic       dot;
     logic [2:0] group;
     logic [1:0] thread;
     logic [2:0] rd;
@@ -167,6 +173,11 @@ module aida_lane_control #(
   plan_t   plan;
   logic [4:0] step_next;
   logic    more;
+  flags_t  read_flags;
+  flags_t  read_flags_q;
+  flags_t  operand_flags_q;
+  units_t  execute_flags_q;
+  units_t  product_flags_q;
   front_t  read_d;
   front_t  read_q;
   front_t  operand_q;
@@ -237,10 +248,10 @@ module aida_lane_control #(
 
   // Stage pipeline shared by the row slots
   always_comb begin
-    read_d.alu = plan.start && is_alu(fields.code);
-    read_d.mac = plan.start && (fields.code == aida_pkg::LOP_MAC);
-    read_d.dot = read_dot;
-    read_d.store = plan.store;
+    read_flags.alu = plan.start && is_alu(fields.code);
+    read_flags.mac = plan.start && (fields.code == aida_pkg::LOP_MAC);
+    read_flags.dot = read_dot;
+    read_flags.store = plan.store;
     read_d.group = plan.group;
     read_d.row = plan.row;
     read_d.code = fields.code;
@@ -251,21 +262,27 @@ module aida_lane_control #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_q <= '0;
-      operand_q <= '0;
-      execute_q <= '0;
-      product_q <= '0;
+      read_flags_q <= '0;
+      operand_flags_q <= '0;
+      execute_flags_q <= '0;
+      product_flags_q <= '0;
     end else begin
-      read_q <= read_d;
-      operand_q <= read_q;
-      execute_q.alu <= operand_q.alu;
-      execute_q.mac <= operand_q.mac;
-      execute_q.dot <= operand_q.dot;
-      execute_q.group <= operand_q.group;
-      execute_q.thread <= operand_q.thread;
-      execute_q.rd <= operand_q.rd;
-      product_q <= execute_q;
+      read_flags_q <= read_flags;
+      operand_flags_q <= read_flags_q;
+      execute_flags_q.alu <= operand_flags_q.alu;
+      execute_flags_q.mac <= operand_flags_q.mac;
+      execute_flags_q.dot <= operand_flags_q.dot;
+      product_flags_q <= execute_flags_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_q <= read_d;
+    operand_q <= read_q;
+    execute_q.group <= operand_q.group;
+    execute_q.thread <= operand_q.thread;
+    execute_q.rd <= operand_q.rd;
+    product_q <= execute_q;
   end
 
   // Select copy 1's read data into each bank's operand B flop: its own bank, or the vector bank for a dot product.
@@ -282,13 +299,13 @@ module aida_lane_control #(
     end
   end
 
-  // Give every slot its own element size and dot flag, since one flop fanning out to all slots costs gate levels in the multipliers
+  // Give every slot its own size and dot flags, because one flop driving all slots adds gate levels in the multipliers
   always_ff @(posedge clk) begin
     read_size_q <= fields.size;
     for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
       operand_size_q[slot] <= read_size_q;
       execute_size_q[slot] <= operand_size_q[slot];
-      execute_dot_q[slot] <= operand_q.dot;
+      execute_dot_q[slot] <= operand_flags_q.dot;
       product_size_q[slot] <= execute_size_q[slot];
     end
   end
@@ -299,22 +316,22 @@ module aida_lane_control #(
     result_group_q <= product_q.group;
   end
 
-  assign operand_alu = operand_q.alu;
-  assign operand_multiply = operand_q.mac || operand_q.dot;
-  assign operand_store = operand_q.store;
+  assign operand_alu = operand_flags_q.alu;
+  assign operand_multiply = operand_flags_q.mac || operand_flags_q.dot;
+  assign operand_store = operand_flags_q.store;
   assign operand_code = operand_q.code;
   assign operand_size = operand_size_q;
   assign read_b_select = read_b_select_q;
   assign operand_shamt = operand_q.shamt;
   assign operand_group = operand_q.group;
   assign operand_row = operand_q.row;
-  assign execute_alu = execute_q.alu;
-  assign execute_multiply = execute_q.mac || execute_q.dot;
+  assign execute_alu = execute_flags_q.alu;
+  assign execute_multiply = execute_flags_q.mac || execute_flags_q.dot;
   assign execute_size = execute_size_q;
   assign execute_dot = execute_dot_q;
-  assign product_write = product_q.alu || product_q.mac;
-  assign product_mac = product_q.mac;
-  assign product_dot = product_q.dot;
+  assign product_write = product_flags_q.alu || product_flags_q.mac;
+  assign product_mac = product_flags_q.mac;
+  assign product_dot = product_flags_q.dot;
   assign product_size = product_size_q;
   assign product_group = product_q.group;
   assign product_thread = product_q.thread;

@@ -46,7 +46,7 @@ module aida_lane_slot #(
   logic [63:0] mac_sum;
   logic [31:0] row_sum;
 
-  // Row group*R+SLOT exists only if it is one of the eight rows
+  // Check that the slot has a row in this group, since R = 3 leaves one slot empty in the last group
   assign row_present = (32'(read_group) * ROWS_PER_CYCLE + SLOT) < aida_pkg::ROWS;
 
   // Slot valid bits, one per stage; write enable and partial sum depend on these alone
