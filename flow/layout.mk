@@ -27,7 +27,7 @@ layout_script_8_final = final
 layout_sdc = $(firstword $(wildcard flow/constraints/$(1).sdc) build/pnr_work/$(1).sdc)
 
 # Scripts whose content each stage depends on
-layout_inputs_1_floorplan = flow/lib/floorplan.tcl flow/lib/grid_partition.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl
+layout_inputs_1_floorplan = flow/lib/floorplan.tcl flow/lib/ports.tcl flow/lib/grid_partition.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl
 layout_inputs_2_scan = flow/lib/scan_swap.tcl flow/lib/scan.tcl
 layout_inputs_3_place = flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/place.tcl
 layout_inputs_4_cts = flow/lib/cts.tcl flow/$(1)/clock.tcl

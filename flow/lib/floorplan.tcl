@@ -12,6 +12,10 @@ flow_set_rc
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
 
+# Buffer every switching port; clocks get trees, scan ports get their chains' buffers
+source $::env(FLOW_ROOT)/flow/lib/ports.tcl
+flow_buffer_ports {clk_* scan_* pass_in* pass_out*}
+
 # Outline, macros and pins of the level
 source $flow_root/flow/$level/floorplan.tcl
 flow_hook floorplan

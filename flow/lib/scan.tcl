@@ -253,9 +253,18 @@ proc scan_drop_ties {net} {
     return
   }
   set ties {}
+  set buffers {}
+  set feeds {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![string match TIE* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [$iterm isOutputSignal]} {
+      # Synthesis can leave a port buffer between the tie and the port
+      lappend feeds [[$inst findITerm A] getNet]
+      lappend buffers $inst
+      continue
+    }
+    if {![string match TIE* $master]} {
       return
     }
     lappend ties $inst
@@ -272,5 +281,13 @@ proc scan_drop_ties {net} {
       odb::dbInst_destroy $inst
     }
   }
+  foreach inst $buffers {
+    odb::dbInst_destroy $inst
+  }
   odb::dbNet_destroy $net
+  foreach feed $feeds {
+    if {$feed ne "NULL" && [llength [$feed getITerms]] <= 1} {
+      scan_drop_ties $feed
+    }
+  }
 }
