@@ -61,6 +61,7 @@ foreach inst [$block getInsts] {
 }
 set bits [dict size $pass_bits]
 set strong_inverter [$db findMaster INVx8_ASAP7_75t_R]
+set strong_flop [$db findMaster SDFHx4_ASAP7_75t_L]
 foreach bit [dict keys $pass_bits] {
   set in_net [[$block findBTerm pass_in\[$bit\]] getNet]
   set out_net [[$block findBTerm pass_out\[$bit\]] getNet]
@@ -84,6 +85,9 @@ foreach bit [dict keys $pass_bits] {
     error "pass: pass_out\[$bit\] is driven by [[$driver getMaster] getName], not an inverter"
   }
   dict set pass_bits $bit output $driver
+
+  # The last flop drives its inverter and the next scan input, so it gets the strongest scan flop
+  [dict get $pass_bits $bit stage3] swapMaster $strong_flop
   dict set pass_bits $bit x [lindex [[$block findBTerm pass_out\[$bit\]] getFirstPinLocation] 1]
 }
 puts "pass: $bits bits"
@@ -138,7 +142,7 @@ proc pass_place_group {cells x rows} {
 }
 
 # Stand each bit's flops in bands at its own x: the first stage against the front end, the last against the lanes
-set bottom [lrange $row_ys 0 4]
+set bottom [lrange $row_ys 0 5]
 set middle [lrange $row_ys end-8 end-5]
 set top [lrange $row_ys end-4 end]
 set worst 0
