@@ -1,3 +1,601 @@
 # Lane row-mask change
 
-error "eco: the row-mask change is not scripted yet, so the lane stays at its base revision"
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+
+set base_db $::env(ECO_BASE)
+set eco_netlist $::env(FLOW_NETLIST)
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+set window_um 2.0
+
+# Open the routed base with its timing
+flow_read_libs
+read_db $base_db
+flow_read_sdc 1
+flow_set_rc
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
+flow_hook timing
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+puts "eco: base $base_db, [llength [$block getInsts]] instances"
+
+# Name lookups without the escapes that the database keeps
+proc eco_plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc eco_escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+set inst_by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_by_name [eco_plain [$inst getName]] $inst
+}
+set net_by_name [dict create]
+foreach net [$block getNets] {
+  dict set net_by_name [eco_plain [$net getName]] $net
+}
+
+proc eco_inst {name} {
+  global inst_by_name
+  if {![dict exists $inst_by_name $name]} {
+    error "eco: no instance $name in the base"
+  }
+  return [dict get $inst_by_name $name]
+}
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Record the timing before the change
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set before [list \
+  setup_wns_ps_ss [format %.1f [sta::worst_slack -max]] \
+  setup_tns_ps_ss [format %.1f [sta::total_negative_slack -max]] \
+  hold_wns_ps_ff [format %.1f [sta::worst_slack -min]] \
+  hold_tns_ps_ff [format %.1f [sta::total_negative_slack -min]]]
+puts "eco: before $before"
+
+# Remember every placement, to count moved cells at the end
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# Cones of the changed registers from the resynthesized netlist, cut where the base already has the function
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $eco_dir/base.v
+set liberty_files [flow_corner_libs SS]
+foreach macro $macro_masters {
+  lappend liberty_files $lib_dir/$macro.lib
+}
+exec python3 $flow_root/flow/scripts/eco_cones.py --base $eco_dir/base.v --new $eco_netlist \
+  --liberty {*}$liberty_files --skip-ports scan_out* --out $eco_dir/patch.txt >@ stdout 2>@ stderr
+
+global_route -start_incremental
+
+# Build the new nets and cells
+set new_nets [dict create]
+set new_insts {}
+set new_flops {}
+set touched_nets {}
+set rewired {}
+
+proc eco_net {reference} {
+  global block net_by_name new_nets touched_nets
+  lassign $reference kind name
+  if {$kind eq "base"} {
+    if {![dict exists $net_by_name $name]} {
+      error "eco: no net $name in the base"
+    }
+    set net [dict get $net_by_name $name]
+  } elseif {$kind eq "new"} {
+    if {![dict exists $new_nets $name]} {
+      dict set new_nets $name [odb::dbNet_create $block [string map {[ _ ] _ $ _} $name]]
+    }
+    set net [dict get $new_nets $name]
+  } else {
+    return {}
+  }
+  lappend touched_nets $net
+  return $net
+}
+
+set patch [open $eco_dir/patch.txt]
+set patch_lines {}
+foreach line [split [read $patch] \n] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend patch_lines $line
+  }
+}
+close $patch
+
+foreach line $patch_lines {
+  set action [lindex $line 0]
+  if {$action eq "cell" || $action eq "flop"} {
+    lassign $line action name master
+    if {$action eq "flop"} {
+      set twin [flow_scan_master $master]
+      if {$twin eq ""} {
+        error "eco: no scan twin for $master"
+      }
+      set master $twin
+      set name [eco_escaped $name]
+    }
+    set master_object [$db findMaster $master]
+    if {$master_object eq "NULL"} {
+      error "eco: no master $master"
+    }
+    set inst [odb::dbInst_create $block $master_object $name]
+    lappend new_insts $inst
+    if {$action eq "flop"} {
+      lappend new_flops $inst
+    }
+    foreach {pin reference} [lrange $line 3 end] {
+      set net [eco_net $reference]
+      if {$net ne ""} {
+        [$inst findITerm $pin] connect $net
+      }
+    }
+  } elseif {$action eq "connect"} {
+    lassign $line action name pin reference
+    set iterm [[eco_inst $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      lappend touched_nets $old
+      lappend rewired $old
+      $iterm disconnect
+    }
+    $iterm connect [eco_net $reference]
+  } else {
+    error "eco: the patch changes a port ($line), which a lane change may not"
+  }
+}
+puts "eco: [llength $new_insts] instances added, [llength $new_flops] of them registers, [llength $rewired] inputs rewired"
+
+# Sweep the logic that only fed the rewired inputs
+set removed 0
+set destroyed_nets {}
+set pending $rewired
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net in $destroyed_nets || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|TIE)} [$master getName]]} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set other [$iterm getNet]
+    if {$other ne "NULL" && $other ne $net && [$other getSigType] ni {POWER GROUND}} {
+      lappend inputs $other
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend destroyed_nets $net
+  incr removed
+  foreach other $inputs {
+    lappend touched_nets $other
+    lappend pending $other
+  }
+}
+puts "eco: $removed dead cells removed"
+
+# Seed each new cell at the mean place of the drivers of its inputs and the loads of its outputs, loads counted twice,
+# then settle the new cells among themselves. Far loads of a wide net such as the reset would pull it off.
+# A new register follows its inputs alone, since its output has the whole cycle.
+proc eco_pin_place {iterm} {
+  global places
+  set neighbour [$iterm getInst]
+  if {[dict exists $places $neighbour]} {
+    return [dict get $places $neighbour]
+  }
+  return [eco_center $neighbour]
+}
+
+set places [dict create]
+foreach inst $new_insts {
+  dict set places $inst {}
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $new_insts {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] in {CLK SI SE}} {
+        continue
+      }
+      set output [$iterm isOutputSignal]
+      if {$output && $inst in $new_flops} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [$other isOutputSignal] != $output} {
+          lappend points [eco_pin_place $other]
+          if {$output} {
+            lappend points [eco_pin_place $other]
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {([$bterm getIoType] eq "INPUT") != $output} {
+          set box [$bterm getBBox]
+          lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+    set xs 0.0
+    set ys 0.0
+    set count 0
+    foreach point $points {
+      if {$point eq ""} {
+        continue
+      }
+      set xs [expr {$xs + [lindex $point 0]}]
+      set ys [expr {$ys + [lindex $point 1]}]
+      incr count
+    }
+    if {$count} {
+      dict set places $inst [list [expr {int($xs / $count)}] [expr {int($ys / $count)}]]
+    }
+  }
+}
+
+# Join each new register to the clock leaf of the nearest free-running register
+proc eco_free_running {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set free_leaves [dict create]
+set registers {}
+foreach inst [$block getInsts] {
+  if {$inst in $new_flops || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  if {![dict exists $free_leaves $leaf]} {
+    dict set free_leaves $leaf [eco_free_running $leaf]
+  }
+  if {[dict get $free_leaves $leaf]} {
+    lappend registers [list $inst [eco_center $inst]]
+  }
+}
+
+proc eco_nearest {place candidates} {
+  set best {}
+  set best_distance {}
+  foreach candidate $candidates {
+    set distance [eco_distance $place [lindex $candidate 1]]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $candidate 0]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+foreach flop $new_flops {
+  set neighbour [eco_nearest [dict get $places $flop] $registers]
+  set leaf [[$neighbour findITerm CLK] getNet]
+  [$flop findITerm CLK] connect $leaf
+  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  lappend touched_nets $leaf [[$neighbour findITerm SE] getNet]
+  puts "eco: [$flop getName] clocked by [$leaf getName] beside [$neighbour getName]"
+}
+
+# Splice the new registers into a chain just ahead of the register nearest the first, in a path that visits each once.
+# Buffers that repair put on the chain stay ahead of the new registers, and an even count keeps the chain's inversion parity.
+if {[llength $new_flops]} {
+  set successor [eco_nearest [dict get $places [lindex $new_flops 0]] $registers]
+  set order {}
+  set left $new_flops
+  set here [eco_center $successor]
+  while {[llength $left]} {
+    set best {}
+    foreach flop $left {
+      if {$best eq "" || [eco_distance $here [dict get $places $flop]] < [eco_distance $here [dict get $places $best]]} {
+        set best $flop
+      }
+    }
+    set order [linsert $order 0 $best]
+    set here [dict get $places $best]
+    set left [lsearch -all -inline -not -exact $left $best]
+  }
+  set scan_input [$successor findITerm SI]
+  set previous [$scan_input getNet]
+  $scan_input disconnect
+  lappend touched_nets $previous
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $scan_input connect $previous
+  lappend touched_nets $previous
+  puts "eco: [llength $order] registers spliced into a chain ahead of [$successor getName]"
+}
+
+# Clear the fill around given places so that new cells find room there
+proc eco_clear_fill {points} {
+  global block dbu window_um
+  set window [expr {int($window_um * $dbu)}]
+  set boxes [dict create]
+  foreach point $points {
+    lassign $point x y
+    dict set boxes [list [expr {$x / $window}] [expr {$y / $window}]] 1
+  }
+  set cleared 0
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isFiller]} {
+      continue
+    }
+    lassign [eco_center $other] x y
+    set column [expr {$x / $window}]
+    set row [expr {$y / $window}]
+    set hit 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $boxes [list [expr {$column + $dx}] [expr {$row + $dy}]]]} {
+          set hit 1
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbInst_destroy $other
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+set fill_removed [eco_clear_fill [dict values $places]]
+puts "eco: $fill_removed fill cells cleared"
+
+# Place the new cells with every other cell locked
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+foreach inst $new_insts {
+  lassign [dict get $places $inst] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement
+
+# Nets whose pins the change added, removed, moved or resized
+proc eco_changed_nets {} {
+  global block start_places touched_nets destroyed_nets
+  set nets {}
+  foreach net [lsort -unique $touched_nets] {
+    if {$net ni $destroyed_nets} {
+      lappend nets $net
+    }
+  }
+  set touched_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    if {[dict exists $start_places $name]} {
+      lassign [dict get $start_places $name] x y orient master
+      if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] eq [list $x $y $orient $master]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Route what changed again
+proc eco_route {} {
+  global report_dir bottom_layer top_layer
+  set count 0
+  foreach net [eco_changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  puts "eco: $count nets to route again"
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco.drc -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  return $count
+}
+
+set rerouted [eco_route]
+
+# Pad each input of a new cell that misses hold with buffers beside it, as many as the miss needs and setup allows.
+# Repair would pad at the register and slow the old, already padded input of the same gate as well.
+set pads 0
+set pad_delay_ff 10.0
+set pad_delay_ss 35.0
+for {set round 0} {$round < 3} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set wanted {}
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold >= $hold_margin} {
+        continue
+      }
+      set count [expr {int(ceil(($hold_margin - $hold) / $pad_delay_ff))}]
+      set room [expr {int(($setup - $setup_margin) / $pad_delay_ss)}]
+      if {$count > $room} {
+        set count $room
+      }
+      if {$count > 0} {
+        lappend wanted $pin $count [eco_center $inst]
+      }
+    }
+  }
+  if {![llength $wanted]} {
+    break
+  }
+  global_route -start_incremental
+  foreach {pin count place} $wanted {
+    for {set index 0} {$index < $count} {incr index} {
+      incr pads
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_pad_$pads -net_name eco_pad_net_$pads \
+        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match eco_pad_* [$inst getName]] && $inst ni $new_insts} {
+      lappend new_insts $inst
+    }
+  }
+  puts "eco: [expr {[llength $wanted] / 3}] inputs padded for hold, $pads buffers so far"
+  detailed_placement
+  check_placement
+  incr rerouted [eco_route]
+}
+
+# Repair again on the extracted wires while the change leaves a miss
+for {set round 0} {$round < 3} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  if {[sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0} {
+    break
+  }
+  puts "eco: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps after routing, repairing again"
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves
+  detailed_placement
+  check_placement
+  incr rerouted [eco_route]
+}
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+
+# Fill the rows again
+filler_placement -prefix ECOFILL_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Count the cells added and moved against the base
+set added 0
+set fill_added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} {
+    if {[[$inst getMaster] isFiller]} {
+      incr fill_added
+    } else {
+      incr added
+    }
+    continue
+  }
+  lassign [dict get $start_places $name] x y orient master
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+puts "eco: $added cells added, $moved moved, $resized resized, $removed removed, fill $fill_removed cleared and $fill_added placed"
+
+# Write the hand-off files
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_def $final_dir/$level.def
+write_verilog $final_dir/$level.v
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $final_dir/$level.spef
+
+set violations 0
+if {[file exists $report_dir/eco.drc]} {
+  set file [open $report_dir/eco.drc]
+  foreach line [split [read $file] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $file
+}
+
+flow_report eco
+set extra [list cells_added $added cells_moved $moved cells_resized $resized cells_removed $removed fill_cleared $fill_removed fill_added $fill_added \
+  nets_rerouted $rerouted router_violations $violations]
+foreach {key value} $before {
+  lappend extra before_$key $value
+}
+flow_metrics eco $extra
+flow_save 8_final

@@ -1,0 +1,101 @@
+# Row-mask revision of the lane, made on the routed base
+
+-include tools/eco.mk
+
+ECO_PATCHES := eco/rowmask.patch eco/rowmask_bench.patch
+ECO_COPY := build/eco
+ECO_LANE := build/aida_lane_eco
+ECO_TOP := build/aida_mvu_eco
+ECO_BASE ?= build/aida_lane/layout/8_final.odb
+ECO_CORNERS := ss tt ff
+
+.PHONY: eco eco-sources eco-synth eco-layout eco-views eco-gds eco-equiv eco-bench eco-signoff
+
+# Patched copies of the RTL and the testbench, remade when a patch or a source changes
+$(ECO_COPY)/sources.key: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(sort $(shell find rtl tb -type f))
+
+$(ECO_COPY)/applied: $(ECO_COPY)/sources.key
+	@echo "eco: patching copies of rtl/ and tb/"
+	@rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
+	@cp -r rtl tb $(ECO_COPY)/
+	cd $(ECO_COPY) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/rowmask.patch
+	cd $(ECO_COPY) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/rowmask_bench.patch
+	@touch $@
+
+eco-sources: $(ECO_COPY)/applied
+
+# Synthesis of the patched lane
+eco_lane_files = $(call design_files,aida_lane_eco)
+
+$(ECO_LANE)/synth/inputs.sha256: $(ECO_COPY)/applied FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(SYNTH_SCRIPT) flow/constraints/aida_lane.sdc designs/aida_lane_eco.json $(eco_lane_files)
+
+$(ECO_LANE)/synth/aida_lane.v: $(ECO_LANE)/synth/inputs.sha256
+	@echo "synth: aida_lane, row-mask revision"
+	$(call synthesize_copy,aida_lane,$(ECO_LANE)/synth,$(eco_lane_files))
+
+eco-synth: $(ECO_LANE)/synth/aida_lane.v
+
+# The change on the routed base: new cones, placement among locked cells, incremental routing, fill
+$(ECO_LANE)/stamps/eco.key: $(ECO_LANE)/synth/aida_lane.v $(ECO_BASE) FORCE
+	@$(STAMP) $@ $(ECO_LANE)/synth/aida_lane.v $(ECO_BASE) flow/constraints/aida_lane.sdc flow/aida_lane/eco.tcl \
+	  flow/aida_lane/setup.tcl flow/lib/common.tcl flow/scripts/eco_cones.py $(wildcard $(FLOW_HOOKS))
+
+$(ECO_LANE)/layout/8_final.odb: $(ECO_LANE)/stamps/eco.key
+	@mkdir -p $(ECO_LANE)/logs && echo "layout: aida_lane row-mask change on $(ECO_BASE)"
+	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=aida_lane FLOW_BUILD=$(CURDIR)/$(ECO_LANE) \
+	  FLOW_NETLIST=$(CURDIR)/$(ECO_LANE)/synth/aida_lane.v FLOW_SDC=$(CURDIR)/flow/constraints/aida_lane.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_BASE=$(CURDIR)/$(ECO_BASE) \
+	  $(PNR_RUN) -log $(ECO_LANE)/logs/eco.log flow/aida_lane/eco.tcl
+
+$(ECO_LANE)/final/aida_lane.def $(ECO_LANE)/final/aida_lane.v: $(ECO_LANE)/layout/8_final.odb
+	@test -f $@
+
+eco-layout: $(ECO_LANE)/final/aida_lane.def
+
+# Timing views, one corner a session, and the abstract
+define eco_view
+$(ECO_LANE)/final/aida_lane_$(1).lib: $(ECO_LANE)/layout/8_final.odb flow/lib/views.tcl
+	@echo "layout: aida_lane row-mask view $(1)"
+	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=aida_lane FLOW_BUILD=$(CURDIR)/$(ECO_LANE) \
+	  FLOW_NETLIST=$(CURDIR)/$(ECO_LANE)/synth/aida_lane.v FLOW_SDC=$(CURDIR)/flow/constraints/aida_lane.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CORNER=$(1) FLOW_VIEW_STAGE=8_final \
+	  $(PNR_RUN) -log $(ECO_LANE)/logs/view_$(1).log flow/lib/views.tcl
+endef
+$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_view,$(corner))))
+
+$(ECO_LANE)/final/aida_lane.lef: $(ECO_LANE)/final/aida_lane_ss.lib
+	@test -f $@
+
+eco-views: $(ECO_LANE)/final/aida_lane.lef $(foreach corner,$(ECO_CORNERS),$(ECO_LANE)/final/aida_lane_$(corner).lib)
+
+# GDS of the lane, and of the unchanged top around the changed lane.
+# The top's merge reads its partitions beside its DEF, so the DEF is copied into a folder that holds the changed lane.
+$(ECO_LANE)/final/aida_lane.gds: $(ECO_LANE)/final/aida_lane.def
+	$(PYTHON) flow/scripts/merge_gds.py --level aida_lane --platform $(PLATFORM_DIR) --def $< --out $@
+
+$(ECO_TOP)/final/aida_mvu.gds: build/aida_mvu/final/aida_mvu.def $(ECO_LANE)/final/aida_lane.gds $(ECO_LANE)/final/aida_lane.lef
+	@rm -rf $(ECO_COPY)/top && mkdir -p $(ECO_COPY)/top/aida_mvu/final $(ECO_COPY)/top/aida_lane $(ECO_COPY)/top/aida_fe
+	@cp build/aida_mvu/final/aida_mvu.def $(ECO_COPY)/top/aida_mvu/final/
+	@ln -s $(realpath $(ECO_LANE)/final) $(ECO_COPY)/top/aida_lane/final
+	@ln -s $(realpath build/aida_fe/final) $(ECO_COPY)/top/aida_fe/final
+	$(PYTHON) flow/scripts/merge_gds.py --level aida_mvu --platform $(PLATFORM_DIR) \
+	  --def $(ECO_COPY)/top/aida_mvu/final/aida_mvu.def --out $@
+
+eco-gds: $(ECO_LANE)/final/aida_lane.gds $(ECO_TOP)/final/aida_mvu.gds
+
+eco: eco-gds eco-views
+
+# Equivalence of the changed lane's routed netlist with the patched RTL
+eco-equiv: $(ECO_LANE)/final/aida_lane.v
+	$(call prove_copy_equal,aida_lane,$(eco_lane_files),$(ECO_LANE)/final/aida_lane.v,$(ECO_LANE)/synth,$(ECO_LANE)/equiv,clk_core)
+
+# Bench of the row-mask revision on the patched RTL, and the sign-off of both levels
+eco-bench: $(ECO_COPY)/applied
+	$(SIGNOFF) run signoff/aida_lane_eco.toml --only lock,design,bench --out build/signoff_work/aida_lane_eco_bench
+
+eco-signoff: eco
+	$(SIGNOFF) run signoff/aida_lane_eco.toml -j $(TOOL_THREADS)
+	$(SIGNOFF) run signoff/aida_mvu_eco.toml -j $(TOOL_THREADS)

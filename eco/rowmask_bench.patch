@@ -1,0 +1,71 @@
+diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
+--- a/tb/aida_tb.sv
++++ b/tb/aida_tb.sv
+@@ -255,6 +255,7 @@
+ 
+   string       test_name = "rv32";
+   string       case_folder = "tests/cases";
++  bit          row_mask_revision = 0;
+   int unsigned seed = 1;
+   real         core_period = 0.909;
+   real         fab_period = 2.5;
+@@ -308,6 +309,8 @@
+       ;
+     if ($test$plusargs("debug"))
+       debug = 1;
++    if ($test$plusargs("rowmask"))
++      row_mask_revision = 1;
+     if ($value$plusargs("period_ns=%f", value))
+       core_period = value;
+     if ($value$plusargs("watchdog_us=%f", value))
+@@ -677,6 +680,16 @@
+   longint unsigned run_end_cycle;
+   bit          compare_measure = 1;
+ 
++  // The row-mask revision has its own image where masked rows change the result
++  task automatic read_rowmask_expect(input string path);
++    int handle;
++    handle = $fopen({path, ".expect_rowmask.hex"}, "r");
++    if (handle != 0) begin
++      $fclose(handle);
++      $readmemh({path, ".expect_rowmask.hex"}, case_expect);
++    end
++  endtask
++
+   task automatic read_case(input string name);
+     string path;
+     for (int word = 0; word < 1024; word++)
+@@ -692,6 +705,8 @@
+     $readmemh({path, ".dmem.hex"}, case_dmem);
+     $readmemh({path, ".start.hex"}, case_start);
+     $readmemh({path, ".expect.hex"}, case_expect);
++    if (row_mask_revision)
++      read_rowmask_expect(path);
+     case_threads = '0;
+     for (int thread = 0; thread < 4; thread++)
+       if (case_start[thread] !== 32'hFFFF_FFFF)
+@@ -1652,6 +1667,16 @@
+       reset_in_traffic(1, $urandom % 2, $urandom % 2, "random");
+   endtask
+ 
++  //--------------------------------------------------------------------------
++  // Row masks that change with every operation
++
++  task automatic test_rowmask();
++    string names [3] = '{"rowmask_int8", "rowmask_int16", "rowmask_threads"};
++    progress($sformatf("row masks checked against the %s revision", row_mask_revision ? "row-mask" : "base"));
++    foreach (names[index])
++      run_case(names[index], 80000);
++  endtask
++
+   // Verdict
+   initial begin
+     power_on_reset();
+@@ -1668,6 +1693,7 @@
+       "reset_all": test_reset_all();
+       "workload": test_workload();
+       "random": test_random();
++      "rowmask": test_rowmask();
+       default: fail($sformatf("unknown test '%s'", test_name));
+     endcase
+     fab_cycles(4);
