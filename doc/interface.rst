@@ -134,6 +134,12 @@ the master does not see. The write response follows the last beat's write
 into the SRAM. Responses are OKAY or DECERR, and the response ID is the
 burst's ID. Exclusive access is not supported.
 
+Every AXI4 input is registered at the front end's edge, except axi_rready and
+axi_bready. Those two also select whether the R and B output registers hold
+their beat, because a slave that registered them could not tell whether its
+beat was taken. Their budget is therefore the same 410 ps, with a short path
+inside the front end.
+
 While the core reset is asserted, every AXI4 ready and valid output is low. A
 burst in progress when the core reset asserts is abandoned. The slave sends
 no further beats or responses, and write data already accepted may or may not

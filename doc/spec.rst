@@ -401,8 +401,13 @@ Scratchpad arbitration and the write port
 
 The scratchpad serves, in this priority, the write of a read-modify-write,
 then a scalar access, then the strided unit and AXI4 in round-robin order. A
-scalar access that loses replays in its thread's next slot. The strided unit
-requests store rows from the lanes at the rate at which it can write them.
+scalar access that loses replays in its thread's next slot. A strided row or
+AXI4 beat that has waited 8 cycles holds its banks against new scalar
+accesses and takes the round-robin turn, unless the other side has also
+waited 8 cycles. This bounds an AXI4 beat's wait at the scratchpad to 12
+cycles even under a stream of scalar stores to one bank. A store's eight rows
+leave the lanes at one row per cycle into an eight-row buffer in the front
+end, and the strided unit writes them from there at the rates given above.
 
 Load rows and accumulator row moves use the register-file write port that
 elementwise results use. Before a load or a move writes, the issue unit stops
