@@ -5,6 +5,7 @@ set_wire_rc -clock -layer M5
 
 set cts_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 25
+set cts_ndr half
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 

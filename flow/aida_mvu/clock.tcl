@@ -5,6 +5,9 @@ set_wire_rc -clock -layer M5
 
 set cts_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 25
+
+# Clock nets take single-width wires, because the channel has no horizontal tracks to spare
+set cts_ndr none
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set macro_clock_levels 2

@@ -27,6 +27,7 @@ set place_density 0.62
 # The reset synchronizers stay out of the chains.
 set scan_domains {{clk_core 48 57} {clk_pass 58 62} {clk_fab 63 63}}
 set scan_skip_patterns {*_reset_sync.*}
+set scan_columns 1
 set sync_first_pattern {*_sync.stage1_q*}
 
 # Power grid

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
 
-clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -max_skew $cts_max_skew \
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -max_skew $cts_max_skew -apply_ndr $cts_ndr \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
 

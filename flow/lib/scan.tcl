@@ -134,8 +134,28 @@ proc scan_split {units count} {
   return $chains
 }
 
-# Order units row by row, turning at the end of each row, so that no hop runs back across the strip
+# Order units row by row, turning at the end of each row, so that no hop runs back across the strip.
+# A level whose flops stand in a long channel orders them in columns 2 um wide instead,
+# so that each chain crosses the channel's width once instead of once a row.
 proc scan_rows {units order} {
+  if {[info exists ::scan_columns] && $::scan_columns} {
+    set column [expr {2 * [[ord::get_db_block] getDefUnits]}]
+    set columns [dict create]
+    foreach unit $units {
+      dict lappend columns [expr {[lindex $unit 1] / $column}] $unit
+    }
+    set ordered {}
+    set turn [expr {$order eq "-increasing"}]
+    foreach x [lsort -integer [dict keys $columns]] {
+      set units_in_column [lsort -integer -index 2 [dict get $columns $x]]
+      if {$turn} {
+        set units_in_column [lreverse $units_in_column]
+      }
+      lappend ordered {*}$units_in_column
+      set turn [expr {!$turn}]
+    }
+    return $ordered
+  }
   set rows [dict create]
   foreach unit $units {
     dict lappend rows [lindex $unit 2] $unit
