@@ -1,24 +1,15 @@
 diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
 --- a/tb/aida_tb.sv
 +++ b/tb/aida_tb.sv
-@@ -255,6 +255,7 @@
+@@ -254,6 +254,7 @@
  
    string       test_name = "rv32";
    string       case_folder = "tests/cases";
-+  bit          row_mask_revision = 0;
++  bit          row_mask_revision = $test$plusargs("rowmask");
    int unsigned seed = 1;
    real         core_period = 0.909;
    real         fab_period = 2.5;
-@@ -308,6 +309,8 @@
-       ;
-     if ($test$plusargs("debug"))
-       debug = 1;
-+    if ($test$plusargs("rowmask"))
-+      row_mask_revision = 1;
-     if ($value$plusargs("period_ns=%f", value))
-       core_period = value;
-     if ($value$plusargs("watchdog_us=%f", value))
-@@ -677,6 +680,16 @@
+@@ -673,6 +674,16 @@
    longint unsigned run_end_cycle;
    bit          compare_measure = 1;
  
@@ -35,7 +26,7 @@ diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
    task automatic read_case(input string name);
      string path;
      for (int word = 0; word < 1024; word++)
-@@ -692,6 +705,8 @@
+@@ -688,6 +699,8 @@
      $readmemh({path, ".dmem.hex"}, case_dmem);
      $readmemh({path, ".start.hex"}, case_start);
      $readmemh({path, ".expect.hex"}, case_expect);
@@ -44,7 +35,7 @@ diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
      case_threads = '0;
      for (int thread = 0; thread < 4; thread++)
        if (case_start[thread] !== 32'hFFFF_FFFF)
-@@ -1652,6 +1667,16 @@
+@@ -1648,6 +1661,16 @@
        reset_in_traffic(1, $urandom % 2, $urandom % 2, "random");
    endtask
  
@@ -61,7 +52,7 @@ diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
    // Verdict
    initial begin
      power_on_reset();
-@@ -1668,6 +1693,7 @@
+@@ -1664,6 +1687,7 @@
        "reset_all": test_reset_all();
        "workload": test_workload();
        "random": test_random();

@@ -47,6 +47,9 @@ next_mask:
     ret
 
 body:
+    # A case that ran before may have left the mask set
+    li      t0, 0xFF
+    csrw    mrowmask, t0
     mv      a0, s0
     jal     fill
 
@@ -132,5 +135,8 @@ body:
     addi    s2, s2, 0x100
     mst     m7, (s2), s1
 
+    # Leave the reset mask to the next case
+    li      t0, 0xFF
+    csrw    mrowmask, t0
     fence
     ecall

@@ -59,6 +59,9 @@ new_masks:
     ret
 
 main:
+    # A case that ran before may have left the mask set
+    li      t0, 0xFF
+    csrw    mrowmask, t0
     csrr    a2, mhartid
     slli    s0, a2, 12
     li      t0, 0x35
@@ -119,7 +122,7 @@ round:
     addi    s1, s1, -1
     bnez    s1, round
 
-    # Store every result whole
+    # Store every result whole, and leave the reset mask to the next case
     li      t0, 0xFF
     csrw    mrowmask, t0
     li      t0, 32
