@@ -36,3 +36,53 @@ check-reset-x:
 	  grep '^reset_x:' $(RESET_X_OUT)/$$scenario.log || true; \
 	done
 	$(PYTHON) scripts/check_reset_x.py judge --out $(RESET_X_OUT)
+
+# Flat timing of a level with its partitions' netlists and parasitics, in both modes
+define timing_rules
+.PHONY: check-timing-$(1)
+check-timing-$(1):
+	@status=0; \
+	$(PYTHON) scripts/check_flat_timing.py $(1) --mode func --out $(CHECK_DIR)/flat || status=1; \
+	$(PYTHON) scripts/check_flat_timing.py $(1) --mode shift --out $(CHECK_DIR)/flat || status=1; \
+	exit $$$$status
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call timing_rules,$(level))))
+
+check-timing: check-timing-aida_mvu
+
+# SLVT share per level and over the whole unit
+check-slvt:
+	$(PYTHON) scripts/check_slvt_share.py
+
+# Three clk_pass stages between every pass_in and pass_out bit
+check-pass:
+	$(PYTHON) scripts/check_pass_through.py
+
+# Each level's static drop from its sign-off report against its share
+check-ir:
+	$(PYTHON) scripts/check_ir_split.py
+
+# Clock-tree slew on the final layouts, where a constraint file limits it
+check-clock-slew:
+	$(PYTHON) scripts/check_clock_slew.py --out $(CHECK_DIR)/clock_slew
+
+# Every check above, each run to its end
+checks:
+	@status=0; \
+	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# Each check seen to fail on a planted fault
+PASS_FAULT_NETLIST = $(firstword $(wildcard build/aida_mvu/final/aida_mvu.v) build/aida_mvu/synth/aida_mvu.v)
+check-faults:
+	@status=0; \
+	for test in scan_shift reset_x flat_timing slvt_share ir_split clock_slew; do \
+	  echo "== $$test"; \
+	  MAKE="$(MAKE)" bash tests/$${test}_fault.sh || status=1; \
+	done; \
+	echo "== pass_through"; \
+	bash tests/pass_through_fault.sh $(PASS_FAULT_NETLIST) || status=1; \
+	exit $$status

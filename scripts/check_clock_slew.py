@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+# Clock-path slew against the SDC's limit
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_common import LANE_COPIES, LEVELS, Check, run  # noqa: E402
+from check_flat_timing import LEFS, LIB_DIR, OPENROAD, final  # noqa: E402
+
+CORNERS = ("ss", "ff")
+
+
+def clock_limits(path):
+    # Read set_max_transition ... -clock_path lines and the clocks that they name
+    text = open(path).read()
+    clocks = re.findall(r"create_clock\s+.*?-name\s+(\S+)", text)
+    limits = {}
+    for line in text.splitlines():
+        line = line.split("#", 1)[0]
+        if "set_max_transition" not in line or "-clock_path" not in line:
+            continue
+        value = float(re.search(r"set_max_transition\s+(?:-\S+\s+)*?([0-9.]+)", line).group(1))
+        if "all_clocks" in line:
+            named = clocks
+        else:
+            found = re.search(r"get_clocks\s+\{?([^}\]]+)", line)
+            named = found.group(1).split() if found else clocks
+        for clock in named:
+            limits[clock] = min(value, limits.get(clock, value))
+    return limits
+
+
+def level_and_mode(path):
+    name = os.path.basename(path)[:-len(".sdc")]
+    if name.endswith("_shift"):
+        return name[:-len("_shift")], "shift"
+    return name, "func"
+
+
+def measure(check, level, mode, sdc, limits, corner, out):
+    netlists = [final(level, "v")]
+    blocks = []
+    if level == "aida_mvu":
+        netlists += [final("aida_lane", "v"), final("aida_fe", "v")]
+        blocks = [(copy, final("aida_lane", "spef")) for copy in LANE_COPIES] + [("u_fe", final("aida_fe", "spef"))]
+    needed = netlists + [final(level, "spef")] + [spef for _, spef in blocks]
+    if not check.require(sorted(set(needed))):
+        return
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_LEVEL": level,
+        "FLAT_CORNERS": corner,
+        "FLAT_LIB_DIR": LIB_DIR,
+        "FLAT_LEFS": " ".join(LEFS),
+        "FLAT_NETLISTS": " ".join(netlists),
+        "FLAT_SPEF": final(level, "spef"),
+        "FLAT_BLOCK_SPEFS": " ".join("%s %s" % pair for pair in blocks),
+        "FLAT_SDC": sdc,
+        "SLEW_LIMITS": " ".join("%s %s" % item for item in limits.items()),
+    })
+    log_path = os.path.join(out, "%s_%s_%s.log" % (level, mode, corner))
+    command = [OPENROAD, "-no_init", "-no_splash", "-exit", "-threads", "4", "scripts/clock_slew.tcl"]
+    over = []
+    worst = []
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            log.write(line)
+            if line.startswith("slew: over"):
+                over.append(line.split()[2:])
+            elif line.startswith("slew: worst"):
+                worst.append(line.split()[2:])
+            elif line.startswith(("read:", "Error")):
+                print("info  " + line.strip(), flush=True)
+        status = process.wait()
+    key = "clock_slew_%s_%s" % (level, mode)
+    if status != 0 or not worst:
+        check.fail("%s %s at %s: the run ended with status %d (log %s)" % (level, mode, corner.upper(), status, log_path), key)
+        return
+    for corner_name, clock, slew, pins, pin in worst:
+        limit = limits.get(clock)
+        print("info  %s %s %s %s: worst %.1f ps at %s over %s pins, limit %s" % (
+            level, mode, corner_name.upper(), clock, float(slew), pin, pins, "%.1f ps" % limit if limit else "none"), flush=True)
+    by_clock = {}
+    for corner_name, clock, slew, pin in over:
+        by_clock.setdefault(clock, []).append((float(slew), pin))
+    for clock, pins in sorted(by_clock.items()):
+        slew, pin = max(pins)
+        check.fail("%s %s at %s: %d pins of %s over %.1f ps, the worst %.1f ps at %s"
+                   % (level, mode, corner.upper(), len(pins), clock, limits[clock], slew, pin), key)
+    if not by_clock:
+        check.ok("%s %s at %s: every clock-tree pin within its limit" % (level, mode, corner.upper()))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sdc-dir", default="flow/constraints")
+    parser.add_argument("--level", action="append", choices=LEVELS, help="measure only these levels")
+    parser.add_argument("--out", default="build/checks/clock_slew")
+    args = parser.parse_args()
+    check = Check("clock_slew")
+    files = sorted(glob.glob(os.path.join(args.sdc_dir, "*.sdc")))
+    print("clock slew: reading set_max_transition -clock_path in %d constraint files" % len(files), flush=True)
+    if not files:
+        check.fail("no constraint files in %s" % args.sdc_dir)
+        return check.finish()
+
+    # Find the limits, by level and mode
+    limited = []
+    for path in files:
+        limits = clock_limits(path)
+        level, mode = level_and_mode(path)
+        if limits:
+            print("info  %s limits %s" % (path, ", ".join("%s to %.1f ps" % item for item in sorted(limits.items()))), flush=True)
+            if level in LEVELS and (not args.level or level in args.level):
+                limited.append((level, mode, path, limits))
+        else:
+            print("info  %s sets no clock-path slew limit" % path, flush=True)
+    if not limited:
+        check.ok("no constraint file limits the slew on clock paths, so there is nothing to measure")
+        return check.finish()
+
+    # Measure each limited level and mode at both corners
+    os.makedirs(args.out, exist_ok=True)
+    for level, mode, path, limits in limited:
+        for corner in CORNERS:
+            print("clock slew: %s %s at %s" % (level, mode, corner.upper()), flush=True)
+            measure(check, level, mode, path, limits, corner, args.out)
+    return check.finish()
+
+
+if __name__ == "__main__":
+    run(main, "clock_slew")
