@@ -68,29 +68,37 @@ required aspect of about 1.4 with the areas that synthesis gives:
      - Core (um)
      - Die (um)
    * - aida_lane
-     - 4,111
+     - 4,215
      - 1,873
-     - 82.242 x 140.130
-     - 84.402 x 142.290
+     - 84.024 x 140.130
+     - 86.184 x 142.290
    * - aida_fe
-     - 10,511
+     - 10,639
      - 8,427
-     - 347.436 x 101.790
-     - 349.596 x 103.950
+     - 354.564 x 100.440
+     - 356.760 x 102.600
    * - aida_mvu
-     - 1,990 (own)
+     - 2,000 (own)
      - partitions
-     - 361.584 x 258.120
-     - 361.584 x 258.120
+     - 368.766 x 257.040
+     - 368.766 x 257.040
 
-The top die is 361.6 x 258.1 um, an aspect of 1.40. The specification's
+The top die is about 368.8 x 257.0 um, an aspect of 1.43. The specification's
 floorplan estimate of 344 x 243 um assumed a front-end core of 27,000 um2,
-and the netlist needs 35,300.
-The partitions have a core margin of 1.08 um (four rows) on every side. All
-x positions at the top are on the 0.054 um site grid, which is why the west
-strip is 11.988 um and the lane gap 3.996 um. The front end stands at the
-first row boundary at or below lane height plus 12 um, which makes the
-channel 11.88 um.
+and the netlist needs 35,600.
+The partitions have a core margin of 1.08 um (four rows) on every side.
+
+Every partition pin must stay on the M4 and M5 track grids (0.048 um pitch,
+M5 tracks at 0.012 um plus whole pitches) in every copy, at the front end's
+lane ports and at the top. A pin of a mirrored lane at local x lands at
+w - x, so the lane die width w must be an odd number of half pitches
+(w = 0.024 mod 0.048 um). The lane floorplan widens its core by whole sites
+until it is. The lane gap of 4.008 um is an odd number of half pitches too,
+and the west strip of 12.000 um and the front end's y of 154.272 um (the
+first multiple of 0.048 um at or below lane height plus 12 um) are whole
+pitches. The channel is then 11.982 um. The top's die is rounded up to whole
+sites and rows, so the front end stops up to 0.27 um short of the north and
+east edges.
 
 The figures in this section are printed by the floorplan stage
 (``outline:`` lines in ``build/LEVEL/logs/1_floorplan.log``) and move with
@@ -172,11 +180,15 @@ so that every pin edge faces logic. In a pair the west macro is R0 (pins
 west) and the east macro MY (pins east). The two instruction SRAM pairs
 (``u_imem.i0`` to ``i3``) stand in the west, with the AXI4 slave and the core
 beside them. The four scratchpad pairs (``u_spad.b0`` to ``b7``) stand in
-the east, 18 um apart, so that the load/store unit's bank wiring spreads
+the east, 24 um apart, so that the load/store unit's bank wiring spreads
 over four gaps. A first floorplan with the scratchpad in two columns two
 macros high overflowed global routing by about 12,000 tracks between the
 columns. The 60 um below the row hold the rest of the logic and the lane
-port registers.
+port registers. Beside the macros, from their bottom edge to the core's top,
+the placement density is limited to 40%, so that the gaps are left to the
+wires that turn into the pin edges. The global router still reports an
+overflow of 500 to 1,800 tracks in the band below the scratchpad row, which
+the detailed router closes.
 
 .. list-table:: Front-end SRAM pairs, west to east
    :header-rows: 1
@@ -188,7 +200,7 @@ port registers.
      - core left + 20, then + 53.44
      - i0, i1 and i2, i3
    * - scratchpad
-     - core right - 16 - 33.44 - n x 51.44, n = 3 to 0
+     - core right - 16 - 33.44 - n x 57.44, n = 3 to 0
      - b0, b1 to b6, b7
 
 All macros stand on the M4 track grid (y a multiple of 0.048 um), where
@@ -213,23 +225,23 @@ Top
      - y (um)
      - Orientation
    * - ``u_fe``
-     - 11.988
-     - 154.170
+     - 12.000
+     - 154.272
      - R0
    * - ``u_lane0``
-     - 11.988
+     - 12.000
      - 0
      - R0
    * - ``u_lane1``
-     - 100.386
+     - 102.192
      - 0
      - MY
    * - ``u_lane2``
-     - 188.784
+     - 192.384
      - 0
      - R0
    * - ``u_lane3``
-     - 277.182
+     - 282.576
      - 0
      - MY
 
@@ -237,7 +249,17 @@ Each pass-through bit has its ``pass_in`` pin on the north edge and its
 ``pass_out`` pin on the south edge at the same x, on M7, spread evenly over
 the M7 tracks from the west strip to the east edge and clear of the M7
 straps. Since the partitions use M1 to M6, each bit runs straight down over
-the front end to its three flops in the channel, and on over a lane. The
+the front end to its three flops in the channel, and on over a lane.
+
+The placement stage stands each bit's cells at the x of its pins before
+global placement and fixes them: the input gate and ``stage1_q`` in the five
+full rows next to the front end, ``stage2_q`` in the four rows below them,
+and ``stage3_q`` with its output inverter in the six rows next to the lanes.
+Within its band each group takes the row where it lands nearest its pin, so
+no flop is more than about 1.2 um from its bit's x. The last flop is swapped
+for ``SDFHx4`` and the output inverter for ``INVx8``, because they drive
+142 um of M7 over a lane with no buffer. The ``pass_in`` and ``pass_out``
+nets are don't-touch for every repair and are routed on M7 alone. The
 pass-through clock and reset enter on the north edge above the west strip.
 AXI4 enters on the west edge at the front end's height, and the AHB-Lite
 slave, the interrupt, the other clocks and resets and scan below it, next
@@ -284,7 +306,10 @@ place and nets. ``SDFHx1`` has only a QN output, so every chain inverts at
 each flop. After global placement the flops of each clock domain are
 stitched by location: they are sorted by x into one strip a chain, and each
 chain runs down the west half of its strip and back up the east half, so
-that both ends lie near the scan ports. The first stage of a synchronizer
+that both ends lie near the scan ports. Within a half strip the chain takes
+the rows in turn, west to east and back. At the top, where most flops stand
+in the channel, it takes 2 um columns in turn instead, so that each chain
+crosses the channel's width only once. The first stage of a synchronizer
 (``*_sync.stage1_q``) is followed directly by its second stage, so that no
 chain ends on a first stage, and the reset synchronizers stay out of the
 chains.
@@ -315,7 +340,9 @@ Clock tree
 ----------
 
 The tree is built from ``BUFx12_ASAP7_75t_L`` with its wires estimated on M5
-and a skew limit of 25 ps. The SRAM clock pins load about 25 fF each, so
+and a skew limit of 25 ps. The partitions' trees take wide wires on their
+upper levels, and the top's take single-width wires, because the channel
+has no horizontal tracks to spare. The SRAM clock pins load about 25 fF each, so
 they are taken off their nets before the tree is built and fed afterwards by
 a buffer of their own, taken off the tree two levels above the nearest
 register leaf. The SRAMs then arrive with the registers instead of ahead of
@@ -351,7 +378,7 @@ unless ``LAYOUT_VIEW_STAGE`` names an earlier one.
    * - 6_grt
      - global route, repair on routed estimates, final global route
    * - 7_drt
-     - detailed route
+     - detailed route, repair on the extracted layout
    * - 8_final
      - fill, DEF, netlist, SPEF, extracted timing
 
