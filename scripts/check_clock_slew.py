@@ -80,7 +80,7 @@ def measure(check, level, mode, sdc, limits, corner, out):
         status = process.wait()
     key = "clock_slew_%s_%s" % (level, mode)
     if status != 0 or not worst:
-        check.fail("%s %s at %s: the run ended with status %d (log %s)" % (level, mode, corner.upper(), status, log_path), key)
+        check.broken("%s %s at %s: the run ended with status %d (log %s)" % (level, mode, corner.upper(), status, log_path))
         return
     for corner_name, clock, slew, pins, pin in worst:
         limit = limits.get(clock)
@@ -107,7 +107,7 @@ def main():
     files = sorted(glob.glob(os.path.join(args.sdc_dir, "*.sdc")))
     print("clock slew: reading set_max_transition -clock_path in %d constraint files" % len(files), flush=True)
     if not files:
-        check.fail("no constraint files in %s" % args.sdc_dir)
+        check.broken("no constraint files in %s" % args.sdc_dir)
         return check.finish()
 
     # Find the limits, by level and mode

@@ -45,12 +45,16 @@ class Check:
         self.failures.append(message)
         print("FAIL  %s [%s]" % (message, key), flush=True)
 
+    def broken(self, message):
+        # A check that could not run fails whatever the pending list says
+        self.failures.append(message)
+        print("FAIL  %s" % message, flush=True)
+
     def require(self, paths):
         # A missing input fails even where the pending list names the item, since nothing was checked
         missing = [path for path in paths if not os.path.exists(path)]
         for path in missing:
-            self.failures.append("missing input %s" % path)
-            print("FAIL  missing input %s" % path, flush=True)
+            self.broken("missing input %s" % path)
         return not missing
 
     def finish(self):

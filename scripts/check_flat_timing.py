@@ -73,7 +73,7 @@ def main():
         status = process.wait()
     print("info  log in %s" % log_path, flush=True)
     if status != 0 or not results:
-        check.fail("the timing run ended with status %d and %d results" % (status, len(results)))
+        check.broken("the timing run ended with status %d and %d results" % (status, len(results)))
         return check.finish()
 
     # Slack per clock, in the libraries' unit (ps)

@@ -19,14 +19,14 @@ def read_drop(check, level, path):
         return None
     report = json.load(open(path))
     if report.get("name") != level:
-        check.fail("%s holds the report of %s, not %s" % (path, report.get("name"), level), "ir_split_%s" % level)
+        check.broken("%s holds the report of %s, not %s" % (path, report.get("name"), level))
         return None
     if "ir" in report.get("not_run", []) or "ir" not in report.get("checks", {}):
-        check.fail("%s: the ir check did not run in %s" % (level, path), "ir_split_%s" % level)
+        check.broken("%s: the ir check did not run in %s" % (level, path))
         return None
     value = report.get("figures", {}).get("ir_drop_pct")
     if value is None:
-        check.fail("%s: no ir_drop_pct figure in %s" % (level, path), "ir_split_%s" % level)
+        check.broken("%s: no ir_drop_pct figure in %s" % (level, path))
         return None
     return float(value)
 

@@ -44,11 +44,11 @@ def judge(args, check):
         for line in unknown[:5]:
             check.fail("%s reset: %s" % (scenario, line), "reset_x_%s" % scenario)
         if code != "0" and not unknown:
-            check.fail("%s reset: the simulator ended with status %s" % (scenario, code), "reset_x_%s" % scenario)
+            check.broken("%s reset: the simulator ended with status %s" % (scenario, code))
         elif re.search(r"^reset_x: %s known" % scenario, text, re.M) and code == "0":
             check.ok("%s reset: every control output known once the reset acted" % scenario)
         elif code == "0":
-            check.fail("%s reset: the bench ended without its verdict" % scenario, "reset_x_%s" % scenario)
+            check.broken("%s reset: the bench ended without its verdict" % scenario)
     return 0
 
 

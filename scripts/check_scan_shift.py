@@ -253,16 +253,16 @@ def judge(args, check):
         return 1
     text = open(log).read()
     passed = set(int(number) for number in re.findall(r"^scan: chain (\d+) shifts", text, re.M))
-    for line in re.findall(r"^scan: chain \d+ FAIL.*$", text, re.M):
+    failed = re.findall(r"^scan: chain \d+ FAIL.*$", text, re.M)
+    for line in failed:
         check.fail(line[len("scan: "):])
     missing = [index for index in range(CHAINS[args.level]) if index not in passed]
-    if missing:
-        check.fail("%d chains gave no passing shift (first: %d)" % (len(missing), missing[0]))
-    else:
-        check.ok("all %d chains shift their pattern through with the traced length and polarity" % len(passed))
     code = open(status).read().strip()
-    if code != "0":
-        check.fail("the simulator ended with status %s" % code)
+    if len(missing) > len(failed) or (code != "0" and not failed):
+        check.broken("the simulation ended with status %s after %d of %d chain results"
+                     % (code, len(passed) + len(failed), CHAINS[args.level]))
+    elif not missing:
+        check.ok("all %d chains shift their pattern through with the traced length and polarity" % len(passed))
     return 0
 
 

@@ -1,0 +1,140 @@
+Project checks
+==============
+
+The sign-off command judges most targets. The checks below cover the rest:
+the scan shift, the state of the control outputs after reset, timing across
+the hierarchy, and the targets that the command does not measure. Each one is
+a make target that prints its progress, ends in a line with PASS or FAIL and
+exits with a matching status.
+
+You run them all with ``make checks``, or one at a time with the targets in
+the table. Their work files go to ``build/checks/``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 18 28
+
+   * - Check
+     - What it measures
+     - Command
+     - Result
+   * - Scan shift
+     - Traces every chain of a level's final netlist from ``scan_in[i]`` to
+       ``scan_out[i]`` (buffers, inverters, scan flops and, at the top, the
+       partitions' own chains), then shifts 0011 repeated with a marker of
+       four ones and the chain number through every chain at 100 MHz with
+       ``scan_en`` and ``test_mode`` at 1. Every sample from the traced length
+       on must equal the input, inverted where the chain has an odd number of
+       QN outputs and inverters. Every scan flop must lie on a chain.
+     - ``make check-scan-LEVEL``, ``make check-scan``
+     - Lane PASS, 8 chains of 425 flops (run lane_second_netlist). Front end
+       PASS, 16 chains of up to 934 flops (run fe_pin_tracks). Top not run,
+       no final netlist.
+   * - Reset from X
+     - Runs the top's RTL in the four-state simulator from an unknown state
+       through the core, fab and pass resets alone and all three together,
+       each at its minimum length from the specification (7.5, 20 and 8 ns).
+       From the release of a reset to the end of the run, irq and the AXI4
+       ready, valid, bresp, rresp and rlast outputs (core), ahb_hreadyout and
+       ahb_hresp (fab) and pass_out (pass) must never be unknown.
+     - ``make check-reset-x``
+     - PASS in all four cases, RTL at commit b0f7d85.
+   * - Flat timing
+     - Times a level's final netlist and parasitics with every partition
+       placed in it (``read_spef -path`` for ``u_lane0`` to ``u_lane3`` and
+       ``u_fe``) under the level's own constraints, setup at SS and hold at
+       FF, in both modes. It gives WNS and TNS per clock and the worst path
+       through each partition's boundary.
+     - ``make check-timing`` (top), ``make check-timing-LEVEL``
+     - Lane alone PASS, setup +34.0 ps and hold +12.6 ps in func (run
+       lane_second_netlist). Top not run, no final netlist or parasitics.
+   * - SLVT share
+     - Counts the SLVT cells (``*_SL``) among the standard cells of each final
+       netlist, fill, tap and decap cells left out, and over the unit with
+       each lane counted four times. The limit is 25% everywhere.
+     - ``make check-slvt``
+     - Lane 6.95%, front end 8.58%. Overall share not formed, no top netlist.
+   * - Pass-through
+     - Follows every ``pass_in`` bit of the top's final netlist to its
+       ``pass_out`` bit. The path may hold only buffers, inverters and gates
+       whose other input is the clk_pass reset flop, with exactly three flops
+       clocked from ``clk_pass``, and must arrive uninverted.
+     - ``make check-pass``
+     - Not run, no final netlist of the top. The synthesized netlist passes
+       (576 bits, 1,728 flops).
+   * - IR split
+     - Reads ``ir_drop_pct`` from each level's sign-off report
+       (``build/signoff/LEVEL/report.json``). Each partition may drop 0.5%
+       and the top 2.5%, and the worse partition plus the top at most 3%.
+     - ``make check-ir``
+     - Not run, no sign-off report with the ir check yet.
+   * - Clock-path slew
+     - Looks for ``set_max_transition -clock_path`` in every constraint file.
+       Where one is set, it reads the slew at every clock-network pin (tree
+       buffers, clock gates, register and macro clock pins) of the final
+       layout at SS and FF in that mode and fails on any pin over the limit.
+     - ``make check-clock-slew``
+     - PASS, no constraint file limits the clock-path slew. The lane's worst
+       clock pin is at 101 ps at SS and 79 ps at FF, for information.
+
+Open items and failures
+-----------------------
+
+A check fails when it can't run: a missing netlist, parasitics file or
+report, a crash or a simulator error is never a pass, and the message names
+what was missing. An item listed in ``signoff/pending`` under a key without a
+colon is printed as OPEN instead of FAIL, with its figure, and the check then
+passes with that item open. The keys are:
+
+================================  ==================================================
+Key                               Item
+================================  ==================================================
+``scan_shift_LEVEL``              a chain of that level
+``reset_x_CASE``                  an unknown output in that case (core, fab, pass
+                                  or all)
+``flat_timing_LEVEL_CLOCK``       negative slack of that clock
+``flat_timing_LEVEL_boundary``    negative slack through a partition port
+``slvt_share_LEVEL``              a level's share above 25%
+``slvt_share_total``              the unit's share above 25%
+``pass_through``                  the pass-through structure
+``ir_split_LEVEL``                a level's drop above its share
+``ir_split_total``                the worse partition and the top above 3%
+``clock_slew_LEVEL_MODE``         a clock pin over the limit
+================================  ==================================================
+
+Planted faults
+--------------
+
+Every check has a test that plants a fault in a copy of its input and
+expects that check to fail on it. You run them all with ``make check-faults``.
+
+=================  ==========================================================
+Check              Planted fault
+=================  ==========================================================
+Scan shift         The scan enable of the lane's first scan flop tied to 0
+Reset from X       The reset of ``irq_en_q`` and ``irq_status_q`` removed
+Flat timing        The lane's clk_core period cut to 600 ps
+SLVT share         Every LVT cell of the lane turned into SLVT
+Pass-through       ``pass_in[6]`` connected in place of ``pass_in[5]``
+IR split           The top's drop raised to 2.7% (``tests/cases/ir_split``)
+Clock-path slew    A 20 ps clock-path limit added to the lane's constraints
+=================  ==========================================================
+
+Limits of the checks
+--------------------
+
+The reset run is on RTL, where an ``if`` on an unknown condition takes the
+``else`` branch. A register that loses its reset but is written in every
+cycle can therefore look known here, so the gate-level runs of the sign-off
+command remain the check for that case. The design's assertions are held off
+for the first four core cycles, because the synchronized reset is itself
+unknown until then.
+
+Flat timing uses the one parasitics file that each final layout has at both
+corners, and applies the same 10% derate to the SRAM macros as the partition
+constraints do. The scan shift runs the kit's cell models without delays, and
+takes the LVT and SLVT cells as their RVT models, which have the same
+function.
