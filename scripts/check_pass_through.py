@@ -35,6 +35,35 @@ def root(connection, bit, limit=200):
     return ("loop", bit)
 
 
+def scan_only(connection, bit):
+    # True where a net feeds, through buffers alone, nothing but scan inputs and scan outputs
+    frontier = [bit]
+    seen = {bit}
+    reached = False
+    while frontier:
+        net = frontier.pop()
+        if net.startswith("scan_out["):
+            reached = True
+            continue
+        if connection.module.direction.get(net.split("[")[0]) == "output":
+            return False
+        for name, pin, _ in connection.loads.get(net, []):
+            if name == "assign":
+                onward = pin
+            else:
+                master = connection.master(name)
+                if FLOP.match(master) and pin == "SI":
+                    reached = True
+                    continue
+                if pin != "A" or not (netlist.PASS_CELL.match(master) or netlist.INVERTER_CELL.match(master)):
+                    return False
+                onward = connection.net(name, "Y")
+            if onward and onward not in seen:
+                seen.add(onward)
+                frontier.append(onward)
+    return reached
+
+
 def trace_bit(connection, index):
     """Follow pass_in[index] to its pass_out; give (flops, side inputs, problem)."""
     bit = "pass_in[%d]" % index
@@ -60,7 +89,10 @@ def trace_bit(connection, index):
                 output = "QN" if connection.instance[name].pins.get("QN") else "Q"
                 onward.append((connection.net(name, output), 1 if output == "QN" else 0, ("flop", name)))
             elif pin == "A" and (netlist.PASS_CELL.match(master) or netlist.INVERTER_CELL.match(master)):
-                onward.append((connection.net(name, "Y"), 1 if netlist.INVERTER_CELL.match(master) else 0, None))
+                out = connection.net(name, "Y")
+                if out and scan_only(connection, out):
+                    continue
+                onward.append((out, 1 if netlist.INVERTER_CELL.match(master) else 0, None))
             elif GATE.match(master) and pin in ("A", "B"):
                 other = connection.net(name, "B" if pin == "A" else "A")
                 sides.append(other)

@@ -15,8 +15,8 @@ CELL_LEFS = [
 ]
 
 PHYSICAL_ONLY = re.compile(r"(FILLER|TAPCELL|DECAP)")
-PASS_CELL = re.compile(r"(BUF|HB\d)")
-INVERTER_CELL = re.compile(r"INV")
+PASS_CELL = re.compile(r"(BUF|CKBUF|HB\d)")
+INVERTER_CELL = re.compile(r"(CK)?INV")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 

@@ -33,7 +33,9 @@ link_design -hier $level
 puts "read: $level linked, [llength [get_cells -hierarchical *]] instances"
 
 # Parasitics of the level, then of each placed copy of a partition
-read_spef $::env(FLAT_SPEF)
+if {$::env(FLAT_SPEF) ne ""} {
+  read_spef $::env(FLAT_SPEF)
+}
 foreach {path spef} $::env(FLAT_BLOCK_SPEFS) {
   read_spef -path $path $spef
   puts "read: parasitics of $path read"
