@@ -36,7 +36,7 @@ Checks
    * - Reset from X
      - Runs the top's RTL in the four-state simulator from an unknown state
        through the core, fab and pass resets alone and all three together,
-       each at its minimum length from the specification (7.5, 20 and 8 ns).
+       each at the minimum length that the specification gives at nominal clocks (7.5, 20 and 8 ns), read from its table.
        From the release of a reset to the end of the run, irq and the AXI4
        ready, valid, bresp, rresp and rlast outputs (core), ahb_hreadyout and
        ahb_hresp (fab) and pass_out (pass) must never be unknown.

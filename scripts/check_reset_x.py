@@ -24,8 +24,20 @@ def prepare(args, check):
     paths = [os.path.join(args.root, path) for path in files]
     if not check.require(paths):
         return 1
+    # Take each reset's minimum length at nominal clocks from the specification's table
+    spec = os.path.join(args.root, "doc", "spec.rst")
+    if not check.require([spec]):
+        return 1
+    lengths = dict(re.findall(r"^(core|fab|pass)_rst_n\s.*?\s([0-9.]+) ns\s*$", open(spec).read(), re.M))
+    for name in ("core", "fab", "pass"):
+        if name not in lengths:
+            check.broken("no minimum length of %s_rst_n in %s" % (name, spec))
+            return 1
+        print("reset_x: %s_rst_n held low for %s ns" % (name, lengths[name]), flush=True)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "files.f"), "w") as handle:
+        for name in ("core", "fab", "pass"):
+            handle.write("+define+%s_RESET_NS=%s\n" % (name.upper(), lengths[name]))
         handle.write("\n".join(paths) + "\n")
     print("reset_x: %d source files listed in %s" % (len(paths), os.path.join(args.out, "files.f")), flush=True)
     return 0

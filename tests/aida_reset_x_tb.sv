@@ -7,9 +7,9 @@ module aida_reset_x_tb;
   localparam realtime CORE_HALF = 0.4545;
   localparam realtime FAB_HALF = 1.25;
   localparam realtime PASS_HALF = 0.5;
-  localparam realtime CORE_RESET = 7.5;
-  localparam realtime FAB_RESET = 20.0;
-  localparam realtime PASS_RESET = 8.0;
+  localparam realtime CORE_RESET = `CORE_RESET_NS;
+  localparam realtime FAB_RESET = `FAB_RESET_NS;
+  localparam realtime PASS_RESET = `PASS_RESET_NS;
   localparam realtime WATCH = 300.0;
 
   logic clk_core = 1'b0;

@@ -6,6 +6,7 @@ work=build/checks/fault/reset_x
 rm -rf "$work" && mkdir -p "$work/copy/tests"
 cp -r rtl designs "$work/copy/"
 cp tests/aida_reset_x_tb.sv "$work/copy/tests/"
+mkdir -p "$work/copy/doc" && cp doc/spec.rst "$work/copy/doc/"
 
 # Take the interrupt enable and status registers out of the core reset
 target=rtl/top/aida_csr.sv
