@@ -152,6 +152,14 @@ proc flow_macro_hold {} {
   }
 }
 
+# Extract the routed wires and hand them to the timer, which sees extracted wires only through SPEF
+proc flow_read_extracted {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Save the stage as a database and as DEF for the open tools
 proc flow_save {stage} {
   global build_dir

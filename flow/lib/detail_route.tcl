@@ -13,6 +13,6 @@ flow_macro_hold
 flow_hook routed_repair
 drt::check_drc -output_file $report_dir/7_drt.drc
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+flow_read_extracted $build_dir/layout/7_drt.spef
 flow_report 7_drt
 flow_save 7_drt

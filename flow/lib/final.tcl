@@ -18,8 +18,7 @@ write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final_dir/$level.spef
+flow_read_extracted $final_dir/$level.spef
 report_clock_skew > $report_dir/8_final_skew.rpt
 
 # Count the router's remaining violations

@@ -34,8 +34,10 @@ read_sdc $final_dir/views_$corner.sdc
 set_propagated_clock [all_clocks]
 
 flow_set_rc
-if {$view_stage eq "8_final" || $view_stage eq "7_drt"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$view_stage eq "8_final"} {
+  read_spef $final_dir/$level.spef
+} elseif {$view_stage eq "7_drt"} {
+  flow_read_extracted $final_dir/views_$corner.spef
 } elseif {$view_stage eq "6_grt"} {
   estimate_parasitics -global_routing
 } else {
