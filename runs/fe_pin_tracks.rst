@@ -44,24 +44,16 @@ Results
      - Off-track M5 ports
      - Global-route overflow
      - Router violations
-     - Setup WNS at SS (ps)
-     - Hold WNS at FF (ps)
    * - as before
      - 522 of 848
      - 568
      - 2,412
-     - -299.8 (global-route estimate)
-     - not routed clean
    * - on tracks
      - 0
      - 534
      - 0
-     - -94.6 (extracted)
-     - -25.9 (extracted)
 
 The detailed route took 26 s. The global-route overflow of about 500 did not
-stop the router, so the extracted timing, not the overflow, now decides the
-front end. Its worst paths are the multiplier's ``partial_q`` into
-``w_product_q`` (RTL). Hold at FF failed by up to 25.9 ps on the extracted
-wires, which is why the detailed route stage now repairs timing on the routed
-layout.
+stop the router, so timing, not the overflow, decides the front end. The
+timing that this run's final stage printed had no wire delay in it (see the
+record of routed timing) and is not given here.

@@ -5,11 +5,11 @@ fe_congestion,aida_fe,6_grt,-283.3,-1117639.9,-0.8,454,,12764.8,8f9eeb8
 fe_congestion,aida_fe,6_grt,-304.3,-825050.7,-1.5,520,,12777.6,1afb625
 fe_congestion,aida_fe,6_grt,-321.2,-1517183.2,-0.5,505,,12736.5,1afb625
 fe_pin_tracks,aida_fe,7_drt,-299.8,-932391.2,-3.5,568,2412,12880.5,1afb625
-fe_pin_tracks,aida_fe,8_final,-94.6,-662.7,-25.9,534,0,12751.0,c8e6fa6
-lane_second_netlist,aida_lane,8_final,40.2,0.0,0.4,11,0,5126.4,1afb625
-lane_second_netlist,aida_lane,8_final,14.1,0.0,0.4,7,0,5124.1,c8e6fa6
+fe_pin_tracks,aida_fe,8_final,,,,534,0,12751.0,c8e6fa6
+lane_second_netlist,aida_lane,8_final,,,,11,0,5126.4,1afb625
+lane_second_netlist,aida_lane,8_final,,,,7,0,5124.1,c8e6fa6
 top_channel_routing,aida_mvu,6_grt,-369.4,-96371.7,0.4,59323,,3079.3,c8e6fa6
 top_channel_routing,aida_mvu,6_grt,-351.0,-93506.5,-2.9,71727,,3200.5,2cd2776
 top_channel_routing,aida_mvu,6_grt,-569.1,-219982.0,-16.2,58722,,3279.6,1c48f4d
 top_channel_routing,aida_mvu,7_drt,,,,58722,69802,,1c48f4d
-fe_third_netlist,aida_fe,8_final,3.9,0.0,-5.6,1839,0,12781.2,c8e6fa6
+routed_timing,aida_fe,8_final,-314.7,-1418580.7,0.5,630,0,12962.9,1c48f4d
