@@ -1,5 +1,6 @@
 # Project checks beside sign-off
 
+PYTHON ?= python3
 CHECK_DIR := build/checks
 CHECK_LEVELS := aida_lane aida_fe aida_mvu
 
@@ -11,12 +12,12 @@ define scan_rules
 check-scan-$(1): SCAN_OUT ?= $(CHECK_DIR)/scan/$(1)
 check-scan-$(1):
 	@rm -rf $$(SCAN_OUT) && mkdir -p $$(SCAN_OUT)
-	$(PYTHON) scripts/check_scan_shift.py prepare $(1) --out $$(SCAN_OUT) $$(if $$(SCAN_NETLIST),--netlist $$(SCAN_NETLIST)) \
+	$$(PYTHON) scripts/check_scan_shift.py prepare $(1) --out $$(SCAN_OUT) $$(if $$(SCAN_NETLIST),--netlist $$(SCAN_NETLIST)) \
 	  --skip $$(CELL_MODELS)
 	@set -o pipefail; \
 	{ $$(call simulate,$$(SCAN_OUT)/files.f,aida_scan_tb,1,+chains=$$(SCAN_OUT)/chains.hex) ; } 2>&1 | tee $$(SCAN_OUT)/sim.log; \
 	echo $$$$? > $$(SCAN_OUT)/sim.status
-	$(PYTHON) scripts/check_scan_shift.py judge $(1) --out $$(SCAN_OUT)
+	$$(PYTHON) scripts/check_scan_shift.py judge $(1) --out $$(SCAN_OUT)
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 
@@ -42,8 +43,8 @@ define timing_rules
 .PHONY: check-timing-$(1)
 check-timing-$(1):
 	@status=0; \
-	$(PYTHON) scripts/check_flat_timing.py $(1) --mode func --out $(CHECK_DIR)/flat || status=1; \
-	$(PYTHON) scripts/check_flat_timing.py $(1) --mode shift --out $(CHECK_DIR)/flat || status=1; \
+	$$(PYTHON) scripts/check_flat_timing.py $(1) --mode func --out $(CHECK_DIR)/flat || status=1; \
+	$$(PYTHON) scripts/check_flat_timing.py $(1) --mode shift --out $(CHECK_DIR)/flat || status=1; \
 	exit $$$$status
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call timing_rules,$(level))))

@@ -30,9 +30,8 @@ Checks
        on must equal the input, inverted where the chain has an odd number of
        QN outputs and inverters. Every scan flop must lie on a chain.
      - ``make check-scan-LEVEL``, ``make check-scan``
-     - Lane PASS, 8 chains of 425 flops (run lane_second_netlist). Front end
-       PASS, 16 chains of up to 934 flops (run fe_pin_tracks). Top not run,
-       no final netlist.
+     - Lane PASS, 8 chains of up to 434 flops. Front end PASS, 16 chains of
+       up to 934 flops. Top FAIL, no final netlist.
    * - Reset from X
      - Runs the top's RTL in the four-state simulator from an unknown state
        through the core, fab and pass resets alone and all three together,
@@ -41,7 +40,7 @@ Checks
        ready, valid, bresp, rresp and rlast outputs (core), ahb_hreadyout and
        ahb_hresp (fab) and pass_out (pass) must never be unknown.
      - ``make check-reset-x``
-     - PASS in all four cases, RTL at commit b0f7d85.
+     - PASS in all four cases.
    * - Flat timing
      - Times a level's final netlist and parasitics with every partition
        placed in it (``read_spef -path`` for ``u_lane0`` to ``u_lane3`` and
@@ -49,36 +48,55 @@ Checks
        FF, in both modes. It gives WNS and TNS per clock and the worst path
        through each partition's boundary.
      - ``make check-timing`` (top), ``make check-timing-LEVEL``
-     - Lane alone PASS, setup +34.0 ps and hold +12.6 ps in func (run
-       lane_second_netlist). Top not run, no final netlist or parasitics.
+     - Top FAIL, no final netlist or parasitics. Lane alone PASS, setup
+       +62.7 ps and hold +14.0 ps in func. Front end alone FAIL, setup
+       -108.1 ps over 148 endpoints in func (``u_core.u_mul.partial_q`` to
+       ``u_core.w_product_q``), hold +8.4 ps, shift mode met.
    * - SLVT share
      - Counts the SLVT cells (``*_SL``) among the standard cells of each final
        netlist, fill, tap and decap cells left out, and over the unit with
        each lane counted four times. The limit is 25% everywhere.
      - ``make check-slvt``
-     - Lane 6.95%, front end 8.58%. Overall share not formed, no top netlist.
+     - Lane 7.81%, front end 7.37%. FAIL overall, no top netlist.
    * - Pass-through
      - Follows every ``pass_in`` bit of the top's final netlist to its
        ``pass_out`` bit. The path may hold only buffers, inverters and gates
        whose other input is the clk_pass reset flop, with exactly three flops
        clocked from ``clk_pass``, and must arrive uninverted.
      - ``make check-pass``
-     - Not run, no final netlist of the top. The synthesized netlist passes
-       (576 bits, 1,728 flops).
+     - FAIL, no final netlist of the top.
    * - IR split
      - Reads ``ir_drop_pct`` from each level's sign-off report
        (``build/signoff/LEVEL/report.json``). Each partition may drop 0.5%
        and the top 2.5%, and the worse partition plus the top at most 3%.
      - ``make check-ir``
-     - Not run, no sign-off report with the ir check yet.
+     - FAIL, the lane's sign-off report has no ir result and the other two
+       reports are missing.
    * - Clock-path slew
      - Looks for ``set_max_transition -clock_path`` in every constraint file.
        Where one is set, it reads the slew at every clock-network pin (tree
        buffers, clock gates, register and macro clock pins) of the final
        layout at SS and FF in that mode and fails on any pin over the limit.
      - ``make check-clock-slew``
-     - PASS, no constraint file limits the clock-path slew. The lane's worst
-       clock pin is at 101 ps at SS and 79 ps at FF, for information.
+     - PASS, no constraint file limits the clock-path slew.
+
+The results are those of the final views in ``build/`` at commit 110ace3,
+before the top had routed. The planted clock-path limit showed a worst lane
+clock pin of 101 ps at SS and 79 ps at FF.
+
+Trial on the unrouted top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To try the top-level paths before the top's final netlist exists, the checks
+were run on a netlist written from its placed and repaired database (stage
+5_repair), with the partitions' final views. The scan shift passed on all 64
+chains, the pass-through trace passed on all 576 bits with 1,728 flops, and
+the SLVT share was 7.47% over the unit. Flat timing ran in 7 minutes and
+6.9 GB, without parasitics for the top's own nets, so its figures are no
+result: clk_core setup -41.2 ps over 5 endpoints, the worst through a
+partition boundary -5.6 ps from the partial sums of ``u_lane1`` into the
+accumulator pair sums, and clk_core hold -50.4 ps at FF from the core reset
+synchronizer into ``u_fe``.
 
 Open items and failures
 -----------------------

@@ -21,6 +21,9 @@ proc clock_summary {clock corner delay} {
     set total [expr {$total + [get_property $path slack]}]
   }
   puts [format "flat: result %s %s %s %s %.4f %.4f %d" $::mode $corner $delay $clock $worst $total [llength $failing]]
+  if {$worst < 0} {
+    report_checks -path_group $clock -corner $corner -path_delay $delay -format full_clock_expanded -digits 3
+  }
 }
 
 foreach clock [get_clocks *] {
