@@ -161,12 +161,14 @@ if {$off_track} {
   puts "floorplan: warning: $off_track lane pins moved onto the M5 tracks, so the lane width or gap is off the track grid"
 }
 
-# The accumulator commands go over lane 1, towards the centre of the channel
+# Control and status go over lane 0 and the accumulator commands over lane 1, beside their port groups
+set free_low [expr {$lane_high + 2.0}]
+set free_high [expr {$lane_width - 2.0}]
+set_io_pin_constraint -pin_names [get_ports {ctl_* sts_*}] -region bottom:[format %.2f $free_low]-[format %.2f $free_high]
 set accc_low [expr {$lane_width + $lane_gap + 2.0}]
 set accc_high [expr {$lane_width + $lane_gap + $lane_width - $lane_high - 2.0}]
 set_io_pin_constraint -pin_names [get_ports accc_*] -region bottom:[format %.2f $accc_low]-[format %.2f $accc_high]
 
-# AXI4, control and status, clock, reset and scan come from the west strip, where the CSR block stands.
-# Control and status stay out of the channel, which has no horizontal tracks to spare.
-set_io_pin_constraint -pin_names [get_ports {axi_* ctl_* sts_* clk_core rst_n scan_* test_mode}] -region left:*
+# AXI4, clock, reset and scan come from the west strip
+set_io_pin_constraint -pin_names [get_ports {axi_* clk_core rst_n scan_* test_mode}] -region left:*
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0

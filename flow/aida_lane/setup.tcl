@@ -11,7 +11,7 @@ set grid_pin_layer M6
 set core_height 140.0
 set core_margin 1.08
 set target_utilization 0.62
-set growth 0.28
+set growth 0.20
 
 # Macro stacks
 set rf_master fakeregfile_64x64

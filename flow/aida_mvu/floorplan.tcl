@@ -18,8 +18,8 @@ set fe_width [expr {[$fe_master getWidth] / double($dbu)}]
 set fe_height [expr {[$fe_master getHeight] / double($dbu)}]
 # Keep every partition origin on the M4 and M5 track grids (0.048 um), where the partitions' pins are
 set fe_y [snap_down [expr {$lane_height + $channel}] 0.048]
-set die_width [flow_snap [expr {$west_strip + $fe_width}] $site_width]
-set die_height [flow_snap [expr {$fe_y + $fe_height}] $row_height]
+set die_width [expr {$west_strip + $fe_width}]
+set die_height [expr {$fe_y + $fe_height}]
 puts [format "outline: lanes %.3f x %.3f um, front end %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
   $lane_width $lane_height $fe_width $fe_height $die_width $die_height [expr {$die_width / $die_height}]]
 
@@ -75,52 +75,11 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   place_pin -pin_name pass_out\[$bit\] -layer $pass_pin_layer -location [list $x 0] -pin_size {0.032 0.128}
 }
 
-# Give each lane's scan ports a south-edge pin under the lane's own, on a free M7 track, so that the
-# chains run straight up over the lane instead of along the channel
-set pass_tracks [dict create]
-for {set bit 0} {$bit < $bits} {incr bit} {
-  dict set pass_tracks [lindex $tracks [expr {$bit * [llength $tracks] / $bits}]] 1
-}
-set free_tracks {}
-foreach x $tracks {
-  if {![dict exists $pass_tracks $x]} {
-    lappend free_tracks $x
-  }
-}
-set lane_scan_ports {}
-foreach bterm [$block getBTerms] {
-  if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne "aida_lane"} {
-      continue
-    }
-    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
-    set best {}
-    foreach x $free_tracks {
-      if {$best eq "" || abs($x - $pin_x) < abs($best - $pin_x)} {
-        set best $x
-      }
-    }
-    set free_tracks [lsearch -all -inline -not -exact $free_tracks $best]
-    place_pin -pin_name [$bterm getName] -layer $pass_pin_layer -location [list $best 0] -pin_size {0.032 0.128}
-    lappend lane_scan_ports [$bterm getName]
-  }
-}
-puts "floorplan: [llength $lane_scan_ports] lane scan ports on the south edge"
-
 # The pass-through clock and reset come with the bus from the north, at the west end
 set_io_pin_constraint -pin_names [get_ports {clk_pass pass_rst_n}] -region top:[format %.2f [expr {$west_strip - 10.0}]]-[format %.2f $west_strip]
 
 # AXI4 enters at the front end's height, the AHB-Lite slave, interrupt, clocks, resets and scan below it
 set_io_pin_constraint -pin_names [get_ports axi_*] -region left:[format %.2f $fe_y]-[format %.2f [expr {$die_height - 2.0}]]
-set west_scan_ports {}
-foreach port [get_ports scan_*] {
-  if {[get_full_name $port] ni $lane_scan_ports} {
-    lappend west_scan_ports $port
-  }
-}
-set_io_pin_constraint -pin_names [concat [get_ports {ahb_* irq clk_core clk_fab core_rst_n fab_rst_n test_mode}] $west_scan_ports] \
+set_io_pin_constraint -pin_names [get_ports {ahb_* irq clk_core clk_fab core_rst_n fab_rst_n scan_* test_mode}] \
   -region left:2.00-[format %.2f [expr {$fe_y - 1.0}]]
 place_pins -hor_layers "$pin_hor_layer M6" -ver_layers $pin_ver_layer -corner_avoidance 2.0
