@@ -13,3 +13,5 @@ top_channel_routing,aida_mvu,6_grt,-351.0,-93506.5,-2.9,71727,,3200.5,2cd2776
 top_channel_routing,aida_mvu,6_grt,-569.1,-219982.0,-16.2,58722,,3279.6,1c48f4d
 top_channel_routing,aida_mvu,7_drt,,,,58722,69802,,1c48f4d
 routed_timing,aida_fe,8_final,-314.7,-1418580.7,0.5,630,0,12962.9,1c48f4d
+lane_sizing,aida_lane,8_final,11.5,0.0,8.5,6,0,5014.8,6db8886
+lane_sizing,aida_lane,8_final,1.6,0.0,8.8,8,0,5263.0,777b94a
