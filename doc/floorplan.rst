@@ -38,12 +38,13 @@ layout, adds the macros and divides by 0.62:
 
 .. math::
 
-   A_{core} = \frac{1.28\,A_{cells,scan} + A_{macros}}{0.62}
+   A_{core} = \frac{g\,A_{cells,scan} + A_{macros}}{0.62}
 
-The growth of 28% was measured on the first lane taken through global route
-(4,048 um2 of cells with scan became 5,178 um2 after the clock tree, hold
-buffers and repair), so the first lane outline, sized with 15%, came out at
-66% and was widened.
+The growth g is measured on the routed layout and moves with the netlist.
+The first lane grew by 28% (4,048 um2 of cells with scan became 5,178 um2
+after the clock tree, hold buffers and repair). A later netlist grew by only
+18% and routed at 58.6%, so the lane now uses g = 1.20 and routes at 63.6%.
+The front end keeps g = 1.28 and routes at about 60%.
 
 The die follows from the partitions. With lane die width :math:`w`, lane die
 height :math:`h`, front-end die height :math:`h_F`, a 12 um west strip,

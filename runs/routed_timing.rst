@@ -5,12 +5,11 @@ Cause
 -----
 
 The routed stages extracted the layout and then reported timing in the same
-session, and the partition views were written the same way. The extraction
-is not handed to the timer by itself, so those reports and views had no wire
-delay at all. The final stage's log said so::
-
-   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction; -for_timing brings it at once.
-   [WARNING STA-9772] The design is placed, but its wires have no parasitics: see estimate_parasitics.
+session, and the partition views were written the same way. The router's
+extraction is not handed to the timer by itself, so those reports and views
+had no wire delay at all. The final stage's log warned that the placed
+design's wires had no parasitics, and the tool notes in ``tools/`` keep the
+excerpt.
 
 The first sign was that the front end's final report and the repair on the
 routed layout disagreed by more than 300 ps on the same database. Every

@@ -69,10 +69,7 @@ how close the channel is to its raw capacity.
 
 A trial detailed route of the third run, outside the flow, confirmed the
 estimate: it left 41,292 violations after the first routing and 69,802 after
-the first repair pass, and was stopped there::
-
-   [INFO DRT-0199]   Number of violations = 41292.
-   [INFO DRT-0199]   Number of violations = 69802.
+the first repair pass, and was stopped there.
 
 Open
 ----
