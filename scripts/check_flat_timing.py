@@ -101,7 +101,7 @@ def main():
             check.fail(message, "flat_timing_%s_boundary" % args.level)
         else:
             check.ok(message)
-    if not [item for item in check.failures]:
+    if not check.failures:
         check.ok("no negative slack in mode %s across %d clocks" % (args.mode, len({row[3] for row in results})))
     return check.finish()
 

@@ -222,25 +222,6 @@ class Connectivity:
         instance = self.instance.get(instance_name)
         return instance.master if instance else None
 
-    def trace_back(self, bit, limit=64):
-        """Walk back through buffers and inverters; give the driving key and the inversion count."""
-        inversions = 0
-        for _ in range(limit):
-            driver = self.driver.get(bit)
-            if driver is None:
-                return None, inversions
-            if driver[0] == "assign":
-                bit = driver[1]
-                continue
-            master = self.master(driver[0])
-            if PASS_CELL.match(master) or INVERTER_CELL.match(master):
-                if INVERTER_CELL.match(master):
-                    inversions += 1
-                bit = self.net(driver[0], "A")
-                continue
-            return driver, inversions
-        return None, inversions
-
 
 def cell_counts(module):
     counts = {}
