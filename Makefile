@@ -21,6 +21,8 @@ clocks_aida_mvu := clk_core clk_fab clk_pass
 -include tools/synth.mk
 -include tools/pnr.mk
 -include flow/layout.mk
+-include checks/checks.mk
+-include eco/eco.mk
 
 .PHONY: help cases cases-check lint bench synth equiv early power-sources check-floorplan signoff ci place route final FORCE
 FORCE:
@@ -143,6 +145,7 @@ signoff: final
 	$(MAKE) signoff-aida_lane
 	$(MAKE) signoff-aida_fe
 	$(MAKE) signoff-aida_mvu
+	$(MAKE) checks
 
 # What CI runs on every landing
 ci: cases-check lint bench synth equiv route early check-floorplan
