@@ -18,8 +18,8 @@ set fe_width [expr {[$fe_master getWidth] / double($dbu)}]
 set fe_height [expr {[$fe_master getHeight] / double($dbu)}]
 # Keep every partition origin on the M4 and M5 track grids (0.048 um), where the partitions' pins are
 set fe_y [snap_down [expr {$lane_height + $channel}] 0.048]
-set die_width [expr {$west_strip + $fe_width}]
-set die_height [expr {$fe_y + $fe_height}]
+set die_width [flow_snap [expr {$west_strip + $fe_width}] $site_width]
+set die_height [flow_snap [expr {$fe_y + $fe_height}] $row_height]
 puts [format "outline: lanes %.3f x %.3f um, front end %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
   $lane_width $lane_height $fe_width $fe_height $die_width $die_height [expr {$die_width / $die_height}]]
 
