@@ -38,8 +38,9 @@ $(ECO_LANE)/synth/aida_lane.v: $(ECO_LANE)/synth/inputs.sha256
 
 eco-synth: $(ECO_LANE)/synth/aida_lane.v
 
-# The change on the routed base: new cones, placement among locked cells, incremental routing, fill
-$(ECO_LANE)/stamps/eco.key: $(ECO_LANE)/synth/aida_lane.v $(ECO_BASE) FORCE
+# The change on the routed base: new cones, placement among locked cells, incremental routing, fill.
+# The base is built only when it is missing, and its content decides whether the change runs again.
+$(ECO_LANE)/stamps/eco.key: $(ECO_LANE)/synth/aida_lane.v FORCE | $(ECO_BASE)
 	@$(STAMP) $@ $(ECO_LANE)/synth/aida_lane.v $(ECO_BASE) flow/constraints/aida_lane.sdc flow/aida_lane/eco.tcl \
 	  flow/aida_lane/setup.tcl flow/lib/common.tcl flow/scripts/eco_cones.py $(wildcard $(FLOW_HOOKS))
 

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/lane/aida_lane.sv b/rtl/lane/aida_lane.sv
 --- a/rtl/lane/aida_lane.sv
 +++ b/rtl/lane/aida_lane.sv
-@@ -115,6 +115,8 @@
+@@ -116,6 +116,8 @@
    logic [63:0]     operand_b [4];
    logic [3:0]      bank_clk;
  
@@ -10,7 +10,7 @@ diff -ruN a/rtl/lane/aida_lane.sv b/rtl/lane/aida_lane.sv
    logic [R-1:0]    slot_load;
    logic [R-1:0]    slot_clk;
    logic [63:0]     slot_operand_a [R];
-@@ -178,14 +180,29 @@
+@@ -180,14 +182,27 @@
      .result_group(result_group)
    );
  
@@ -28,12 +28,10 @@ diff -ruN a/rtl/lane/aida_lane.sv b/rtl/lane/aida_lane.sv
 +    end
 +  end
 +
-+  // Hold the operation's row mask until the next operation.
-+  // Its last row group is read before the next operation can reach the control flops.
++  // Sample the operation's row mask every cycle, as the operation fields are.
++  // The front end's port flops hold it until the next operation, whose mask arrives only after this one's last row group is read.
 +  always_ff @(posedge clk_core) begin
-+    if (op_valid) begin
-+      rowmask_q <= op_rowmask;
-+    end
++    rowmask_q <= op_rowmask;
 +  end
 +
 +  // Enable of the row that each slot reads in this group
@@ -43,7 +41,7 @@ diff -ruN a/rtl/lane/aida_lane.sv b/rtl/lane/aida_lane.sv
      end
    end
  
-@@ -350,6 +367,7 @@
+@@ -352,6 +367,7 @@
        .test_mode(test_mode),
        .read_start(read_start),
        .read_group(read_group),
@@ -63,7 +61,7 @@ diff -ruN a/rtl/lane/aida_lane_slot.sv b/rtl/lane/aida_lane_slot.sv
    input  logic [63:0] operand_a,
    input  logic [63:0] operand_b,
 @@ -49,7 +50,8 @@
-   // Row group*R+SLOT exists only if it is one of the eight rows
+   // Check that the slot has a row in this group, since R = 3 leaves one slot empty in the last group
    assign row_present = (32'(read_group) * ROWS_PER_CYCLE + SLOT) < aida_pkg::ROWS;
  
 -  // Slot valid bits, one per stage; write enable and partial sum depend on these alone

@@ -7,6 +7,7 @@ set eco_netlist $::env(FLOW_NETLIST)
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
 set window_um 2.0
+set long_wire_um 20.0
 
 # Open the routed base with its timing
 flow_read_libs
@@ -90,6 +91,7 @@ set new_insts {}
 set new_flops {}
 set touched_nets {}
 set rewired {}
+set watched {}
 
 proc eco_net {reference} {
   global block net_by_name new_nets touched_nets
@@ -150,6 +152,7 @@ foreach line $patch_lines {
   } elseif {$action eq "connect"} {
     lassign $line action name pin reference
     set iterm [[eco_inst $name] findITerm $pin]
+    lappend watched $iterm
     set old [$iterm getNet]
     if {$old ne "NULL"} {
       lappend touched_nets $old
@@ -162,6 +165,43 @@ foreach line $patch_lines {
   }
 }
 puts "eco: [llength $new_insts] instances added, [llength $new_flops] of them registers, [llength $rewired] inputs rewired"
+
+# Give the new loads of an input port that already feeds old logic a buffer of their own at the port,
+# so that the port's old paths, which were closed against its weak outside driver, keep their timing
+set port_buffers [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set old_loads 0
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] in $new_insts} {
+      lappend new_loads $iterm
+    } else {
+      incr old_loads
+    }
+  }
+  if {!$old_loads || ![llength $new_loads]} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set strength [expr {[llength $new_loads] > 2 ? 4 : 2}]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx${strength}_ASAP7_75t_R] eco_port_$name]
+  set branch [odb::dbNet_create $block eco_port_net_$name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lappend new_insts $buffer
+  lappend touched_nets $net $branch
+  set box [$bterm getBBox]
+  dict set port_buffers $buffer [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  puts "eco: [llength $new_loads] new loads of [$bterm getName] moved behind a buffer of their own"
+}
 
 # Sweep the logic that only fed the rewired inputs
 set removed 0
@@ -210,7 +250,9 @@ puts "eco: $removed dead cells removed"
 
 # Seed each new cell at the mean place of the drivers of its inputs and the loads of its outputs, loads counted twice,
 # then settle the new cells among themselves. Far loads of a wide net such as the reset would pull it off.
-# A new register follows its inputs alone, since its output has the whole cycle.
+# A new register follows its inputs alone, since its output has the whole cycle. A gate fed by the
+# channel's ports stands at them, so that one signal crosses the partition to its register, and any
+# other gate that feeds an existing register stands beside it, where the old gate before it was timed.
 proc eco_pin_place {iterm} {
   global places
   set neighbour [$iterm getInst]
@@ -224,8 +266,64 @@ set places [dict create]
 foreach inst $new_insts {
   dict set places $inst {}
 }
+proc eco_register_loads {inst} {
+  global new_insts
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set load [$other getInst]
+      if {$load ni $new_insts && [string match SDF* [[$load getMaster] getName]]} {
+        lappend points [eco_center $load]
+      }
+    }
+  }
+  return $points
+}
+
+# Ports of the channel that feed a cell, whose budget leaves the least time
+proc eco_channel_ports {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [regexp {^(op|ld|acc)_} [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $points
+}
+
+dict for {buffer place} $port_buffers {
+  dict set places $buffer $place
+}
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $new_insts {
+    if {[dict exists $port_buffers $inst]} {
+      continue
+    }
+    set points [eco_channel_ports $inst]
+    if {![llength $points]} {
+      set points [eco_register_loads $inst]
+    }
+    if {[llength $points]} {
+      set xs 0
+      set ys 0
+      foreach point $points {
+        incr xs [lindex $point 0]
+        incr ys [lindex $point 1]
+      }
+      dict set places $inst [list [expr {$xs / [llength $points]}] [expr {$ys / [llength $points]}]]
+      continue
+    }
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -362,6 +460,7 @@ if {[llength $new_flops]} {
   }
   $scan_input connect $previous
   lappend touched_nets $previous
+  lappend watched $scan_input
   puts "eco: [llength $order] registers spliced into a chain ahead of [$successor getName]"
 }
 
@@ -402,14 +501,14 @@ set fill_removed [eco_clear_fill [dict values $places]]
 puts "eco: $fill_removed fill cells cleared"
 
 # Place the new cells with every other cell locked
-set unlocked {}
+set unlocked [dict create]
 foreach inst [$block getInsts] {
   if {$inst in $new_insts} {
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend unlocked $inst
+    dict set unlocked [$inst getName] 1
   }
 }
 foreach inst $new_insts {
@@ -418,6 +517,46 @@ foreach inst $new_insts {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+detailed_placement
+
+# Give a new gate that drives a long wire the strongest drive of its kind
+set strengthened 0
+foreach inst $new_insts {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^(DFF|SDF|BUF)} $name] || ![regexp {^(.*x)\d+(_ASAP7_75t_.*)$} $name -> stem vt]} {
+    continue
+  }
+  set net {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [eco_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$length < $long_wire_um} {
+    continue
+  }
+  foreach strength {4 3 2} {
+    set stronger [$db findMaster ${stem}${strength}$vt]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      incr strengthened
+      break
+    }
+  }
+}
+puts "eco: $strengthened new gates given a stronger drive for their long wires"
 detailed_placement
 check_placement
 
@@ -471,35 +610,60 @@ proc eco_route {} {
 
 set rerouted [eco_route]
 
-# Pad each input of a new cell that misses hold with buffers beside it, as many as the miss needs and setup allows.
-# Repair would pad at the register and slow the old, already padded input of the same gate as well.
+# Pad each input of a new cell, and each old input that the change rewired, that misses hold with buffers
+# beside it, as many as the miss needs and setup has in hand. Repair would pad at the register and slow
+# the old, already padded input of the same gate as well, and its buffers for old paths found room only far
+# off among the locked fill. An input behind a new gate whose own inputs miss waits, since padding that gate
+# helps all its loads.
 set pads 0
 set pad_delay_ff 10.0
-set pad_delay_ss 35.0
-for {set round 0} {$round < 3} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  set wanted {}
+set pad_delay_ss 30.0
+proc eco_watched_pins {} {
+  global new_insts watched
+  set iterms $watched
   foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} {
-        continue
+      if {![$iterm isOutputSignal]} {
+        lappend iterms $iterm
       }
-      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq ""} {
-        continue
+    }
+  }
+  return $iterms
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set missing [dict create]
+  foreach iterm [eco_watched_pins] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    set count [expr {min(int(ceil(($hold_margin - $hold) / $pad_delay_ff)), int(floor([get_property $pin slack_max] / $pad_delay_ss)))}]
+    if {$hold < $hold_margin && $count > 0} {
+      dict lappend missing $inst [list $iterm $pin $count]
+    }
+  }
+  set wanted {}
+  set points {}
+  dict for {inst entries} $missing {
+    foreach entry $entries {
+      lassign $entry iterm pin count
+      set upstream 0
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [dict exists $missing [$other getInst]]} {
+          set upstream 1
+        }
       }
-      set hold [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
-      if {$hold >= $hold_margin} {
-        continue
-      }
-      set count [expr {int(ceil(($hold_margin - $hold) / $pad_delay_ff))}]
-      set room [expr {int(($setup - $setup_margin) / $pad_delay_ss)}]
-      if {$count > $room} {
-        set count $room
-      }
-      if {$count > 0} {
+      if {!$upstream} {
         lappend wanted $pin $count [eco_center $inst]
+        lappend points [eco_center $inst]
       }
     }
   }
@@ -507,6 +671,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   global_route -start_incremental
+  incr fill_removed [eco_clear_fill $points]
   foreach {pin count place} $wanted {
     for {set index 0} {$index < $count} {incr index} {
       incr pads
@@ -525,21 +690,23 @@ for {set round 0} {$round < 3} {incr round} {
   incr rerouted [eco_route]
 }
 
-# Repair again on the extracted wires while the change leaves a miss
-for {set round 0} {$round < 3} {incr round} {
+# Win back setup that the new wires cost old paths by sizing alone, in place and within each footprint
+for {set round 0} {$round < 2} {incr round} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  if {[sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0} {
+  if {[sta::worst_slack -max] >= 0} {
     break
   }
-  puts "eco: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps after routing, repairing again"
+  puts "eco: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps after routing, sizing"
   global_route -start_incremental
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves
+  repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffering -skip_gate_cloning -match_cell_footprint
   detailed_placement
   check_placement
   incr rerouted [eco_route]
 }
-foreach inst $unlocked {
-  $inst setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  if {[dict exists $unlocked [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Fill the rows again
