@@ -69,22 +69,22 @@ required aspect of about 1.4 with the areas that synthesis gives:
      - Core (um)
      - Die (um)
    * - aida_lane
-     - 4,215
+     - 4,243
      - 1,873
-     - 84.024 x 140.130
-     - 86.184 x 142.290
+     - 80.568 x 140.130
+     - 82.728 x 142.290
    * - aida_fe
      - 10,639
      - 8,427
-     - 354.564 x 100.440
-     - 356.760 x 102.600
+     - 340.740 x 104.490
+     - 342.936 x 106.650
    * - aida_mvu
      - 2,000 (own)
      - partitions
-     - 368.766 x 257.040
-     - 368.766 x 257.040
+     - 354.942 x 261.090
+     - 354.942 x 261.090
 
-The top die is about 368.8 x 257.0 um, an aspect of 1.43. The specification's
+The top die is 354.9 x 261.1 um, an aspect of 1.36. The specification's
 floorplan estimate of 344 x 243 um assumed a front-end core of 27,000 um2,
 and the netlist needs 35,600.
 The partitions have a core margin of 1.08 um (four rows) on every side.
@@ -234,15 +234,15 @@ Top
      - 0
      - R0
    * - ``u_lane1``
-     - 102.192
+     - 98.736
      - 0
      - MY
    * - ``u_lane2``
-     - 192.384
+     - 185.472
      - 0
      - R0
    * - ``u_lane3``
-     - 282.576
+     - 272.208
      - 0
      - MY
 
