@@ -39,8 +39,10 @@ $(ECO_LANE)/synth/aida_lane.v: $(ECO_LANE)/synth/inputs.sha256
 eco-synth: $(ECO_LANE)/synth/aida_lane.v
 
 # The change on the routed base: new cones, placement among locked cells, incremental routing, fill.
-# The base is built only when it is missing, and its content decides whether the change runs again.
-$(ECO_LANE)/stamps/eco.key: $(ECO_LANE)/synth/aida_lane.v FORCE | $(ECO_BASE)
+# The base levels are built by their own rules (make final), never from here, and their content decides
+# whether the change runs again.
+$(ECO_LANE)/stamps/eco.key: $(ECO_LANE)/synth/aida_lane.v FORCE
+	@test -f $(ECO_BASE) || { echo "eco: $(ECO_BASE) is missing, make final-aida_lane first"; exit 1; }
 	@$(STAMP) $@ $(ECO_LANE)/synth/aida_lane.v $(ECO_BASE) flow/constraints/aida_lane.sdc flow/aida_lane/eco.tcl \
 	  flow/aida_lane/setup.tcl flow/lib/common.tcl flow/scripts/eco_cones.py $(wildcard $(FLOW_HOOKS))
 
@@ -77,7 +79,8 @@ eco-views: $(ECO_LANE)/final/aida_lane.lef $(foreach corner,$(ECO_CORNERS),$(ECO
 $(ECO_LANE)/final/aida_lane.gds: $(ECO_LANE)/final/aida_lane.def
 	$(PYTHON) flow/scripts/merge_gds.py --level aida_lane --platform $(PLATFORM_DIR) --def $< --out $@
 
-$(ECO_TOP)/final/aida_mvu.gds: build/aida_mvu/final/aida_mvu.def $(ECO_LANE)/final/aida_lane.gds $(ECO_LANE)/final/aida_lane.lef
+$(ECO_TOP)/final/aida_mvu.gds: $(ECO_LANE)/final/aida_lane.gds $(ECO_LANE)/final/aida_lane.lef FORCE
+	@test -f build/aida_mvu/final/aida_mvu.def || { echo "eco: the top's final DEF is missing, make final-aida_mvu first"; exit 1; }
 	@rm -rf $(ECO_COPY)/top && mkdir -p $(ECO_COPY)/top/aida_mvu/final $(ECO_COPY)/top/aida_lane $(ECO_COPY)/top/aida_fe
 	@cp build/aida_mvu/final/aida_mvu.def $(ECO_COPY)/top/aida_mvu/final/
 	@ln -s $(realpath $(ECO_LANE)/final) $(ECO_COPY)/top/aida_lane/final
