@@ -1,0 +1,64 @@
+# Strided store rate
+
+.equ MEASURE, 0x3F00
+
+.measure MEASURE, 0x100
+
+.thread 0 main
+
+main:
+    li      t0, 0xFF
+    csrw    mrowmask, t0
+    la      t1, input
+    li      s2, 32
+    mld     m0, (t1), s2
+    li      s3, 64
+    li      s0, MEASURE
+
+    # Whole-word rows: 0x1000, pitch 32
+    li      a0, 0x1000
+    mv      a1, s2
+    jal     time_stores
+
+    # Contiguous rows from an unaligned base: 0x1403, pitch 32
+    li      a0, 0x1403
+    mv      a1, s2
+    jal     time_stores
+
+    # Edge words in the same banks on every row: 0x1803, pitch 64
+    li      a0, 0x1803
+    mv      a1, s3
+    jal     time_stores
+
+    fence
+    ecall
+
+# Store the cycles of one mst and of five at a0 with pitch a1, at s0 and s0 + 4
+time_stores:
+    fence
+    rdcycle t1
+    mst     m0, (a0), a1
+    fence
+    rdcycle t2
+    sub     t2, t2, t1
+    sw      t2, 0(s0)
+    fence
+    rdcycle t1
+    mst     m0, (a0), a1
+    mst     m0, (a0), a1
+    mst     m0, (a0), a1
+    mst     m0, (a0), a1
+    mst     m0, (a0), a1
+    fence
+    rdcycle t2
+    sub     t2, t2, t1
+    sw      t2, 4(s0)
+    addi    s0, s0, 8
+    ret
+
+.data 0x0000
+input:
+    .word   0x9F767C45, 0x4164D839, 0xBDE5C099, 0x5BC8FBBC, 0xCB91CE37, 0xB0C11FDE, 0xF1446BEA, 0xD76D4330
+    .word   0xBD69FE29, 0xA6EB8C9E, 0xEC1D7DA0, 0x87B0B125, 0x076CE2EF, 0xD7210DFF, 0x77330BDB, 0xC6A53877
+    .word   0xF17FD374, 0x3FC1EA36, 0xA6233255, 0x0D464138, 0xE6A16A3B, 0x2827688D, 0x1CFB10F6, 0x5F2DD97F
+    .word   0x7814E8A2, 0xDE527100, 0x3F1F65A8, 0x617959CE, 0x8B33E968, 0x1A1AFE87, 0x92EDCF45, 0x3FD42359
