@@ -71,6 +71,27 @@ A trial detailed route of the third run, outside the flow, confirmed the
 estimate: it left 41,292 violations after the first routing and 69,802 after
 the first repair pass, and was stopped there.
 
+The flow's own detailed route of the resized floorplan (lanes 82.7 um wide,
+partition views with wire delay, commit 777b94a) ended the same way after all
+its rounds: 46,825 violations, 45,374 of them in the channel (20,101 shorts,
+14,080 end-of-line keep-outs). Extraction then refused the layout for its
+6,629 open or shorted connections, so the stage stopped before saving, and
+no final stage, GDS or routed picture of the top exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top at commit 777b94a
+     - Figure
+   * - global-route overflow
+     - 56,453
+   * - setup WNS at SS on global routes
+     - -779.3 ps (``current_q`` into ``row_values_q``)
+   * - hold WNS at FF on global routes
+     - -40.7 ps
+   * - router violations
+     - 46,825
+
 Open
 ----
 
