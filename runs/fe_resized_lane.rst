@@ -40,7 +40,8 @@ The worst paths of both runs are the same RTL paths: the multiplier's
 scratchpad macros' address and write-data pins. The 130 ps between the two
 runs is the spread of placement and repair on paths that miss by 20 to 35% of
 the period, and not an effect of the outline. The repair on the routed layout
-gained 124 ps in the first run and nothing in the second. No SLVT cell
+gained 124 ps of setup in the first run. In the second it gained no setup and
+mended hold from -21.3 ps (with the macros' extra 20 ps) to +0.9 ps. No SLVT cell
 survived repair in the second run, because the SLVT pass ended worse than it
 began and was taken back.
 
