@@ -10,7 +10,7 @@
 .thread 3 main
 
 main:
-    # Load m0 to m7 from the thread's own view of the input: base 48k + 3t, pitch 40
+    # Load m0 to m5 from the thread's own view of the input: base 48k + 3t, pitch 40
     li      t0, 0xFF
     csrw    mrowmask, t0
     csrr    s1, mhartid
@@ -30,51 +30,57 @@ main:
     mld     m4, (t1), t2
     addi    t1, t1, 48
     mld     m5, (t1), t2
-    addi    t1, t1, 48
-    mld     m6, (t1), t2
-    addi    t1, t1, 48
-    mld     m7, (t1), t2
+    mmov.b  m7, m0
+    la      s4, input + 0x200
+    add     s4, s4, s1
+    li      s5, 36
     maccz
 
-    # Dot products only, so that nothing else takes a lane slot while they stream
+    # Stream dot products on m0 to m5, with no store until all are done
     li      s2, ROUNDS
 stream_loop:
-    mdot.b  m0, m1, 2
-    mdot.b  m1, m4, 7
-    mdot.b  m2, m7, 4
-    mdot.b  m3, m2, 1
-    mdot.b  m4, m5, 6
-    mdot.b  m5, m0, 3
-    mdot.b  m6, m3, 0
-    mdot.b  m7, m6, 5
-    mdot.b  m0, m1, 2
-    mdot.b  m1, m4, 7
-    mdot.b  m2, m7, 4
-    mdot.b  m3, m2, 1
-    mdot.b  m4, m5, 6
-    mdot.b  m5, m0, 3
-    mdot.b  m6, m3, 0
-    mdot.b  m7, m6, 5
-    mdot.b  m0, m1, 2
-    mdot.b  m1, m4, 7
-    mdot.b  m2, m7, 4
-    mdot.b  m3, m2, 1
-    mdot.b  m4, m5, 6
-    mdot.b  m5, m0, 3
-    mdot.b  m6, m3, 0
-    mdot.b  m7, m6, 5
-    mdot.b  m0, m1, 2
-    mdot.b  m1, m4, 7
-    mdot.b  m2, m7, 4
-    mdot.b  m3, m2, 1
-    mdot.b  m4, m5, 6
-    mdot.b  m5, m0, 3
-    mdot.b  m6, m3, 0
-    mdot.b  m7, m6, 5
+    mdot.b  m0, m1, 0
+    mdot.b  m1, m3, 3
+    mdot.b  m2, m5, 6
+    mdot.b  m3, m1, 1
+    mdot.b  m4, m3, 4
+    mdot.b  m5, m5, 7
+    mdot.b  m0, m2, 2
+    mdot.b  m1, m4, 5
+    mdot.b  m2, m0, 1
+    mdot.b  m3, m2, 4
+    mdot.b  m4, m4, 7
+    mdot.b  m5, m0, 2
+    mdot.b  m0, m3, 5
+    mdot.b  m1, m5, 0
+    mdot.b  m2, m1, 3
+    mdot.b  m3, m3, 6
+
+    # A load and a row move in the stream, which take no lane slot
+    mld     m6, (s4), s5
+    addi    s4, s4, 7
+    maccmv  m7, 3
+
+    mdot.b  m4, m5, 2
+    mdot.b  m5, m1, 5
+    mdot.b  m0, m4, 0
+    mdot.b  m1, m0, 3
+    mdot.b  m2, m2, 6
+    mdot.b  m3, m4, 1
+    mdot.b  m4, m0, 4
+    mdot.b  m5, m2, 7
+    mdot.b  m0, m5, 3
+    mdot.b  m1, m1, 6
+    mdot.b  m2, m3, 1
+    mdot.b  m3, m5, 4
+    mdot.b  m4, m1, 7
+    mdot.b  m5, m3, 2
+    mdot.b  m0, m0, 5
+    mdot.b  m1, m2, 0
     addi    s2, s2, -1
     bnez    s2, stream_loop
 
-    # Wait until every thread's dot products have completed
+    # Wait until the dot products of every thread have completed
     fence
     la      s3, FLAGS
     slli    t1, s1, 2
@@ -91,13 +97,15 @@ flag_wait:
     and     t1, t1, t2
     beqz    t1, flag_wait
 
-    # Move the sums into row 7 of m7 and store the matrix
+    # Move the final sums into row 7 of m7, then store m7 and the last loaded m6
     maccmv  m7, 7
-    slli    t1, s1, 8
+    slli    t1, s1, 9
     li      t2, RESULTS
     add     t1, t1, t2
     li      t2, 32
     mst     m7, (t1), t2
+    addi    t1, t1, 0x100
+    mst     m6, (t1), t2
     fence
     ecall
 
