@@ -359,10 +359,10 @@ module aida_fe_core
   assign x_halt_fire = x_fire && x_is_halt_q;
 
   // Access CSRs, start multiply and divide
-  logic        m_mul_high;
   logic [31:0] x_csr_read_data;
   logic [7:0]  x_rowmask;
-  logic [63:0] m_product;
+  logic [31:0] w_product;
+  logic        m_is_mul_q;
 
   aida_fe_csr u_csr (
     .clk_core(clk_core),
@@ -384,8 +384,8 @@ module aida_fe_core
     .signed_a(x_mul_signed_a_q),
     .signed_b(x_mul_signed_b_q),
     .high(x_mul_high_q),
-    .product(m_product),
-    .product_high(m_mul_high)
+    .enable_memory(m_is_mul_q),
+    .result(w_product)
   );
 
   aida_fe_div u_div (
@@ -488,7 +488,6 @@ module aida_fe_core
   logic [31:0] m_result_q;
   logic        m_is_load_q;
   logic        m_is_store_q;
-  logic        m_is_mul_q;
   logic [2:0]  m_funct3_q;
   logic [13:0] m_address_q;
   logic [31:0] m_store_data_q;
@@ -539,8 +538,6 @@ module aida_fe_core
   // Memory to write-back
   logic        w_is_load_q;
   logic        w_is_mul_q;
-  logic        w_mul_high_q;
-  logic [63:0] w_product_q;
   logic [2:0]  w_funct3_q;
   logic [1:0]  w_offset_q;
   logic [31:0] w_result_q;
@@ -561,15 +558,7 @@ module aida_fe_core
     w_funct3_q <= m_funct3_q;
     w_offset_q <= m_address_q[1:0];
     w_is_mul_q <= m_is_mul_q;
-    w_mul_high_q <= m_mul_high;
     w_result_q <= m_result_q;
-  end
-
-  // Register the whole product because write-back has time to pick the word.
-  always_ff @(posedge clk_core) begin
-    if (m_is_mul_q) begin
-      w_product_q <= m_product;
-    end
   end
 
   // Extract and extend the loaded unit
@@ -581,7 +570,7 @@ module aida_fe_core
 
   always_comb begin
     if (w_is_mul_q) begin
-      w_data = w_mul_high_q ? w_product_q[63:32] : w_product_q[31:0];
+      w_data = w_product;
     end else if (!w_is_load_q) begin
       w_data = w_result_q;
     end else begin
