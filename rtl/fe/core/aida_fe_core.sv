@@ -300,7 +300,7 @@ module aida_fe_core
   logic        x_less;
   logic        x_less_unsigned;
   logic        x_taken;
-  logic [31:0] x_next_pc;
+  logic        x_redirect;
 
   assign x_funct3 = x_instruction_q[14:12];
 
@@ -329,15 +329,7 @@ module aida_fe_core
     endcase
   end
 
-  always_comb begin
-    if (x_is_jal_q || (x_is_branch_q && x_taken)) begin
-      x_next_pc = x_pc_target;
-    end else if (x_is_jalr_q) begin
-      x_next_pc = {x_address[31:1], 1'b0};
-    end else begin
-      x_next_pc = x_pc_sequential;
-    end
-  end
+  assign x_redirect = x_is_jal_q || x_is_jalr_q || (x_is_branch_q && x_taken);
 
   // Decide replays
   logic x_replay;
@@ -405,16 +397,12 @@ module aida_fe_core
     .result(div_result)
   );
 
-  // Select the result
+  // Select the result. The program-counter results are picked in the memory stage, after their adders.
   logic [31:0] x_result;
 
   always_comb begin
     if (x_is_lui_q) begin
       x_result = x_immediate_q;
-    end else if (x_is_auipc_q) begin
-      x_result = x_pc_target;
-    end else if (x_is_jal_q || x_is_jalr_q) begin
-      x_result = x_pc_sequential;
     end else if (x_is_csr_q) begin
       x_result = x_csr_read_data;
     end else if (x_is_div_q) begin
@@ -482,7 +470,15 @@ module aida_fe_core
   // Execute to memory
   logic        m_valid_q;
   logic [1:0]  m_thread_q;
-  logic [31:0] m_next_pc_q;
+  logic        m_redirect_q;
+  logic        m_is_jalr_q;
+  logic        m_is_auipc_q;
+  logic        m_is_link_q;
+  logic [31:0] m_pc_target_q;
+  logic [31:0] m_pc_sequential_q;
+  logic [31:1] m_jump_address_q;
+  logic [31:0] m_next_pc;
+  logic [31:0] m_result;
   logic [4:0]  m_rd_q;
   logic        m_write_rd_q;
   logic [31:0] m_result_q;
@@ -513,7 +509,13 @@ module aida_fe_core
 
   always_ff @(posedge clk_core) begin
     m_thread_q <= x_thread_q;
-    m_next_pc_q <= x_next_pc;
+    m_redirect_q <= x_redirect;
+    m_is_jalr_q <= x_is_jalr_q;
+    m_is_auipc_q <= x_is_auipc_q;
+    m_is_link_q <= x_is_jal_q || x_is_jalr_q;
+    m_pc_target_q <= x_pc_target;
+    m_pc_sequential_q <= x_pc_sequential;
+    m_jump_address_q <= x_address[31:1];
     m_rd_q <= x_instruction_q[11:7];
     m_write_rd_q <= x_writes_rd_q && x_instruction_q[11:7] != 5'd0;
     m_result_q <= x_result;
@@ -523,6 +525,27 @@ module aida_fe_core
     m_funct3_q <= x_funct3;
     m_address_q <= x_aligned_address;
     m_store_data_q <= x_rs2_value_q;
+  end
+
+  // Pick the next program counter and the program-counter results
+  always_comb begin
+    if (!m_redirect_q) begin
+      m_next_pc = m_pc_sequential_q;
+    end else if (m_is_jalr_q) begin
+      m_next_pc = {m_jump_address_q, 1'b0};
+    end else begin
+      m_next_pc = m_pc_target_q;
+    end
+  end
+
+  always_comb begin
+    if (m_is_auipc_q) begin
+      m_result = m_pc_target_q;
+    end else if (m_is_link_q) begin
+      m_result = m_pc_sequential_q;
+    end else begin
+      m_result = m_result_q;
+    end
   end
 
   // Request the scalar access
@@ -558,7 +581,7 @@ module aida_fe_core
     w_funct3_q <= m_funct3_q;
     w_offset_q <= m_address_q[1:0];
     w_is_mul_q <= m_is_mul_q;
-    w_result_q <= m_result_q;
+    w_result_q <= m_result;
   end
 
   // Extract and extend the loaded unit
@@ -590,7 +613,7 @@ module aida_fe_core
       if (start_thread[t]) begin
         pc_q[t] <= ctl_start_pc_q[32*t +: 32];
       end else if (m_valid_q && !m_denied && m_thread_q == 2'(t)) begin
-        pc_q[t] <= m_next_pc_q;
+        pc_q[t] <= m_next_pc;
       end
     end
   end
