@@ -39,15 +39,23 @@ module aida_fe_lsu_store (
 
   logic         spread_valid_q;
   logic [2:0]   spread_row_q;
-  logic [10:0]  spread_word_q;
+  logic [7:0]   spread_line_q;
+  logic [7:0]   spread_line_next_q;
   logic [319:0] spread_data_q;
   logic [39:0]  spread_mask_q;
+  logic [7:0]   spread_need_q;
+  logic [4:0]   spread_select_q [8];
+  logic [7:0]   spread_below_q;
+  logic         spread_hold_q;
+  logic         take_hold;
+  logic [7:0]   take_need;
+  logic [4:0]   take_select [8];
+  logic [7:0]   take_below;
 
   logic         carry_valid_q;
   logic [63:0]  carry_data_q;
   logic [7:0]   carry_mask_q;
   logic         contiguous;
-  logic         hold;
   logic         push;
   logic [7:0]   need;
   logic [7:0]   new_addr [8];
@@ -139,45 +147,57 @@ module aida_fe_lsu_store (
     end
   end
 
+  // Decide each bank's word of the row a stage early, so that the push decision starts at flops.
+  // Words 0 to 3 of a row always hold bytes, and word 4 only at a nonzero byte offset.
+  assign contiguous = pitch == 14'd32;
+  assign take_hold = contiguous && take_row_q[2:0] != 3'd7 && row_addr_q[2:0] != 3'd0;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] index;
+      index = 3'(b) - row_addr_q[5:3];
+      for (int i = 0; i < 5; i++) begin
+        take_select[b][i] = index == 3'(i);
+      end
+      take_need[b] = index < 3'd4 || (index == 3'd4 && row_addr_q[2:0] != 3'd0 && !take_hold);
+      take_below[b] = 3'(b) < row_addr_q[5:3];
+    end
+  end
+
   // Stage 1: place the row at its byte offset within five words
   always_ff @(posedge gclk) begin
     if (take) begin
       spread_row_q <= take_row_q[2:0];
-      spread_word_q <= row_addr_q[13:3];
+      spread_line_q <= row_addr_q[13:6];
+      spread_line_next_q <= row_addr_q[13:6] + 8'd1;
       spread_data_q <= {64'h0, row_data} << {row_addr_q[2:0], 3'b000};
       spread_mask_q <= {8'h00, 32'hFFFF_FFFF} << row_addr_q[2:0];
+      spread_need_q <= take_need;
+      spread_select_q <= take_select;
+      spread_below_q <= take_below;
+      spread_hold_q <= take_hold;
     end
   end
 
   // Stage 2: hand each word to its bank queue
-  assign contiguous = pitch == 14'd32;
-  assign hold = contiguous && spread_row_q != 3'd7 && spread_mask_q[39:32] != 8'h00;
 
   // A contiguous store keeps its partial last word back and merges it with the next row's first word
   always_comb begin
-    logic [2:0] first_bank;
-    logic [7:0] first_line;
-    first_bank = spread_word_q[2:0];
-    first_line = spread_word_q[10:3];
     for (int b = 0; b < 8; b++) begin
-      logic [2:0] index;
       logic [63:0] data;
       logic [7:0] mask;
-      index = 3'(b) - first_bank;
       data = 64'h0;
       mask = 8'h00;
       for (int i = 0; i < 5; i++) begin
-        if (index == 3'(i)) begin
-          data = spread_data_q[64 * i +: 64];
-          mask = spread_mask_q[8 * i +: 8];
-        end
+        data = data | (spread_data_q[64 * i +: 64] & {64{spread_select_q[b][i]}});
+        mask = mask | (spread_mask_q[8 * i +: 8] & {8{spread_select_q[b][i]}});
       end
-      if (index == 3'd0 && carry_valid_q) begin
+      if (spread_select_q[b][0] && carry_valid_q) begin
         data = data | carry_data_q;
         mask = mask | carry_mask_q;
       end
-      need[b] = mask != 8'h00 && !(index == 3'd4 && hold);
-      new_addr[b] = first_line + 8'(3'(b) < first_bank);
+      need[b] = spread_need_q[b];
+      new_addr[b] = spread_below_q[b] ? spread_line_next_q : spread_line_q;
       new_data[b] = data;
       new_mask[b] = mask;
     end
@@ -189,12 +209,12 @@ module aida_fe_lsu_store (
     if (!rst_n || start) begin
       carry_valid_q <= 1'b0;
     end else if (push) begin
-      carry_valid_q <= hold;
+      carry_valid_q <= spread_hold_q;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (push && hold) begin
+    if (push && spread_hold_q) begin
       carry_data_q <= spread_data_q[256 +: 64];
       carry_mask_q <= spread_mask_q[32 +: 8];
     end
