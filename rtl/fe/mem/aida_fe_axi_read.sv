@@ -59,6 +59,11 @@ module aida_fe_axi_read
   logic         dmem_q;
   logic [8:0]   left_q;
   logic [2:0]   credits_q;
+  logic         request_valid_q;
+  logic         mapped_next;
+  logic [2:0]   credits_kept;
+  logic         valid_if_kept;
+  logic         valid_if_taken;
 
   // Read pipeline, the data is captured two cycles after the grant
   logic         stage1_valid_q;
@@ -124,9 +129,10 @@ module aida_fe_axi_read
 
   assign size = arsize_q > 3'd4 ? 3'd4 : arsize_q;
 
-  // Issue one beat per cycle while the queue has credit
+  // Issue one beat per cycle while the queue has credit.
+  // The request is registered from the next burst state, so that the scratchpad arbitration starts at a flop.
   assign issue = busy_q && credits_q != 3'd0;
-  assign request_valid = issue && (imem_q || dmem_q);
+  assign request_valid = request_valid_q;
   assign request_imem = imem_q;
   assign request_addr = address_q[13:4];
   assign taken = issue && (request_gnt || !(imem_q || dmem_q));
@@ -142,6 +148,20 @@ module aida_fe_axi_read
       dmem_q <= araddr_q[31:14] == 18'h4;
     end else if (taken) begin
       address_q <= next_address(address_q, size_q, burst_q, wrap_mask_q);
+    end
+  end
+
+  // Prepare the next request for both outcomes of the late grant
+  assign mapped_next = ar_accept ? araddr_q[31:13] == 19'h0 || araddr_q[31:14] == 18'h4 : imem_q || dmem_q;
+  assign credits_kept = credits_q + 3'(pop);
+  assign valid_if_kept = (ar_accept || busy_q) && credits_kept != 3'd0 && mapped_next;
+  assign valid_if_taken = left_q != 9'd1 && credits_kept != 3'd1 && mapped_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+    end else begin
+      request_valid_q <= taken ? valid_if_taken : valid_if_kept;
     end
   end
 
@@ -250,5 +270,7 @@ module aida_fe_axi_read
                                   && $stable(axi_rresp) && $stable(axi_rlast));
   assert property (@(posedge clk) disable iff (!rst_n)
     stage2_valid_q |-> count_q < 3'(QUEUE_DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    request_valid_q == (issue && (imem_q || dmem_q)));
 
 endmodule

@@ -81,6 +81,7 @@ module aida_fe_spad (
   logic [7:0]  lsu_reserved;
   logic        favor_axi_q;
   logic        favor_axi;
+  logic [7:0]  lsu_side;
 
   // Scalar request, held off the banks of a row or beat that has waited 8 cycles
   assign scalar_bank = dm_addr[5:3];
@@ -150,6 +151,10 @@ module aida_fe_spad (
     end
   end
 
+  // Steer each bank's address and data by the requests alone, so that the grants reach only the enables.
+  // The favored side owns every bank that it asks for, and the other side can win only the rest.
+  assign lsu_side = favor_axi ? ~axi_reserved : lsu_reserved;
+
   assign axi_take = axi_gnt ? axi_need : 8'h00;
   assign load_take = load_gnt ? load_banks : 8'h00;
   assign store_gnt = store_take;
@@ -204,18 +209,18 @@ module aida_fe_spad (
                      || (axi_take[b] && axi_write && !axi_full[b]);
       if (rmw_q[b]) begin
         bank_addr[b] = rmw_addr_q[b];
-      end else if (scalar_take[b]) begin
+      end else if (scalar_hit[b]) begin
         bank_addr[b] = dm_addr[13:6];
-      end else if (load_take[b]) begin
+      end else if (lsu_side[b] && load_valid) begin
         bank_addr[b] = load_addr[8 * b +: 8];
-      end else if (store_take[b]) begin
+      end else if (lsu_side[b]) begin
         bank_addr[b] = store_addr[8 * b +: 8];
       end else begin
         bank_addr[b] = axi_addr[13:6];
       end
       if (rmw_q[b]) begin
         bank_wdata[b] = (bank_rdata[b] & ~byte_mask) | (rmw_data_q[b] & byte_mask);
-      end else if (store_take[b]) begin
+      end else if (lsu_side[b]) begin
         bank_wdata[b] = store_data[64 * b +: 64];
       end else begin
         bank_wdata[b] = axi_wdata[64 * (b % 2) +: 64];
@@ -319,6 +324,9 @@ module aida_fe_spad (
   assign axi_rdata = {bank_data_q[2 * axi_pair_late_q + 1], bank_data_q[2 * axi_pair_late_q]};
 
   // Checks
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(load_valid && store_valid != 8'h00));
+
   for (genvar b = 0; b < 8; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0({rmw_q[b], scalar_take[b], load_take[b], store_take[b], axi_take[b]}));
