@@ -41,6 +41,8 @@ module aida_fe_axi_read
   logic [1:0]   arburst_q;
 
   logic         arready_q;
+  logic         arready_port_q;
+  logic         rvalid_port_q;
   logic         ar_open_q;
   logic         rvalid_q;
   logic [3:0]   rid_q;
@@ -104,9 +106,10 @@ module aida_fe_axi_read
     arburst_q <= axi_arburst;
   end
 
-  // Outputs from flops, ready and valid cleared by reset at once
-  assign axi_arready = arready_q && rst_n;
-  assign axi_rvalid = rvalid_q && rst_n;
+  // Outputs from flops, ready and valid cleared by reset at once.
+  // The ports take their own copies of the ready and valid flops, so that each port path is one flop and one AND.
+  assign axi_arready = arready_port_q && rst_n;
+  assign axi_rvalid = rvalid_port_q && rst_n;
   assign axi_rid = rid_q;
   assign axi_rdata = rdata_q;
   assign axi_rresp = rresp_q;
@@ -122,8 +125,10 @@ module aida_fe_axi_read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arready_q <= 1'b0;
+      arready_port_q <= 1'b0;
     end else begin
       arready_q <= !busy_q && !ar_accept && !arready_q;
+      arready_port_q <= !busy_q && !ar_accept && !arready_q;
     end
   end
 
@@ -243,12 +248,14 @@ module aida_fe_axi_read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rvalid_q <= 1'b0;
+      rvalid_port_q <= 1'b0;
       rid_q <= 4'h0;
       rresp_q <= RESP_OKAY;
       rlast_q <= 1'b0;
     end else begin
       if (output_free) begin
         rvalid_q <= count_q != 3'd0;
+        rvalid_port_q <= count_q != 3'd0;
       end
       if (pop) begin
         rid_q <= entry_id[read_pointer_q];
@@ -270,6 +277,8 @@ module aida_fe_axi_read
                                   && $stable(axi_rresp) && $stable(axi_rlast));
   assert property (@(posedge clk) disable iff (!rst_n)
     stage2_valid_q |-> count_q < 3'(QUEUE_DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    arready_port_q == arready_q && rvalid_port_q == rvalid_q);
   assert property (@(posedge clk) disable iff (!rst_n)
     request_valid_q == (issue && (imem_q || dmem_q)));
 

@@ -52,6 +52,9 @@ module aida_fe_axi_write
 
   logic         awready_q;
   logic         wready_q;
+  logic         awready_port_q;
+  logic         wready_port_q;
+  logic         bvalid_port_q;
   logic         aw_open_q;
   logic         w_open_q;
   logic         bvalid_q;
@@ -106,10 +109,11 @@ module aida_fe_axi_write
     wlast_q <= axi_wlast;
   end
 
-  // Outputs from flops, ready and valid cleared by reset at once
-  assign axi_awready = awready_q && rst_n;
-  assign axi_wready = wready_q && rst_n;
-  assign axi_bvalid = bvalid_q && rst_n;
+  // Outputs from flops, ready and valid cleared by reset at once.
+  // The ports take their own copies of the ready and valid flops, so that each port path is one flop and one AND.
+  assign axi_awready = awready_port_q && rst_n;
+  assign axi_wready = wready_port_q && rst_n;
+  assign axi_bvalid = bvalid_port_q && rst_n;
   assign axi_bid = bid_q;
   assign axi_bresp = bresp_q;
 
@@ -127,8 +131,10 @@ module aida_fe_axi_write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awready_q <= 1'b0;
+      awready_port_q <= 1'b0;
     end else begin
       awready_q <= !busy_q && !aw_accept && !awready_q;
+      awready_port_q <= !busy_q && !aw_accept && !awready_q;
     end
   end
 
@@ -157,9 +163,11 @@ module aida_fe_axi_write
     if (!rst_n) begin
       left_q <= 9'd0;
       wready_q <= 1'b0;
+      wready_port_q <= 1'b0;
     end else begin
       left_q <= left_now;
       wready_q <= (busy_q || aw_accept) && left_after != 9'd0 && count_next + 3'(wready_q) < 3'd4;
+      wready_port_q <= (busy_q || aw_accept) && left_after != 9'd0 && count_next + 3'(wready_q) < 3'd4;
     end
   end
 
@@ -219,6 +227,7 @@ module aida_fe_axi_write
     if (!rst_n) begin
       busy_q <= 1'b0;
       bvalid_q <= 1'b0;
+      bvalid_port_q <= 1'b0;
       bid_q <= 4'h0;
       bresp_q <= RESP_OKAY;
     end else begin
@@ -229,10 +238,12 @@ module aida_fe_axi_write
       end
       if (pop && head_last) begin
         bvalid_q <= 1'b1;
+        bvalid_port_q <= 1'b1;
         bid_q <= id_q;
         bresp_q <= imem_q || dmem_q ? RESP_OKAY : RESP_DECERR;
       end else if (axi_bready) begin
         bvalid_q <= 1'b0;
+        bvalid_port_q <= 1'b0;
       end
     end
   end
@@ -242,6 +253,9 @@ module aida_fe_axi_write
     axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bid) && $stable(axi_bresp));
   assert property (@(posedge clk) disable iff (!rst_n)
     w_accept |-> count_q < 3'd4 && busy_q);
+
+  assert property (@(posedge clk)
+    awready_port_q == awready_q && wready_port_q == wready_q && bvalid_port_q == bvalid_q);
 
   // The burst length ends a burst, wlast is only checked
   assert property (@(posedge clk) disable iff (!rst_n)
