@@ -153,7 +153,7 @@ immediate_forms:
     addi    s0, s0, 76
     ret
 
-# Eight words per thread, six used; shift amounts come from the low five bits
+# Eight words per thread, six used. Shift amounts are their low five bits.
 .data 0x0400
 operands:
     .word   0x00000000, 0xFFFFFFFF, 0x80000000, 0x7FFFFFFF, 0x12345678, 0xFFFFFFB3, 0, 0
