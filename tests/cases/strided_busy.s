@@ -7,7 +7,7 @@
 .thread 2 add_main
 .thread 3 add_main
 
-# Thread 0: eight rounds of loads and unaligned stores while the others add
+# Thread 0: sixteen rounds of loads and unaligned stores while the others add
 load_main:
     li      t0, 0xFF
     csrw    mrowmask, t0
@@ -29,15 +29,17 @@ load_loop:
     # Pitch-64 store at SHARED + 3, whose edge words the other threads also write
     mst     m0, (s6), s3
 
-    # Second load at the round's own alignment, kept at s0 + 256r
+    # Second load at the round's own alignment, kept at s0 + 256 (r mod 8)
     add     t1, s5, s4
     addi    t1, t1, 0x47
     mld     m1, (t1), s2
     madd.b  m1, m1, m0
-    mst     m1, (s0), s2
-    addi    s0, s0, 0x100
+    andi    t1, s4, 7
+    slli    t1, t1, 8
+    add     t1, t1, s0
+    mst     m1, (t1), s2
     addi    s4, s4, 1
-    li      t1, 8
+    li      t1, 16
     blt     s4, t1, load_loop
     fence
     ecall
