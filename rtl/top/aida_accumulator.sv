@@ -35,36 +35,15 @@ module aida_accumulator
   localparam int SLOT_BITS = 32 * ROWS_PER_CYCLE;
   localparam int GROUP_BITS = $clog2(ROW_GROUPS);
   localparam int ROW_VALUE_BITS = 32 * ROWS;
+  localparam int LANE_ROWS = LANE_BITS / 32;
 
   logic [SLOT_BITS-1:0] pair01_sum;
   logic [SLOT_BITS-1:0] pair23_sum;
+  logic [SLOT_BITS-1:0] sum_q;
 
-  logic                  pair_valid_q;
-  logic [1:0]            pair_thread_q;
-  logic [GROUP_BITS-1:0] pair_group_q;
-
-  logic [SLOT_BITS-1:0]  sum_q;
-  logic                  sum_valid_q;
-  logic [1:0]            sum_thread_q;
-  logic [GROUP_BITS-1:0] sum_group_q;
-
+  logic [LANES-1:0]          lane_sum_valid;
+  logic [LANE_BITS-1:0]      lane_values [LANES][THREADS];
   logic [ROW_VALUE_BITS-1:0] acc_q [THREADS];
-  logic [31:0]               slot_current [ROWS_PER_CYCLE];
-  logic [31:0]               current_q [ROWS_PER_CYCLE];
-  logic [31:0]               slot_total [ROWS_PER_CYCLE];
-
-  logic       move_valid_q;
-  logic [1:0] move_thread_q;
-  logic [2:0] move_reg_q;
-  logic [2:0] move_row_q;
-  logic       move_rowen_q;
-
-  logic [LANES-1:0]           acc_valid_q;
-  logic [2*LANES-1:0]         acc_thread_q;
-  logic [3*LANES-1:0]         acc_reg_q;
-  logic [3*LANES-1:0]         acc_row_q;
-  logic [LANES-1:0]           acc_rowen_q;
-  logic [LANE_BITS*LANES-1:0] acc_data_q;
 
   // Pair sums next to the lane pairs (E8)
   aida_reduce_pair u_pair01 (
@@ -81,29 +60,7 @@ module aida_accumulator
     .pair_sum(pair23_sum)
   );
 
-  // Take the row group control from lane 0, since the lanes run in lockstep
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_valid_q <= 1'b0;
-    end else begin
-      pair_valid_q <= psum_valid[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pair_thread_q <= psum_thread[1:0];
-    pair_group_q <= GROUP_BITS'(psum_row[2:0] / ROWS_PER_CYCLE);
-  end
-
   // Four-lane sum (E9)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid_q <= 1'b0;
-    end else begin
-      sum_valid_q <= pair_valid_q;
-    end
-  end
-
   aida_reduce_pair u_sum (
     .clk(clk),
     .psum_a(pair01_sum),
@@ -111,121 +68,175 @@ module aida_accumulator
     .pair_sum(sum_q)
   );
 
-  always_ff @(posedge clk) begin
-    sum_thread_q <= pair_thread_q;
-    sum_group_q <= pair_group_q;
-  end
+  // Accumulator rows of each lane's row move, placed above that lane.
+  // Each group takes the row group control from its own lane's psum port, since the lanes run in lockstep,
+  // so that only the four-lane sums run along the channel.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic                  pair_valid_q;
+    logic [1:0]            pair_thread_q;
+    logic [GROUP_BITS-1:0] pair_group_q;
+    logic                  sum_valid_q;
+    logic [1:0]            sum_thread_q;
+    logic [GROUP_BITS-1:0] sum_group_q;
+    logic                  clear;
+    logic [31:0]           row_total [LANE_ROWS];
 
-  // Read each slot's accumulator row beside the four-lane sum (E9).
-  // The row read here cannot be stale, because one thread's row group recurs at most every ROW_GROUPS cycles
-  // and its previous update lands at the edge before this read.
-  always_comb begin
-    for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
-      slot_current[slot] = '0;
-      for (int thread = 0; thread < THREADS; thread++) begin
-        for (int group = 0; group < ROW_GROUPS; group++) begin
-          if (group * ROWS_PER_CYCLE + slot < ROWS) begin
-            if (pair_thread_q == 2'(thread) && pair_group_q == GROUP_BITS'(group)) begin
-              slot_current[slot] = acc_q[thread][32*(group*ROWS_PER_CYCLE+slot) +: 32];
-            end
+    logic       move_valid_q;
+    logic [1:0] move_thread_q;
+    logic [2:0] move_reg_q;
+    logic [2:0] move_row_q;
+    logic       move_rowen_q;
+
+    logic                 acc_valid_q;
+    logic [1:0]           acc_thread_q;
+    logic [2:0]           acc_reg_q;
+    logic [2:0]           acc_row_q;
+    logic                 acc_rowen_q;
+    logic [LANE_BITS-1:0] acc_data_q;
+
+    // Register the row group control beside the pair sums (E8) and the four-lane sum (E9)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_valid_q <= 1'b0;
+        sum_valid_q <= 1'b0;
+      end else begin
+        pair_valid_q <= psum_valid[lane];
+        sum_valid_q <= pair_valid_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair_thread_q <= psum_thread[2*lane +: 2];
+      pair_group_q <= GROUP_BITS'(psum_row[3*lane +: 3] / ROWS_PER_CYCLE);
+      sum_thread_q <= pair_thread_q;
+      sum_group_q <= pair_group_q;
+    end
+
+    assign lane_sum_valid[lane] = sum_valid_q;
+
+    // A clear is applied at the edge that captures the command (A1)
+    assign clear = accc_valid & ~accc_op;
+
+    // Read each row of the update's thread beside the four-lane sum (E9) and add the sum of its slot.
+    // The row read here cannot be stale, because one thread's row group recurs at most every ROW_GROUPS cycles
+    // and its previous update lands at the edge before this read.
+    for (genvar index = 0; index < LANE_ROWS; index++) begin : g_row
+      localparam int ROW = LANE_ROWS * lane + index;
+      localparam int SLOT = ROW % ROWS_PER_CYCLE;
+
+      logic [31:0] current_q;
+
+      always_ff @(posedge clk) begin
+        current_q <= lane_values[lane][pair_thread_q][32*index +: 32];
+      end
+
+      assign row_total[index] = current_q + sum_q[32*SLOT +: 32];
+    end
+
+    // Update the rows (E10), one clock gate per thread
+    for (genvar thread = 0; thread < THREADS; thread++) begin : g_thread
+      logic                 clear_hit;
+      logic                 update_hit;
+      logic                 group_hit;
+      logic                 gclk;
+      logic [LANE_BITS-1:0] row_values_q;
+
+      assign clear_hit = clear & (accc_thread == 2'(thread));
+      assign update_hit = sum_valid_q & (sum_thread_q == 2'(thread));
+
+      always_comb begin
+        group_hit = 1'b0;
+        for (int index = 0; index < LANE_ROWS; index++) begin
+          if (sum_group_q == GROUP_BITS'((LANE_ROWS * lane + index) / ROWS_PER_CYCLE)) begin
+            group_hit = 1'b1;
           end
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < ROWS_PER_CYCLE; slot++) begin
-      current_q[slot] <= slot_current[slot];
-    end
-  end
+      aida_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(clear_hit | (update_hit & group_hit)),
+        .test_mode(test_mode),
+        .rst_n(rst_n),
+        .gclk(gclk)
+      );
 
-  for (genvar slot = 0; slot < ROWS_PER_CYCLE; slot++) begin : g_total
-    assign slot_total[slot] = current_q[slot] + sum_q[32*slot +: 32];
-  end
-
-  // Accumulators (E10), one clock gate per thread
-  for (genvar thread = 0; thread < THREADS; thread++) begin : g_thread
-    logic clear_hit;
-    logic update_hit;
-    logic gclk;
-    logic [ROW_VALUE_BITS-1:0] row_values_q;
-
-    // A clear is applied at the edge that captures the command (A1)
-    assign clear_hit = accc_valid & ~accc_op & (accc_thread == 2'(thread));
-    assign update_hit = sum_valid_q & (sum_thread_q == 2'(thread));
-
-    aida_clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(clear_hit | update_hit),
-      .test_mode(test_mode),
-      .rst_n(rst_n),
-      .gclk(gclk)
-    );
-
-    always_ff @(posedge gclk) begin
-      for (int row = 0; row < ROWS; row++) begin
-        if (!rst_n || clear_hit) begin
-          row_values_q[32*row +: 32] <= '0;
-        end else if (update_hit && sum_group_q == GROUP_BITS'(row / ROWS_PER_CYCLE)) begin
-          row_values_q[32*row +: 32] <= slot_total[row % ROWS_PER_CYCLE];
+      always_ff @(posedge gclk) begin
+        for (int index = 0; index < LANE_ROWS; index++) begin
+          if (!rst_n || clear_hit) begin
+            row_values_q[32*index +: 32] <= '0;
+          end else if (update_hit && sum_group_q == GROUP_BITS'((LANE_ROWS * lane + index) / ROWS_PER_CYCLE)) begin
+            row_values_q[32*index +: 32] <= row_total[index];
+          end
         end
       end
+
+      assign lane_values[lane][thread] = row_values_q;
     end
 
-    assign acc_q[thread] = row_values_q;
-  end
-
-  assign group_done = sum_valid_q;
-
-  // Capture a row move (A1)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      move_valid_q <= 1'b0;
-      move_thread_q <= '0;
-      move_reg_q <= '0;
-      move_row_q <= '0;
-      move_rowen_q <= 1'b0;
-    end else begin
-      move_valid_q <= accc_valid & accc_op;
-      move_thread_q <= accc_thread;
-      move_reg_q <= accc_reg;
-      move_row_q <= accc_row;
-      move_rowen_q <= accc_rowen;
+    // Capture a row move (A1)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        move_valid_q <= 1'b0;
+        move_thread_q <= '0;
+        move_reg_q <= '0;
+        move_row_q <= '0;
+        move_rowen_q <= 1'b0;
+      end else begin
+        move_valid_q <= accc_valid & accc_op;
+        move_thread_q <= accc_thread;
+        move_reg_q <= accc_reg;
+        move_row_q <= accc_row;
+        move_rowen_q <= accc_rowen;
+      end
     end
+
+    // Sample the thread's rows into the lane's port flops (A2)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        acc_valid_q <= 1'b0;
+        acc_thread_q <= '0;
+        acc_reg_q <= '0;
+        acc_row_q <= '0;
+        acc_rowen_q <= 1'b0;
+      end else begin
+        acc_valid_q <= move_valid_q;
+        acc_thread_q <= move_thread_q;
+        acc_reg_q <= move_reg_q;
+        acc_row_q <= move_row_q;
+        acc_rowen_q <= move_rowen_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (move_valid_q) begin
+        acc_data_q <= lane_values[lane][move_thread_q];
+      end
+    end
+
+    assign acc_valid[lane] = acc_valid_q;
+    assign acc_thread[2*lane +: 2] = acc_thread_q;
+    assign acc_reg[3*lane +: 3] = acc_reg_q;
+    assign acc_row[3*lane +: 3] = acc_row_q;
+    assign acc_rowen[lane] = acc_rowen_q;
+    assign acc_data[LANE_BITS*lane +: LANE_BITS] = acc_data_q;
+
+    // Row group of one thread never in two consecutive cycles, which the early row read relies on
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      pair_valid_q && sum_valid_q |-> pair_thread_q != sum_thread_q || pair_group_q != sum_group_q);
   end
 
-  // Sample the thread's accumulators into every lane's port flops (A2)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acc_valid_q <= '0;
-      acc_thread_q <= '0;
-      acc_reg_q <= '0;
-      acc_row_q <= '0;
-      acc_rowen_q <= '0;
-    end else begin
+  // Count the groups at lane 0, which stands next to the control strip
+  assign group_done = lane_sum_valid[0];
+
+  // Gather the rows for the checks below
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        acc_valid_q[lane] <= move_valid_q;
-        acc_thread_q[2*lane +: 2] <= move_thread_q;
-        acc_reg_q[3*lane +: 3] <= move_reg_q;
-        acc_row_q[3*lane +: 3] <= move_row_q;
-        acc_rowen_q[lane] <= move_rowen_q;
+        acc_q[thread][LANE_BITS*lane +: LANE_BITS] = lane_values[lane][thread];
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (move_valid_q) begin
-      acc_data_q <= acc_q[move_thread_q];
-    end
-  end
-
-  assign acc_valid = acc_valid_q;
-  assign acc_thread = acc_thread_q;
-  assign acc_reg = acc_reg_q;
-  assign acc_row = acc_row_q;
-  assign acc_rowen = acc_rowen_q;
-  assign acc_data = acc_data_q;
 
   // Lockstep lanes
   for (genvar lane = 1; lane < LANES; lane++) begin : g_lockstep
@@ -234,10 +245,6 @@ module aida_accumulator
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       psum_valid[0] |-> psum_thread[2*lane +: 2] == psum_thread[1:0] && psum_row[3*lane +: 3] == psum_row[2:0]);
   end
-
-  // Row group of one thread never in two consecutive cycles, which the early accumulator read relies on
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    pair_valid_q && sum_valid_q |-> pair_thread_q != sum_thread_q || pair_group_q != sum_group_q);
 
   // Accumulator updated exactly 3 edges after the lanes' psum_valid
   function automatic logic [31:0] row_addend(
