@@ -83,7 +83,9 @@
       "+test=reset_all +rowmask",
       "+test=workload +rowmask",
       "+test=random +seed=1 +rowmask",
-      "+test=rowmask +rowmask"
+      "+test=case +case=rowmask_int8 +rowmask",
+      "+test=case +case=rowmask_int16 +rowmask",
+      "+test=case +case=rowmask_threads +rowmask"
     ],
     "instance": "dut.u_lane0"
   },

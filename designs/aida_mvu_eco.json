@@ -104,7 +104,9 @@
       "+test=reset_all +rowmask",
       "+test=workload +rowmask",
       "+test=random +seed=1 +rowmask",
-      "+test=rowmask +rowmask"
+      "+test=case +case=rowmask_int8 +rowmask",
+      "+test=case +case=rowmask_int16 +rowmask",
+      "+test=case +case=rowmask_threads +rowmask"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,7 +9,7 @@ diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
    int unsigned seed = 1;
    real         core_period = 0.909;
    real         fab_period = 2.5;
-@@ -673,6 +674,16 @@
+@@ -765,6 +766,16 @@
    longint unsigned run_end_cycle;
    bit          compare_measure = 1;
  
@@ -26,7 +26,7 @@ diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
    task automatic read_case(input string name);
      string path;
      for (int word = 0; word < 1024; word++)
-@@ -688,6 +699,8 @@
+@@ -780,6 +791,8 @@
      $readmemh({path, ".dmem.hex"}, case_dmem);
      $readmemh({path, ".start.hex"}, case_start);
      $readmemh({path, ".expect.hex"}, case_expect);
@@ -35,28 +35,3 @@ diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
      case_threads = '0;
      for (int thread = 0; thread < 4; thread++)
        if (case_start[thread] !== 32'hFFFF_FFFF)
-@@ -1648,6 +1661,16 @@
-       reset_in_traffic(1, $urandom % 2, $urandom % 2, "random");
-   endtask
- 
-+  //--------------------------------------------------------------------------
-+  // Row masks that change with every operation
-+
-+  task automatic test_rowmask();
-+    string names [3] = '{"rowmask_int8", "rowmask_int16", "rowmask_threads"};
-+    progress($sformatf("row masks checked against the %s revision", row_mask_revision ? "row-mask" : "base"));
-+    foreach (names[index])
-+      run_case(names[index], 80000);
-+  endtask
-+
-   // Verdict
-   initial begin
-     power_on_reset();
-@@ -1664,6 +1687,7 @@
-       "reset_all": test_reset_all();
-       "workload": test_workload();
-       "random": test_random();
-+      "rowmask": test_rowmask();
-       default: fail($sformatf("unknown test '%s'", test_name));
-     endcase
-     fab_cycles(4);
