@@ -132,6 +132,14 @@ check-floorplan:
 	bash tests/floorplan_fault.sh $(call latest_def,aida_lane) build/aida_lane/layout/1_floorplan.def || status=1; \
 	exit $$status
 
+# Layout results: stage reached, slack, router violations, unrouted nets, supplies
+.PHONY: check-flow
+check-flow:
+	@status=0; \
+	$(PYTHON) scripts/check_flow.py $(LEVELS) || status=1; \
+	bash tests/flow_fault.sh || status=1; \
+	exit $$status
+
 # Bump feed points on the top's M9 straps, from its final DEF or else its floorplan
 .PHONY: power-sources
 power-sources:
@@ -148,4 +156,4 @@ signoff: final
 	$(MAKE) checks
 
 # What CI runs on every landing
-ci: cases-check lint bench synth equiv route early check-floorplan
+ci: cases-check lint bench synth equiv route early check-floorplan check-flow
