@@ -15,6 +15,8 @@ top_channel_routing,aida_mvu,7_drt,,,,58722,69802,,1c48f4d
 routed_timing,aida_fe,8_final,-314.7,-1418580.7,0.5,630,0,12962.9,1c48f4d
 lane_sizing,aida_lane,8_final,11.5,0.0,8.5,6,0,5014.8,6db8886
 lane_sizing,aida_lane,8_final,1.6,0.0,8.8,8,0,5263.0,777b94a
+eco_rowmask,aida_lane,8_final,1.6,0.0,8.8,8,0,5263.0,777b94a
+eco_rowmask,aida_lane,eco,0.4,0.0,3.6,,0,5271.3,2bead43
 top_channel_routing,aida_mvu,6_grt,-779.3,-532846.6,-40.7,56453,,3406.0,777b94a
 top_channel_routing,aida_mvu,7_drt,,,,56453,46825,,777b94a
 fe_resized_lane,aida_fe,8_final,-318.3,-1855501.6,0.9,379,0,12933.5,777b94a
