@@ -23,12 +23,14 @@ module aida_ahb_master (
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam int WAIT_LIMIT = 2000;
+  localparam int ANSWER_LIMIT = 16;
 
   typedef struct packed {
     logic        write;
     logic        select;
     logic [31:0] address;
     logic [31:0] data;
+    logic [2:0]  size;
     logic [7:0]  idle_before;
   } request_t;
 
@@ -70,6 +72,7 @@ module aida_ahb_master (
   int unsigned  protocol_errors = 0;
   int unsigned  max_wait_cycles = 0;
   int unsigned  selected_idle_percent = 0;
+  logic [2:0]   next_size = 3'd2;
   realtime      settle = 1.0;
 
   // A single slave sits on this bus; the model answers for every other one
@@ -100,6 +103,8 @@ module aida_ahb_master (
     request.select = select;
     request.address = address;
     request.data = data;
+    request.size = next_size;
+    next_size = 3'd2;
     request.idle_before = idle_before[7:0];
     ticket = next_ticket;
     next_ticket++;
@@ -153,6 +158,10 @@ module aida_ahb_master (
           result_error[data_ticket] = data_request.select ? resp_seen : 1'b0;
           result_time[data_ticket] = $realtime;
           done_cycle[data_ticket] = cycle_count - 1;
+          if (check_enable && data_request.select && data_wait > ANSWER_LIMIT
+              && !reset_seen(accept_cycle[data_ticket], done_cycle[data_ticket], 0)
+              && !reset_seen(accept_cycle[data_ticket], done_cycle[data_ticket], 1))
+            protocol_error($sformatf("transfer at %h answered after %0d wait cycles", data_request.address, data_wait));
           done_count = data_ticket + 1;
         end
         if (address_active) begin
@@ -203,7 +212,7 @@ module aida_ahb_master (
         haddr = address_request.address;
         hwrite = address_request.write;
         htrans = NONSEQ;
-        hsize = 3'd2;
+        hsize = address_request.size;
       end else begin
         hsel = (($urandom % 100) < selected_idle_percent);
         haddr = $urandom;

@@ -50,9 +50,7 @@ module aida_axi_master (
   int unsigned  response_delay_max = 0;
   int unsigned  data_lead_percent = 0;
 
-  // Channel ownership and abort
-  bit           write_busy = 0;
-  bit           read_busy = 0;
+  // Abort
   bit           abort = 0;
   bit           write_aborted;
   bit           read_aborted;
@@ -71,6 +69,10 @@ module aida_axi_master (
   int unsigned  accepted_beats = 0;
 
   realtime      settle = 0.3;
+  realtime      aw_present_time;
+  realtime      aw_accept_time;
+  realtime      ar_present_time;
+  realtime      ar_accept_time;
 
   initial begin
     awid = '0;
@@ -108,27 +110,6 @@ module aida_axi_master (
       $display("%t AXI ERROR: %s", $realtime, message);
   endtask
 
-  // Take and release a channel
-  task automatic acquire_write();
-    while (write_busy)
-      @(negedge clk);
-    write_busy = 1;
-  endtask
-
-  task automatic release_write();
-    write_busy = 0;
-  endtask
-
-  task automatic acquire_read();
-    while (read_busy)
-      @(negedge clk);
-    read_busy = 1;
-  endtask
-
-  task automatic release_read();
-    read_busy = 0;
-  endtask
-
   // Address channel of a write
   task automatic send_write_address(input logic [3:0] id, input logic [31:0] address,
                                     input logic [7:0] length, input logic [2:0] size,
@@ -142,11 +123,13 @@ module aida_axi_master (
     awsize = size;
     awburst = burst;
     awvalid = 1'b1;
+    aw_present_time = $realtime;
     done = 0;
     waited = 0;
     while (!done && !abort) begin
       #(settle);
       done = awready;
+      aw_accept_time = $realtime;
       @(negedge clk);
       if (!done)
         waited++;
@@ -288,11 +271,13 @@ module aida_axi_master (
     arsize = size;
     arburst = burst;
     arvalid = 1'b1;
+    ar_present_time = $realtime;
     done = 0;
     waited = 0;
     while (!done && !abort) begin
       #(settle);
       done = arready;
+      ar_accept_time = $realtime;
       @(negedge clk);
       if (!done)
         waited++;

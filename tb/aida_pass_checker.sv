@@ -3,9 +3,7 @@
 `timescale 1ns / 1ps
 
 module aida_pass_checker #(
-  parameter int WIDTH = 576,
-  parameter int STAGES = 3,
-  parameter int RESET_RELEASE_EDGES = 4
+  parameter int WIDTH = 576
 ) (
   input  logic             clk,
   input  logic             raw_rst_n,
@@ -14,17 +12,20 @@ module aida_pass_checker #(
   input  logic [WIDTH-1:0] pass_out
 );
 
-  localparam int HISTORY = 8;
-
-  logic [WIDTH-1:0] history [HISTORY];
-  bit               clean [HISTORY];
+  // Expected contents of the three stages
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] stage3;
   int unsigned      edge_count = 0;
-  int unsigned      high_edges = 0;
-  bit               in_reset = 1;
   int unsigned      checked = 0;
+  int unsigned      zero_checked = 0;
   int unsigned      errors = 0;
   int unsigned      pattern = 0;
-  realtime          settle = 0.3;
+
+  aida_reset_model reset_model (
+    .clk(clk),
+    .raw_rst_n(raw_rst_n)
+  );
 
   function automatic logic [WIDTH-1:0] random_word();
     logic [WIDTH-1:0] word;
@@ -43,49 +44,36 @@ module aida_pass_checker #(
     endcase
   endfunction
 
-  initial begin
+  initial
     pass_in = '0;
-    for (int i = 0; i < HISTORY; i++)
-      clean[i] = 0;
-  end
 
-  // Follow the reset synchronizer from the raw reset alone
-  always @(posedge clk or negedge raw_rst_n) begin
-    if (!raw_rst_n) begin
-      high_edges <= 0;
+  // The stages clear while the synchronized reset is low
+  always @(posedge clk) begin
+    if (reset_model.in_reset) begin
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
     end else begin
-      high_edges <= high_edges + 1;
+      stage1 <= pass_in;
+      stage2 <= stage1;
+      stage3 <= stage2;
     end
   end
 
+  // Compare after each edge, then drive the next word
   always @(negedge clk) begin
-    int slot;
-    int oldest;
-
-    // Track which of the last edges saw the logic out of reset
-    if (!raw_rst_n)
-      in_reset = 1;
-    else if (high_edges > RESET_RELEASE_EDGES)
-      in_reset = 0;
-
-    // Compare with the word sampled STAGES edges ago
-    slot = edge_count % HISTORY;
-    oldest = (edge_count + HISTORY - (STAGES - 1)) % HISTORY;
-    if (check_enable && edge_count >= STAGES && clean[oldest] && clean[(oldest + 1) % HISTORY] && clean[slot]) begin
+    if (check_enable) begin
       checked++;
-      if (pass_out !== history[oldest]) begin
+      if (stage3 == '0)
+        zero_checked++;
+      if (pass_out !== stage3) begin
         errors++;
         if (errors <= 5)
-          $display("%t PASS ERROR: pass_out %h, expected %h", $realtime, pass_out[63:0], history[oldest][63:0]);
+          $display("%t PASS ERROR: pass_out %h..., expected %h...", $realtime, pass_out[575:512], stage3[575:512]);
       end
     end
-
-    // Drive the next word and remember it
     edge_count++;
-    slot = edge_count % HISTORY;
     pass_in = next_word();
-    history[slot] = pass_in;
-    clean[slot] = !in_reset;
   end
 
 endmodule

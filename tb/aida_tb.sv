@@ -35,8 +35,8 @@ module aida_tb;
 
   // Reset lengths and bounds
   localparam real         CORE_RESET_MIN_NS = 7.5;
-  localparam real         FAB_RESET_MIN_NS = 7.5;
-  localparam real         PASS_RESET_MIN_NS = 4.0;
+  localparam real         FAB_RESET_MIN_NS = 20.0;
+  localparam real         PASS_RESET_MIN_NS = 8.0;
   localparam int          AXI_WAIT_BOUND = 64;
   localparam real         DOT_MACS_GOAL = 128.0;
 
@@ -451,59 +451,145 @@ module aida_tb;
   logic [3:0] next_id = 0;
 
   // Write a burst of random or given data and update the model
+  typedef struct {
+    logic [31:0] address;
+    int          length;
+    int          size;
+    logic [1:0]  burst;
+    bit          random_strobes;
+    bit          use_model_data;
+    bit          check;
+    bit          dump;
+  } dma_request_t;
+
+  // One server per channel runs every burst, so that the burst code stands once in the bench
+  dma_request_t write_requests [$];
+  dma_request_t read_requests [$];
+  int unsigned  writes_posted = 0;
+  int unsigned  writes_served = 0;
+  int unsigned  reads_posted = 0;
+  int unsigned  reads_served = 0;
+  logic [1:0]   write_responses [int unsigned];
+  bit           write_cut [int unsigned];
+  bit           read_cut [int unsigned];
+  bit           last_write_cut;
+  bit           last_read_cut;
+  logic [7:0]   dump_bytes [DMEM_BYTES];
+
   task automatic dma_burst_write(input logic [31:0] address, input int length, input int size,
                                  input logic [1:0] burst, input bit random_strobes,
                                  input bit use_model_data, output logic [1:0] response);
+    dma_request_t request;
+    int unsigned ticket;
+    request.address = address;
+    request.length = length;
+    request.size = size;
+    request.burst = burst;
+    request.random_strobes = random_strobes;
+    request.use_model_data = use_model_data;
+    request.check = 1;
+    request.dump = 0;
+    ticket = writes_posted;
+    writes_posted++;
+    write_requests.push_back(request);
+    while (writes_served <= ticket)
+      @(negedge clk_core);
+    response = write_responses[ticket];
+    last_write_cut = write_cut[ticket];
+    write_responses.delete(ticket);
+    write_cut.delete(ticket);
+  endtask
+
+  // Read a burst, comparing every carried byte that the model knows, or keeping it for a dump
+  task automatic dma_burst_read(input logic [31:0] address, input int length, input int size,
+                                input logic [1:0] burst, input bit check);
+    dma_request_t request;
+    int unsigned ticket;
+    request.address = address;
+    request.length = length;
+    request.size = size;
+    request.burst = burst;
+    request.random_strobes = 0;
+    request.use_model_data = 0;
+    request.check = check;
+    request.dump = !check;
+    ticket = reads_posted;
+    reads_posted++;
+    read_requests.push_back(request);
+    while (reads_served <= ticket)
+      @(negedge clk_core);
+    last_read_cut = read_cut[ticket];
+    read_cut.delete(ticket);
+  endtask
+
+  // Write server
+  initial begin
+    dma_request_t request;
     logic [31:0] beat_addr;
     logic [15:0] lanes;
     logic [15:0] strobe;
     logic [127:0] data;
     logic [3:0] id;
+    logic [1:0] response;
     bit decode_error;
     logic [31:0] lane_addr;
-    decode_error = !(in_imem(address) || in_dmem(address));
-    axi.acquire_write();
-    id = next_id;
-    next_id = next_id + 1;
-    for (int beat = 0; beat <= length; beat++) begin
-      beat_addr = beat_address(address, length, size, burst, beat);
-      lanes = beat_lanes(beat_addr, size);
-      strobe = lanes;
-      if (random_strobes)
-        strobe = lanes & 16'($urandom);
-      for (int lane = 0; lane < 16; lane++) begin
-        lane_addr = (beat_addr & ~32'hF) + lane;
-        if (use_model_data)
-          data[8 * lane +: 8] = model_read_byte(lane_addr);
-        else
-          data[8 * lane +: 8] = 8'($urandom);
-        if (strobe[lane] && in_dmem(lane_addr) && !dma_allowed[lane_addr - DMEM_BASE])
-          strobe[lane] = 1'b0;
+    forever begin
+      while (write_requests.size() == 0)
+        @(negedge clk_core);
+      request = write_requests.pop_front();
+      decode_error = !(in_imem(request.address) || in_dmem(request.address));
+      id = next_id;
+      next_id = next_id + 1;
+      for (int beat = 0; beat <= request.length; beat++) begin
+        beat_addr = beat_address(request.address, request.length, request.size, request.burst, beat);
+        lanes = beat_lanes(beat_addr, request.size);
+        strobe = lanes;
+        if (request.random_strobes)
+          strobe = lanes & 16'($urandom);
+        for (int lane = 0; lane < 16; lane++) begin
+          lane_addr = (beat_addr & ~32'hF) + lane;
+          if (request.use_model_data)
+            data[8 * lane +: 8] = model_read_byte(lane_addr);
+          else
+            data[8 * lane +: 8] = 8'($urandom);
+          if (strobe[lane] && in_dmem(lane_addr) && !dma_allowed[lane_addr - DMEM_BASE])
+            strobe[lane] = 1'b0;
+        end
+        axi.write_data[beat] = data;
+        axi.write_strobe[beat] = strobe;
       end
-      axi.write_data[beat] = data;
-      axi.write_strobe[beat] = strobe;
-    end
-    axi.write_burst(id, address, 8'(length), 3'(size), burst, response);
-    if (!axi.write_aborted) begin
-      if (decode_error && response !== RESP_DECERR)
-        fail($sformatf("write at %h answered %b, expected DECERR", address, response));
-      if (!decode_error && response !== RESP_OKAY)
-        fail($sformatf("write at %h answered %b, expected OKAY", address, response));
-      if (!decode_error) begin
-        for (int beat = 0; beat <= length; beat++) begin
-          beat_addr = beat_address(address, length, size, burst, beat);
+      axi.write_burst(id, request.address, 8'(request.length), 3'(request.size), request.burst, response);
+      if (axi.write_aborted) begin
+        // Bytes of a burst cut off by a reset may or may not have landed
+        for (int beat = 0; beat <= request.length; beat++) begin
+          beat_addr = beat_address(request.address, request.length, request.size, request.burst, beat);
           for (int lane = 0; lane < 16; lane++)
-            if (axi.write_strobe[beat][lane])
-              model_write_byte((beat_addr & ~32'hF) + lane, axi.write_data[beat][8 * lane +: 8]);
+            if (axi.write_strobe[beat][lane] && in_dmem((beat_addr & ~32'hF) + lane))
+              model_known[(beat_addr & ~32'hF) + lane - DMEM_BASE] = 0;
+        end
+      end else begin
+        if (decode_error && response !== RESP_DECERR)
+          fail($sformatf("write at %h answered %b, expected DECERR", request.address, response));
+        if (!decode_error && response !== RESP_OKAY)
+          fail($sformatf("write at %h answered %b, expected OKAY", request.address, response));
+        if (!decode_error) begin
+          for (int beat = 0; beat <= request.length; beat++) begin
+            beat_addr = beat_address(request.address, request.length, request.size, request.burst, beat);
+            for (int lane = 0; lane < 16; lane++)
+              if (axi.write_strobe[beat][lane])
+                model_write_byte((beat_addr & ~32'hF) + lane, axi.write_data[beat][8 * lane +: 8]);
+          end
         end
       end
+      write_responses[writes_served] = response;
+      write_cut[writes_served] = axi.write_aborted;
+      writes_served++;
     end
-    axi.release_write();
-  endtask
+  end
 
-  // Read a burst and compare every carried byte that the model knows
-  task automatic dma_burst_read(input logic [31:0] address, input int length, input int size,
-                                input logic [1:0] burst, input bit check);
+  // Read server
+  initial begin
+    dma_request_t request;
     logic [31:0] beat_addr;
     logic [15:0] lanes;
     logic [3:0] id;
@@ -513,42 +599,52 @@ module aida_tb;
     logic [7:0] wanted;
     bit decode_error;
     int bad;
-    decode_error = !(in_imem(address) || in_dmem(address));
-    axi.acquire_read();
-    id = next_id;
-    next_id = next_id + 1;
-    axi.read_burst(id, address, 8'(length), 3'(size), burst, response);
-    bad = 0;
-    if (!axi.read_aborted && check) begin
-      for (int beat = 0; beat <= length; beat++) begin
-        if (decode_error && axi.read_resp[beat] !== RESP_DECERR)
-          fail($sformatf("read at %h beat %0d answered %b, expected DECERR", address, beat, axi.read_resp[beat]));
-        if (!decode_error && axi.read_resp[beat] !== RESP_OKAY)
-          fail($sformatf("read at %h beat %0d answered %b, expected OKAY", address, beat, axi.read_resp[beat]));
-        beat_addr = beat_address(address, length, size, burst, beat);
-        lanes = beat_lanes(beat_addr, size);
-        for (int lane = 0; lane < 16; lane++) begin
-          lane_addr = (beat_addr & ~32'hF) + lane;
-          if (!lanes[lane])
-            continue;
-          if (in_dmem(lane_addr) && !model_known[lane_addr - DMEM_BASE])
-            continue;
-          if (in_imem(lane_addr) && !imem_known[lane_addr - IMEM_BASE])
-            continue;
-          if (!decode_error && !in_imem(lane_addr) && !in_dmem(lane_addr))
-            continue;
-          seen = axi.read_data[beat][8 * lane +: 8];
-          wanted = decode_error ? 8'h00 : model_read_byte(lane_addr);
-          if (seen !== wanted) begin
-            bad++;
-            if (bad <= 4)
-              fail($sformatf("read at %h beat %0d byte %h: %h, expected %h", address, beat, lane_addr, seen, wanted));
+    forever begin
+      while (read_requests.size() == 0)
+        @(negedge clk_core);
+      request = read_requests.pop_front();
+      decode_error = !(in_imem(request.address) || in_dmem(request.address));
+      id = next_id;
+      next_id = next_id + 1;
+      axi.read_burst(id, request.address, 8'(request.length), 3'(request.size), request.burst, response);
+      bad = 0;
+      if (!axi.read_aborted && request.dump) begin
+        for (int beat = 0; beat <= request.length; beat++)
+          for (int lane = 0; lane < 16; lane++)
+            dump_bytes[(request.address - DMEM_BASE + 16 * beat + lane) % DMEM_BYTES] = axi.read_data[beat][8 * lane +: 8];
+      end
+      if (!axi.read_aborted && request.check) begin
+        for (int beat = 0; beat <= request.length; beat++) begin
+          if (decode_error && axi.read_resp[beat] !== RESP_DECERR)
+            fail($sformatf("read at %h beat %0d answered %b, expected DECERR", request.address, beat, axi.read_resp[beat]));
+          if (!decode_error && axi.read_resp[beat] !== RESP_OKAY)
+            fail($sformatf("read at %h beat %0d answered %b, expected OKAY", request.address, beat, axi.read_resp[beat]));
+          beat_addr = beat_address(request.address, request.length, request.size, request.burst, beat);
+          lanes = beat_lanes(beat_addr, request.size);
+          for (int lane = 0; lane < 16; lane++) begin
+            lane_addr = (beat_addr & ~32'hF) + lane;
+            if (!lanes[lane])
+              continue;
+            if (in_dmem(lane_addr) && !model_known[lane_addr - DMEM_BASE])
+              continue;
+            if (in_imem(lane_addr) && !imem_known[lane_addr - IMEM_BASE])
+              continue;
+            if (!decode_error && !in_imem(lane_addr) && !in_dmem(lane_addr))
+              continue;
+            seen = axi.read_data[beat][8 * lane +: 8];
+            wanted = decode_error ? 8'h00 : model_read_byte(lane_addr);
+            if (seen !== wanted) begin
+              bad++;
+              if (bad <= 4)
+                fail($sformatf("read at %h beat %0d byte %h: %h, expected %h", request.address, beat, lane_addr, seen, wanted));
+            end
           end
         end
       end
+      read_cut[reads_served] = axi.read_aborted;
+      reads_served++;
     end
-    axi.release_read();
-  endtask
+  end
 
   // Whole-image transfers in bursts of random length
   task automatic dma_fill(input logic [31:0] base, input int bytes, input bit vary);
@@ -574,14 +670,10 @@ module aida_tb;
       if (offset + 16 * beats > bytes)
         beats = (bytes - offset) / 16;
       dma_burst_read(base + offset, beats - 1, 4, BURST_INCR, 0);
-      for (int beat = 0; beat < beats; beat++)
-        for (int lane = 0; lane < 16; lane++)
-          dump_bytes[offset + 16 * beat + lane] = axi.read_data[beat][8 * lane +: 8];
       offset += 16 * beats;
     end
   endtask
 
-  logic [7:0] dump_bytes [DMEM_BYTES];
 
   // Random traffic inside the bytes that dma_allowed marks
   bit stop_traffic = 0;
@@ -701,7 +793,7 @@ module aida_tb;
   endtask
 
   // Put a case's images into the model and load them by DMA
-  task automatic load_case(input string name, input bit vary);
+  task automatic load_case_work(input string name, input bit vary);
     int imem_bytes;
     read_case(name);
     for (int byte_index = 0; byte_index < DMEM_BYTES; byte_index++) begin
@@ -719,13 +811,15 @@ module aida_tb;
     end
     dma_fill(IMEM_BASE, imem_bytes, vary);
     dma_fill(DMEM_BASE, DMEM_BYTES, vary);
-    for (int byte_index = 0; byte_index < DMEM_BYTES; byte_index++)
+    for (int byte_index = 0; byte_index < DMEM_BYTES; byte_index++) begin
       dma_allowed[byte_index] = 0;
+      dma_touched[byte_index] = 0;
+    end
     progress($sformatf("case %s loaded (%0d instruction words, threads %b)", name, case_imem_words, case_threads));
   endtask
 
   // Start the case's threads and wait for all of them to halt
-  task automatic start_case();
+  task automatic start_case_work();
     for (int thread = 0; thread < 4; thread++)
       if (case_threads[thread])
         csr_write(CSR_START_PC + 4 * thread, case_start[thread]);
@@ -736,7 +830,7 @@ module aida_tb;
     run_start_cycle = core_cycle;
   endtask
 
-  task automatic wait_halts(input logic [3:0] threads, input int limit_cycles);
+  task automatic wait_halts_work(input logic [3:0] threads, input int limit_cycles);
     logic [3:0] halted;
     logic [31:0] status;
     longint unsigned deadline;
@@ -761,7 +855,7 @@ module aida_tb;
   endtask
 
   // Read the whole scratchpad back and compare with the expected image
-  task automatic check_case(input string name);
+  task automatic check_case_work(input string name);
     logic [7:0] wanted;
     int bad;
     int word_bad;
@@ -801,13 +895,81 @@ module aida_tb;
       fail($sformatf("case %s: %0d scratchpad words differ", name, bad));
   endtask
 
-  task automatic run_case(input string name, input int limit_cycles);
-    load_case(name, 1);
-    start_case();
-    wait_halts(case_threads, limit_cycles);
+  task automatic run_case_work(input string name, input int limit_cycles);
+    load_case_work(name, 1);
+    start_case_work();
+    wait_halts_work(case_threads, limit_cycles);
     progress($sformatf("case %s: threads halted after %0d cycles", name, run_end_cycle - run_start_cycle));
-    check_case(name);
+    check_case_work(name);
   endtask
+
+  // Case server: the case steps stand once in the bench and callers queue for them
+  typedef enum int {CASE_LOAD, CASE_START, CASE_WAIT, CASE_CHECK, CASE_RUN} case_step_t;
+
+  typedef struct {
+    case_step_t  step;
+    string       name;
+    int          limit;
+    bit          vary;
+    logic [3:0]  threads;
+  } case_request_t;
+
+  case_request_t case_requests [$];
+  int unsigned   cases_posted = 0;
+  int unsigned   cases_served = 0;
+
+  task automatic case_step(input case_step_t step, input string name, input int limit, input bit vary,
+                           input logic [3:0] threads);
+    case_request_t request;
+    int unsigned ticket;
+    request.step = step;
+    request.name = name;
+    request.limit = limit;
+    request.vary = vary;
+    request.threads = threads;
+    ticket = cases_posted;
+    cases_posted++;
+    case_requests.push_back(request);
+    while (cases_served <= ticket)
+      @(negedge clk_core);
+  endtask
+
+  task automatic load_case(input string name, input bit vary);
+    case_step(CASE_LOAD, name, 0, vary, 0);
+  endtask
+
+  task automatic start_case();
+    case_step(CASE_START, "", 0, 0, 0);
+  endtask
+
+  task automatic wait_halts(input logic [3:0] threads, input int limit_cycles);
+    case_step(CASE_WAIT, "", limit_cycles, 0, threads);
+  endtask
+
+  task automatic check_case(input string name);
+    case_step(CASE_CHECK, name, 0, 0, 0);
+  endtask
+
+  task automatic run_case(input string name, input int limit_cycles);
+    case_step(CASE_RUN, name, limit_cycles, 0, 0);
+  endtask
+
+  initial begin
+    case_request_t request;
+    forever begin
+      while (case_requests.size() == 0)
+        @(negedge clk_core);
+      request = case_requests.pop_front();
+      case (request.step)
+        CASE_LOAD: load_case_work(request.name, request.vary);
+        CASE_START: start_case_work();
+        CASE_WAIT: wait_halts_work(request.threads, request.limit);
+        CASE_CHECK: check_case_work(request.name);
+        default: run_case_work(request.name, request.limit);
+      endcase
+      cases_served++;
+    end
+  end
 
   // Word of the measurement area, read back by DMA
   function automatic logic [31:0] measured_word(input int offset);
@@ -993,7 +1155,7 @@ module aida_tb;
 
     // Store rate from the cycle counts that the program stores
     rates[0] = '{"aligned", 1.0};
-    rates[1] = '{"contiguous_unaligned", 1.0};
+    rates[1] = '{"contiguous_unaligned", 1.25};
     rates[2] = '{"pitch64_unaligned", 2.0};
     compare_measure = 0;
     run_case("store_rate", 60000);
@@ -1175,6 +1337,19 @@ module aida_tb;
                      ahb.result_data[tickets[6]], ahb.result_data[tickets[7]]));
     csr_expect(CSR_IRQ_EN, 0, "IRQ_EN after a transfer to another slave");
 
+    progress("transfers of other sizes");
+    ahb.next_size = 3'd1;
+    ahb.post(1, csr_base + CSR_START_PC, 32'h0000_0BAD, 1, 0, tickets[0]);
+    ahb.next_size = 3'd0;
+    ahb.post(0, csr_base + CSR_ID, 0, 1, 0, tickets[1]);
+    ahb.post(0, csr_base + CSR_ID, 0, 1, 0, tickets[2]);
+    ahb.drain();
+    if (ahb.result_error[tickets[0]] !== 1'b1 || ahb.result_error[tickets[1]] !== 1'b1)
+      fail("halfword or byte transfer not refused with ERROR");
+    if (ahb.result_error[tickets[2]] !== 1'b0 || ahb.result_data[tickets[2]] !== ID_VALUE)
+      fail("word read after a refused transfer failed");
+    csr_expect(CSR_START_PC, 32'h0100, "START_PC0 after a refused halfword write");
+
     // Halts leave status bits that irq shows only where enabled
     progress("halt status and interrupt enables");
     load_case("halt_kinds", 1);
@@ -1289,7 +1464,7 @@ module aida_tb;
   // AXI4 bursts cut off by a core reset may or may not have landed
   task automatic abort_axi();
     axi.abort = 1;
-    while (axi.write_busy || axi.read_busy)
+    while (writes_served != writes_posted || reads_served != reads_posted)
       core_cycles(1);
     axi.drop_all();
   endtask
@@ -1355,13 +1530,13 @@ module aida_tb;
           fab_rst_n = 1'b0;
         if (pass_domain)
           pass_rst_n = 1'b0;
+        stop_traffic = 1;
+        if (core)
+          abort_axi();
         #(length);
         core_rst_n = 1'b1;
         fab_rst_n = 1'b1;
         pass_rst_n = 1'b1;
-        if (core)
-          abort_axi();
-        stop_traffic = 1;
       end
     join
     resume_axi();
@@ -1394,7 +1569,7 @@ module aida_tb;
     length = core ? CORE_RESET_MIN_NS : 0.0;
     if (fab && FAB_RESET_MIN_NS > length)
       length = FAB_RESET_MIN_NS;
-    progress($sformatf("%s%s reset in each cycle of a CSR %s", core ? "core " : "", fab ? "fab " : "",
+    progress($sformatf("%s reset in each cycle of a CSR %s", core && fab ? "core and fab" : core ? "core" : "fab",
                        write_access ? "write" : "read"));
     for (int offset = 0; offset < offsets; offset++) begin
       csr_write(CSR_START_PC + 4, 32'h0000_0A04);
@@ -1457,6 +1632,7 @@ module aida_tb;
   // AXI4 beats presented as the core reset asserts and as it ends
   task automatic axi_at_reset_edges();
     logic [1:0] response;
+    realtime release_time;
     progress("AXI4 transfers at the edges of a core reset");
     allow_dma(0, DMEM_BYTES);
     for (int offset = -2; offset <= 4; offset++) begin
@@ -1477,12 +1653,15 @@ module aida_tb;
       abort_axi();
       resume_axi();
 
-      // Bursts presented through the release go out once the reset ends
+      // Bursts presented through the release go out within two cycles of it
       core_rst_n = 1'b0;
       #(CORE_RESET_MIN_NS);
       fork
         begin
           core_rst_n = 1'b1;
+          while (core_reset_model.in_reset)
+            @(negedge clk_core);
+          release_time = $realtime;
           wait_out_of_reset();
         end
         begin
@@ -1494,8 +1673,14 @@ module aida_tb;
           dma_burst_read(DMEM_BASE + 32'h0700, 1, 4, BURST_INCR, 0);
         end
       join
-      if (axi.write_aborted || axi.read_aborted)
+      if (last_write_cut || last_read_cut)
         fail($sformatf("offset %0d: burst presented at the release did not complete", offset));
+      if (axi.aw_accept_time > (axi.aw_present_time > release_time ? axi.aw_present_time : release_time)
+                               + 2.5 * core_period)
+        fail($sformatf("offset %0d: write address taken %0.2f ns after the release", offset, axi.aw_accept_time - release_time));
+      if (axi.ar_accept_time > (axi.ar_present_time > release_time ? axi.ar_present_time : release_time)
+                               + 2.5 * core_period)
+        fail($sformatf("offset %0d: read address taken %0.2f ns after the release", offset, axi.ar_accept_time - release_time));
     end
     wait_out_of_reset();
     resync_model();
@@ -1648,24 +1833,131 @@ module aida_tb;
       reset_in_traffic(1, $urandom % 2, $urandom % 2, "random");
   endtask
 
-  // Verdict
+  // One block per test keeps each test's code apart
+  bit started = 0;
+  bit finished = 0;
+
   initial begin
     power_on_reset();
-    case (test_name)
-      "rv32": test_rv32();
-      "matrix": test_matrix();
-      "strided": test_strided();
-      "dma": test_dma();
-      "csr_irq": test_csr_irq();
-      "pass": test_pass();
-      "reset_core": test_reset_core();
-      "reset_fab": test_reset_fab();
-      "reset_pass": test_reset_pass();
-      "reset_all": test_reset_all();
-      "workload": test_workload();
-      "random": test_random();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    if (!(test_name inside {"rv32", "matrix", "strided", "dma", "csr_irq", "pass", "reset_core", "reset_fab",
+                            "reset_pass", "reset_all", "workload", "random", "case"})) begin
+      fail($sformatf("unknown test '%s'", test_name));
+      finished = 1;
+    end
+    started = 1;
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "rv32") begin
+      test_rv32();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "matrix") begin
+      test_matrix();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "strided") begin
+      test_strided();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "dma") begin
+      test_dma();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "csr_irq") begin
+      test_csr_irq();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "pass") begin
+      test_pass();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_fab") begin
+      test_reset_fab();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_pass") begin
+      test_reset_pass();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_all") begin
+      test_reset_all();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      finished = 1;
+    end
+  end
+
+  // Any one case by name, for debugging
+  initial begin
+    string name;
+    wait (started);
+    if (test_name == "case") begin
+      if (!$value$plusargs("case=%s", name))
+        name = "after_reset";
+      run_case(name, 200000);
+      finished = 1;
+    end
+  end
+
+  // Verdict
+  initial begin
+    wait (finished);
     fab_cycles(4);
     errors += axi.protocol_errors + ahb.protocol_errors + pass.errors + irq_monitor.errors;
     progress($sformatf("pass-through words checked: %0d, AXI4 beats written %0d read %0d, longest AXI4 wait %0d cycles",
