@@ -156,4 +156,23 @@ signoff: final
 	$(MAKE) checks
 
 # What CI runs on every landing
-ci: cases-check lint bench synth equiv route early check-floorplan check-flow
+# The layout runs as far as each level goes; check-flow then judges what it reached
+.PHONY: ci-route ci-equiv-final
+ci-route: synth
+	-$(MAKE) -k route
+
+# Prove each routed netlist equal to its RTL
+ci-equiv-final: ci-route
+	@status=0; \
+	for level in $(LEVELS); do \
+	  if [ -f build/$$level/final/$$level.v ]; then \
+	    $(MAKE) --no-print-directory equiv-$$level EQUIV_NETLIST=build/$$level/final/$$level.v || status=1; \
+	  else \
+	    echo "equiv: $$level has no routed netlist"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+ci: cases-check lint synth equiv
+	$(MAKE) -j 2 bench ci-route
+	$(MAKE) -k ci-equiv-final early check-floorplan check-flow
