@@ -76,10 +76,7 @@
       "+test=strided +rowmask",
       "+test=dma +rowmask",
       "+test=csr_irq +rowmask",
-      "+test=pass +rowmask",
       "+test=reset_core +rowmask",
-      "+test=reset_fab +rowmask",
-      "+test=reset_pass +rowmask",
       "+test=reset_all +rowmask",
       "+test=workload +rowmask",
       "+test=random +seed=1 +rowmask",

@@ -6,7 +6,6 @@ import gzip
 import random
 import re
 import sys
-from collections import defaultdict
 from pathlib import Path
 
 PATTERN_BITS = 1024
@@ -261,7 +260,6 @@ class Simulation:
         self.values = {}
         self.driver = {}
         self.compiled = {}
-        self.logic_functions = {cell: pins for cell, pins in functions.items()}
         for name, (master, pins) in netlist.instances.items():
             for pin, net in pins.items():
                 if self.is_output(master, pin):
@@ -534,7 +532,7 @@ def main():
         else:
             lines.append(["connect", name, pin, source])
 
-    # Loads of the new flops' outputs that no copied cell reads are left unconnected, so say so
+    # Hold the patch to its cell budget
     progress(f"{len(cells)} cells and {len(added_flops)} registers to add")
     if len(cells) + len(added_flops) > args.max_cells:
         progress(f"the patch needs more than {args.max_cells} cells")
