@@ -80,6 +80,11 @@ module aida_fe_axi_write
   logic [1:0]   entry_full [4];
   logic [3:0]   entry_last;
   logic [2:0]   count_q;
+  logic         beat_valid_q;
+  logic         mapped_next;
+  logic [2:0]   count_kept;
+  logic         valid_if_kept;
+  logic         valid_if_popped;
   logic [15:0]  push_strobe;
   logic [2:0]   push_index;
 
@@ -211,8 +216,23 @@ module aida_fe_axi_write
     end
   end
 
+  // Register the head beat's valid from the next queue state, with both outcomes of the late grant prepared,
+  // so that the memory arbitration starts at a flop
+  assign mapped_next = aw_accept ? awaddr_q[31:13] == 19'h0 || awaddr_q[31:14] == 18'h4 : imem_q || dmem_q;
+  assign count_kept = count_q + 3'(w_accept);
+  assign valid_if_kept = count_kept != 3'd0 && mapped_next;
+  assign valid_if_popped = count_kept != 3'd1 && mapped_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= pop ? valid_if_popped : valid_if_kept;
+    end
+  end
+
   // Write the head beat, a beat outside the map is dropped
-  assign beat_valid = count_q != 3'd0 && (imem_q || dmem_q);
+  assign beat_valid = beat_valid_q;
   assign beat_imem = imem_q;
   assign beat_addr = entry_addr[0];
   assign beat_data = entry_data[0];
@@ -254,6 +274,8 @@ module aida_fe_axi_write
   assert property (@(posedge clk) disable iff (!rst_n)
     w_accept |-> count_q < 3'd4 && busy_q);
 
+  assert property (@(posedge clk) disable iff (!rst_n)
+    beat_valid_q == (count_q != 3'd0 && (imem_q || dmem_q)));
   assert property (@(posedge clk)
     awready_port_q == awready_q && wready_port_q == wready_q && bvalid_port_q == bvalid_q);
 
