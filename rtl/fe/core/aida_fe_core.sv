@@ -587,23 +587,29 @@ module aida_fe_core
   // Extract and extend the loaded unit
   logic [7:0]  w_byte;
   logic [15:0] w_half;
+  logic [31:0] w_load_data;
 
   assign w_byte = dm_rdata[8*w_offset_q +: 8];
   assign w_half = w_offset_q[1] ? dm_rdata[31:16] : dm_rdata[15:0];
 
   always_comb begin
-    if (w_is_mul_q) begin
+    case (w_funct3_q)
+      3'b000: w_load_data = {{24{w_byte[7]}}, w_byte};
+      3'b001: w_load_data = {{16{w_half[15]}}, w_half};
+      3'b100: w_load_data = {24'd0, w_byte};
+      3'b101: w_load_data = {16'd0, w_half};
+      default: w_load_data = dm_rdata;
+    endcase
+  end
+
+  // Select the loaded unit last, since the scratchpad data arrives latest
+  always_comb begin
+    if (w_is_load_q) begin
+      w_data = w_load_data;
+    end else if (w_is_mul_q) begin
       w_data = w_product;
-    end else if (!w_is_load_q) begin
-      w_data = w_result_q;
     end else begin
-      case (w_funct3_q)
-        3'b000: w_data = {{24{w_byte[7]}}, w_byte};
-        3'b001: w_data = {{16{w_half[15]}}, w_half};
-        3'b100: w_data = {24'd0, w_byte};
-        3'b101: w_data = {16'd0, w_half};
-        default: w_data = dm_rdata;
-      endcase
+      w_data = w_result_q;
     end
   end
 

@@ -20,18 +20,16 @@ module aida_fe_mul (
   logic [63:0] row [DIGITS + 1];
   logic [63:0] level1 [12];
   logic [63:0] level2 [8];
-  logic [63:0] level3 [6];
-  logic [63:0] partial_q [6];
+  logic [63:0] partial_q [8];
   logic        high_q;
+  logic [63:0] level3 [6];
   logic [63:0] level4 [4];
   logic [63:0] level5 [3];
   logic [63:0] level6 [2];
-  logic [32:0] low_sum;
-  logic [31:0] low_q;
-  logic        low_carry_q;
-  logic [31:0] high_sum_q;
-  logic [31:0] high_carry_q;
+  logic [63:0] sum_q;
+  logic [63:0] carry_q;
   logic        high_late_q;
+  logic [63:0] product;
 
   // Add three rows without carry propagation
   function automatic logic [127:0] carry_save(input logic [63:0] x, input logic [63:0] y, input logic [63:0] z);
@@ -67,7 +65,7 @@ module aida_fe_mul (
     end
   end
 
-  // Reduce eighteen rows to six in execute
+  // Reduce eighteen rows to eight in execute
   always_comb begin
     for (int i = 0; i < 6; i++) begin
       {level1[2*i+1], level1[2*i]} = carry_save(row[3*i], row[3*i+1], row[3*i+2]);
@@ -75,43 +73,40 @@ module aida_fe_mul (
     for (int i = 0; i < 4; i++) begin
       {level2[2*i+1], level2[2*i]} = carry_save(level1[3*i], level1[3*i+1], level1[3*i+2]);
     end
-    {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
-    {level3[3], level3[2]} = carry_save(level2[3], level2[4], level2[5]);
-    level3[4] = level2[6];
-    level3[5] = level2[7];
   end
 
   always_ff @(posedge clk_core) begin
     if (enable) begin
-      for (int k = 0; k < 6; k++) begin
-        partial_q[k] <= level3[k];
+      for (int k = 0; k < 8; k++) begin
+        partial_q[k] <= level2[k];
       end
       high_q <= high;
     end
   end
 
-  // Reduce six rows to two in the memory stage and add the low word
+  // Reduce eight rows to two in the memory stage
   always_comb begin
-    {level4[1], level4[0]} = carry_save(partial_q[0], partial_q[1], partial_q[2]);
-    {level4[3], level4[2]} = carry_save(partial_q[3], partial_q[4], partial_q[5]);
+    {level3[1], level3[0]} = carry_save(partial_q[0], partial_q[1], partial_q[2]);
+    {level3[3], level3[2]} = carry_save(partial_q[3], partial_q[4], partial_q[5]);
+    level3[4] = partial_q[6];
+    level3[5] = partial_q[7];
+    {level4[1], level4[0]} = carry_save(level3[0], level3[1], level3[2]);
+    {level4[3], level4[2]} = carry_save(level3[3], level3[4], level3[5]);
     {level5[1], level5[0]} = carry_save(level4[0], level4[1], level4[2]);
     level5[2] = level4[3];
     {level6[1], level6[0]} = carry_save(level5[0], level5[1], level5[2]);
   end
 
-  assign low_sum = {1'b0, level6[0][31:0]} + {1'b0, level6[1][31:0]};
-
   always_ff @(posedge clk_core) begin
     if (enable_memory) begin
-      low_q <= low_sum[31:0];
-      low_carry_q <= low_sum[32];
-      high_sum_q <= level6[0][63:32];
-      high_carry_q <= level6[1][63:32];
+      sum_q <= level6[0];
+      carry_q <= level6[1];
       high_late_q <= high_q;
     end
   end
 
-  // Finish the high word in write-back, exact modulo 2^64 with the low word's carry
-  assign result = high_late_q ? high_sum_q + high_carry_q + 32'(low_carry_q) : low_q;
+  // Add the last two rows in write-back, exact modulo 2^64
+  assign product = sum_q + carry_q;
+  assign result = high_late_q ? product[63:32] : product[31:0];
 
 endmodule
