@@ -153,6 +153,7 @@ signoff: final
 	$(MAKE) signoff-aida_lane
 	$(MAKE) signoff-aida_fe
 	$(MAKE) signoff-aida_mvu
+	$(MAKE) eco eco-signoff
 	$(MAKE) checks
 
 # What CI runs on every landing

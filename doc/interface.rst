@@ -272,6 +272,10 @@ psum_data    out  32 R   slot b's partial sum at bits 32b+31 to 32b, zero for a
                          slot that is not valid
 ===========  ===  =====  ======================================================
 
+The op_ fields other than op_valid hold their value from one operation until
+the next. The row-mask revision samples op_rowmask in every cycle as the other
+fields are, so it relies on this.
+
 The lane captures an operation at E1 and reads rows 0 to 3 at E2 and rows 4
 to 7 at E3 (MAC reads its destination again at E4 and E5). Elementwise
 results are written at E7 and E8. DOT partial sums leave the lane at E6 and
