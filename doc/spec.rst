@@ -433,6 +433,11 @@ end and the lanes holds the pass-through flops, the reduction tree, the
 accumulators and the clock trunks. The lanes stand 4 um apart. All these are
 plain channels.
 
+The accumulator rows that lane k's row move reads (rows 2k and 2k+1 of every
+thread) stand in the channel above lane k, each with its own adder. Only the
+four-lane sums of the row slots and an 11-bit command run along the channel to
+them, so a row update and a row move stay local to their lane.
+
 Outline
 ~~~~~~~
 
@@ -551,7 +556,8 @@ scan_in/out[63]           1         top clk_fab flops
 ========================  ========  ========================================
 
 Clock gates use the ICG cell behind aida_clock_gate. There is one per lane row
-slot and per multiply-accumulate pipe, one per accumulator thread, and one
+slot and per multiply-accumulate pipe, one per accumulator thread in each of
+the four lane groups of accumulator rows, and one
 each for the load/store unit, the divider and the AXI4 write path. The
 pass-through is not gated.
 
