@@ -21,7 +21,9 @@ module aida_ahb_master (
 );
 
   localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
   localparam int WAIT_LIMIT = 2000;
   localparam int ANSWER_LIMIT = 16;
 
@@ -31,6 +33,7 @@ module aida_ahb_master (
     logic [31:0] address;
     logic [31:0] data;
     logic [2:0]  size;
+    logic [1:0]  trans;
     logic [7:0]  idle_before;
   } request_t;
 
@@ -73,6 +76,7 @@ module aida_ahb_master (
   int unsigned  max_wait_cycles = 0;
   int unsigned  selected_idle_percent = 0;
   logic [2:0]   next_size = 3'd2;
+  logic [1:0]   next_trans = NONSEQ;
   realtime      settle = 1.0;
 
   // A single slave sits on this bus; the model answers for every other one
@@ -84,7 +88,7 @@ module aida_ahb_master (
     htrans = IDLE;
     hwrite = 1'b0;
     hsize = 3'd2;
-    hburst = 3'd0;
+    hburst = 3'd1;
     hprot = 4'b0011;
     hwdata = '0;
   end
@@ -104,7 +108,9 @@ module aida_ahb_master (
     request.address = address;
     request.data = data;
     request.size = next_size;
+    request.trans = next_trans;
     next_size = 3'd2;
+    next_trans = NONSEQ;
     request.idle_before = idle_before[7:0];
     ticket = next_ticket;
     next_ticket++;
@@ -211,7 +217,7 @@ module aida_ahb_master (
         address_select = address_request.select;
         haddr = address_request.address;
         hwrite = address_request.write;
-        htrans = NONSEQ;
+        htrans = address_request.trans;
         hsize = address_request.size;
       end else begin
         hsel = (($urandom % 100) < selected_idle_percent);
@@ -239,6 +245,8 @@ module aida_ahb_master (
         else if (!hresp && hreadyout && !data_request.write && $isunknown(hrdata))
           protocol_error("unknown read data");
         previous_first_error = hresp && !hreadyout;
+        if (data_request.trans == BUSY && (hresp !== 1'b0 || hreadyout !== 1'b1))
+          protocol_error("BUSY transfer not answered with a zero-wait OKAY");
       end else begin
         if (check_enable && data_select && (hresp !== 1'b0 || hreadyout !== 1'b1))
           protocol_error("IDLE transfer not answered with a zero-wait OKAY");

@@ -37,7 +37,7 @@ module aida_tb;
   localparam real         CORE_RESET_MIN_NS = 7.5;
   localparam real         FAB_RESET_MIN_NS = 20.0;
   localparam real         PASS_RESET_MIN_NS = 8.0;
-  localparam int          AXI_WAIT_BOUND = 64;
+  localparam int          AXI_WAIT_BOUND = 16;
   localparam real         DOT_MACS_GOAL = 128.0;
 
   // Clocks and resets
@@ -261,7 +261,7 @@ module aida_tb;
   int unsigned errors = 0;
   longint unsigned core_cycle = 0;
   longint unsigned fab_cycle = 0;
-  real         watchdog_us = 400.0;
+  real         watchdog_us = 150.0;
 
   task automatic fail(input string message);
     errors++;
@@ -378,6 +378,16 @@ module aida_tb;
   bit          dma_touched [DMEM_BYTES];
   bit          model_known [DMEM_BYTES];
   bit          imem_known [IMEM_BYTES];
+
+  initial begin
+    for (int byte_index = 0; byte_index < DMEM_BYTES; byte_index++) begin
+      dma_allowed[byte_index] = 0;
+      dma_touched[byte_index] = 0;
+      model_known[byte_index] = 0;
+    end
+    for (int byte_index = 0; byte_index < IMEM_BYTES; byte_index++)
+      imem_known[byte_index] = 0;
+  end
 
   function automatic bit in_imem(input logic [31:0] address);
     return address >= IMEM_BASE && address < IMEM_BASE + IMEM_BYTES;
@@ -1145,15 +1155,17 @@ module aida_tb;
   } rate_case_t;
 
   task automatic test_strided();
+    run_case("strided_align", 60000);
+    run_case("strided_order", 60000);
+    run_case("strided_busy", 60000);
+  endtask
+
+  // Store rate from the cycle counts that the program stores
+  task automatic test_store_rate();
     rate_case_t rates [3];
     real per_row;
     int single;
     int several;
-    run_case("strided_align", 60000);
-    run_case("strided_order", 60000);
-    run_case("strided_busy", 60000);
-
-    // Store rate from the cycle counts that the program stores
     rates[0] = '{"aligned", 1.0};
     rates[1] = '{"contiguous_unaligned", 1.25};
     rates[2] = '{"pitch64_unaligned", 2.0};
@@ -1337,6 +1349,28 @@ module aida_tb;
                      ahb.result_data[tickets[6]], ahb.result_data[tickets[7]]));
     csr_expect(CSR_IRQ_EN, 0, "IRQ_EN after a transfer to another slave");
 
+    progress("a burst with SEQ and BUSY beats");
+    ahb.post(1, csr_base + CSR_START_PC, 32'h0000_0120, 1, 0, tickets[0]);
+    ahb.next_trans = 2'b11;
+    ahb.post(1, csr_base + CSR_START_PC + 4, 32'h0000_0124, 1, 0, tickets[1]);
+    ahb.next_trans = 2'b01;
+    ahb.post(1, csr_base + CSR_START_PC + 8, 32'h0000_0DEF, 1, 0, tickets[2]);
+    ahb.next_trans = 2'b11;
+    ahb.post(1, csr_base + CSR_START_PC + 8, 32'h0000_0128, 1, 0, tickets[3]);
+    ahb.next_trans = 2'b11;
+    ahb.post(0, csr_base + CSR_START_PC + 12, 0, 1, 0, tickets[4]);
+    ahb.drain();
+    for (int index = 0; index < 5; index++)
+      if (ahb.result_error[tickets[index]] !== 1'b0)
+        fail($sformatf("burst beat %0d answered ERROR", index));
+    if (ahb.result_data[tickets[4]] !== 32'h0400)
+      fail($sformatf("SEQ read of START_PC3 returned %h", ahb.result_data[tickets[4]]));
+    csr_expect(CSR_START_PC + 4, 32'h0124, "START_PC1 after a SEQ write");
+    csr_expect(CSR_START_PC + 8, 32'h0128, "START_PC2 after a BUSY beat and a SEQ write");
+    csr_write(CSR_START_PC, 32'h0100);
+    csr_write(CSR_START_PC + 4, 32'h0200);
+    csr_write(CSR_START_PC + 8, 32'h0300);
+
     progress("transfers of other sizes");
     ahb.next_size = 3'd1;
     ahb.post(1, csr_base + CSR_START_PC, 32'h0000_0BAD, 1, 0, tickets[0]);
@@ -1439,6 +1473,9 @@ module aida_tb;
 
   task automatic test_pass();
     logic [31:0] data;
+    allow_dma(0, DMEM_BYTES);
+    for (int byte_index = 0; byte_index < DMEM_BYTES; byte_index++)
+      model_known[byte_index] = 0;
     for (int pattern = 0; pattern < 4; pattern++) begin
       pass.pattern = pattern;
       progress($sformatf("pass-through pattern %0d", pattern));
@@ -1840,7 +1877,7 @@ module aida_tb;
   initial begin
     power_on_reset();
     if (!(test_name inside {"rv32", "matrix", "strided", "dma", "csr_irq", "pass", "reset_core", "reset_fab",
-                            "reset_pass", "reset_all", "workload", "random", "case"})) begin
+                            "reset_pass", "reset_all", "workload", "random", "store_rate", "case"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finished = 1;
     end
@@ -1931,6 +1968,14 @@ module aida_tb;
     wait (started);
     if (test_name == "workload") begin
       test_workload();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "store_rate") begin
+      test_store_rate();
       finished = 1;
     end
   end
