@@ -33,6 +33,7 @@ module aida_fe_lsu_store (
   logic         active_q;
   logic [3:0]   take_row_q;
   logic [13:0]  row_addr_q;
+  logic [5:0]   row_low_q;
   logic         row_ready;
   logic         take;
   logic [255:0] row_data;
@@ -139,28 +140,31 @@ module aida_fe_lsu_store (
     end
   end
 
+  // The byte shifter and the bank decode read a copy of the low address bits, which keeps their fan-out off the adder
   always_ff @(posedge clk) begin
     if (start) begin
       row_addr_q <= base;
+      row_low_q <= base[5:0];
     end else if (take) begin
       row_addr_q <= row_addr_q + pitch;
+      row_low_q <= row_low_q + pitch[5:0];
     end
   end
 
   // Decide each bank's word of the row a stage early, so that the push decision starts at flops.
   // Words 0 to 3 of a row always hold bytes, and word 4 only at a nonzero byte offset.
   assign contiguous = pitch == 14'd32;
-  assign take_hold = contiguous && take_row_q[2:0] != 3'd7 && row_addr_q[2:0] != 3'd0;
+  assign take_hold = contiguous && take_row_q[2:0] != 3'd7 && row_low_q[2:0] != 3'd0;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic [2:0] index;
-      index = 3'(b) - row_addr_q[5:3];
+      index = 3'(b) - row_low_q[5:3];
       for (int i = 0; i < 5; i++) begin
         take_select[b][i] = index == 3'(i);
       end
-      take_need[b] = index < 3'd4 || (index == 3'd4 && row_addr_q[2:0] != 3'd0 && !take_hold);
-      take_below[b] = 3'(b) < row_addr_q[5:3];
+      take_need[b] = index < 3'd4 || (index == 3'd4 && row_low_q[2:0] != 3'd0 && !take_hold);
+      take_below[b] = 3'(b) < row_low_q[5:3];
     end
   end
 
@@ -170,8 +174,8 @@ module aida_fe_lsu_store (
       spread_row_q <= take_row_q[2:0];
       spread_line_q <= row_addr_q[13:6];
       spread_line_next_q <= row_addr_q[13:6] + 8'd1;
-      spread_data_q <= {64'h0, row_data} << {row_addr_q[2:0], 3'b000};
-      spread_mask_q <= {8'h00, 32'hFFFF_FFFF} << row_addr_q[2:0];
+      spread_data_q <= {64'h0, row_data} << {row_low_q[2:0], 3'b000};
+      spread_mask_q <= {8'h00, 32'hFFFF_FFFF} << row_low_q[2:0];
       spread_need_q <= take_need;
       spread_select_q <= take_select;
       spread_below_q <= take_below;
@@ -292,6 +296,8 @@ module aida_fe_lsu_store (
   assign st_done = done_q;
 
   // Checks
+  assert property (@(posedge clk) disable iff (!rst_n)
+    active_q |-> row_low_q == row_addr_q[5:0]);
   assert property (@(posedge clk) disable iff (!rst_n)
     (word_gnt & ~head_valid_q) == 8'h00);
 
