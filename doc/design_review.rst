@@ -6,8 +6,8 @@ concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. Findings R1 to R14 came from the first review and
 R15 to R18 from a second review of the revised plan. Every fix is now part of
 the specification. A run is named by its testbench test (+test=NAME) and, where
-it matters, the test program in tests/cases that it runs. Entries marked
-planned name a run or program that does not exist yet.
+it matters, the test program in tests/cases that it runs. A project check is
+named by its make target (doc/checks.rst).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ planned name a run or program that does not exist yet.
        per cycle, contiguous stores merge the shared edge words, and the
        remaining case runs at 2 cycles per row. The specification states
        each rate and keeps the shortfall as an open item.
-     - +test=strided with store_rate (planned), FIGURE
+     - +test=store_rate with store_rate, FIGURE
        store_cycles_per_row for each case
    * - R2
      - A scalar sw to 0x1000 reads bank 0, a strided edge read of the same
@@ -39,7 +39,7 @@ planned name a run or program that does not exist yet.
      - Every write narrower than 8 bytes is a read-modify-write whose write
        takes the bank in the cycle right after its read, ahead of every
        other requester.
-     - +test=strided with strided_busy (planned), +test=dma
+     - +test=strided with strided_busy, +test=dma
    * - R3
      - A DMA beat takes a bank during row 5 of a strided load, rows 5 to 7
        slip and row 7 meets an elementwise write-back in the same bank. With
@@ -58,7 +58,7 @@ planned name a run or program that does not exist yet.
      - serious
      - Decode holds a thread's scalar access while that thread has a strided
        access queued or in flight. FENCE orders threads and DMA.
-     - +test=strided with strided_order (planned), smoke_matrix
+     - +test=strided with strided_order, smoke_matrix
    * - R5
      - Fetching after write-back gives 0.8 instructions per cycle, a
        scoreboard on the accumulator gives 4 dot products in 9 cycles, and
@@ -75,7 +75,8 @@ planned name a run or program that does not exist yet.
      - serious
      - The clock-gate wrapper enables its gate while the domain's reset is
        asserted, and the gate latch counts in the minimum reset length.
-     - four-state simulation from unknown state after each reset (planned),
+     - make check-reset-x (four-state simulation from unknown state after each
+       reset),
        gate-level runs of every test from random start states
    * - R7
      - A reset on one side of the AHB-to-CSR handshake clears data that the
@@ -109,8 +110,9 @@ planned name a run or program that does not exist yet.
        bit that alone gates its writes and clears its partial sum, and 25 ps
        of slack is kept on those endpoints.
      - smoke_matrix and its row-mask image, bench runs of the row-mask
-       revision with masks changing every operation (planned), equivalence
-       of the patched lane (planned)
+       revision with masks changing every operation (make eco-bench with
+       rowmask_int8, rowmask_int16 and rowmask_threads), equivalence of the
+       patched lane (make eco-equiv)
    * - R10
      - With one feed point per bump at 50 um pitch, a recorded 2.7% drop at
        1.6 W/mm2 scales to 3.5 to 3.7% at this block's 2 W/mm2, above the
@@ -119,7 +121,8 @@ planned name a run or program that does not exist yet.
      - Bumps modelled as points along the M9 straps under a 16 um pad, wide
        M8 and M9 straps, and the limit shared as 0.5% per partition and 2.5%
        at the top.
-     - sign-off IR-drop check at every level (planned)
+     - sign-off ir check at every level and make check-ir for the split
+       between the levels
    * - R11
      - An outline sized from pre-scan area reaches 69 to 77% utilization
        after scan, hold buffers and repair, and 12 um lane gaps make the die
@@ -128,7 +131,7 @@ planned name a run or program that does not exist yet.
      - Utilization is measured on the routed partition, cores are sized
        with scan, hold buffers and 15% growth, lane gaps are 4 um, and the
        outline is fixed from a placed trial with scan.
-     - floorplan and scan check on every placed level in CI (planned)
+     - make check-floorplan on every placed and routed level in CI
    * - R12
      - Stitching by location can route a synchronizer's first stage into
        another flop's scan input or end a chain on it, which the crossings
@@ -137,7 +140,7 @@ planned name a run or program that does not exist yet.
      - The first stage is stitched straight to its second stage, and no
        chain ends on a first stage.
      - sign-off crossings check in both modes, scan shift simulation through
-       every chain (planned)
+       every chain (make check-scan)
    * - R13
      - At R = 3 the row groups map to banks {0, 1, 2}, {3, 0, 1} and {2, 3},
        and 8 / R is not whole.
@@ -152,7 +155,6 @@ planned name a run or program that does not exist yet.
      - Mask, base and pitch are copied into the queue entry at decode.
      - smoke_matrix (mrowmask writes behind queued operations, checked
        against its row-mask image), +test=matrix with matrix_hazard
-       (planned)
    * - R15
      - maccmv writes its row through the lanes' acc port while another
        thread's elementwise result reaches the same register-file bank in
@@ -160,7 +162,7 @@ planned name a run or program that does not exist yet.
      - serious
      - Accumulator row moves come under the same all-thread write-port
        exclusion as loads.
-     - +test=matrix with matrix_acc (planned), and the lane assertion that
+     - +test=matrix with matrix_acc, and the lane assertion that
        at most one write source drives each bank per cycle
    * - R16
      - The core reset's asynchronous assertion was used as ordinary data in
@@ -191,4 +193,4 @@ planned name a run or program that does not exist yet.
      - The issue unit stops register-writing operations of every thread,
        drains them, runs the load, and lets the waiting operations issue
        before the next load or move.
-     - +test=strided with strided_busy (planned), +test=random
+     - +test=strided with strided_busy, +test=random
