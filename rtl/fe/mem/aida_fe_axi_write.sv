@@ -276,7 +276,7 @@ module aida_fe_axi_write
 
   assert property (@(posedge clk) disable iff (!rst_n)
     beat_valid_q == (count_q != 3'd0 && (imem_q || dmem_q)));
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     awready_port_q == awready_q && wready_port_q == wready_q && bvalid_port_q == bvalid_q);
 
   // The burst length ends a burst, wlast is only checked
