@@ -1774,8 +1774,8 @@ module aida_tb;
   task automatic test_reset_core();
     reset_in_traffic(1, 0, 0, "core");
     axi_at_reset_edges();
-    reset_in_handshake(1, 0, 1, 28);
-    reset_in_handshake(1, 0, 0, 28);
+    reset_in_handshake(1, 0, 1, 40);
+    reset_in_handshake(1, 0, 0, 40);
     expect_working("core");
   endtask
 
@@ -1783,8 +1783,8 @@ module aida_tb;
     reset_in_traffic(0, 1, 0, "fab");
     ahb_in_fab_reset();
     ahb_after_fab_reset();
-    reset_in_handshake(0, 1, 1, 28);
-    reset_in_handshake(0, 1, 0, 28);
+    reset_in_handshake(0, 1, 1, 40);
+    reset_in_handshake(0, 1, 0, 40);
     expect_working("fab");
   endtask
 
@@ -1804,8 +1804,8 @@ module aida_tb;
 
   task automatic test_reset_all();
     reset_in_traffic(1, 1, 1, "core, fab and pass");
-    reset_in_handshake(1, 1, 1, 24);
-    reset_in_handshake(1, 1, 0, 24);
+    reset_in_handshake(1, 1, 1, 32);
+    reset_in_handshake(1, 1, 0, 32);
     progress("core and fab resets released apart");
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
@@ -2005,8 +2005,9 @@ module aida_tb;
     wait (finished);
     fab_cycles(4);
     errors += axi.protocol_errors + ahb.protocol_errors + pass.errors + irq_monitor.errors;
-    progress($sformatf("pass-through words checked: %0d, AXI4 beats written %0d read %0d, longest AXI4 wait %0d cycles",
-                       pass.checked, axi.beats_written, axi.beats_read, axi.max_wait_cycles));
+    progress($sformatf("pass-through words checked: %0d (%0d zero), AXI4 beats written %0d read %0d, longest AXI4 wait %0d cycles, longest AHB wait %0d cycles",
+                       pass.checked, pass.zero_checked, axi.beats_written, axi.beats_read, axi.max_wait_cycles,
+                       ahb.max_wait_cycles));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
