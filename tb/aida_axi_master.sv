@@ -55,6 +55,8 @@ module aida_axi_master (
   bit           write_aborted;
   bit           read_aborted;
   bit           write_outstanding = 0;
+  bit           write_address_held = 0;
+  bit           write_data_done = 0;
   bit           read_outstanding = 0;
   logic [3:0]   expected_bid;
   logic [3:0]   expected_rid;
@@ -130,6 +132,8 @@ module aida_axi_master (
       #(settle);
       done = awready;
       aw_accept_time = $realtime;
+      if (done && !write_data_done)
+        write_address_held = 1;
       @(negedge clk);
       if (!done)
         waited++;
@@ -166,6 +170,10 @@ module aida_axi_master (
       while (!done && !abort) begin
         #(settle);
         done = wready;
+        if (done && beat == int'(length)) begin
+          write_address_held = 0;
+          write_data_done = 1;
+        end
         @(negedge clk);
         if (done)
           accepted_beats++;
@@ -184,6 +192,7 @@ module aida_axi_master (
     end
     if (abort)
       write_aborted = 1;
+    write_address_held = 0;
     wvalid = 1'b0;
     wlast = 1'b0;
   endtask
@@ -196,6 +205,7 @@ module aida_axi_master (
     int unsigned waited;
     int unsigned delay;
     write_aborted = 0;
+    write_data_done = 0;
     accepted_beats = 0;
     response = 2'bxx;
     expected_bid = id;
@@ -278,6 +288,7 @@ module aida_axi_master (
       #(settle);
       done = arready;
       ar_accept_time = $realtime;
+
       @(negedge clk);
       if (!done)
         waited++;
@@ -340,6 +351,8 @@ module aida_axi_master (
     if (check_enable) begin
       if ($isunknown({awready, wready, bvalid, arready, rvalid}))
         protocol_error("unknown ready or valid");
+      if (awready && write_address_held && !abort)
+        protocol_error("awready high while a write burst still passes its data");
       if (bvalid && !write_outstanding && !abort)
         protocol_error("bvalid with no write outstanding");
       if (rvalid && !read_outstanding && !abort)

@@ -1725,28 +1725,58 @@ module aida_tb;
   endtask
 
   // AHB transfers presented in the cycles around the end of a fab reset
-  task automatic ahb_after_fab_reset();
+  // AHB transfers presented in the cycles around the end of a fab or core reset
+  task automatic ahb_after_reset(input bit core);
     int unsigned ticket;
     logic [31:0] data;
     logic error;
-    progress("AHB transfers at the end of a fab reset");
+    int which;
+    which = core ? 1 : 0;
+    progress($sformatf("AHB transfers at the end of a %s reset", core ? "core" : "fab"));
     for (int offset = 0; offset < 8; offset++) begin
       @(posedge clk_fab);
-      fab_rst_n = 1'b0;
-      #(FAB_RESET_MIN_NS);
-      fab_rst_n = 1'b1;
+      if (core) begin
+        core_rst_n = 1'b0;
+        #(CORE_RESET_MIN_NS);
+        core_rst_n = 1'b1;
+      end else begin
+        fab_rst_n = 1'b0;
+        #(FAB_RESET_MIN_NS);
+        fab_rst_n = 1'b1;
+      end
       fab_cycles(offset);
       ahb.post(0, csr_base + CSR_ID, 0, 1, 0, ticket);
       ahb.wait_ticket(ticket, data, error);
-      if (ahb.reset_seen(ahb.accept_cycle[ticket], ahb.accept_cycle[ticket], 0)) begin
+      if (ahb.reset_seen(ahb.accept_cycle[ticket], ahb.accept_cycle[ticket], which)) begin
         if (error !== 1'b1)
           fail($sformatf("offset %0d: transfer taken in reset answered OKAY", offset));
-      end else if (!ahb.reset_seen(ahb.accept_cycle[ticket] - 1, ahb.accept_cycle[ticket], 0)) begin
+      end else if (!ahb.reset_seen(ahb.accept_cycle[ticket] - 1, ahb.accept_cycle[ticket], which)) begin
         if (error !== 1'b0 || data !== ID_VALUE)
           fail($sformatf("offset %0d: first transfer after the reset answered %b with %h", offset, error, data));
       end
+      wait_out_of_reset();
     end
+  endtask
+
+  // The SRAMs keep their contents through a reset of an idle unit
+  task automatic memory_kept(input string label);
+    int bad;
+    progress($sformatf("scratchpad and instruction SRAM kept through a %s reset", label));
+    core_rst_n = 1'b0;
+    #(CORE_RESET_MIN_NS);
+    core_rst_n = 1'b1;
     wait_out_of_reset();
+    fab_cycles(2);
+    dma_dump(DMEM_BASE, DMEM_BYTES, 1);
+    bad = 0;
+    for (int byte_index = 0; byte_index < DMEM_BYTES; byte_index++)
+      if (model_known[byte_index] && dump_bytes[byte_index] !== model_dmem[byte_index]) begin
+        bad++;
+        if (bad <= 4)
+          fail($sformatf("scratchpad byte %h is %h after the reset, %h before", byte_index, dump_bytes[byte_index],
+                         model_dmem[byte_index]));
+      end
+    dma_burst_read(IMEM_BASE, 63, 4, BURST_INCR, 1);
   endtask
 
   task automatic ahb_in_fab_reset();
@@ -1776,13 +1806,15 @@ module aida_tb;
     axi_at_reset_edges();
     reset_in_handshake(1, 0, 1, 40);
     reset_in_handshake(1, 0, 0, 40);
+    ahb_after_reset(1);
     expect_working("core");
+    memory_kept("core");
   endtask
 
   task automatic test_reset_fab();
     reset_in_traffic(0, 1, 0, "fab");
     ahb_in_fab_reset();
-    ahb_after_fab_reset();
+    ahb_after_reset(0);
     reset_in_handshake(0, 1, 1, 40);
     reset_in_handshake(0, 1, 0, 40);
     expect_working("fab");
@@ -1815,6 +1847,7 @@ module aida_tb;
     core_rst_n = 1'b1;
     wait_out_of_reset();
     expect_working("core and fab");
+    memory_kept("core");
   endtask
 
   //--------------------------------------------------------------------------
