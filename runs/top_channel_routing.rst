@@ -92,14 +92,59 @@ no final stage, GDS or routed picture of the top exists.
    * - router violations
      - 46,825
 
+Row-local accumulator and the pins at the west end
+--------------------------------------------------
+
+The accumulator was then rewritten so that each row adds its slot's sum beside
+its own flops, grouped over the lane whose row move reads it (commit
+89af6f7). The overflow halved, and the hot spot moved to the west end of the
+channel (x = 0 to 120 um), where three wire groups that reach no partition
+pin in the cut counts above also run along the channel: the CSR block's
+``ctl_start_pc`` and status nets to the front end's ports over lane 0 (141
+wires), and the scan ports of the four lanes, which come from the west edge
+(64 wires).
+
+A trial outside the flow moved both groups off the channel: the front end's
+``ctl_`` and ``sts_`` ports to its west edge beside the CSR block, and each
+lane's ``scan_in`` and ``scan_out`` ports to M7 pins on the top's south edge
+under the lane's own pins, on tracks that the pass-through leaves free. The
+floorplan check expects these ports on the front end's south edge and the
+top's west edge, so the flow keeps them there until the check's pin sides
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, lanes 82.7 um wide
+     - Overflow
+     - Setup WNS at SS on global routes (ps)
+     - Hold WNS at FF (ps)
+   * - central accumulator (commit 777b94a)
+     - 56,453
+     - -779.3
+     - -40.7
+   * - row-local accumulator (commit 89af6f7)
+     - 29,444
+     - -572.2
+     - -19.6
+   * - the same, control and lane scan ports off the channel (trial)
+     - 12,270
+     - -381.9
+     - -1.5
+
+In the trial the rest of the overflow sits at the centre of the channel
+(x = 140 to 200 um), where the pair sums meet the four-lane sum. Its worst
+paths run from ``u_lane3/psum_data`` into ``u_pair23.pair_q`` (-381.9 ps) and
+from ``current_q`` into ``row_values_q`` (-289.3 ps). The pass-through meets
+setup in all three runs.
+
 Open
 ----
 
-The channel needs about a quarter fewer horizontal wires before the top can be
-routed with the usual reserve. The flow can't win that, because the 12 um limit
-on the channel and the layers are fixed, so the remedy is in the accumulator's
-structure. Adding each row's sum beside that row's own flops (eight adders per
-update instead of four, with the slot chosen by the row group) removes the
-central read bus, and leaves one 128-bit four-lane sum running along the
-channel. Placing the accumulator rows of lanes 2k and 2k+1 above lane k then
-keeps the row moves local too.
+The top is not routed. With the row-local accumulator and both port groups off
+the channel, the global router still reports an overflow of 12,270, all of it
+at the centre of the channel. The next steps are, in this order: move the
+front end's control and status ports to its west edge and the lanes' scan
+ports to the top's south edge, with the floorplan check's pin sides changed to
+match; then shorten the reduction paths that meet at the centre of the
+channel, whose wires the router now detours.
