@@ -20,5 +20,5 @@ eco_rowmask,aida_lane,eco,0.4,0.0,3.6,,0,5271.3,2bead43
 top_channel_routing,aida_mvu,6_grt,-779.3,-532846.6,-40.7,56453,,3406.0,777b94a
 top_channel_routing,aida_mvu,7_drt,,,,56453,46825,,777b94a
 fe_resized_lane,aida_fe,8_final,-318.3,-1855501.6,0.9,379,0,12933.5,777b94a
-top_channel_routing,aida_mvu,6_grt,-572.2,-233616.6,-19.6,29444,,3458.1,9090387
+top_channel_routing,aida_mvu,6_grt,-572.2,-233616.6,-19.6,29444,,3458.1,6ac6fc3
 top_channel_routing,aida_mvu,6_grt,-381.9,-49798.4,-1.5,12270,,3535.4,trial
