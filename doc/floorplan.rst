@@ -266,6 +266,14 @@ AXI4 enters on the west edge at the front end's height, and the AHB-Lite
 slave, the interrupt, the other clocks and resets and scan below it, next
 to the CSR block and the reset synchronizers in the west strip.
 
+The channel is 11.98 um tall, so it holds about 450 horizontal tracks on M2,
+M4 and M6 after the router's reserve, and every bus that runs along it must
+fit in them. Only M7 crosses the partitions, and it runs north to south.
+Signals that reach a partition from the west edge therefore run the length of
+the channel, among them the CSR block's control ports of the front end over
+lane 0 and the lanes' scan ports. The run record *Top channel routing* gives
+the measured demand.
+
 Power grid
 ----------
 
