@@ -1761,7 +1761,15 @@ module aida_tb;
   // The SRAMs keep their contents through a reset of an idle unit
   task automatic memory_kept(input string label);
     int bad;
+    logic [1:0] response;
     progress($sformatf("scratchpad and instruction SRAM kept through a %s reset", label));
+
+    // Leave a finished read-modify-write in every bank, then overwrite its word whole
+    allow_dma(0, 64);
+    for (int bank = 0; bank < 8; bank++)
+      dma_burst_write(DMEM_BASE + 8 * bank + 3, 0, 0, BURST_INCR, 0, 0, response);
+    dma_burst_write(DMEM_BASE, 3, 4, BURST_INCR, 0, 0, response);
+    core_cycles(4);
     core_rst_n = 1'b0;
     #(CORE_RESET_MIN_NS);
     core_rst_n = 1'b1;
