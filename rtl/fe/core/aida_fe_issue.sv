@@ -127,6 +127,7 @@ module aida_fe_issue
   logic [3:0]            head_writes;
   logic [3:0]            head_dot;
   logic [3:0]            strided_free;
+  logic [3:0]            store_free;
   logic [3:0]            other_ready;
   logic                  store_ready;
   logic [1:0]            other_pick;
@@ -255,6 +256,7 @@ module aida_fe_issue
       head_dot[t] = head[t][F_CODE +: 4] == LOP_DOT;
       head_writes[t] = head[t][F_WRITES];
       strided_free[t] = !sc_busy_thread[t] && handshake_q[t] == 2'd0 && !(excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t));
+      store_free[t] = handshake_q[t] == 2'd0 && !(excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t));
       writer_blocked[t] = head_live[t] && head[t][F_LANE] && head_writes[t] && raw_ok[t];
       excl_ready[t] = head_live[t] && read_lock_q[t] == 4'd0
                       && ((head[t][F_LOAD] && strided_free[t]) || (head[t][F_MOVE] && dot_count_q[t] == 4'd0));
@@ -283,8 +285,9 @@ module aida_fe_issue
     end
   end
 
+  // A store may follow the thread's own earlier store, because the strided unit keeps stores in order
   assign store_ready = store_candidate[store_thread] && raw_ok[store_thread] && interval_open && !load_waiting
-                       && strided_free[store_thread];
+                       && store_free[store_thread];
 
   // Issue one lane operation
   // Let a ready store go first. The late sc_ready then only selects between two finished picks.

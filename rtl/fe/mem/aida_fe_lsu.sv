@@ -40,39 +40,83 @@ module aida_fe_lsu (
   input  logic [511:0] bank_data
 );
 
+  logic         ready_q;
   logic         start_q;
-  logic         busy_q;
   logic         store_q;
   logic [1:0]   thread_q;
   logic [2:0]   reg_q;
   logic [13:0]  base_q;
   logic [13:0]  pitch_q;
   logic [7:0]   rowmask_q;
+  logic         load_busy_q;
+  logic         load_wait_q;
+  logic         load_start;
   logic         load_finish;
-  logic         store_finish;
+  logic [1:0]   tag_q;
+  logic [3:0]   store_busy_q;
+  logic [1:0]   store_thread_q [4];
+  logic [3:0]   store_done;
+  logic         store_waiting;
   logic         clock;
 
-  // Take one strided access at a time
-  assign sc_ready = !busy_q;
-  assign sc_busy_thread = {4{busy_q}} & (4'h1 << thread_q);
+  // Take a store once the older store's rows are in hand, and a load only on its own.
+  // Ready is a flop that drops for the two cycles after a handshake, which keeps the issue unit's late select short.
+  assign sc_ready = ready_q;
+
+  always_comb begin
+    sc_busy_thread = {4{load_busy_q || start_q}} & (4'h1 << thread_q);
+    for (int n = 0; n < 4; n++) begin
+      sc_busy_thread = sc_busy_thread | ({4{store_busy_q[n]}} & (4'h1 << store_thread_q[n]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q <= 1'b0;
+      ready_q <= 1'b0;
       start_q <= 1'b0;
+      load_busy_q <= 1'b0;
+      load_wait_q <= 1'b0;
+      tag_q <= 2'd0;
+      store_busy_q <= 4'h0;
     end else begin
-      start_q <= sc_valid && !busy_q;
-      if (sc_valid && !busy_q) begin
-        busy_q <= 1'b1;
-      end else if (load_finish || store_finish) begin
-        busy_q <= 1'b0;
+      ready_q <= !load_busy_q && !store_waiting && !store_busy_q[tag_q] && !start_q && !(sc_valid && sc_ready);
+      start_q <= sc_valid && sc_ready;
+      if (sc_valid && sc_ready && !sc_store) begin
+        load_busy_q <= 1'b1;
+        load_wait_q <= 1'b1;
+      end else begin
+        if (load_start) begin
+          load_wait_q <= 1'b0;
+        end
+        if (load_finish) begin
+          load_busy_q <= 1'b0;
+        end
+      end
+      if (start_q && store_q) begin
+        tag_q <= tag_q + 2'd1;
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (start_q && store_q && tag_q == 2'(n)) begin
+          store_busy_q[n] <= 1'b1;
+        end else if (store_done[n]) begin
+          store_busy_q[n] <= 1'b0;
+        end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (start_q && store_q) begin
+      store_thread_q[tag_q] <= thread_q;
+    end
+  end
+
+  // Hold a load until every earlier store has written its rows
+  assign load_start = load_wait_q && store_busy_q == 4'h0;
+
   // Register the command at the boundary, the issue logic before it is long
   always_ff @(posedge clk) begin
-    if (!busy_q) begin
+    if (sc_ready) begin
       store_q <= sc_store;
       thread_q <= sc_thread;
       reg_q <= sc_reg;
@@ -85,7 +129,7 @@ module aida_fe_lsu (
   // Gate the datapath while no access is in flight
   aida_clock_gate u_gate (
     .clk(clk),
-    .enable(busy_q),
+    .enable(load_busy_q || start_q || store_busy_q != 4'h0),
     .test_mode(test_mode),
     .rst_n(rst_n),
     .gclk(clock)
@@ -95,7 +139,7 @@ module aida_fe_lsu (
     .clk(clk),
     .gclk(clock),
     .rst_n(rst_n),
-    .start(start_q && !store_q),
+    .start(load_start),
     .base(base_q),
     .pitch(pitch_q),
     .thread(thread_q),
@@ -121,8 +165,10 @@ module aida_fe_lsu (
     .gclk(clock),
     .rst_n(rst_n),
     .start(start_q && store_q),
+    .tag(tag_q),
     .base(base_q),
     .pitch(pitch_q),
+    .waiting(store_waiting),
     .st_valid(st_valid),
     .st_row(st_row),
     .st_data(st_data),
@@ -131,9 +177,16 @@ module aida_fe_lsu (
     .word_data(store_data),
     .word_mask(store_mask),
     .word_gnt(store_gnt),
-    .rmw_busy(store_rmw_busy),
-    .finish(store_finish),
-    .st_done(st_done)
+    .done(store_done)
   );
+
+  // Pulse st_done as each store completes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_done <= 1'b0;
+    end else begin
+      st_done <= (store_done & store_busy_q) != 4'h0;
+    end
+  end
 
 endmodule

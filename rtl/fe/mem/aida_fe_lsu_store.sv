@@ -6,8 +6,10 @@ module aida_fe_lsu_store (
   input  logic         rst_n,
 
   input  logic         start,
+  input  logic [1:0]   tag,
   input  logic [13:0]  base,
   input  logic [13:0]  pitch,
+  output logic         waiting,
 
   input  logic [3:0]   st_valid,
   input  logic [11:0]  st_row,
@@ -18,20 +20,33 @@ module aida_fe_lsu_store (
   output logic [511:0] word_data,
   output logic [63:0]  word_mask,
   input  logic [7:0]   word_gnt,
-  input  logic         rmw_busy,
 
-  output logic         finish,
-  output logic         st_done
+  output logic [3:0]   done
 );
 
   logic [3:0]   st_valid_q;
   logic [2:0]   st_row_q [4];
   logic [255:0] st_data_q;
   logic [255:0] buffer_q [8];
+  logic [255:0] spare_q [8];
   logic [7:0]   arrived_q [4];
+  logic [7:0]   spare_full_q [4];
+  logic [7:0]   to_spare [4];
+  logic [7:0]   to_buffer [4];
+  logic [7:0]   refill [4];
 
-  logic         active_q;
+  logic         pending_q;
+  logic [1:0]   pending_tag_q;
+  logic [13:0]  pending_base_q;
+  logic [13:0]  pending_pitch_q;
+  logic         load_input;
+  logic         load_pending;
+  logic         last_row;
+
   logic [3:0]   take_row_q;
+  logic [1:0]   take_tag_q;
+  logic [13:0]  take_pitch_q;
+  logic         contiguous_q;
   logic [13:0]  row_addr_q;
   logic [5:0]   row_low_q;
   logic         row_ready;
@@ -39,6 +54,7 @@ module aida_fe_lsu_store (
   logic [255:0] row_data;
 
   logic         spread_valid_q;
+  logic [1:0]   spread_tag_q;
   logic [2:0]   spread_row_q;
   logic [7:0]   spread_line_q;
   logic [7:0]   spread_line_next_q;
@@ -56,7 +72,6 @@ module aida_fe_lsu_store (
   logic         carry_valid_q;
   logic [63:0]  carry_data_q;
   logic [7:0]   carry_mask_q;
-  logic         contiguous;
   logic         push;
   logic [7:0]   need;
   logic [7:0]   new_addr [8];
@@ -71,8 +86,11 @@ module aida_fe_lsu_store (
   logic [7:0]   tail_addr_q [8];
   logic [63:0]  tail_data_q [8];
   logic [7:0]   tail_mask_q [8];
+  logic [1:0]   head_tag_q [8];
+  logic [1:0]   tail_tag_q [8];
 
-  logic         done_q;
+  logic [3:0]   drained;
+  logic [3:0]   drained_q;
 
   // Register the lane inputs
   always_ff @(posedge clk) begin
@@ -86,28 +104,60 @@ module aida_fe_lsu_store (
     st_data_q <= st_data;
   end
 
-  // Collect the eight rows, each lane fills its own slice
-  always_ff @(posedge gclk) begin
+  // Steer each arriving row slice to the row buffer, or to the spare buffer while the older store still holds that slot
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (st_valid_q[k]) begin
-        buffer_q[st_row_q[k]][64 * k +: 64] <= st_data_q[64 * k +: 64];
+      for (int r = 0; r < 8; r++) begin
+        logic arrive;
+        arrive = st_valid_q[k] && st_row_q[k] == 3'(r);
+        to_spare[k][r] = arrive && arrived_q[k][r];
+        to_buffer[k][r] = arrive && !arrived_q[k][r];
+        refill[k][r] = !arrived_q[k][r] && spare_full_q[k][r];
       end
     end
   end
 
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int r = 0; r < 8; r++) begin
+        if (to_spare[k][r]) begin
+          spare_q[r][64 * k +: 64] <= st_data_q[64 * k +: 64];
+        end
+        if (refill[k][r]) begin
+          buffer_q[r][64 * k +: 64] <= spare_q[r][64 * k +: 64];
+        end else if (to_buffer[k][r]) begin
+          buffer_q[r][64 * k +: 64] <= st_data_q[64 * k +: 64];
+        end
+      end
+    end
+  end
+
+  // Track which slots hold a row
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (!rst_n || start) begin
-        arrived_q[k] <= 8'h00;
-      end else if (st_valid_q[k]) begin
-        arrived_q[k][st_row_q[k]] <= 1'b1;
+      for (int r = 0; r < 8; r++) begin
+        if (!rst_n) begin
+          arrived_q[k][r] <= 1'b0;
+          spare_full_q[k][r] <= 1'b0;
+        end else begin
+          if (take && take_row_q[2:0] == 3'(r)) begin
+            arrived_q[k][r] <= 1'b0;
+          end else if (refill[k][r] || to_buffer[k][r]) begin
+            arrived_q[k][r] <= 1'b1;
+          end
+          if (to_spare[k][r]) begin
+            spare_full_q[k][r] <= 1'b1;
+          end else if (refill[k][r]) begin
+            spare_full_q[k][r] <= 1'b0;
+          end
+        end
       end
     end
   end
 
   // Take the rows in order once every lane has delivered
   always_comb begin
-    row_ready = active_q && !take_row_q[3];
+    row_ready = !take_row_q[3];
     for (int k = 0; k < 4; k++) begin
       row_ready = row_ready && arrived_q[k][take_row_q[2:0]];
     end
@@ -116,21 +166,27 @@ module aida_fe_lsu_store (
   assign take = row_ready && (!spread_valid_q || push);
   assign row_data = buffer_q[take_row_q[2:0]];
 
+  // Hold a store that starts while the older one still takes rows, and switch to it right after the older row 7
+  assign last_row = take_row_q[2:0] == 3'd7;
+  assign load_input = start && take_row_q[3];
+  assign load_pending = pending_q && take_row_q[3];
+  assign waiting = pending_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_q <= 1'b0;
-      take_row_q <= 4'd0;
+      pending_q <= 1'b0;
+      take_row_q <= 4'd8;
       spread_valid_q <= 1'b0;
     end else begin
-      if (start) begin
-        active_q <= 1'b1;
-      end else if (finish) begin
-        active_q <= 1'b0;
+      if (start && !take_row_q[3]) begin
+        pending_q <= 1'b1;
+      end else if (load_pending || (take && last_row)) begin
+        pending_q <= 1'b0;
       end
-      if (start) begin
+      if (load_input || load_pending) begin
         take_row_q <= 4'd0;
       end else if (take) begin
-        take_row_q <= take_row_q + 4'd1;
+        take_row_q <= pending_q && last_row ? 4'd0 : take_row_q + 4'd1;
       end
       if (take) begin
         spread_valid_q <= 1'b1;
@@ -140,21 +196,37 @@ module aida_fe_lsu_store (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (start && !take_row_q[3]) begin
+      pending_tag_q <= tag;
+      pending_base_q <= base;
+      pending_pitch_q <= pitch;
+    end
+  end
+
   // The byte shifter and the bank decode read a copy of the low address bits, which keeps their fan-out off the adder
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (load_input) begin
+      take_tag_q <= tag;
+      take_pitch_q <= pitch;
+      contiguous_q <= pitch == 14'd32;
       row_addr_q <= base;
       row_low_q <= base[5:0];
+    end else if (load_pending || (take && pending_q && last_row)) begin
+      take_tag_q <= pending_tag_q;
+      take_pitch_q <= pending_pitch_q;
+      contiguous_q <= pending_pitch_q == 14'd32;
+      row_addr_q <= pending_base_q;
+      row_low_q <= pending_base_q[5:0];
     end else if (take) begin
-      row_addr_q <= row_addr_q + pitch;
-      row_low_q <= row_low_q + pitch[5:0];
+      row_addr_q <= row_addr_q + take_pitch_q;
+      row_low_q <= row_low_q + take_pitch_q[5:0];
     end
   end
 
   // Decide each bank's word of the row a stage early, so that the push decision starts at flops.
   // Words 0 to 3 of a row always hold bytes, and word 4 only at a nonzero byte offset.
-  assign contiguous = pitch == 14'd32;
-  assign take_hold = contiguous && take_row_q[2:0] != 3'd7 && row_low_q[2:0] != 3'd0;
+  assign take_hold = contiguous_q && take_row_q[2:0] != 3'd7 && row_low_q[2:0] != 3'd0;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -171,6 +243,7 @@ module aida_fe_lsu_store (
   // Stage 1: place the row at its byte offset within five words
   always_ff @(posedge gclk) begin
     if (take) begin
+      spread_tag_q <= take_tag_q;
       spread_row_q <= take_row_q[2:0];
       spread_line_q <= row_addr_q[13:6];
       spread_line_next_q <= row_addr_q[13:6] + 8'd1;
@@ -210,7 +283,7 @@ module aida_fe_lsu_store (
   assign push = spread_valid_q && (need & tail_valid_q) == 8'h00;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n) begin
       carry_valid_q <= 1'b0;
     end else if (push) begin
       carry_valid_q <= spread_hold_q;
@@ -281,23 +354,55 @@ module aida_fe_lsu_store (
 
   assign word_valid = head_valid_q;
 
-  // Finish once the last word, and its read-modify-write, is in the macro
-  assign finish = active_q && take_row_q[3] && !spread_valid_q && head_valid_q == 8'h00
-                  && !carry_valid_q && !rmw_busy;
-
+  // Tag each queue entry with its store
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_q <= 1'b0;
-    end else begin
-      done_q <= finish;
+    for (int b = 0; b < 8; b++) begin
+      logic enter;
+      enter = push && need[b];
+      if (word_gnt[b]) begin
+        head_tag_q[b] <= tail_valid_q[b] ? tail_tag_q[b] : spread_tag_q;
+      end else if (enter && !head_valid_q[b]) begin
+        head_tag_q[b] <= spread_tag_q;
+      end
+      if (enter && head_valid_q[b] && !(word_gnt[b] && !tail_valid_q[b])) begin
+        tail_tag_q[b] <= spread_tag_q;
+      end
     end
   end
 
-  assign st_done = done_q;
+  // A store is done one cycle after its last word left the queues, which covers the write of a read-modify-write
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      logic rows;
+      logic queued;
+      rows = (!take_row_q[3] && take_tag_q == 2'(n)) || (pending_q && pending_tag_q == 2'(n));
+      queued = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        queued = queued || (head_valid_q[b] && head_tag_q[b] == 2'(n)) || (tail_valid_q[b] && tail_tag_q[b] == 2'(n));
+      end
+      drained[n] = !rows && !(spread_valid_q && spread_tag_q == 2'(n)) && !queued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained_q <= 4'hF;
+    end else begin
+      drained_q <= drained;
+    end
+  end
+
+  assign done = drained & drained_q;
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n)
-    active_q |-> row_low_q == row_addr_q[5:0]);
+    !take_row_q[3] |-> row_low_q == row_addr_q[5:0]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(start && pending_q));
+  for (genvar k = 0; k < 4; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (to_spare[k] & spare_full_q[k]) == 8'h00 && (to_buffer[k] & spare_full_q[k]) == 8'h00);
+  end
   assert property (@(posedge clk) disable iff (!rst_n)
     (word_gnt & ~head_valid_q) == 8'h00);
 
