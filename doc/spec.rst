@@ -372,8 +372,8 @@ Strided store rate
 
 The scratchpad banks have no byte write enable, so every write of less than a
 whole 8-byte word is a read-modify-write, whose write takes the bank in the
-cycle after the read. The rate of an eight-row store without competing
-traffic depends on its alignment.
+cycle after the read. The rate of back-to-back eight-row stores without
+competing traffic depends on their alignment.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +383,7 @@ traffic depends on its alignment.
    * - Every row starts on an 8-byte boundary
      - 1 row per cycle (8 cycles)
    * - Pitch 32, unaligned base
-     - 1 row per cycle plus 2 edge-word reads
+     - 1 row per cycle (a lone store adds 2 edge-word reads)
    * - Other unaligned, edge words of successive rows in different banks
      - 1 row per cycle
    * - Other unaligned, edge words of successive rows in the same banks
@@ -408,6 +408,11 @@ waited 8 cycles. This bounds an AXI4 beat's wait at the scratchpad to 12
 cycles even under a stream of scalar stores to one bank. A store's eight rows
 leave the lanes at one row per cycle into an eight-row buffer in the front
 end, and the strided unit writes them from there at the rates given above.
+A store is accepted while the previous store is still taking its rows, and
+its rows go to a second eight-row buffer wherever their slot in the first is
+still occupied. Up to four stores can be in flight while their words are
+written. A strided load is held until every earlier store has written all
+its words.
 
 Load rows and accumulator row moves use the register-file write port that
 elementwise results use. Before a load or a move writes, the issue unit stops
