@@ -97,7 +97,7 @@
       "+test=strided",
       "+test=dma",
       "+test=csr_irq",
-      "+test=pass",
+      "+test=store_rate",
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_pass",
