@@ -38,6 +38,9 @@ set sync_first_pattern {*stage1_q*}
 # Power grid
 set grid_script $flow_root/flow/lib/grid_partition.tcl
 
+# Repair may size scan flops up, because a long wire from an x1 scan flop costs up to 250 ps here
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
 # Repair
 set setup_margin 10
 set hold_margin 5

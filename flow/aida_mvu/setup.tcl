@@ -34,6 +34,9 @@ set sync_first_pattern {*_sync.stage1_q*}
 set grid_script $flow_root/flow/aida_mvu/grid.tcl
 set grid_pin_layer M9
 
+# Repair may size scan flops up, because a long wire from an x1 scan flop costs up to 250 ps here
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
 # Repair
 set setup_margin 10
 set hold_margin 5
