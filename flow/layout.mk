@@ -80,17 +80,23 @@ $(LAYOUT_BUILD)/$(1)/reports/final.png: $(LAYOUT_BUILD)/$(1)/final/$(1).def
 $(LAYOUT_BUILD)/$(1)/reports/placed.png: $(LAYOUT_BUILD)/$(1)/layout/3_place.odb
 	$(PYTHON) flow/scripts/picture.py --openroad $(OPENROAD) --platform $(PLATFORM_DIR) --level $(1) --def $(LAYOUT_BUILD)/$(1)/layout/3_place.def --out $$@
 
-$(LAYOUT_BUILD)/$(1)/reports/summary.txt: FORCE
-	@$(PYTHON) flow/scripts/summary.py --level $(1) --reports $(LAYOUT_BUILD)/$(1)/reports --out $$@
+# Summarize whatever stages exist, after the stages that a target asks for
+layout_summary_$(1) = @mkdir -p $(LAYOUT_BUILD)/$(1)/reports && \
+  $(PYTHON) flow/scripts/summary.py --level $(1) --reports $(LAYOUT_BUILD)/$(1)/reports --out $(LAYOUT_BUILD)/$(1)/reports/summary.txt
 
 .PHONY: layout-$(1) layout-$(1)-place layout-$(1)-route layout-$(1)-summary
-layout-$(1): $(LAYOUT_BUILD)/$(1)/final/$(1).gds $(LAYOUT_BUILD)/$(1)/reports/final.png $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_BUILD)/$(1)/final/$(1)_$(corner).lib) $(LAYOUT_BUILD)/$(1)/reports/summary.txt
-layout-$(1)-place: $(LAYOUT_BUILD)/$(1)/layout/3_place.odb $(LAYOUT_BUILD)/$(1)/reports/placed.png $(LAYOUT_BUILD)/$(1)/reports/summary.txt
-layout-$(1)-route: $(LAYOUT_BUILD)/$(1)/layout/6_grt.odb $(LAYOUT_BUILD)/$(1)/reports/summary.txt
-layout-$(1)-summary: $(LAYOUT_BUILD)/$(1)/reports/summary.txt
+layout-$(1): $(LAYOUT_BUILD)/$(1)/final/$(1).gds $(LAYOUT_BUILD)/$(1)/reports/final.png $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_BUILD)/$(1)/final/$(1)_$(corner).lib)
+	$$(layout_summary_$(1))
+layout-$(1)-place: $(LAYOUT_BUILD)/$(1)/layout/3_place.odb $(LAYOUT_BUILD)/$(1)/reports/placed.png
+	$$(layout_summary_$(1))
+layout-$(1)-route: $(LAYOUT_BUILD)/$(1)/layout/6_grt.odb
+	$$(layout_summary_$(1))
+layout-$(1)-summary:
+	$$(layout_summary_$(1))
 $(foreach stage,$(LAYOUT_STAGES),
 .PHONY: layout-$(1)-$(stage)
-layout-$(1)-$(stage): $(LAYOUT_BUILD)/$(1)/layout/$(stage).odb)
+layout-$(1)-$(stage): $(LAYOUT_BUILD)/$(1)/layout/$(stage).odb
+	$$(layout_summary_$(1)))
 endef
 
 # Each later stage reads the one before it
