@@ -22,3 +22,5 @@ top_channel_routing,aida_mvu,7_drt,,,,56453,46825,,777b94a
 fe_resized_lane,aida_fe,8_final,-318.3,-1855501.6,0.9,379,0,12933.5,777b94a
 top_channel_routing,aida_mvu,6_grt,-572.2,-233616.6,-19.6,29444,,3458.1,6ac6fc3
 top_channel_routing,aida_mvu,6_grt,-381.9,-49798.4,-1.5,12270,,3535.4,trial
+fe_scan_flop_sizing,aida_fe,8_final,-315.0,-2192602.5,-3.7,467,0,14703.3,6ac6fc3
+fe_scan_flop_sizing,aida_fe,8_final,-304.8,-1015573.7,-18.5,339,0,14661.9,6016b62
