@@ -74,19 +74,21 @@ required aspect of about 1.4 with the areas that synthesis gives:
      - 80.568 x 140.130
      - 82.728 x 142.290
    * - aida_fe
-     - 10,639
+     - 12,265
      - 8,427
-     - 340.740 x 104.490
-     - 342.936 x 106.650
+     - 340.740 x 114.210
+     - 342.936 x 116.370
    * - aida_mvu
-     - 2,000 (own)
+     - 2,100 (own)
      - partitions
-     - 354.942 x 261.090
-     - 354.942 x 261.090
+     - 354.942 x 270.810
+     - 354.942 x 270.810
 
-The top die is 354.9 x 261.1 um, an aspect of 1.36. The specification's
-floorplan estimate of 344 x 243 um assumed a front-end core of 27,000 um2,
-and the netlist needs 35,600.
+The top die is 354.9 x 270.8 um, an aspect of 1.31, which is close to the
+floorplan check's lower bound of 1.3. The front end sets the height, so a
+front-end netlist that grows by another 5% needs a taller lane. The
+specification's floorplan estimate of 344 x 243 um assumed a front-end core
+of 27,000 um2, and the netlist needs 38,900.
 The partitions have a core margin of 1.08 um (four rows) on every side.
 
 Every partition pin must stay on the M4 and M5 track grids (0.048 um pitch,
