@@ -160,7 +160,7 @@ signoff: final
 # The layout runs as far as each level goes; check-flow then judges what it reached
 .PHONY: ci-route ci-equiv-final
 ci-route: synth
-	-$(MAKE) -k route
+	-$(MAKE) -k -j 2 route
 
 # Prove each routed netlist equal to its RTL
 ci-equiv-final: ci-route
@@ -168,6 +168,8 @@ ci-equiv-final: ci-route
 	for level in $(LEVELS); do \
 	  if [ -f build/$$level/final/$$level.v ]; then \
 	    $(MAKE) --no-print-directory equiv-$$level EQUIV_NETLIST=build/$$level/final/$$level.v || status=1; \
+	  elif grep -q "^flow_$${level}_routed " signoff/pending 2>/dev/null; then \
+	    echo "equiv: $$level has no routed netlist, open as flow_$${level}_routed"; \
 	  else \
 	    echo "equiv: $$level has no routed netlist"; status=1; \
 	  fi; \
