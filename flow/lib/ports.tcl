@@ -23,6 +23,8 @@ proc flow_buffer_ports {skip_patterns} {
       continue
     }
     if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      # Keep the buffer from synthesis through repair, which removes buffers it finds redundant
+      [[lindex $iterms 0] getInst] setDoNotTouch 1
       continue
     }
 
@@ -40,6 +42,7 @@ proc flow_buffer_ports {skip_patterns} {
       [$inst findITerm A] connect $inner
       [$inst findITerm Y] connect $net
     }
+    $inst setDoNotTouch 1
     incr count
   }
   puts "ports: $count port buffers added"
