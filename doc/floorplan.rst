@@ -43,8 +43,8 @@ layout, adds the macros and divides by 0.62:
 The growth g is measured on the routed layout and moves with the netlist.
 The first lane grew by 28% (4,048 um2 of cells with scan became 5,178 um2
 after the clock tree, hold buffers and repair). A later netlist grew by only
-18% and routed at 58.6%, so the lane now uses g = 1.20 and routes at 63.6%.
-The front end keeps g = 1.28 and routes at about 60%.
+18% and routed at 58.6%, so both partitions now use g = 1.20. The lane routes
+at 63.6% and the front end at 62.4%.
 
 The die follows from the partitions. With lane die width :math:`w`, lane die
 height :math:`h`, front-end die height :math:`h_F`, a 12 um west strip,
@@ -76,17 +76,17 @@ required aspect of about 1.4 with the areas that synthesis gives:
    * - aida_fe
      - 12,265
      - 8,427
-     - 340.740 x 114.210
-     - 342.936 x 116.370
+     - 340.740 x 109.620
+     - 342.936 x 111.780
    * - aida_mvu
      - 2,100 (own)
      - partitions
-     - 354.942 x 270.810
-     - 354.942 x 270.810
+     - 354.942 x 266.220
+     - 354.942 x 266.220
 
-The top die is 354.9 x 270.8 um, an aspect of 1.31, which is close to the
+The top die is 354.9 x 266.2 um, an aspect of 1.33, which is close to the
 floorplan check's lower bound of 1.3. The front end sets the height, so a
-front-end netlist that grows by another 5% needs a taller lane. The
+front-end netlist that grows by another 10% needs a taller lane. The
 specification's floorplan estimate of 344 x 243 um assumed a front-end core
 of 27,000 um2, and the netlist needs 38,900.
 The partitions have a core margin of 1.08 um (four rows) on every side.

@@ -10,7 +10,7 @@ set grid_pin_layer M6
 # Outline, spanning the four lanes below
 set core_margin 1.08
 set target_utilization 0.62
-set growth 0.28
+set growth 0.20
 set lane_count 4
 set lane_gap 4.008
 set mirrored_lanes {1 3}
