@@ -62,3 +62,11 @@ into the address and write-data pins of the scratchpad macros at the east end
 is a matter for the RTL. Two of those pins also fail hold at FF by up to
 18.5 ps, because the macros need 50 ps of hold and the same nets are too slow
 for setup to take a hold buffer.
+
+The front end then took the lane's growth factor of 1.20, because it had
+routed at 59.7%, below the floorplan check's 60%. At 62.4% the same netlist
+routed with 0 violations, an overflow of 552 and hold met (+0.9 ps), and its
+setup WNS fell to -405.3 ps on the same AXI4 paths into ``u_spad.b0``. The
+SLVT pass of that run ended worse than it began and was taken back, so none
+of its cells are SLVT.
+
