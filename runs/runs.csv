@@ -26,3 +26,4 @@ fe_scan_flop_sizing,aida_fe,8_final,-315.0,-2192602.5,-3.7,467,0,14703.3,6ac6fc3
 fe_scan_flop_sizing,aida_fe,8_final,-304.8,-1015573.7,-18.5,339,0,14661.9,6016b62
 top_channel_routing,aida_mvu,6_grt,-427.4,-173086.1,-27.8,27976,,3488.6,6016b62
 fe_sizing,aida_fe,8_final,-405.3,-2120911.3,0.9,552,0,14748.0,39e8b28
+top_channel_routing,aida_mvu,6_grt,-436.1,-135670.0,-90.3,28424,,3344.0,39e8b28
