@@ -325,7 +325,7 @@ def trace_chains(design, pin_dirs, target):
                 return ("block", inst, pin)
         for inst, pin in design.nets.get(net, []):
             name = master(inst)
-            if not name or pin != "A" or depth > 8:
+            if not name or pin != "A" or depth > 40:
                 continue
             if re.match(r"(BUF|INV|HB)", name):
                 out = output_pin(inst)
