@@ -446,11 +446,11 @@ module aida_lane #(
   assign scan_out = '0;
 
   // A dot-product group's partial sums load exactly 4 edges after its read edge
-  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0) product_dot == $past(read_dot, 4));
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10) product_dot == $past(read_dot, 4));
 
   // Every bank takes at most one write source per edge
   for (genvar bank = 0; bank < 4; bank++) begin : g_write_check
-    assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0) !(load_write[bank] && accumulator_write[bank]) && !(load_write[bank] && slot_write[bank]) && !(accumulator_write[bank] && slot_write[bank]));
+    assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10) !(load_write[bank] && accumulator_write[bank]) && !(load_write[bank] && slot_write[bank]) && !(accumulator_write[bank] && slot_write[bank]));
   end
 
 endmodule

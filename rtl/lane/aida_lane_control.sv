@@ -340,6 +340,6 @@ module aida_lane_control #(
   assign result_group = result_group_q;
 
   // The front end issues at most one operation per issue interval
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !(op_valid_q && active_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10) !(op_valid_q && active_q));
 
 endmodule

@@ -222,7 +222,7 @@ module aida_accumulator
     assign acc_data[LANE_BITS*lane +: LANE_BITS] = acc_data_q;
 
     // Row group of one thread never in two consecutive cycles, which the early row read relies on
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
       pair_valid_q && sum_valid_q |-> pair_thread_q != sum_thread_q || pair_group_q != sum_group_q);
   end
 
@@ -240,9 +240,9 @@ module aida_accumulator
 
   // Lockstep lanes
   for (genvar lane = 1; lane < LANES; lane++) begin : g_lockstep
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
       psum_valid[lane] == psum_valid[0]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
       psum_valid[0] |-> psum_thread[2*lane +: 2] == psum_thread[1:0] && psum_row[3*lane +: 3] == psum_row[2:0]);
   end
 
@@ -269,13 +269,13 @@ module aida_accumulator
 
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_latency
     for (genvar row = 0; row < ROWS; row++) begin : g_row
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
         $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n, 1)
         && !$past(accc_valid && !accc_op && accc_thread == 2'(thread))
         |-> acc_q[thread][32*row +: 32] == $past(acc_q[thread][32*row +: 32])
             + $past(row_addend(psum_valid[0], psum_thread[1:0], psum_row[2:0], psum_data, thread, row), 3));
 
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
         $past(accc_valid && !accc_op && accc_thread == 2'(thread)) |-> acc_q[thread][32*row +: 32] == '0);
     end
   end

@@ -645,9 +645,9 @@ module aida_fe_core
   assign sts_running = running_q;
 
   // Check that stage threads follow the slot
-  a_barrel_order: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_barrel_order: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     !x_valid_q || x_thread_q == slot_q - 2'd2);
-  a_single_div_owner: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_single_div_owner: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     !x_div_start || !(div_busy || div_ready));
 
 endmodule

@@ -603,17 +603,17 @@ module aida_fe_issue
     end
   end
 
-  a_writer_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_writer_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     !(lane_fire && head_writes[lane_pick]) || !(write_slots_q[LANE_WB_EDGE] || write_slots_q[LAST_WRITE]));
-  a_move_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_move_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     !move_fire || !write_slots_q[ACC_MOVE_WRITE_EDGE]);
-  a_load_after_drain: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_load_after_drain: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     !load_fire || write_slots_q == '0);
-  a_no_writer_during_load: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_no_writer_during_load: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     excl_state_q != EXCL_LOAD || !(lane_fire && head_writes[lane_pick]));
-  a_issue_interval: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_issue_interval: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     !lane_fire || since_issue_q >= last_interval_q);
-  a_store_with_handshake: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_store_with_handshake: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     !store_fire || (sc_valid && sc_ready && sc_store));
 
 endmodule

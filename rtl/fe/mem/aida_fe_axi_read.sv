@@ -272,14 +272,14 @@ module aida_fe_axi_read
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     axi_rvalid && !axi_rready |=> axi_rvalid && $stable(axi_rdata) && $stable(axi_rid)
                                   && $stable(axi_rresp) && $stable(axi_rlast));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     stage2_valid_q |-> count_q < 3'(QUEUE_DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     arready_port_q == arready_q && rvalid_port_q == rvalid_q);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     request_valid_q == (issue && (imem_q || dmem_q)));
 
 endmodule

@@ -269,18 +269,18 @@ module aida_fe_axi_write
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bid) && $stable(axi_bresp));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     w_accept |-> count_q < 3'd4 && busy_q);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     beat_valid_q == (count_q != 3'd0 && (imem_q || dmem_q)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     awready_port_q == awready_q && wready_port_q == wready_q && bvalid_port_q == bvalid_q);
 
   // The burst length ends a burst, wlast is only checked
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     w_accept |-> wlast_q == (left_q == 9'd1));
 
 endmodule

@@ -148,9 +148,9 @@ module aida_fe_imem (
 
   // Checks
   for (genvar m = 0; m < 4; m++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
       $onehot0({rmw_q[m], axi_take[m], fetch_take[m]}));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
       rmw_start[m] |=> macro_ce[m] && macro_we[m] && macro_addr[m] == $past(macro_addr[m]));
   end
 

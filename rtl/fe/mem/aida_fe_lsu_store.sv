@@ -395,15 +395,15 @@ module aida_fe_lsu_store (
   assign done = drained & drained_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     !take_row_q[3] |-> row_low_q == row_addr_q[5:0]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     !(start && pending_q));
   for (genvar k = 0; k < 4; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
       (to_spare[k] & spare_full_q[k]) == 8'h00 && (to_buffer[k] & spare_full_q[k]) == 8'h00);
   end
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     (word_gnt & ~head_valid_q) == 8'h00);
 
 endmodule

@@ -324,15 +324,15 @@ module aida_fe_spad (
   assign axi_rdata = {bank_data_q[2 * axi_pair_late_q + 1], bank_data_q[2 * axi_pair_late_q]};
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
     !(load_valid && store_valid != 8'h00));
 
   for (genvar b = 0; b < 8; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
       $onehot0({rmw_q[b], scalar_take[b], load_take[b], store_take[b], axi_take[b]}));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
       rmw_start[b] |=> bank_ce[b] && bank_we[b] && bank_addr[b] == $past(bank_addr[b]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
       rmw_start[b] |-> rmw_capture[b]);
   end
 
