@@ -27,3 +27,7 @@ fe_scan_flop_sizing,aida_fe,8_final,-304.8,-1015573.7,-18.5,339,0,14661.9,6016b6
 top_channel_routing,aida_mvu,6_grt,-427.4,-173086.1,-27.8,27976,,3488.6,6016b62
 fe_sizing,aida_fe,8_final,-405.3,-2120911.3,0.9,552,0,14748.0,39e8b28
 top_channel_routing,aida_mvu,6_grt,-436.1,-135670.0,-90.3,28424,,3344.0,39e8b28
+signoff_final,aida_lane,8_final,-0.067,-0.067,7.4,16,0,5013.2,6146bbc
+signoff_final,aida_fe,8_final,-345.9,-1301220.3,0.8,312,0,14748.1,c4aee3d
+signoff_final,aida_mvu,6_grt,-445.4,-178607.5,-23.4,30423,,3494.5,c4aee3d
+signoff_final,aida_lane,eco,-57.0,-9019.8,1.7,,0,5022.4,c4aee3d
