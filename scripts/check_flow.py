@@ -69,8 +69,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending", help="open items; a planted-fault test gives an empty file")
     args = parser.parse_args()
-    pending = read_pending()
+    pending = read_pending(args.pending)
 
     for level in args.levels:
         print("check flow %s" % level)

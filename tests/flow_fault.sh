@@ -24,7 +24,7 @@ text = text[:match.start()] + "\n    - %s %s ;" % (match.group(1), match.group(2
 open(sys.argv[2], "w").write(text)
 PYTHON
 
-if python3 scripts/check_flow.py --build "$work" $level > "$work/log"; then
+if python3 scripts/check_flow.py --build "$work" --pending /dev/null $level > "$work/log"; then
   cat "$work/log"
   echo "fault: the layout check passed the planted faults"
   exit 1
