@@ -156,3 +156,15 @@ corners, and applies the same 10% derate to the SRAM macros as the partition
 constraints do. The scan shift runs the kit's cell models without delays, and
 takes the LVT and SLVT cells as their RVT models, which have the same
 function.
+
+Results on the clean-checkout run
+---------------------------------
+
+On the layouts of run signoff_final (``runs/signoff_final.rst``) the scan
+shift passes at the lane and at the front end, the reset run from X passes in
+all four cases, flat timing of the lane alone passes in both modes, and the
+clock-path slew check passes because no constraint file limits clock slew.
+The SLVT share, the pass-through trace, flat timing at the top and the IR
+split fail, because the top has no final netlist, parasitics or sign-off
+report. A check that can't run fails whatever the pending list says, so these
+stay failures until the top is routed.
