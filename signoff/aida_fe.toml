@@ -69,3 +69,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["axi_wlast"]
 reason = "the write path ends a burst by its AWLEN count, and an assertion alone compares WLAST with it"
+
+# Registers that the register-by-register comparison can't pair
+[[retimed]]
+registers = ["u_mem.u_axi.u_write.*"]
+reason = "synthesis re-encodes the AXI4 write entries' address registers; the equivalence checker proves the routed netlist equal to the RTL"
