@@ -26,12 +26,12 @@ Results
 Level       Stage         Setup (SS)   Hold (FF) Overflow  Router DRC    Verdict
 ==========  ============  ===========  ========  ========  ============  ==========
 aida_lane   8_final       -0.067 ps    +7.4 ps   16        0             FAIL
-aida_fe     8_final       -345.9 ps    +0.8 ps   312       0             see below
+aida_fe     8_final       -75.7 ps     +0.8 ps   312       0             FAIL
 aida_mvu    6_grt         -445.4 ps    -23.4 ps  30,423    3,523 (trial) not run
 ==========  ============  ===========  ========  ========  ============  ==========
 
-The lane's setup and hold are sign-off's own figures on extracted parasitics.
-The front end's and the top's come from the flow's reports, the top's on
+Setup is sign-off's own figure on extracted parasitics for the partitions.
+Hold and the top's figures come from the flow's reports, the top's on
 global-route estimates.
 
 Lane
@@ -59,11 +59,24 @@ strap pitch over the macro stacks is the next change.
 Front end
 ~~~~~~~~~
 
-The worst paths are the instruction SRAM read followed by decode and the
-integer register read into the multiplier operand flops (about -320 ps), and
-the AXI4 write entries into the scratchpad macro pins across 250 to 300 um
-(about -320 ps). Both need a register stage in the RTL. The front end's
-sign-off run is recorded below.
+Sign-off passes DRC, LVS, equivalence, crossings, routing, clocks, electrical,
+bench and coverage. These items fail::
+
+   FAIL  slack   setup/func/SS: -0.075707 ns (at least 0), st_data[3] to u_mem.u_lsu.u_store.st_data_q[3]$_DFF_P_/D; 54 of 36019 endpoints miss, by 1.025 ns in all
+   FAIL  ir      drop/VDD: 0.52157 % (at most 0.5), 3.65 mV at clock_macro_buf_11 (327.456, 109.89)
+   FAIL  rtl     92 of 17730 registers' next states differ from the RTL: u_mem.u_axi.u_write.entry_addr[0][4] ...
+   FAIL  gatesim the all-ones start, on a lane assertion in the first edges
+
+The worst setup paths are the lanes' st_data inputs, whose budget covers the
+wire across the channel. The flow's own timing reads -345.9 ps on the
+instruction SRAM read through decode and the integer register read into the
+multiplier operands, and on the AXI4 write entries into the scratchpad macro
+pins across 250 to 300 um. Both call for a register stage in the RTL. The
+equivalence checker proves the routed netlist equal to the RTL, so the rtl
+item is the register comparison failing to pair re-encoded registers; they are
+now listed under [[retimed]], and a run of that check alone was started. The
+gate-level check passed all 24 runs in a run of that check alone on commit
+6146bbc.
 
 Top
 ~~~
