@@ -73,8 +73,9 @@ instruction SRAM read through decode and the integer register read into the
 multiplier operands, and on the AXI4 write entries into the scratchpad macro
 pins across 250 to 300 um. Both call for a register stage in the RTL. The
 equivalence checker proves the routed netlist equal to the RTL, so the rtl
-item is the register comparison failing to pair re-encoded registers; they are
-now listed under [[retimed]], and a run of that check alone was started. The
+item is the register comparison failing to pair re-encoded registers. With
+them listed under [[retimed]], a run of that check alone passed 6 of 6 items.
+The
 gate-level check passed all 24 runs in a run of that check alone on commit
 6146bbc.
 
@@ -100,5 +101,7 @@ top's row-mask GDS needs the top's final DEF and was not built.
 Not run
 ~~~~~~~
 
-Sign-off of the row-mask lane, the top's layout and timing checks, flat
+The row-mask lane's sign-off passed every check that had finished when this
+record was written but slack (-23.6 ps on the same ld_valid port path as the
+base) and ir (as the base). Not run: the top's layout and timing checks, flat
 timing at the top, and the IR split, which needs every level's ir figure.
