@@ -34,7 +34,7 @@ set scan_skip_patterns {}
 set sync_first_pattern {*stage1_q*}
 
 # Power grid
-set grid_script $flow_root/flow/lib/grid_partition.tcl
+set grid_script $flow_root/flow/aida_lane/grid.tcl
 
 # Repair
 set setup_margin 10

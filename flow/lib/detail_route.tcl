@@ -8,11 +8,87 @@ lassign [split $signal_layers -] bottom_layer top_layer
 
 detailed_route -output_drc $report_dir/7_drt.drc -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# Mend what extraction shows on the routed wires, hold into the macros above all
+# Mend what extraction shows on the routed wires, hold into the macros above all.
+# Extraction refuses a layout with open or shorted nets. The stage then keeps the routed database with its
+# violations counted, times it on global-route estimates and says so, so that the later stages and sign-off
+# still run and show the faults.
 flow_macro_hold
-flow_hook routed_repair
+set extraction_refused [catch {flow_hook routed_repair} refusal]
+if {$extraction_refused} {
+  if {![string match *RCX-0577* $refusal]} {
+    error $refusal
+  }
+  puts "drt: extraction refused the routed layout, so routed repair is skipped: $refusal"
+}
+
+# An input port's path into its first register carries the hold buffers that the port's zero minimum delay asks
+# for, and repair can't trade them back for setup. Where such a path still misses setup at the slow corner, give
+# its hold buffers a faster threshold flavour of the same footprint, one at a time from the register back, while
+# hold at the fast corner keeps its margin. The wires stay as they are.
+proc drt_port_path_flavours {} {
+  global platform hold_margin
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set swapped 0
+  foreach port [get_ports -filter "direction == input"] {
+    set ends [find_timing_paths -from $port -path_delay max]
+    if {![llength $ends]} {
+      continue
+    }
+    set end [lindex $ends 0]
+    if {[get_property $end slack] >= 0} {
+      continue
+    }
+    set endpoint [get_property $end endpoint]
+    set buffers {}
+    foreach point [get_property $end points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      if {[string match hold* [get_full_name $cell]] && [get_full_name $cell] ni $buffers} {
+        lappend buffers [get_full_name $cell]
+      }
+    }
+    foreach name [lreverse $buffers] {
+      foreach {from to} {_R _L _L _SL} {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {![string match *$from $master]} {
+          continue
+        }
+        replace_cell $cell [lindex [get_lib_cells */[regsub "${from}\$" $master $to]] 0]
+        if {[get_property $endpoint slack_min] < $hold_margin} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          break
+        }
+        incr swapped
+        puts [format "drt: %s from %s to %s on %s, setup %.1f ps, hold %.1f ps" $name $master [get_property $cell ref_name] \
+          [get_full_name $port] [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+      }
+      if {[get_property $endpoint slack_max] >= 0} {
+        break
+      }
+    }
+  }
+  puts "drt: $swapped hold buffers on input-port paths given a faster flavour"
+}
+if {!$extraction_refused} {
+  drt_port_path_flavours
+}
 drt::check_drc -output_file $report_dir/7_drt.drc
 
-flow_read_extracted $build_dir/layout/7_drt.spef
+if {!$extraction_refused} {
+  set extraction_refused [catch {flow_read_extracted $build_dir/layout/7_drt.spef} refusal]
+  if {$extraction_refused && ![string match *RCX-0577* $refusal]} {
+    error $refusal
+  }
+}
+if {$extraction_refused} {
+  puts "drt: extraction refused the routed layout, timing from global-route estimates: $refusal"
+  file delete -force $build_dir/layout/7_drt.spef
+  estimate_parasitics -global_routing
+}
 flow_report 7_drt
+if {$extraction_refused} {
+  set file [open $report_dir/7_drt.metrics a]
+  puts $file "parasitics estimated"
+  close $file
+}
 flow_save 7_drt

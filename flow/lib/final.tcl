@@ -17,8 +17,18 @@ file mkdir $final_dir
 write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
 
-# Time the extracted layout
-flow_read_extracted $final_dir/$level.spef
+# Time the extracted layout. A layout with open or shorted nets is refused by extraction: it is then timed on
+# global-route estimates, its SPEF is left out, and its summary says so.
+set parasitics extracted
+if {[catch {flow_read_extracted $final_dir/$level.spef} refusal]} {
+  if {![string match *RCX-0577* $refusal]} {
+    error $refusal
+  }
+  puts "final: extraction refused the layout, timing from global-route estimates: $refusal"
+  file delete -force $final_dir/$level.spef
+  estimate_parasitics -global_routing
+  set parasitics estimated
+}
 report_clock_skew > $report_dir/8_final_skew.rpt
 
 # Count the router's remaining violations
@@ -35,5 +45,5 @@ if {[file exists $report_dir/7_drt.drc]} {
   set violations unknown
 }
 flow_report 8_final
-flow_metrics 8_final [list router_violations $violations]
+flow_metrics 8_final [list router_violations $violations parasitics $parasitics]
 flow_save 8_final

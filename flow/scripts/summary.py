@@ -72,7 +72,9 @@ def main():
     lines.append(f"global route overflow: {overflow}")
     lines.append(f"router violations: {metrics.get('router_violations', 'not routed')}")
     lines.append("timing: SS for setup and FF for hold, 5% OCV, 10% on the SRAM macros, the SDC's uncertainty")
-    if last == "8_final":
+    if metrics.get("parasitics") == "estimated":
+        parasitics = "estimated from global routes, since extraction refused the routed layout"
+    elif last == "8_final":
         parasitics = "extracted"
     elif STAGES.index(last) >= STAGES.index("6_grt"):
         parasitics = "estimated from global routes"
