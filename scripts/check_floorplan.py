@@ -36,7 +36,8 @@ TARGETS = {
         "pin_sides": [
             (r"axi_.*", "west"),
             (r"(op|ld|st)_.*", "south"),
-            (r"(accc|ctl|sts)_.*", "south"),
+            (r"(ctl|sts)_.*", "west"),
+            (r"accc_.*", "south"),
         ],
         "macro_count": {"fakeram_256x64": 12},
     },

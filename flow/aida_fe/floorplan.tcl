@@ -154,21 +154,22 @@ foreach entry $lane_ports {
     incr off_track
     set x $track
   }
-  place_pin -pin_name $name -layer $pin_ver_layer -location [list $x 0] -pin_size {0.024 0.084}
+  # The location is the pin's centre: keep the whole pin inside the die, or the abstract's obstruction grows past
+  # the edge and blocks the top's wires to the neighbouring pins
+  place_pin -pin_name $name -layer $pin_ver_layer -location [list $x 0.042] -pin_size {0.024 0.084}
 }
 
 if {$off_track} {
   puts "floorplan: warning: $off_track lane pins moved onto the M5 tracks, so the lane width or gap is off the track grid"
 }
 
-# Control and status go over lane 0 and the accumulator commands over lane 1, beside their port groups
-set free_low [expr {$lane_high + 2.0}]
-set free_high [expr {$lane_width - 2.0}]
-set_io_pin_constraint -pin_names [get_ports {ctl_* sts_*}] -region bottom:[format %.2f $free_low]-[format %.2f $free_high]
+# Control and status face the CSR block in the top's west strip, below AXI4, so that they stay out of the channel.
+# The accumulator commands go over lane 1, beside its port groups.
+set_io_pin_constraint -pin_names [get_ports {ctl_* sts_*}] -region left:1.00-30.00
 set accc_low [expr {$lane_width + $lane_gap + 2.0}]
 set accc_high [expr {$lane_width + $lane_gap + $lane_width - $lane_high - 2.0}]
 set_io_pin_constraint -pin_names [get_ports accc_*] -region bottom:[format %.2f $accc_low]-[format %.2f $accc_high]
 
 # AXI4, clock, reset and scan come from the west strip
-set_io_pin_constraint -pin_names [get_ports {axi_* clk_core rst_n scan_* test_mode}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {axi_* clk_core rst_n scan_* test_mode}] -region left:30.00-*
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0

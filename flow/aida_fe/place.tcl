@@ -1,0 +1,38 @@
+# Front-end placement regions
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Keep the first register behind each lane's store-row ports next to those ports on the south edge, so that the
+# port budget, which leaves the front end 300 ps, covers only the short hop from the pin. The row buffer behind
+# them has the whole next cycle to reach the store unit.
+set port_band_height [expr {round(6.0 * $dbu)}]
+set port_band_margin [expr {round(2.0 * $dbu)}]
+set core_box [$block getCoreArea]
+set lane_bits 64
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set low inf
+  set high -inf
+  for {set bit [expr {$lane * $lane_bits}]} {$bit < ($lane + 1) * $lane_bits} {incr bit} {
+    set box [[$block findBTerm st_data\[$bit\]] getBBox]
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  set region [odb::dbRegion_create $block st_lane$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$low - $port_band_margin}] [$core_box yMin] [expr {$high + $port_band_margin}] \
+    [expr {[$core_box yMin] + $port_band_height}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_mem\.u_lsu\.u_store\.st_data_q\[(\d+)\]} $name -> bit] && $bit / $lane_bits == $lane} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {$count != $lane_bits} {
+    error "place: $count store-row registers for lane $lane, expected $lane_bits"
+  }
+  puts [format "place: lane %d store-row registers between x %.2f and %.2f um" $lane \
+    [expr {($low - $port_band_margin) / double($dbu)}] [expr {($high + $port_band_margin) / double($dbu)}]]
+}
