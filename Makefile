@@ -157,10 +157,10 @@ signoff: final
 	$(MAKE) checks
 
 # What CI runs on every landing
-# The layout runs as far as each level goes; check-flow then judges what it reached
+# The layout runs to the final stage at every level, as far as each goes; check-flow then judges what it reached
 .PHONY: ci-route ci-equiv-final
 ci-route: synth
-	-$(MAKE) -k -j 2 route
+	-$(MAKE) -k -j 2 $(foreach level,$(LEVELS),layout-$(level)-8_final)
 
 # Prove each routed netlist equal to its RTL
 ci-equiv-final: ci-route

@@ -60,31 +60,23 @@ free choice. The register-file stacks need 112.3 um, so it must be at least
 125 um with the control band. It is set to 140 um because that gives the
 required aspect of about 1.4 with the areas that synthesis gives:
 
-.. list-table:: Outline at the current netlists
+.. list-table:: Outline at the current netlists (run signoff_closure)
    :header-rows: 1
 
    * - Level
-     - Cells with scan (um2)
-     - Macros (um2)
-     - Core (um)
      - Die (um)
+     - Utilization (routed)
    * - aida_lane
-     - 4,243
-     - 1,873
-     - 80.568 x 140.130
      - 82.728 x 142.290
+     - 60.8%
    * - aida_fe
-     - 12,265
-     - 8,427
-     - 340.740 x 109.620
-     - 342.936 x 111.780
+     - 342.936 x 111.240
+     - 63.0%
    * - aida_mvu
-     - 2,100 (own)
-     - partitions
-     - 354.942 x 266.220
-     - 354.942 x 266.220
+     - 354.942 x 267.840
+     - partitions and 3,442 um2 of its own cells
 
-The top die is 354.9 x 266.2 um, an aspect of 1.33, which is close to the
+The top die is 354.9 x 267.8 um, an aspect of 1.33, which is close to the
 floorplan check's lower bound of 1.3. The front end sets the height, so a
 front-end netlist that grows by another 10% needs a taller lane. The
 specification's floorplan estimate of 344 x 243 um assumed a front-end core
@@ -97,11 +89,11 @@ lane ports and at the top. A pin of a mirrored lane at local x lands at
 w - x, so the lane die width w must be an odd number of half pitches
 (w = 0.024 mod 0.048 um). The lane floorplan widens its core by whole sites
 until it is. The lane gap of 4.008 um is an odd number of half pitches too,
-and the west strip of 12.000 um and the front end's y of 154.272 um (the
-first multiple of 0.048 um at or below lane height plus 12 um) are whole
-pitches. The channel is then 11.982 um. The top's die is rounded up to whole
-sites and rows, so the front end stops up to 0.27 um short of the north and
-east edges.
+and the west strip of 12.000 um, the lanes' y of 1.056 um and the front
+end's y of 155.328 um (the first multiple of 0.048 um at or below the lanes'
+top plus 12 um) are whole pitches. The channel is then 11.982 um. The top's die is rounded up to whole
+sites and rows, so the front end stops 1.056 um and up to 0.27 um more short
+of the north edge, and up to one site short of the east edge.
 
 The figures in this section are printed by the floorplan stage
 (``outline:`` lines in ``build/LEVEL/logs/1_floorplan.log``) and move with
@@ -212,10 +204,20 @@ their pins are, so that the router finds an access point at every pin.
 Each lane's ``op_``, ``ld_`` and ``st_`` bits stand on the south edge
 exactly above that lane's own pin, read from the lane's floorplan, with the
 x mirrored for lanes 1 and 3. The wires across the channel are then straight
-M5 runs. Control and status (``ctl_``, ``sts_``) use the free part of the
-south edge over lane 0, and the accumulator commands (``accc_``) the free
-part over lane 1, towards the centre of the channel. AXI4, the clock, the
-reset and scan are on the west edge, on M4.
+M5 runs, and each pin stands wholly inside the die: a pin centred on the edge
+made the abstract's obstruction reach 0.042 um past the edge, where it
+blocked the top's wires to the neighbouring ``accc_`` pins. Control and status
+(``ctl_``, ``sts_``) stand on the west edge
+below AXI4, facing the CSR block in the top's west strip, so that the 128
+start-address bits stay out of the channel. The accumulator commands
+(``accc_``) use the free part of the south edge over lane 1, towards the
+centre of the channel. AXI4, the clock, the reset and scan are on the west
+edge, on M4.
+
+The registers that take each lane's store rows (``st_data_q``) are held by a
+placement region to a 6 um band against the south edge under that lane's
+``st_data`` pins, since the port budget leaves the front end only 300 ps from
+the pin. The row buffer behind them has the next whole cycle.
 
 Top
 ---
@@ -229,23 +231,23 @@ Top
      - Orientation
    * - ``u_fe``
      - 12.000
-     - 154.272
+     - 155.328
      - R0
    * - ``u_lane0``
      - 12.000
-     - 0
+     - 1.056
      - R0
    * - ``u_lane1``
      - 98.736
-     - 0
+     - 1.056
      - MY
    * - ``u_lane2``
      - 185.472
-     - 0
+     - 1.056
      - R0
    * - ``u_lane3``
      - 272.208
-     - 0
+     - 1.056
      - MY
 
 Each pass-through bit has its ``pass_in`` pin on the north edge and its
@@ -272,9 +274,17 @@ The channel is 11.98 um tall, so it holds about 450 horizontal tracks on M2,
 M4 and M6 after the router's reserve, and every bus that runs along it must
 fit in them. Only M7 crosses the partitions, and it runs north to south.
 Signals that reach a partition from the west edge therefore run the length of
-the channel, among them the CSR block's control ports of the front end over
-lane 0 and the lanes' scan ports. The run record *Top channel routing* gives
+the channel, among them the lanes' scan ports; the front end's control and
+status ports face the west strip for that reason. The run record *Top channel routing* gives
 the measured demand.
+
+The lanes stand 1.056 um above the south edge and the front end as far
+below the north edge. The pass-through's M7 pins take the vias of their pin
+access there, clear of the partitions' M6; with the partitions flush against
+the edges those vias shorted to the partitions' obstructions. All other top
+pins are on M4 (horizontal edges: M5), since pins on M6 at the west edge met
+the grid's M6 straps. The channel's M5 straps stop 0.54 um short of the
+partitions' edges, where the partitions' M5 pins are reached.
 
 Power grid
 ----------
@@ -292,7 +302,8 @@ Power grid
      - macro rails, joined to M5
      - (inside the partitions)
    * - M5
-     - 0.12 um straps, 4.32 um pitch
+     - 0.12 um straps, 4.32 um pitch; over the lane's register-file
+       macros also 0.216 um straps, 1.92 um pitch
      - the same, outside the partitions
    * - M6
      - 0.288 um straps, 4.32 um pitch, block pins
@@ -303,6 +314,12 @@ Power grid
    * - M8, M9
      - not used
      - 1.6 um straps, 8 um pitch, M9 as the pins
+
+The register-file macros draw most of a lane's current. With the core's M5
+straps alone, each macro stack fed its current through one M5 strap and its
+vias to the M6 straps, about 1 mA a via, and the lane's drop was 0.97%.
+Macro straps of their own every 1.92 um spread it over four times as many
+vias (run record *Lane macro straps*).
 
 The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, because the default via arrays break the kit's via spacing rules.
@@ -389,7 +406,8 @@ unless ``LAYOUT_VIEW_STAGE`` names an earlier one.
    * - 6_grt
      - global route, repair on routed estimates, final global route
    * - 7_drt
-     - detailed route, repair on the extracted layout
+     - detailed route, repair on the extracted layout, faster flavours for
+       the hold buffers of input-port paths that still miss setup
    * - 8_final
      - fill, DEF, netlist, SPEF, extracted timing
 

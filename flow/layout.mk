@@ -10,6 +10,8 @@ STAMP = $(PYTHON) flow/scripts/stamp.py
 LAYOUT_BUILD ?= build
 
 LAYOUT_LEVELS = aida_lane aida_fe aida_mvu
+# Levels that the top reads as blocks, and so need timing views
+LAYOUT_PARTITIONS = aida_lane aida_fe
 LAYOUT_STAGES = 1_floorplan 2_scan 3_place 4_cts 5_repair 6_grt 7_drt 8_final
 LAYOUT_CORNERS = ss tt ff
 
@@ -27,7 +29,7 @@ layout_script_8_final = final
 layout_sdc = $(firstword $(wildcard flow/constraints/$(1).sdc) build/pnr_work/$(1).sdc)
 
 # Scripts whose content each stage depends on
-layout_inputs_1_floorplan = flow/lib/floorplan.tcl flow/lib/ports.tcl flow/lib/grid_partition.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl
+layout_inputs_1_floorplan = flow/lib/floorplan.tcl flow/lib/ports.tcl flow/lib/grid_partition.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl flow/$(1)/tracks.tcl
 layout_inputs_2_scan = flow/lib/scan_swap.tcl flow/lib/scan.tcl
 layout_inputs_3_place = flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/place.tcl
 layout_inputs_4_cts = flow/lib/cts.tcl flow/$(1)/clock.tcl
@@ -85,7 +87,8 @@ layout_summary_$(1) = @mkdir -p $(LAYOUT_BUILD)/$(1)/reports && \
   $(PYTHON) flow/scripts/summary.py --level $(1) --reports $(LAYOUT_BUILD)/$(1)/reports --out $(LAYOUT_BUILD)/$(1)/reports/summary.txt
 
 .PHONY: layout-$(1) layout-$(1)-place layout-$(1)-route layout-$(1)-summary
-layout-$(1): $(LAYOUT_BUILD)/$(1)/final/$(1).gds $(LAYOUT_BUILD)/$(1)/reports/final.png $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_BUILD)/$(1)/final/$(1)_$(corner).lib)
+layout-$(1): $(LAYOUT_BUILD)/$(1)/final/$(1).gds $(LAYOUT_BUILD)/$(1)/reports/final.png \
+  $(if $(filter $(1),$(LAYOUT_PARTITIONS)),$(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_BUILD)/$(1)/final/$(1)_$(corner).lib))
 	$$(layout_summary_$(1))
 layout-$(1)-place: $(LAYOUT_BUILD)/$(1)/layout/3_place.odb $(LAYOUT_BUILD)/$(1)/reports/placed.png
 	$$(layout_summary_$(1))

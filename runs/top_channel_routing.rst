@@ -138,13 +138,72 @@ paths run from ``u_lane3/psum_data`` into ``u_pair23.pair_q`` (-381.9 ps) and
 from ``current_q`` into ``row_values_q`` (-289.3 ps). The pass-through meets
 setup in all three runs.
 
+Closing the channel (run signoff_closure)
+-----------------------------------------
+
+Each change below was judged at global route and, from the fifth on, at
+detailed route, on the same netlists. Overflow is the global router's last
+figure; violations are the detailed router's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow
+     - Violations
+     - Finding
+   * - placement spans (regions) for each accumulator part, the CSR start
+       addresses over the front end's control pins, scan ports on the south
+       edge
+     - 1,354,647
+     - not routed
+     - the global placer keeps every other cell out of the spans; with the
+       whole channel covered, the adders and thousands of repair buffers
+       landed in the west strip and the lane gaps
+   * - spans sized by each part's cells, gates joined to the part whose
+       registers they feed, wire-length placement, wide nets split along the
+       channel
+     - 62,944
+     - not routed
+     - the west end cleared, the centre got worse; hold repair put 13 buffers
+       into each pair adder's path (setup -740 ps)
+   * - registers anchored in bit columns during global placement, no spans
+     - 15,854 (first route)
+     - not routed
+     - no better than leaving the placer free
+   * - no spans; the front end's ``ctl_`` and ``sts_`` ports on its west edge,
+       facing the CSR block
+     - 13,628
+     - 480
+     - 352 shorts on M6 where the ``pass_out`` pins' vias met the lanes at
+       the south edge, and the west pins on M6 met the grid's M6 straps
+   * - lanes and front end 1.056 um in from the south and north edges, top
+       pins on M4 only
+     - 13,020
+     - 403
+     - 213 at the ends of the channel's VSS M5 straps beside the lanes' M5
+       pins
+   * - channel M5 straps stopping 0.54 um short of the partitions
+     - 14,454
+     - 15
+     - all 15 at the front end's ``accc_`` pins, where the front end's
+       abstract reached 0.042 um past its edge: its lane-facing pins were
+       centred on the edge
+   * - the front end's lane-facing pins placed wholly inside it
+     - see the run record *Sign-off closure*
+     -
+     -
+
+The scan ports stayed on the west edge: on the south edge, the lanes'
+``scan_out`` drivers would have had 142 um of M7 each, and sign-off's slew
+limit with them (553 ps of slew at the port in the trial).
+
 Open
 ----
 
-The top is not routed. With the row-local accumulator and both port groups off
-the channel, the global router still reports an overflow of 12,270, all of it
-at the centre of the channel. The next steps are, in this order: move the
-front end's control and status ports to its west edge and the lanes' scan
-ports to the top's south edge, with the floorplan check's pin sides changed to
-match; then shorten the reduction paths that meet at the centre of the
-channel, whose wires the router now detours.
+The global router's overflow stays near 14,000 at the centre of the channel,
+where the pair sums and the four-lane sums cross (x = 80 to 200 um); the
+detailed router resolves it there. The timing of the top (setup -505.6 ps,
+hold -40.7 ps in the flow) is open: the worst paths run from the lanes'
+``psum_data`` through the pair adders, which the hold repair of the lane
+ports lengthens.

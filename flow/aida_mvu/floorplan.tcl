@@ -17,9 +17,9 @@ set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set fe_width [expr {[$fe_master getWidth] / double($dbu)}]
 set fe_height [expr {[$fe_master getHeight] / double($dbu)}]
 # Keep every partition origin on the M4 and M5 track grids (0.048 um), where the partitions' pins are
-set fe_y [snap_down [expr {$lane_height + $channel}] 0.048]
+set fe_y [snap_down [expr {$edge_margin + $lane_height + $channel}] 0.048]
 set die_width [flow_snap [expr {$west_strip + $fe_width}] $site_width]
-set die_height [flow_snap [expr {$fe_y + $fe_height}] $row_height]
+set die_height [flow_snap [expr {$fe_y + $fe_height + $edge_margin}] $row_height]
 puts [format "outline: lanes %.3f x %.3f um, front end %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
   $lane_width $lane_height $fe_width $fe_height $die_width $die_height [expr {$die_width / $die_height}]]
 
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
     }
     set x [expr {$west_strip + $lane * ($lane_width + $lane_gap)}]
     set orient [expr {$lane in $mirrored_lanes ? "MY" : "R0"}]
-    place_macro -macro_name $name -location [list $x 0] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $edge_margin] -orientation $orient -exact
     incr lanes
   }
 }
@@ -56,23 +56,17 @@ foreach inst [$block getInsts] {
 
 # Run each pass-through bit straight down on M7: in on the north edge, out on the south edge at the same x.
 # Tracks under the M7 straps of the grid are left out.
-set pitch 0.064
-set offset 0.016
-set tracks {}
-for {set x [expr {$offset + ceil(($west_strip + 2.0 - $offset) / $pitch) * $pitch}]} {$x < $die_width - 2.0} {set x [expr {$x + $pitch}]} {
-  set phase [expr {fmod($x - 2.16, 10.8)}]
-  if {$phase < -0.25 || $phase > 1.632 + 0.25} {
-    lappend tracks $x
-  }
-}
+source $flow_root/flow/aida_mvu/tracks.tcl
+set tracks [top_m7_tracks]
 set bits 576
 if {[llength $tracks] < $bits} {
   error "floorplan: [llength $tracks] M7 tracks for $bits pass-through bits"
 }
 for {set bit 0} {$bit < $bits} {incr bit} {
   set x [lindex $tracks [expr {$bit * [llength $tracks] / $bits}]]
-  place_pin -pin_name pass_in\[$bit\] -layer $pass_pin_layer -location [list $x $die_height] -pin_size {0.032 0.128}
-  place_pin -pin_name pass_out\[$bit\] -layer $pass_pin_layer -location [list $x 0] -pin_size {0.032 0.128}
+  # The location is the pin's centre: keep the whole pin inside the die
+  place_pin -pin_name pass_in\[$bit\] -layer $pass_pin_layer -location [list $x [expr {$die_height - 0.064}]] -pin_size {0.032 0.128}
+  place_pin -pin_name pass_out\[$bit\] -layer $pass_pin_layer -location [list $x 0.064] -pin_size {0.032 0.128}
 }
 
 # The pass-through clock and reset come with the bus from the north, at the west end
@@ -82,4 +76,4 @@ set_io_pin_constraint -pin_names [get_ports {clk_pass pass_rst_n}] -region top:[
 set_io_pin_constraint -pin_names [get_ports axi_*] -region left:[format %.2f $fe_y]-[format %.2f [expr {$die_height - 2.0}]]
 set_io_pin_constraint -pin_names [get_ports {ahb_* irq clk_core clk_fab core_rst_n fab_rst_n scan_* test_mode}] \
   -region left:2.00-[format %.2f [expr {$fe_y - 1.0}]]
-place_pins -hor_layers "$pin_hor_layer M6" -ver_layers $pin_ver_layer -corner_avoidance 2.0
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0

@@ -21,6 +21,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions join the M7 straps from their M6 pins
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {aida_lane aida_fe} -orient {R0 MY} -halo {0 0 0 0}
+# Partitions join the M7 straps from their M6 pins. The channel's M5 straps stop 0.54 um short of the partitions'
+# north and south edges, where the partitions' M5 pins are reached: straps ending at the edge broke the spacing
+# rules beside those pin wires.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {aida_lane aida_fe} -orient {R0 MY} -halo {0 0.54 0 0.54}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -7,12 +7,15 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set pass_pin_layer M7
 
-# The pass-through runs on M7 alone over the partitions
+# The pass-through, and the scan ports that the floorplan puts on the south edge, run on M7 alone over the partitions
 set straight_ports {pass_in* pass_out*}
 set straight_layer M7
 
 # Outline from the partitions' abstracts, on the site grid
 set west_strip 12.0
+# Free rows along the north and south edges, where the pass-through's M7 pins take the vias of their pin access
+# clear of the partitions' M6 (a multiple of the 0.048 um track pitch)
+set edge_margin 1.056
 set channel 12.0
 set lane_gap 4.008
 set mirrored_lanes {1 3}

@@ -123,11 +123,22 @@ proc flow_open {stage {options {}}} {
 # Nets that cross the partitions on one layer keep that layer and get no buffers,
 # since the top can place no cell over a partition
 proc flow_straight_nets {} {
-  global straight_ports
+  global straight_ports straight_layer
   if {![info exists straight_ports]} {
     return
   }
-  set nets [get_nets -of_objects [get_ports $straight_ports]]
+  # The named ports, and every other port whose pin the floorplan put on the straight layer
+  set ports [get_ports $straight_ports]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $straight_layer} {
+          lappend ports [get_ports [$bterm getName]]
+        }
+      }
+    }
+  }
+  set nets [lsort -unique [get_nets -of_objects $ports]]
   set_dont_touch $nets
   set ::straight_nets $nets
   flow_hook straight_nets

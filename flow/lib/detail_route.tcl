@@ -8,6 +8,38 @@ lassign [split $signal_layers -] bottom_layer top_layer
 
 detailed_route -output_drc $report_dir/7_drt.drc -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# The router stops once its repair rounds no longer reduce the violations. Take the wires of the signal nets that
+# still have one off, and route those nets again around what now stands, up to three times.
+proc drt_violating_nets {file} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
+  }
+  set handle [open $file]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $handle
+  return $nets
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [drt_violating_nets $report_dir/7_drt.drc]
+  if {![llength $nets]} {
+    break
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "drt: round $round routes [llength $nets] nets of the remaining violations again"
+  detailed_route -output_drc $report_dir/7_drt.drc -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+
 # Mend what extraction shows on the routed wires, hold into the macros above all.
 # Extraction refuses a layout with open or shorted nets. The stage then keeps the routed database with its
 # violations counted, times it on global-route estimates and says so, so that the later stages and sign-off
