@@ -46,6 +46,9 @@ layout_views_aida_fe = $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.ports
 $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.ports: $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.odb FORCE
 	@$(PYTHON) flow/scripts/lane_ports.py --def $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.def --out $@
 
+# The top's GDS takes in the partitions' own
+layout_gds_blocks_aida_mvu = $(foreach block,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(block)/final/$(block).gds)
+
 # Partition views that the top floorplan reads
 layout_views_aida_mvu = $(foreach block,aida_lane aida_fe,$(LAYOUT_BUILD)/$(block)/final/$(block).lef \
   $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_BUILD)/$(block)/final/$(block)_$(corner).lib))
@@ -73,7 +76,7 @@ $(LAYOUT_BUILD)/$(1)/final/$(1).def $(LAYOUT_BUILD)/$(1)/final/$(1).v: $(LAYOUT_
 $(LAYOUT_BUILD)/$(1)/final/$(1).lef: $(LAYOUT_BUILD)/$(1)/final/$(1)_ss.lib
 	@test -f $$@
 
-$(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(LAYOUT_BUILD)/$(1)/final/$(1).def
+$(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(LAYOUT_BUILD)/$(1)/final/$(1).def $(layout_gds_blocks_$(1))
 	$(PYTHON) flow/scripts/merge_gds.py --level $(1) --platform $(PLATFORM_DIR) --def $$< --out $$@
 
 $(LAYOUT_BUILD)/$(1)/reports/final.png: $(LAYOUT_BUILD)/$(1)/final/$(1).def
