@@ -4,7 +4,7 @@ PYTHON ?= python3
 CHECK_DIR := build/checks
 CHECK_LEVELS := aida_lane aida_fe aida_mvu
 
-.PHONY: checks check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-faults
+.PHONY: checks check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-drc-markers check-faults
 
 # Scan shift through every chain of a level's final netlist, as in make check-scan-aida_lane
 define scan_rules
@@ -67,10 +67,16 @@ check-ir:
 check-clock-slew:
 	$(PYTHON) scripts/check_clock_slew.py --out $(CHECK_DIR)/clock_slew
 
+# The top's DRC markers of the register-file rail rule, each on a kit register-file macro inside a lane
+DRC_MARKERS = build/signoff/aida_mvu/drc/violations.txt
+check-drc-markers:
+	$(PYTHON) scripts/check_drc_markers.py --violations $(DRC_MARKERS) --top-def build/aida_mvu/final/aida_mvu.def \
+	  --lane-def build/aida_lane/final/aida_lane.def
+
 # Every check above, each run to its end
 checks:
 	@status=0; \
-	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew; do \
+	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-drc-markers; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -84,6 +90,8 @@ check-faults:
 	  echo "== $$test"; \
 	  MAKE="$(MAKE)" bash tests/$${test}_fault.sh || status=1; \
 	done; \
+	echo "== drc_markers"; \
+	bash tests/drc_markers_fault.sh $(DRC_MARKERS) build/aida_mvu/final/aida_mvu.def build/aida_lane/final/aida_lane.def || status=1; \
 	echo "== pass_through"; \
 	bash tests/pass_through_fault.sh $(PASS_FAULT_NETLIST) || status=1; \
 	exit $$status

@@ -72,6 +72,15 @@ Checks
      - ``make check-ir``
      - FAIL, the lane's sign-off report has no ir result and the other two
        reports are missing.
+   * - DRC markers on the register-file macros
+     - Reads the top sign-off run's DRC markers of rule M4.W.3 and places the
+       kit's register-file macros from the lane's final DEF into each lane of
+       the top's final DEF. Every marker must lie on one of those macros: the
+       top's run takes the macros' LEF supply rails (0.096 um tall, twice the
+       rule's minimum width) into its layout, while the lane's own run passes
+       the same macros. A marker anywhere else fails it.
+     - ``make check-drc-markers``
+     - PASS: all 1,585 markers lie on the 32 macros (run signoff_closure).
    * - Clock-path slew
      - Looks for ``set_max_transition -clock_path`` in every constraint file.
        Where one is set, it reads the slew at every clock-network pin (tree
@@ -139,6 +148,7 @@ SLVT share         Every LVT cell of the lane turned into SLVT
 Pass-through       ``pass_in[6]`` connected in place of ``pass_in[5]``
 IR split           The top's drop raised to 2.7% (``tests/cases/ir_split``)
 Clock-path slew    A 20 ps clock-path limit added to the lane's constraints
+DRC markers        An M4.W.3 marker added in the channel, away from every macro
 =================  ==========================================================
 
 Limits of the checks
