@@ -31,3 +31,7 @@ signoff_final,aida_lane,8_final,-0.067,-0.067,7.4,16,0,5013.2,6146bbc
 signoff_final,aida_fe,8_final,-345.9,-1301220.3,0.8,312,0,14748.1,c4aee3d
 signoff_final,aida_mvu,6_grt,-445.4,-178607.5,-23.4,30423,,3494.5,c4aee3d
 signoff_final,aida_lane,eco,-57.0,-9019.8,1.7,,0,5022.4,c4aee3d
+signoff_closure,aida_lane,8_final,36.5,0.0,13.9,5,0,4939.9,02c77c6
+signoff_closure,aida_fe,8_final,-2.35,-2.35,7.5,304,0,14845.1,02c77c6
+signoff_closure,aida_mvu,8_final,-185.0,-2073.0,8.4,12530,0,3565.5,02c77c6
+signoff_closure,aida_lane,eco,35.9,0.0,13.9,,0,4948.5,02c77c6
