@@ -39,6 +39,9 @@ cases:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
+# Sign-off's checks of the bench on the RTL: the runs, their coverage and the mutants they catch
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 # Per-level rules
 define level_rules
 files_$(1) := $$(call design_files,$(1))
@@ -69,7 +72,7 @@ equiv-$(1): build/$(1)/synth/$(1).v
 # Bench on the RTL
 .PHONY: bench-$(1)
 bench-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench --out build/signoff_work/$(1)_bench
+	$$(SIGNOFF) run signoff/$(1).toml --only $$(BENCH_CHECKS) --out build/signoff_work/$(1)_bench
 
 # Constraints and taps on the placed DEF, or on the netlist before placement
 .PHONY: early-$(1)

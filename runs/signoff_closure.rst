@@ -80,7 +80,9 @@ is +7.5 ps. These items remain::
 The full run's DRC and LVS read a GDS written before the front end's last
 layout, because the GDS rule of the layout target had not run (the top's
 target builds only the partitions' views); the GDS was rebuilt during that
-run. FE_DECKS
+run. A run of those two checks alone on the rebuilt GDS (``signoff run
+signoff/aida_fe.toml --only drc,lvs`` with its own output folder) passed
+both: DRC 3 of 3 items and LVS 7 of 7.
 
 Top
 ~~~
