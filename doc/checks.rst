@@ -30,8 +30,9 @@ Checks
        on must equal the input, inverted where the chain has an odd number of
        QN outputs and inverters. Every scan flop must lie on a chain.
      - ``make check-scan-LEVEL``, ``make check-scan``
-     - Lane PASS, 8 chains of up to 434 flops. Front end PASS, 16 chains of
-       up to 934 flops. Top FAIL, no final netlist.
+     - PASS at every level (run signoff_closure): the lane's 8 chains, the
+       front end's 16 and the top's 64, through all 4,118 of the top's
+       own scan flops and the partitions' chains.
    * - Reset from X
      - Runs the top's RTL in the four-state simulator from an unknown state
        through the core, fab and pass resets alone and all three together,
@@ -40,7 +41,7 @@ Checks
        ready, valid, bresp, rresp and rlast outputs (core), ahb_hreadyout and
        ahb_hresp (fab) and pass_out (pass) must never be unknown.
      - ``make check-reset-x``
-     - PASS in all four cases.
+     - PASS in all four cases (run signoff_closure).
    * - Flat timing
      - Times a level's final netlist and parasitics with every partition
        placed in it (``read_spef -path`` for ``u_lane0`` to ``u_lane3`` and
@@ -57,21 +58,24 @@ Checks
        netlist, fill, tap and decap cells left out, and over the unit with
        each lane counted four times. The limit is 25% everywhere.
      - ``make check-slvt``
-     - Lane 7.81%, front end 7.37%. FAIL overall, no top netlist.
+     - PASS (run signoff_closure): lane 15.03%, front end 5.45%, top 0.06%,
+       the unit 10.19% of 279,583 cells.
    * - Pass-through
      - Follows every ``pass_in`` bit of the top's final netlist to its
        ``pass_out`` bit. The path may hold only buffers, inverters and gates
        whose other input is the clk_pass reset flop, with exactly three flops
        clocked from ``clk_pass``, and must arrive uninverted.
      - ``make check-pass``
-     - FAIL, no final netlist of the top.
+     - PASS (run signoff_closure): every bit through exactly three clk_pass
+       flops, 1,728 in all, and only its reset gate besides.
    * - IR split
      - Reads ``ir_drop_pct`` from each level's sign-off report
        (``build/signoff/LEVEL/report.json``). Each partition may drop 0.5%
        and the top 2.5%, and the worse partition plus the top at most 3%.
      - ``make check-ir``
-     - FAIL, the lane's sign-off report has no ir result and the other two
-       reports are missing.
+     - FAIL (run signoff_closure): the front end drops 0.523% against its
+       0.5% share (open item ir_split_aida_fe); the lane 0.333%, the top
+       0.696%, and the front end and top together 1.219% of 3%.
    * - DRC markers on the register-file macros
      - Reads the top sign-off run's DRC markers of rule M4.W.3 and places the
        kit's register-file macros from the lane's final DEF into each lane of
