@@ -49,10 +49,12 @@ Checks
        FF, in both modes. It gives WNS and TNS per clock and the worst path
        through each partition's boundary.
      - ``make check-timing`` (top), ``make check-timing-LEVEL``
-     - Top FAIL, no final netlist or parasitics. Lane alone PASS, setup
-       +62.7 ps and hold +14.0 ps in func. Front end alone FAIL, setup
-       -108.1 ps over 148 endpoints in func (``u_core.u_mul.partial_q`` to
-       ``u_core.w_product_q``), hold +8.4 ps, shift mode met.
+     - Top FAIL (run signoff_closure), func mode: clk_core setup -35.8 ps
+       over 3 endpoints, all from the core reset synchronizer through the
+       front end's AXI4 output gating to ``axi_rvalid`` and its neighbours,
+       hold +3.2 ps; clk_fab and clk_pass met (+951.5 and +200.7 ps setup).
+       Every path through a lane meets setup and hold. Run signoff_final gave
+       the lane alone +62.7 ps setup and +14.0 ps hold.
    * - SLVT share
      - Counts the SLVT cells (``*_SL``) among the standard cells of each final
        netlist, fill, tap and decap cells left out, and over the unit with
