@@ -53,7 +53,8 @@ Checks
        over 3 endpoints, all from the core reset synchronizer through the
        front end's AXI4 output gating to ``axi_rvalid`` and its neighbours,
        hold +3.2 ps; clk_fab and clk_pass met (+951.5 and +200.7 ps setup).
-       Every path through a lane meets setup and hold. Run signoff_final gave
+       Every path through a lane meets setup and hold. Shift mode meets both
+       at every clock (hold +2.7 ps at the worst). Run signoff_final gave
        the lane alone +62.7 ps setup and +14.0 ps hold.
    * - SLVT share
      - Counts the SLVT cells (``*_SL``) among the standard cells of each final

@@ -122,7 +122,8 @@ final netlist with every partition's own netlist and parasitics in place.
 In func mode clk_core misses setup by 35.8 ps on 3 endpoints, all from the
 core reset synchronizer through the front end's AXI4 output gating to
 ``axi_rvalid`` and its neighbours, and meets hold by 3.2 ps; clk_fab and
-clk_pass meet both. Every path through a lane meets setup (+30.9 ps at the
+clk_pass meet both; shift mode meets both at every clock. Every path through
+a lane meets setup (+30.9 ps at the
 worst, lane 1's partial sums into the pair adder) and hold. The top's
 sign-off run, which times the partitions by their timing views, reads
 -185.0 ps on 73 endpoints: the views' port budgets are stricter than the
