@@ -39,6 +39,8 @@ module aida_tb;
   localparam real         PASS_RESET_MIN_NS = 8.0;
   localparam int          AXI_WAIT_BOUND = 16;
   localparam real         DOT_MACS_GOAL = 128.0;
+  // Six consecutive slots of one thread, from one cycle read to the next
+  localparam int          QUEUE_WINDOW_CYCLES = 24;
 
   // Clocks and resets
   logic        clk_core = 1'b0;
@@ -467,6 +469,7 @@ module aida_tb;
     int          size;
     logic [1:0]  burst;
     bit          random_strobes;
+    bit          stray_strobes;
     bit          use_model_data;
     bit          check;
     bit          dump;
@@ -490,15 +493,36 @@ module aida_tb;
                                  input logic [1:0] burst, input bit random_strobes,
                                  input bit use_model_data, output logic [1:0] response);
     dma_request_t request;
-    int unsigned ticket;
     request.address = address;
     request.length = length;
     request.size = size;
     request.burst = burst;
     request.random_strobes = random_strobes;
+    request.stray_strobes = 0;
     request.use_model_data = use_model_data;
     request.check = 1;
     request.dump = 0;
+    post_write(request, response);
+  endtask
+
+  // Write a burst that strobes every byte of the bus, of which only the beat's own lanes may land
+  task automatic dma_stray_write(input logic [31:0] address, input int length, input int size,
+                                 input logic [1:0] burst, output logic [1:0] response);
+    dma_request_t request;
+    request.address = address;
+    request.length = length;
+    request.size = size;
+    request.burst = burst;
+    request.random_strobes = 0;
+    request.stray_strobes = 1;
+    request.use_model_data = 0;
+    request.check = 1;
+    request.dump = 0;
+    post_write(request, response);
+  endtask
+
+  task automatic post_write(input dma_request_t request, output logic [1:0] response);
+    int unsigned ticket;
     ticket = writes_posted;
     writes_posted++;
     write_requests.push_back(request);
@@ -520,6 +544,7 @@ module aida_tb;
     request.size = size;
     request.burst = burst;
     request.random_strobes = 0;
+    request.stray_strobes = 0;
     request.use_model_data = 0;
     request.check = check;
     request.dump = !check;
@@ -556,6 +581,8 @@ module aida_tb;
         strobe = lanes;
         if (request.random_strobes)
           strobe = lanes & 16'($urandom);
+        if (request.stray_strobes)
+          strobe = 16'hFFFF;
         for (int lane = 0; lane < 16; lane++) begin
           lane_addr = (beat_addr & ~32'hF) + lane;
           if (request.use_model_data)
@@ -585,8 +612,9 @@ module aida_tb;
         if (!decode_error) begin
           for (int beat = 0; beat <= request.length; beat++) begin
             beat_addr = beat_address(request.address, request.length, request.size, request.burst, beat);
+            lanes = beat_lanes(beat_addr, request.size);
             for (int lane = 0; lane < 16; lane++)
-              if (axi.write_strobe[beat][lane])
+              if (axi.write_strobe[beat][lane] && lanes[lane])
                 model_write_byte((beat_addr & ~32'hF) + lane, axi.write_data[beat][8 * lane +: 8]);
           end
         end
@@ -1134,6 +1162,7 @@ module aida_tb;
   // Matrix operations
 
   task automatic test_matrix();
+    logic [31:0] cycles;
     string names [4] = '{"matrix_int8", "matrix_int16", "matrix_hazard", "matrix_acc"};
     foreach (names[index]) begin
       load_case(names[index], 1);
@@ -1143,6 +1172,19 @@ module aida_tb;
       progress($sformatf("case %s: threads halted after %0d cycles", names[index], run_end_cycle - run_start_cycle));
       check_case(names[index]);
       check_perf_groups(names[index]);
+    end
+
+    // Each thread in turn times a load and four operations that wait for it
+    compare_measure = 0;
+    run_case("matrix_queue", 60000);
+    compare_measure = 1;
+    for (int thread = 0; thread < 4; thread++) begin
+      cycles = measured_word(4 * thread);
+      progress($sformatf("case matrix_queue: thread %0d decoded a load and four waiting operations in %0d cycles",
+                         thread, cycles));
+      if (cycles > QUEUE_WINDOW_CYCLES)
+        fail($sformatf("thread %0d took %0d cycles to decode a load and four waiting operations, at most %0d",
+                       thread, cycles, QUEUE_WINDOW_CYCLES));
     end
   endtask
 
@@ -1188,6 +1230,7 @@ module aida_tb;
 
   task automatic test_dma();
     logic [1:0] response;
+    int slot;
     logic [31:0] outside [7] = '{32'h0000_2000, 32'h0000_FF00, 32'h0001_4000, 32'h0002_0000,
                                   32'h0003_0010, 32'h8000_0000, 32'hFFFF_FF00};
 
@@ -1220,6 +1263,20 @@ module aida_tb;
       end
     dma_burst_write(DMEM_BASE + 32'h2000, 255, 4, BURST_INCR, 1, 0, response);
     dma_burst_read(DMEM_BASE + 32'h2000, 255, 4, BURST_INCR, 1);
+
+    // Strobe every byte of the bus in narrow beats. Each burst has a 32-byte slot of its own, and no
+    // later beat covers the bytes beside a beat's lanes, so a stray write stays visible.
+    progress("narrow bursts with strobes on every byte of the bus");
+    slot = 0;
+    for (int size = 0; size <= 3; size++)
+      for (int offset = 0; offset < 16; offset += (1 << size)) begin
+        dma_stray_write(DMEM_BASE + 32'h1000 + 32 * slot + offset, 1, size, BURST_INCR, response);
+        dma_stray_write(DMEM_BASE + 32'h1400 + 32 * slot + offset, 1, size, BURST_FIXED, response);
+        dma_stray_write(DMEM_BASE + 32'h1800 + 32 * slot + ((offset + (1 << size)) % (4 << size)), 3, size,
+                        BURST_WRAP, response);
+        slot++;
+      end
+    dma_burst_read(DMEM_BASE + 32'h1000, 191, 4, BURST_INCR, 1);
     dma_burst_write(DMEM_BASE + 32'h3000, 15, 4, BURST_WRAP, 0, 0, response);
     dma_burst_read(DMEM_BASE + 32'h3070, 15, 4, BURST_WRAP, 1);
 

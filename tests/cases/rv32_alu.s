@@ -2,6 +2,7 @@
 
 .equ RESULTS, 0x0800
 .equ OPERANDS, 6
+.equ REGISTERS, 0x2800
 
 .thread 0 start
 .thread 1 start
@@ -82,6 +83,134 @@ single_loop:
     sltu    t2, zero, t1
     add     t1, t1, t2
     sw      t1, 36(s0)
+
+    # Give every register a value of its own thread, then store it through both read ports
+    csrr    x31, mhartid
+    slli    x31, x31, 8
+    li      x30, REGISTERS
+    add     x31, x31, x30
+    addi    x1, x31, 1
+    addi    x2, x31, 2
+    addi    x3, x31, 3
+    addi    x4, x31, 4
+    addi    x5, x31, 5
+    addi    x6, x31, 6
+    addi    x7, x31, 7
+    addi    x8, x31, 8
+    addi    x9, x31, 9
+    addi    x10, x31, 10
+    addi    x11, x31, 11
+    addi    x12, x31, 12
+    addi    x13, x31, 13
+    addi    x14, x31, 14
+    addi    x15, x31, 15
+    addi    x16, x31, 16
+    addi    x17, x31, 17
+    addi    x18, x31, 18
+    addi    x19, x31, 19
+    addi    x20, x31, 20
+    addi    x21, x31, 21
+    addi    x22, x31, 22
+    addi    x23, x31, 23
+    addi    x24, x31, 24
+    addi    x25, x31, 25
+    addi    x26, x31, 26
+    addi    x27, x31, 27
+    addi    x28, x31, 28
+    addi    x29, x31, 29
+    addi    x30, x31, 30
+    sw      zero, 0(x31)
+    sw      x1, 4(x31)
+    sw      x2, 8(x31)
+    sw      x3, 12(x31)
+    sw      x4, 16(x31)
+    sw      x5, 20(x31)
+    sw      x6, 24(x31)
+    sw      x7, 28(x31)
+    sw      x8, 32(x31)
+    sw      x9, 36(x31)
+    sw      x10, 40(x31)
+    sw      x11, 44(x31)
+    sw      x12, 48(x31)
+    sw      x13, 52(x31)
+    sw      x14, 56(x31)
+    sw      x15, 60(x31)
+    sw      x16, 64(x31)
+    sw      x17, 68(x31)
+    sw      x18, 72(x31)
+    sw      x19, 76(x31)
+    sw      x20, 80(x31)
+    sw      x21, 84(x31)
+    sw      x22, 88(x31)
+    sw      x23, 92(x31)
+    sw      x24, 96(x31)
+    sw      x25, 100(x31)
+    sw      x26, 104(x31)
+    sw      x27, 108(x31)
+    sw      x28, 112(x31)
+    sw      x29, 116(x31)
+    sw      x30, 120(x31)
+    sw      x31, 124(x31)
+    xori    x1, x1, -1
+    xori    x2, x2, -1
+    xori    x3, x3, -1
+    xori    x4, x4, -1
+    xori    x5, x5, -1
+    xori    x6, x6, -1
+    xori    x7, x7, -1
+    xori    x8, x8, -1
+    xori    x9, x9, -1
+    xori    x10, x10, -1
+    xori    x11, x11, -1
+    xori    x12, x12, -1
+    xori    x13, x13, -1
+    xori    x14, x14, -1
+    xori    x15, x15, -1
+    xori    x16, x16, -1
+    xori    x17, x17, -1
+    xori    x18, x18, -1
+    xori    x19, x19, -1
+    xori    x20, x20, -1
+    xori    x21, x21, -1
+    xori    x22, x22, -1
+    xori    x23, x23, -1
+    xori    x24, x24, -1
+    xori    x25, x25, -1
+    xori    x26, x26, -1
+    xori    x27, x27, -1
+    xori    x28, x28, -1
+    xori    x29, x29, -1
+    xori    x30, x30, -1
+    sw      x1, 132(x31)
+    sw      x2, 136(x31)
+    sw      x3, 140(x31)
+    sw      x4, 144(x31)
+    sw      x5, 148(x31)
+    sw      x6, 152(x31)
+    sw      x7, 156(x31)
+    sw      x8, 160(x31)
+    sw      x9, 164(x31)
+    sw      x10, 168(x31)
+    sw      x11, 172(x31)
+    sw      x12, 176(x31)
+    sw      x13, 180(x31)
+    sw      x14, 184(x31)
+    sw      x15, 188(x31)
+    sw      x16, 192(x31)
+    sw      x17, 196(x31)
+    sw      x18, 200(x31)
+    sw      x19, 204(x31)
+    sw      x20, 208(x31)
+    sw      x21, 212(x31)
+    sw      x22, 216(x31)
+    sw      x23, 220(x31)
+    sw      x24, 224(x31)
+    sw      x25, 228(x31)
+    sw      x26, 232(x31)
+    sw      x27, 236(x31)
+    sw      x28, 240(x31)
+    sw      x29, 244(x31)
+    sw      x30, 248(x31)
 
     ecall
 
