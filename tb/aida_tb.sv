@@ -1200,6 +1200,7 @@ module aida_tb;
     run_case("strided_align", 60000);
     run_case("strided_order", 60000);
     run_case("strided_busy", 60000);
+    run_case("strided_spare", 20000);
   endtask
 
   // Store rate from the cycle counts that the program stores
