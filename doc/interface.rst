@@ -128,7 +128,9 @@ next address on a channel only after the previous burst on that channel has
 passed its data, and it offers ready on an idle address channel every other
 cycle. INCR, WRAP and FIXED bursts of the lengths that AXI4 allows and sizes
 of 1 to 16 bytes are supported, with the byte lanes that AXI4 gives for a narrow or
-unaligned beat. Bytes whose strobe is 0 are not written. A beat that writes
+unaligned beat. Bytes whose strobe is 0 are not written, and strobes outside
+a beat's byte lanes are ignored, so a master that sets them writes only the
+lanes of the beat. A beat that writes
 less than a whole 8-byte word is a read-modify-write inside the memory, which
 the master does not see. The write response follows the last beat's write
 into the SRAM. Responses are OKAY or DECERR, and the response ID is the
