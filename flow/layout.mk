@@ -49,8 +49,9 @@ $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.ports: $(LAYOUT_BUILD)/aida_lane/la
 # The top's GDS takes in the partitions' own
 layout_gds_blocks_aida_mvu = $(foreach block,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(block)/final/$(block).gds)
 
-# Partition views that the top floorplan reads
+# Partition views that the top floorplan reads, with the partitions' inner clock latency
 layout_views_aida_mvu = $(foreach block,aida_lane aida_fe,$(LAYOUT_BUILD)/$(block)/final/$(block).lef \
+  $(LAYOUT_BUILD)/$(block)/final/$(block)_latency.txt \
   $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_BUILD)/$(block)/final/$(block)_$(corner).lib))
 
 layout_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
@@ -73,7 +74,7 @@ $(LAYOUT_BUILD)/$(1)/layout/1_floorplan.odb: $(LAYOUT_BUILD)/$(1)/stamps/1_floor
 $(LAYOUT_BUILD)/$(1)/final/$(1).def $(LAYOUT_BUILD)/$(1)/final/$(1).v: $(LAYOUT_BUILD)/$(1)/layout/8_final.odb
 	@test -f $$@
 
-$(LAYOUT_BUILD)/$(1)/final/$(1).lef: $(LAYOUT_BUILD)/$(1)/final/$(1)_ss.lib
+$(LAYOUT_BUILD)/$(1)/final/$(1).lef $(LAYOUT_BUILD)/$(1)/final/$(1)_latency.txt: $(LAYOUT_BUILD)/$(1)/final/$(1)_ss.lib
 	@test -f $$@
 
 $(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(LAYOUT_BUILD)/$(1)/final/$(1).def $(layout_gds_blocks_$(1))

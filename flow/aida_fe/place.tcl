@@ -3,8 +3,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Keep the first register behind each lane's store-row ports next to those ports on the south edge, so that the
-# port budget, which leaves the front end 300 ps, covers only the short hop from the pin. The row buffer behind
+# Keep the first register behind each lane's store-row ports, and its valid bit, next to those ports on the south
+# edge, so that the port budget, which leaves the front end 300 ps, covers only the short hop from the pin. The row buffer behind
 # them has the whole next cycle to reach the store unit.
 set port_band_height [expr {round(6.0 * $dbu)}]
 set port_band_margin [expr {round(2.0 * $dbu)}]
@@ -13,8 +13,13 @@ set lane_bits 64
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set low inf
   set high -inf
+  set pins {}
   for {set bit [expr {$lane * $lane_bits}]} {$bit < ($lane + 1) * $lane_bits} {incr bit} {
-    set box [[$block findBTerm st_data\[$bit\]] getBBox]
+    lappend pins st_data\[$bit\]
+  }
+  lappend pins st_valid\[$lane\]
+  foreach pin $pins {
+    set box [[$block findBTerm $pin] getBBox]
     set low [expr {min($low, [$box xMin])}]
     set high [expr {max($high, [$box xMax])}]
   }
@@ -29,9 +34,13 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
       $region addInst $inst
       incr count
     }
+    if {[regexp {^u_mem\.u_lsu\.u_store\.st_valid_q\[(\d+)\]} $name -> bit] && $bit == $lane} {
+      $region addInst $inst
+      incr count
+    }
   }
-  if {$count != $lane_bits} {
-    error "place: $count store-row registers for lane $lane, expected $lane_bits"
+  if {$count != $lane_bits + 1} {
+    error "place: $count store-row and valid registers for lane $lane, expected [expr {$lane_bits + 1}]"
   }
   puts [format "place: lane %d store-row registers between x %.2f and %.2f um" $lane \
     [expr {($low - $port_band_margin) / double($dbu)}] [expr {($high + $port_band_margin) / double($dbu)}]]

@@ -10,7 +10,7 @@ set grid_pin_layer M6
 # Outline, spanning the four lanes below
 set core_margin 1.08
 set target_utilization 0.62
-set growth 0.20
+set growth 0.14
 set lane_count 4
 set lane_gap 4.008
 set mirrored_lanes {1 3}
@@ -36,10 +36,17 @@ set scan_skip_patterns {}
 set sync_first_pattern {*stage1_q*}
 
 # Power grid
-set grid_script $flow_root/flow/lib/grid_partition.tcl
+set grid_script $flow_root/flow/aida_fe/grid.tcl
 
 # Repair may size scan flops up, because a long wire from an x1 scan flop costs up to 250 ps here
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# Timing of the stages: the libraries' tables on the wires, as sign-off times the level
+set timing_aim tables
+
+# Ports that the flow leaves free of case analysis. The test mode stays held: it only forces the clock gates on, and
+# freed it put a func budget on a static path into the clock gates' test enables that repair could not mend.
+set free_test_ports {scan_en}
 
 # Repair
 set setup_margin 10

@@ -36,6 +36,13 @@ set sync_first_pattern {*stage1_q*}
 # Power grid
 set grid_script $flow_root/flow/aida_lane/grid.tcl
 
+# Timing of the stages: the lane was closed under the router's crosstalk-aware timing, which reads it about 85 ps
+# worse than sign-off does, and stays so
+set timing_aim crosstalk
+
+# Ports that the flow leaves free of case analysis
+set free_test_ports {scan_en test_mode}
+
 # Repair
 set setup_margin 10
 set hold_margin 5

@@ -11,3 +11,13 @@ set cts_ndr none
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set macro_clock_levels 2
+
+# The front end's registers keep time with the top's, since its AXI4 ports and its ports to the accumulators are
+# budgeted from one mean clock arrival. The lanes are left where the tree builder puts them, about 60 ps ahead of
+# the top's registers, which the pair adders behind their partial sums use.
+set partition_clock_align {u_fe clk_core clk_core}
+set partition_clock_max_buffers 12
+
+# The core reset's last synchronizer register drives the reset across the die to the front end, its AXI4 output
+# gating and the four lanes: it takes its clock three levels up the tree
+set early_clock_registers {{u_core_reset_sync.hold2_q*} 3}

@@ -61,14 +61,26 @@ foreach inst [$block getInsts] {
 }
 set bits [dict size $pass_bits]
 set strong_inverter [$db findMaster INVx8_ASAP7_75t_R]
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set strong_flop [$db findMaster SDFHx4_ASAP7_75t_L]
 foreach bit [dict keys $pass_bits] {
   set in_net [[$block findBTerm pass_in\[$bit\]] getNet]
   set out_net [[$block findBTerm pass_out\[$bit\]] getNet]
-  set gates {}
-  foreach iterm [$in_net getITerms] {
+  # Each input enters its first stage through a buffer of its own beside it, at the far end of the M7 wire from
+  # the pin, so that no outside driver sees the block's gates
+  set loads [$in_net getITerms]
+  set buffer [odb::dbInst_create $block $port_buffer pass_in_buffer_$bit]
+  set buffered [odb::dbNet_create $block pass_in_buffered_$bit]
+  set gates [list $buffer]
+  $in_net setDoNotTouch 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
     lappend gates [$iterm getInst]
   }
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $buffered
+  $in_net setDoNotTouch 1
   dict set pass_bits $bit input $gates
   set driver {}
   foreach iterm [$out_net getITerms] {

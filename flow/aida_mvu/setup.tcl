@@ -40,6 +40,12 @@ set grid_pin_layer M9
 # Repair may size scan flops up, because a long wire from an x1 scan flop costs up to 250 ps here
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
+# Timing of the stages: the libraries' tables on the wires, as sign-off times the level
+set timing_aim tables
+
+# Ports that the flow leaves free of case analysis. The test mode stays held: it only forces the clock gates on.
+set free_test_ports {scan_en}
+
 # Repair
 set setup_margin 10
 set hold_margin 5

@@ -91,13 +91,14 @@ proc flow_set_rc {} {
 }
 
 # Read the constraints, after the tree with port budgets from the mean clock arrival.
-# Scan enable and test mode are left free of the SDC's case analysis, so that shift paths get hold repair too.
+# The level's free_test_ports (the scan enable, and at the lane the test mode too) are left free of the SDC's case
+# analysis, so that shift paths get hold repair too.
 proc flow_read_sdc {clocked} {
   if {$clocked} {
     set ::clock_tree_built 1
   }
   read_sdc $::env(FLOW_SDC)
-  foreach port {scan_en test_mode} {
+  foreach port $::free_test_ports {
     unset_case_analysis [get_ports $port]
   }
   if {$clocked} {

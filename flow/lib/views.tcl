@@ -15,6 +15,7 @@ foreach macro $macro_masters {
 }
 set view_stage $::env(FLOW_VIEW_STAGE)
 read_db $build_dir/layout/$view_stage.odb
+flow_hook views
 puts "views: $level at $corner from $view_stage"
 
 # Drop the driving cells, which would count into every arc of the view
@@ -44,8 +45,14 @@ if {$view_stage eq "8_final"} {
   estimate_parasitics -placement
 }
 
-# The abstract is written once, beside the slow view
+# The abstract is written once, beside the slow view, with the mean clock arrival at the registers inside (in ps,
+# from the clock pin), which the top's tree adds to the pin's arrival to place the partition's registers in time
 if {$corner eq "ss"} {
+  set latency_file [open $final_dir/${level}_latency.txt w]
+  foreach clock [all_clocks] {
+    puts $latency_file [format "%s %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  }
+  close $latency_file
   write_abstract_lef -bloat_occupied_layers $final_dir/$level.lef
   puts "views: wrote $final_dir/$level.lef"
 }
