@@ -2,6 +2,35 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Buffer the scan ports that the netlist ties straight to a partition's chain, since no stitching passes them.
+# The buffers are strong ones, because they are kept from repair and drive the wire to the far partition alone.
+set scan_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match scan_* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $scan_buffer scan_port_buffer_$count]
+  set inner [odb::dbNet_create $block scan_port_net_$count]
+  [lindex $iterms 0] disconnect
+  [lindex $iterms 0] connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setDoNotTouch 1
+  incr count
+}
+puts "ports: $count scan ports of the partitions buffered"
 set dbu [$block getDefUnits]
 set site [expr {round(0.054 * $dbu)}]
 

@@ -43,12 +43,19 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 # Timing of the stages: the libraries' tables on the wires, as sign-off times the level
 set timing_aim tables
 
-# Ports that the flow leaves free of case analysis. The test mode stays held: it only forces the clock gates on.
-set free_test_ports {scan_en}
+# Ports that the flow leaves free of case analysis, so that repair buffers their nets too. The func constraints
+# give the test mode no input delay, so it brings no path into the clock gates' test enables.
+set free_test_ports {scan_en test_mode}
 
 # Repair
 set setup_margin 10
 set hold_margin 5
+
+# Hold repair on the front end's inputs keeps 10 ps more in hand. Its AXI4 ready input met setup by 18.6 ps and
+# missed hold by 0.8 ps at sign-off, where the front end alone has a window of 60 ps on it: the 5% variation on the
+# top's 0.57 ns tree, from whose registers the port budgets count, takes the rest.
+set partition_hold_pins {u_fe/clk_core}
+set partition_hold_margin 10
 set macro_hold_margin 0
 set slvt_limit_pct 25
 

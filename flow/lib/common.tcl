@@ -162,6 +162,12 @@ proc flow_macro_hold {} {
   if {[llength $macro_pins]} {
     set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $macro_pins
   }
+
+  # Give the aligned partitions' inputs extra hold too, since their clock pins hang on a short branch beside the
+  # top's deep tree, whose variation the budgets' reference registers carry
+  if {[info exists ::partition_hold_pins]} {
+    set_clock_uncertainty -hold [expr {8 + $::partition_hold_margin}] [get_pins $::partition_hold_pins]
+  }
 }
 
 # Extract the routed wires and hand them to the timer, which sees extracted wires only through SPEF

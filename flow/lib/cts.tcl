@@ -168,7 +168,8 @@ proc clock_insert_ahead {iterm name} {
 # A partition's registers sit behind its clock pin by the inner latency that its view stage wrote. The port budgets
 # take that partition's registers and the level's own to share one mean clock arrival (Port budgets, Derivation), so
 # a partition that the tree builder clocks early gets tree buffers ahead of its pin until the two means meet at the
-# slow corner. A partition that it clocks late is left as it is and reported.
+# slow corner, the level's own grown by the share that routing adds to its deep tree. A partition that it clocks
+# late is left as it is and reported.
 if {[info exists partition_clock_align]} {
   foreach {instance clock_pin clock} $partition_clock_align {
     set inst [$block findInst $instance]
@@ -185,7 +186,7 @@ if {[info exists partition_clock_align]} {
     if {$inner eq ""} {
       error "clock: $latency_file gives no latency for $clock"
     }
-    set target [mean_clock_arrival $clock ss]
+    set target [expr {[mean_clock_arrival $clock ss] * (1.0 + $partition_clock_wire_growth)}]
     set added 0
     # Until a buffer has been measured, take one of about 30 ps
     set last_step 30.0

@@ -64,8 +64,12 @@ def main():
     empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in MACROS]
     if empty:
         sys.exit(f"merge_gds: cells without a layout: {', '.join(sorted(empty)[:10])}")
+    # Write no time stamps, so that the same layout gives the same file and a level's sign-off still matches
+    # the GDS that the level above reads after a rebuild
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    layout.write(args.out)
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"merge_gds: wrote {args.out} with {layout.cells()} cells")
 
 
