@@ -21,7 +21,3 @@ set partition_clock_max_buffers 12
 # The routed tree reached the top's registers 13% later than the placement estimate said (567 against 499 ps at
 # SS), while the short branch to the front end's pin did not grow
 set partition_clock_wire_growth 0.13
-
-# The core reset's last synchronizer register drives the reset across the die to the front end, its AXI4 output
-# gating and the four lanes: it takes its clock three levels up the tree
-set early_clock_registers {{u_core_reset_sync.hold2_q*} 3}

@@ -209,30 +209,6 @@ if {[info exists partition_clock_align]} {
   estimate_parasitics -placement
 }
 
-# Registers that launch into long distribution nets take their clock some levels up the tree, early by that much
-if {[info exists early_clock_registers]} {
-  foreach {pattern levels} $early_clock_registers {
-    foreach inst [$block getInsts] {
-      if {![string match $pattern [$inst getName]]} {
-        continue
-      }
-      set iterm [$inst findITerm CLK]
-      set feed [$iterm getNet]
-      for {set step 0} {$step < $levels} {incr step} {
-        set driver [clock_net_driver $feed]
-        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
-          break
-        }
-        set feed [[[$driver getInst] findITerm A] getNet]
-      }
-      $iterm disconnect
-      $iterm connect $feed
-      puts "clock: [$inst getName] takes its clock $step levels up, from [$feed getName]"
-    }
-  }
-  estimate_parasitics -placement
-}
-
 report_clock_skew > $report_dir/4_cts_skew.rpt
 report_clock_latency > $report_dir/4_cts_latency.rpt
 flow_report 4_cts
