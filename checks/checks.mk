@@ -67,6 +67,10 @@ check-ir:
 check-clock-slew:
 	$(PYTHON) scripts/check_clock_slew.py --out $(CHECK_DIR)/clock_slew
 
+# Clock insertion delay and skew at the registers of every level, the top flat with its partitions
+check-clock-tree:
+	$(PYTHON) scripts/check_clock_tree.py --out $(CHECK_DIR)/clock_tree
+
 # The top's DRC markers of the register-file rail rule, each on a kit register-file macro inside a lane
 DRC_MARKERS = build/signoff/aida_mvu/drc/violations.txt
 check-drc-markers:
@@ -76,7 +80,7 @@ check-drc-markers:
 # Every check above, each run to its end
 checks:
 	@status=0; \
-	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-drc-markers; do \
+	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-clock-tree check-drc-markers; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -86,7 +90,7 @@ checks:
 PASS_FAULT_NETLIST = $(firstword $(wildcard build/aida_mvu/final/aida_mvu.v) build/aida_mvu/synth/aida_mvu.v)
 check-faults:
 	@status=0; \
-	for test in scan_shift reset_x flat_timing slvt_share ir_split clock_slew; do \
+	for test in scan_shift reset_x flat_timing slvt_share ir_split clock_slew clock_tree; do \
 	  echo "== $$test"; \
 	  MAKE="$(MAKE)" bash tests/$${test}_fault.sh || status=1; \
 	done; \

@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# Clock tree measurement against a planted fault
+set -euo pipefail
+
+work=build/checks/fault/clock_tree
+rm -rf "$work" && mkdir -p "$work/sdc"
+
+# Hold the lane's clock port at 0 in a copy of its constraints, so that no edge reaches a register
+echo "fault: set_case_analysis 0 on clk_core in a copy of the lane's constraints"
+cp flow/constraints/aida_lane.sdc "$work/sdc/aida_lane.sdc"
+echo 'set_case_analysis 0 [get_ports clk_core]' >> "$work/sdc/aida_lane.sdc"
+
+# Expect the measurement to find no clocked register and fail
+if python3 scripts/check_clock_tree.py --sdc-dir "$work/sdc" --level aida_lane --out "$work" > "$work/log" 2>&1; then
+  cat "$work/log"
+  echo "fault: the clock tree check passed a level whose registers no clock reaches"
+  exit 1
+fi
+grep -q "^FAIL  aida_lane at SS: no clock reaches a register" "$work/log" || { cat "$work/log"; echo "fault: wrong failure"; exit 1; }
+grep "^FAIL\|^BROKEN" "$work/log" | head -n 3
+echo "fault: the clock tree check caught the unclocked level"
