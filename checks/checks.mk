@@ -71,11 +71,11 @@ check-clock-slew:
 check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py --out $(CHECK_DIR)/clock_tree
 
-# The top's DRC markers of the register-file rail rule, each on a kit register-file macro inside a lane
+# The top's DRC markers of the memory rail rule, each on a kit memory macro inside a partition
 DRC_MARKERS = build/signoff/aida_mvu/drc/violations.txt
 check-drc-markers:
 	$(PYTHON) scripts/check_drc_markers.py --violations $(DRC_MARKERS) --top-def build/aida_mvu/final/aida_mvu.def \
-	  --lane-def build/aida_lane/final/aida_lane.def
+	  --lane-def build/aida_lane/final/aida_lane.def --fe-def build/aida_fe/final/aida_fe.def
 
 # Every check above, each run to its end
 checks:
@@ -95,7 +95,8 @@ check-faults:
 	  MAKE="$(MAKE)" bash tests/$${test}_fault.sh || status=1; \
 	done; \
 	echo "== drc_markers"; \
-	bash tests/drc_markers_fault.sh $(DRC_MARKERS) build/aida_mvu/final/aida_mvu.def build/aida_lane/final/aida_lane.def || status=1; \
+	bash tests/drc_markers_fault.sh $(DRC_MARKERS) build/aida_mvu/final/aida_mvu.def build/aida_lane/final/aida_lane.def \
+	  build/aida_fe/final/aida_fe.def || status=1; \
 	echo "== pass_through"; \
 	bash tests/pass_through_fault.sh $(PASS_FAULT_NETLIST) || status=1; \
 	exit $$status

@@ -30,7 +30,7 @@ Checks
        on must equal the input, inverted where the chain has an odd number of
        QN outputs and inverters. Every scan flop must lie on a chain.
      - ``make check-scan-LEVEL``, ``make check-scan``
-     - PASS at every level (run signoff_closure): the lane's 8 chains, the
+     - PASS at every level (run timing_by_tables): the lane's 8 chains, the
        front end's 16 and the top's 64, through all 4,118 of the top's
        own scan flops and the partitions' chains.
    * - Reset from X
@@ -41,7 +41,7 @@ Checks
        ready, valid, bresp, rresp and rlast outputs (core), ahb_hreadyout and
        ahb_hresp (fab) and pass_out (pass) must never be unknown.
      - ``make check-reset-x``
-     - PASS in all four cases (run signoff_closure).
+     - PASS in all four cases (run timing_by_tables).
    * - Flat timing
      - Times a level's final netlist and parasitics with every partition
        placed in it (``read_spef -path`` for ``u_lane0`` to ``u_lane3`` and
@@ -49,45 +49,48 @@ Checks
        FF, in both modes. It gives WNS and TNS per clock and the worst path
        through each partition's boundary.
      - ``make check-timing`` (top), ``make check-timing-LEVEL``
-     - Top FAIL (run signoff_closure), func mode: clk_core setup -35.8 ps
-       over 3 endpoints, all from the core reset synchronizer through the
-       front end's AXI4 output gating to ``axi_rvalid`` and its neighbours,
-       hold +3.2 ps; clk_fab and clk_pass met (+951.5 and +200.7 ps setup).
-       Every path through a lane meets setup and hold. Shift mode meets both
-       at every clock (hold +2.7 ps at the worst). Run signoff_final gave
-       the lane alone +62.7 ps setup and +14.0 ps hold.
+     - Top PASS (run timing_by_tables), func mode: clk_core setup +23.2 ps
+       (``axi_rready`` into the front end) and hold +3.0 ps; clk_fab and
+       clk_pass met (+964.2 and +180.6 ps setup, +11.1 and +10.4 ps hold).
+       Every path through a lane meets setup (+43.1 ps at the worst) and
+       hold. Shift mode meets both at every clock (hold +9.2 ps at the
+       worst). Run signoff_closure had read -35.8 ps in func mode, from the
+       core reset synchronizer through the front end's AXI4 output gating.
    * - SLVT share
      - Counts the SLVT cells (``*_SL``) among the standard cells of each final
        netlist, fill, tap and decap cells left out, and over the unit with
        each lane counted four times. The limit is 25% everywhere.
      - ``make check-slvt``
-     - PASS (run signoff_closure): lane 15.03%, front end 5.45%, top 0.06%,
-       the unit 10.19% of 279,583 cells.
+     - PASS (run timing_by_tables): lane 15.03%, front end 4.86%, top 2.65%,
+       the unit 10.64% of 259,992 cells.
    * - Pass-through
      - Follows every ``pass_in`` bit of the top's final netlist to its
        ``pass_out`` bit. The path may hold only buffers, inverters and gates
        whose other input is the clk_pass reset flop, with exactly three flops
        clocked from ``clk_pass``, and must arrive uninverted.
      - ``make check-pass``
-     - PASS (run signoff_closure): every bit through exactly three clk_pass
-       flops, 1,728 in all, and only its reset gate besides.
+     - PASS (run timing_by_tables): every bit through exactly three clk_pass
+       flops, 1,728 in all, and only its input buffer and reset gate besides.
    * - IR split
      - Reads ``ir_drop_pct`` from each level's sign-off report
        (``build/signoff/LEVEL/report.json``). Each partition may drop 0.5%
        and the top 2.5%, and the worse partition plus the top at most 3%.
      - ``make check-ir``
-     - FAIL (run signoff_closure): the front end drops 0.523% against its
-       0.5% share (open item ir_split_aida_fe); the lane 0.333%, the top
-       0.696%, and the front end and top together 1.219% of 3%.
-   * - DRC markers on the register-file macros
+     - FAIL (run timing_by_tables): the top drops 3.762% against its 2.5%
+       share, now that its run counts the partitions' own power (open items
+       ir_split_aida_mvu and ir_split_total); the lane 0.333% and the front
+       end 0.479% are within theirs, and the front end and top together make
+       4.241% of 3%.
+   * - DRC markers on the memory macros
      - Reads the top sign-off run's DRC markers of rule M4.W.3 and places the
-       kit's register-file macros from the lane's final DEF into each lane of
-       the top's final DEF. Every marker must lie on one of those macros: the
-       top's run takes the macros' LEF supply rails (0.096 um tall, twice the
-       rule's minimum width) into its layout, while the lane's own run passes
-       the same macros. A marker anywhere else fails it.
+       kit's register-file macros from the lane's final DEF into each lane,
+       and its SRAM macros from the front end's final DEF into the front end,
+       of the top's final DEF. Every marker must lie on one of those macros:
+       the top's run takes the macros' LEF supply rails (0.096 um tall, twice
+       the rule's minimum width) into its layout, while each partition's own
+       run passes the same macros. A marker anywhere else fails it.
      - ``make check-drc-markers``
-     - PASS: all 1,585 markers lie on the 32 macros (run signoff_closure).
+     - PASS: all 4,884 markers lie on the 44 macros (run timing_by_tables).
    * - Clock-path slew
      - Looks for ``set_max_transition -clock_path`` in every constraint file.
        Where one is set, it reads the slew at every clock-network pin (tree
@@ -95,6 +98,21 @@ Checks
        layout at SS and FF in that mode and fails on any pin over the limit.
      - ``make check-clock-slew``
      - PASS, no constraint file limits the clock-path slew.
+   * - Clock insertion and skew
+     - Times each final layout with its extracted parasitics at SS and FF in
+       func mode, the top flat with its partitions' netlists and parasitics,
+       and reports the late clock arrival at every rising-edge register: the
+       least, mean and greatest insertion delay and the skew between them,
+       for the level's own registers and for each partition copy inside it.
+       It fails where no clock reaches a register or the run breaks. The
+       table goes to ``build/checks/clock_tree/clock_tree.csv``.
+     - ``make check-clock-tree``
+     - PASS (run timing_by_tables). clk_core at SS: lane 241.6 to 278.4 ps
+       (skew 36.8 ps), front end 346.1 to 394.5 ps (48.4 ps); flat at the top
+       497.7 to 627.7 ps over all 33,796 registers, the top's own 2,312
+       between 560.9 and 604.5 ps (43.6 ps), the front end's mean 608.8 ps
+       and the lanes' 515.7 to 549.3 ps. clk_pass 340.9 to 364.9 ps and
+       clk_fab 89.1 to 90.4 ps at the top.
 
 The results are those of the final views in ``build/`` at commit 110ace3,
 before the top had routed. The planted clock-path limit showed a worst lane
@@ -155,6 +173,7 @@ SLVT share         Every LVT cell of the lane turned into SLVT
 Pass-through       ``pass_in[6]`` connected in place of ``pass_in[5]``
 IR split           The top's drop raised to 2.7% (``tests/cases/ir_split``)
 Clock-path slew    A 20 ps clock-path limit added to the lane's constraints
+Clock tree         The lane's clock port held at 0 by case analysis
 DRC markers        An M4.W.3 marker added in the channel, away from every macro
 =================  ==========================================================
 

@@ -383,13 +383,12 @@ clock-tree latency in the partition's view, which left the front end's
 registers about 130 ps ahead of the top's. The port budgets assume that both
 share one mean clock arrival, so the top's clock stage adds tree buffers ahead
 of the front end's clock pin until the pin's arrival plus the front end's own
-mean latency meets the mean arrival at the top's registers at SS. Each
+mean latency meets the mean arrival at the top's registers at SS, grown by
+13% for the wire that routing adds to the top's deep tree. Each
 partition's view stage writes that mean latency to
 ``build/LEVEL/final/LEVEL_latency.txt``. The lanes are left about 60 ps ahead
 of the top's registers, which gives the pair adders behind their partial sums
-that much more time. The last register of the core reset synchronizer, which
-drives the reset across the die to the front end and the lanes, takes its
-clock three levels up the tree.
+that much more time.
 
 Partition timing views are written without the router's own sign-off margins,
 so that the top times each partition as the partition's sign-off does.

@@ -35,3 +35,6 @@ signoff_closure,aida_lane,8_final,36.5,0.0,13.9,5,0,4939.9,02c77c6
 signoff_closure,aida_fe,8_final,-2.35,-2.35,7.5,304,0,14845.1,02c77c6
 signoff_closure,aida_mvu,8_final,-185.0,-2073.0,8.4,12530,0,3565.5,02c77c6
 signoff_closure,aida_lane,eco,35.9,0.0,13.9,,0,4948.5,02c77c6
+timing_by_tables,aida_lane,8_final,36.5,0.0,13.9,5,0,4939.9,47ed986
+timing_by_tables,aida_fe,8_final,25.5,0.0,8.5,313,0,13669.8,47ed986
+timing_by_tables,aida_mvu,8_final,0.5,0.0,11.0,5735,0,3036.9,f67144a

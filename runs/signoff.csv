@@ -1,4 +1,22 @@
 name,figure,value
+aida_fe,bench_axi_max_wait_cycles,6
+aida_fe,bench_cycles,4090
+aida_fe,bench_dot_macs_per_cycle,128
+aida_fe,bench_store_cycles_per_row_aligned,1
+aida_fe,bench_store_cycles_per_row_contiguous_unaligned,1
+aida_fe,bench_store_cycles_per_row_pitch64_unaligned,2
+aida_fe,cell_area_um2,13669.8
+aida_fe,core_area_um2,35971.9
+aida_fe,die_area_um2,36944.5
+aida_fe,excepted_endpoints,0
+aida_fe,exceptions,4
+aida_fe,hold_slack_ns,0.008474
+aida_fe,period_ns,0.909
+aida_fe,power_mw,94.0106
+aida_fe,setup_slack_ns,0.02554
+aida_fe,synth_cells,73226
+aida_fe,timed_endpoints,73250
+aida_fe,wire_length_um,801030
 aida_lane,bench_axi_max_wait_cycles,6
 aida_lane,bench_cycles,4090
 aida_lane,bench_dot_macs_per_cycle,128
@@ -33,3 +51,22 @@ aida_lane_eco,setup_slack_ns,0.035944
 aida_lane_eco,synth_cells,28469
 aida_lane_eco,timed_endpoints,15588
 aida_lane_eco,wire_length_um,262613
+aida_mvu,bench_axi_max_wait_cycles,6
+aida_mvu,bench_cycles,4090
+aida_mvu,bench_dot_macs_per_cycle,128
+aida_mvu,bench_store_cycles_per_row_aligned,1
+aida_mvu,bench_store_cycles_per_row_contiguous_unaligned,1
+aida_mvu,bench_store_cycles_per_row_pitch64_unaligned,2
+aida_mvu,cell_area_um2,3036.94
+aida_mvu,core_area_um2,93821.8
+aida_mvu,die_area_um2,93821.8
+aida_mvu,excepted_endpoints,1248
+aida_mvu,exceptions,16
+aida_mvu,hold_slack_ns,0.010988
+aida_mvu,max_delays_ns,10.909
+aida_mvu,period_ns,0.909
+aida_mvu,power_mw,399.672
+aida_mvu,setup_slack_ns,0.000518
+aida_mvu,synth_cells,13856
+aida_mvu,timed_endpoints,20950
+aida_mvu,wire_length_um,336611

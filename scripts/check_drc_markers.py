@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Check that every sign-off DRC marker of one rule at the top lies on a register-file macro inside a lane.
+"""Check that every sign-off DRC marker of one rule at the top lies on a kit memory macro inside a partition.
 
-Stands in for the top's DRC item that sign-off fails on the kit's register-file macros, whose LEF supply rails it
-takes into the top's layout, while the lane's own run passes the same macros. Exit 1 if a marker lies elsewhere.
+Stands in for the top's DRC item that sign-off fails on the kit's register-file macros in the lanes and SRAM macros
+in the front end, whose LEF supply rails it takes into the top's layout, while each partition's own run passes the
+same macros. Exit 1 if a marker lies elsewhere.
 """
 
 import argparse
@@ -24,9 +25,11 @@ def main():
     parser.add_argument("--violations", required=True, help="sign-off's drc/violations.txt of the top")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--fe-def", required=True)
     parser.add_argument("--rule", default="M4.W.3")
     parser.add_argument("--lane-size", nargs=2, type=float, default=None, help="lane die width and height, um")
     parser.add_argument("--macro-size", nargs=2, type=float, default=(8.36, 28.0))
+    parser.add_argument("--sram-size", nargs=2, type=float, default=(16.72, 42.0))
     args = parser.parse_args()
 
     top = open(args.top_def).read()
@@ -52,6 +55,21 @@ def main():
             x0 = lx + (lane_w - mx - mw if orient == "FN" else mx)
             boxes.append((x0, ly + my, x0 + mw, ly + my + mh))
 
+    # The front end stands unmirrored, so its SRAMs keep their placed boxes
+    fe = open(args.fe_def).read()
+    srams = placements(fe, "fakeram_256x64")
+    fronts = placements(top, "aida_fe")
+    if not srams or not fronts:
+        print("FAIL  no SRAM macros or no front end found")
+        return 1
+    sw, sh = args.sram_size
+    for _, fx, fy, orient in fronts:
+        if orient != "N":
+            print("FAIL  front-end orientation %s is not handled" % orient)
+            return 1
+        for _, mx, my, _ in srams:
+            boxes.append((fx + mx, fy + my, fx + mx + sw, fy + my + sh))
+
     count = 0
     outside = []
     with open(args.violations) as handle:
@@ -71,10 +89,10 @@ def main():
         print("FAIL  no %s marker in %s" % (args.rule, args.violations))
         return 1
     if outside:
-        print("FAIL  %d of %d %s markers lie off the register-file macros (first at %.3f %.3f um)"
+        print("FAIL  %d of %d %s markers lie off the memory macros (first at %.3f %.3f um)"
               % (len(outside), count, args.rule, outside[0][0], outside[0][1]))
         return 1
-    print("ok    all %d %s markers lie on the %d register-file macros of the lanes" % (count, args.rule, len(boxes)))
+    print("ok    all %d %s markers lie on the %d memory macros of the lanes and the front end" % (count, args.rule, len(boxes)))
     print("CHECK PASS")
     return 0
 
