@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze, sized for 62% utilization (342.936 x 107.730 um)
+[[goal]]
+figure = "die_area_um2"
+max = 36990.0

@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze, sized for 62% utilization (82.728 x 142.290 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11790.0

@@ -84,3 +84,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_dot_macs_per_cycle"
 min = 128.0
+
+# Outline at RTL freeze, from the partitions sized for 62% utilization (354.942 x 264.330 um)
+[[goal]]
+figure = "die_area_um2"
+max = 93900.0
