@@ -27,6 +27,11 @@ set die_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_gap}]
 set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
 set core_area [flow_core_area $target_utilization $growth]
 set core_height [flow_snap [expr {$core_area / $core_width}] $row_height]
+# The outline stays the one stated at the RTL freeze, whatever height the netlist's area asks for
+if {[info exists outline_core_height]} {
+  puts [format "outline: the netlist asks for a core %.3f um high, the frozen outline's is %.3f um" $core_height $outline_core_height]
+  set core_height $outline_core_height
+}
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 

@@ -11,6 +11,8 @@ set grid_pin_layer M6
 set core_margin 1.08
 set target_utilization 0.62
 set growth 0.14
+# Core height of the outline stated at the RTL freeze (die 342.936 x 107.730 um)
+set outline_core_height 105.57
 set lane_count 4
 set lane_gap 4.008
 set mirrored_lanes {1 3}
@@ -37,6 +39,12 @@ set sync_first_pattern {*stage1_q*}
 
 # Power grid
 set grid_script $flow_root/flow/aida_fe/grid.tcl
+
+# Supply pins cut at the core's M5 strap pitch, at points that no M7 strap of the top lands on, for the front end and
+# for every lane in either orientation (VDD between 0.22 and 0.77 um, VSS between 1.29 and 1.86 um, modulo 4.32 um,
+# from the top's strap pitch of 10.8 um and the partitions' places). Each top strap then lands inside one piece, with
+# the via it had; make check-supply-pins reads it from the top's layout.
+set supply_pin_cuts {VDD 0.49 4.32 VSS 1.57 4.32}
 
 # Repair may size scan flops up, because a long wire from an x1 scan flop costs up to 250 ps here
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}

@@ -24,6 +24,11 @@ while {($sites + $margin_sites) % 8 != 4} {
   incr sites
 }
 set core_width [expr {$sites * $site_width}]
+# The outline stays the one stated at the RTL freeze, whatever width the netlist's area asks for
+if {[info exists outline_core_width]} {
+  puts [format "outline: the netlist asks for a core %.3f um wide, the frozen outline's is %.3f um" $core_width $outline_core_width]
+  set core_width $outline_core_width
+}
 set core_height [flow_snap $core_height $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -12,6 +12,8 @@ set core_height 140.0
 set core_margin 1.08
 set target_utilization 0.62
 set growth 0.20
+# Core width of the outline stated at the RTL freeze (die 82.728 x 142.290 um)
+set outline_core_width 80.568
 
 # Macro stacks
 set rf_master fakeregfile_64x64
@@ -36,9 +38,15 @@ set sync_first_pattern {*stage1_q*}
 # Power grid
 set grid_script $flow_root/flow/aida_lane/grid.tcl
 
-# Timing of the stages: the lane was closed under the router's crosstalk-aware timing, which reads it about 85 ps
-# worse than sign-off does, and stays so
-set timing_aim crosstalk
+# Supply pins cut at the core's M5 strap pitch, at points that no M7 strap of the top lands on, for the front end and
+# for every lane in either orientation (VDD between 0.22 and 0.77 um, VSS between 1.29 and 1.86 um, modulo 4.32 um,
+# from the top's strap pitch of 10.8 um and the partitions' places). Each top strap then lands inside one piece, with
+# the via it had; make check-supply-pins reads it from the top's layout.
+set supply_pin_cuts {VDD 0.49 4.32 VSS 1.57 4.32}
+
+# Timing of the stages, by the libraries' tables as sign-off times the lane, the front end and the top. The
+# router's crosstalk-aware timing read the routed lane 88 ps worse than that at SS on psum_data.
+set timing_aim tables
 
 # Ports that the flow leaves free of case analysis
 set free_test_ports {scan_en test_mode}

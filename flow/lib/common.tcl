@@ -301,3 +301,53 @@ proc flow_core_area {utilization growth} {
 proc flow_snap {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
+
+# Cut a partition's supply pins into pieces, one for each stretch of stripe between two cut points of its net
+# (supply_pin_cuts: net, first cut in um from the origin, pitch). Each piece is the same metal as before, so the
+# partition's own run is unchanged. An analysis that injects a block's current at the centre of each pin shape then
+# spreads it along the stripe, where the partition's own straps deliver it, instead of at the stripe's midpoint.
+proc flow_cut_supply_pins {} {
+  global supply_pin_cuts grid_pin_layer
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach {net first pitch} $supply_pin_cuts {
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+      error "flow: no supply pin $net to cut"
+    }
+    set pieces 0
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set new [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        if {[$layer getName] ne $grid_pin_layer || ($x2 - $x1) < ($y2 - $y1)} {
+          odb::dbBox_create $new $layer $x1 $y1 $x2 $y2
+          continue
+        }
+        set step [expr {round($pitch * $units)}]
+        set cut [expr {round($first * $units)}]
+        while {$cut <= $x1} {
+          incr cut $step
+        }
+        set left $x1
+        while {$cut < $x2} {
+          odb::dbBox_create $new $layer $left $y1 $cut $y2
+          incr pieces
+          set left $cut
+          incr cut $step
+        }
+        odb::dbBox_create $new $layer $left $y1 $x2 $y2
+        incr pieces
+      }
+      $new setPlacementStatus $status
+    }
+    puts "flow: $net pins on $grid_pin_layer cut into $pieces pieces"
+  }
+}
+

@@ -27,6 +27,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Build the power grid
 source $grid_script
 pdngen
+if {[info exists supply_pin_cuts]} {
+  flow_cut_supply_pins
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
