@@ -4,7 +4,7 @@ PYTHON ?= python3
 CHECK_DIR := build/checks
 CHECK_LEVELS := aida_lane aida_fe aida_mvu
 
-.PHONY: checks check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-drc-markers check-faults
+.PHONY: checks check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-drc-markers check-supply-pins check-faults
 
 # Scan shift through every chain of a level's final netlist, as in make check-scan-aida_lane
 define scan_rules
@@ -49,7 +49,17 @@ check-timing-$(1):
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call timing_rules,$(level))))
 
-check-timing: check-timing-aida_mvu
+check-timing: check-timing-aida_mvu check-timing-rowmask
+
+# Flat timing of the top with the lanes of the row-mask revision
+.PHONY: check-timing-rowmask
+check-timing-rowmask:
+	@status=0; \
+	for mode in func shift; do \
+	  $(PYTHON) scripts/check_flat_timing.py aida_mvu --mode $$mode --lane build/aida_lane_eco/final/aida_lane \
+	    --out $(CHECK_DIR)/flat_rowmask || status=1; \
+	done; \
+	exit $$status
 
 # SLVT share per level and over the whole unit
 check-slvt:
@@ -61,7 +71,14 @@ check-pass:
 
 # Each level's static drop from its sign-off report against its share
 check-ir:
-	$(PYTHON) scripts/check_ir_split.py
+	@status=0; \
+	$(PYTHON) scripts/check_ir_split.py || status=1; \
+	$(PYTHON) scripts/check_ir_split.py --rowmask || status=1; \
+	exit $$status
+
+# The partitions' supply pins in pieces that tile their stripes, each top strap landing inside one piece
+check-supply-pins:
+	$(PYTHON) scripts/check_supply_pins.py
 
 # Clock-tree slew on the final layouts, where a constraint file limits it
 check-clock-slew:
@@ -73,14 +90,20 @@ check-clock-tree:
 
 # The top's DRC markers of the memory rail rule, each on a kit memory macro inside a partition
 DRC_MARKERS = build/signoff/aida_mvu/drc/violations.txt
+DRC_MARKERS_ECO = build/signoff/aida_mvu_eco/drc/violations.txt
 check-drc-markers:
+	@status=0; \
 	$(PYTHON) scripts/check_drc_markers.py --violations $(DRC_MARKERS) --top-def build/aida_mvu/final/aida_mvu.def \
-	  --lane-def build/aida_lane/final/aida_lane.def --fe-def build/aida_fe/final/aida_fe.def
+	  --lane-def build/aida_lane/final/aida_lane.def --fe-def build/aida_fe/final/aida_fe.def || status=1; \
+	echo "drc markers: row-mask revision"; \
+	$(PYTHON) scripts/check_drc_markers.py --violations $(DRC_MARKERS_ECO) --top-def build/aida_mvu/final/aida_mvu.def \
+	  --lane-def build/aida_lane_eco/final/aida_lane.def --fe-def build/aida_fe/final/aida_fe.def || status=1; \
+	exit $$status
 
 # Every check above, each run to its end
 checks:
 	@status=0; \
-	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-clock-tree check-drc-markers; do \
+	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-clock-tree check-drc-markers check-supply-pins; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -90,7 +113,7 @@ checks:
 PASS_FAULT_NETLIST = $(firstword $(wildcard build/aida_mvu/final/aida_mvu.v) build/aida_mvu/synth/aida_mvu.v)
 check-faults:
 	@status=0; \
-	for test in scan_shift reset_x flat_timing slvt_share ir_split clock_slew clock_tree; do \
+	for test in scan_shift reset_x flat_timing slvt_share ir_split clock_slew clock_tree supply_pins; do \
 	  echo "== $$test"; \
 	  MAKE="$(MAKE)" bash tests/$${test}_fault.sh || status=1; \
 	done; \

@@ -91,6 +91,15 @@ Checks
        run passes the same macros. A marker anywhere else fails it.
      - ``make check-drc-markers``
      - PASS: all 4,884 markers lie on the 44 macros (run timing_by_tables).
+   * - Supply pins
+     - Reads each partition's LEF abstract and the top's final DEF. Every
+       stripe of a partition's VDD and VSS pins on M6 must be cut into pieces
+       that tile it without a gap or an overlap, none longer than 8.64 um,
+       and every M7 strap of the top that lands on a partition must land
+       inside one piece of its net on each stripe it crosses, so that its via
+       is whole.
+     - ``make check-supply-pins``
+     - RESULT_SUPPLY_PINS
    * - Clock-path slew
      - Looks for ``set_max_transition -clock_path`` in every constraint file.
        Where one is set, it reads the slew at every clock-network pin (tree
@@ -175,6 +184,8 @@ IR split           The top's drop raised to 2.7% (``tests/cases/ir_split``)
 Clock-path slew    A 20 ps clock-path limit added to the lane's constraints
 Clock tree         The lane's clock port held at 0 by case analysis
 DRC markers        An M4.W.3 marker added in the channel, away from every macro
+Supply pins        The lane's pin pieces merged into whole stripes, and every cut
+                   moved 0.5 um east
 =================  ==========================================================
 
 Limits of the checks

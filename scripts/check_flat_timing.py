@@ -16,8 +16,8 @@ LIB_DIR = os.path.join(netlist.PLATFORM, "lib", "NLDM")
 OPENROAD = os.environ.get("OPENROAD", "openroad")
 
 
-def final(level, suffix):
-    return "build/%s/final/%s.%s" % (level, level, suffix)
+def final(level, suffix, build="build"):
+    return "%s/%s/final/%s.%s" % (build, level, level, suffix)
 
 
 def main():
@@ -27,6 +27,8 @@ def main():
     parser.add_argument("--out", default="build/checks/flat")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--sdc", help="constraints other than the level's own for the mode")
+    parser.add_argument("--lane", default="build/aida_lane/final/aida_lane",
+                        help="the lane's final files without their suffix, for the row-mask revision")
     args = parser.parse_args()
     check = Check("flat_timing_%s" % args.level)
     sdc = args.sdc or "flow/constraints/%s.sdc" % (args.level if args.mode == "func" else args.level + "_shift")
@@ -36,8 +38,9 @@ def main():
     netlists = [final(args.level, "v")]
     blocks = []
     if args.level == "aida_mvu":
-        netlists += [final("aida_lane", "v"), final("aida_fe", "v")]
-        blocks = [(copy, final("aida_lane", "spef")) for copy in LANE_COPIES] + [("u_fe", final("aida_fe", "spef"))]
+        netlists += [args.lane + ".v", final("aida_fe", "v")]
+        blocks = [(copy, args.lane + ".spef") for copy in LANE_COPIES] + [("u_fe", final("aida_fe", "spef"))]
+        print("flat timing: lanes from %s" % args.lane, flush=True)
     needed = netlists + [final(args.level, "spef"), sdc] + [spef for _, spef in blocks] + LEFS
     if not check.require(sorted(set(needed))):
         print("flat timing: nothing was timed, since the inputs above are missing", flush=True)

@@ -13,13 +13,13 @@ SHARES = {"aida_lane": 0.5, "aida_fe": 0.5, "aida_mvu": 2.5}
 TOTAL_PCT = 3.0
 
 
-def read_drop(check, level, path):
+def read_drop(check, level, path, name):
     # Take the figure only from a report of this level in which the ir check ran
     if not check.require([path]):
         return None
     report = json.load(open(path))
-    if report.get("name") != level:
-        check.broken("%s holds the report of %s, not %s" % (path, report.get("name"), level))
+    if report.get("name") != name:
+        check.broken("%s holds the report of %s, not %s" % (path, report.get("name"), name))
         return None
     if "ir" in report.get("not_run", []) or "ir" not in report.get("checks", {}):
         check.broken("%s: the ir check did not run in %s" % (level, path))
@@ -35,8 +35,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH",
                         help="a report other than build/signoff/LEVEL/report.json")
+    parser.add_argument("--rowmask", action="store_true", help="the row-mask revision's lane and top runs")
     args = parser.parse_args()
-    paths = {level: "build/signoff/%s/report.json" % level for level in LEVELS}
+    names = {level: level for level in LEVELS}
+    if args.rowmask:
+        names.update({"aida_lane": "aida_lane_eco", "aida_mvu": "aida_mvu_eco"})
+        print("ir split: row-mask revision", flush=True)
+    paths = {level: "build/signoff/%s/report.json" % names[level] for level in LEVELS}
     for item in args.report:
         level, path = item.split("=", 1)
         paths[level] = path
@@ -46,7 +51,7 @@ def main():
     # Each level against its share
     drops = {}
     for level in LEVELS:
-        drop = read_drop(check, level, paths[level])
+        drop = read_drop(check, level, paths[level], names[level])
         if drop is None:
             continue
         drops[level] = drop
