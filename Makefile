@@ -28,7 +28,7 @@ clocks_aida_mvu := clk_core clk_fab clk_pass
 FORCE:
 
 help:
-	@echo "targets: cases cases-check lint sim bench synth synth-LEVEL equiv equiv-LEVEL place route final early check-floorplan signoff ci"
+	@echo "targets: cases cases-check lint sim bench synth synth-LEVEL equiv equiv-LEVEL place route final early check-floorplan signoff handoff ci"
 	@echo "levels: $(LEVELS)"
 
 # Test cases from their assembly
@@ -151,13 +151,63 @@ power-sources:
 
 signoff-aida_mvu: power-sources
 
-# Every level in order, each partition before the top
+# Every level of both revisions, each partition before the tops that read it: the front end beside the lane and
+# then its row-mask revision, and the two tops side by side. Every run goes to its end; the target fails after the
+# project's checks if a run did not end in PASS or OPEN.
+# A run named in SIGNOFF_RECORD_RUNS writes its figures to runs/signoff.csv in place of comparing them, after a
+# change that moved its layout.
+SIGNOFF_FAILED := build/signoff_failed.txt
+SIGNOFF_RUNS := aida_lane aida_fe aida_mvu aida_lane_eco aida_mvu_eco
+SIGNOFF_RECORD_RUNS ?=
+
+define signoff_kept
+.PHONY: signoff-kept-$(1)
+signoff-kept-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(TOOL_THREADS) $$(if $$(filter $(1),$$(SIGNOFF_RECORD_RUNS)),--record) \
+	  || echo $(1) >> $$(SIGNOFF_FAILED)
+endef
+$(foreach name,$(SIGNOFF_RUNS),$(eval $(call signoff_kept,$(name))))
+
+.PHONY: signoff-lanes
+signoff-lanes:
+	$(MAKE) signoff-kept-aida_lane
+	$(MAKE) signoff-kept-aida_lane_eco
+
 signoff: final
-	$(MAKE) signoff-aida_lane
-	$(MAKE) signoff-aida_fe
-	$(MAKE) signoff-aida_mvu
-	$(MAKE) eco eco-signoff
-	$(MAKE) checks
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) eco power-sources
+	$(MAKE) -j 2 --output-sync=target signoff-kept-aida_fe signoff-lanes
+	$(MAKE) -j 2 --output-sync=target signoff-kept-aida_mvu signoff-kept-aida_mvu_eco
+	$(MAKE) checks || echo checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: not passed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: every run ended in PASS or OPEN"
+
+# Views that chip integration takes, for each revision: the signed-off layouts' files, the top's abstract and timing
+# views around each revision's partitions, and a manifest of checksums and the commit. make signoff comes first.
+HANDOFF := build/handoff
+HANDOFF_REVISIONS := base rowmask
+handoff_partitions_base := $(CURDIR)/build
+handoff_partitions_rowmask := $(CURDIR)/build/eco/top
+
+define handoff_view
+$(HANDOFF)/views/$(1)/aida_mvu_$(2).lib: FORCE
+	@mkdir -p $(HANDOFF)/views/$(1) && echo "handoff: top view $(1) $(2)"
+	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=aida_mvu FLOW_BUILD=$(CURDIR)/build/aida_mvu \
+	  FLOW_NETLIST=$(CURDIR)/build/aida_mvu/final/aida_mvu.v FLOW_SDC=$(CURDIR)/flow/constraints/aida_mvu.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CORNER=$(2) FLOW_VIEW_OUT=$(CURDIR)/$(HANDOFF)/views/$(1) \
+	  FLOW_PARTITION_DIR=$(handoff_partitions_$(1)) \
+	  $(PNR_RUN) -log $(HANDOFF)/views/$(1)/view_$(2).log flow/lib/handoff_views.tcl > /dev/null
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,ss tt ff,$(eval $(call handoff_view,$(revision),$(corner)))))
+
+.PHONY: handoff
+handoff: final eco
+	$(MAKE) -j 3 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,ss tt ff,$(HANDOFF)/views/$(revision)/aida_mvu_$(corner).lib))
+	@status=0; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  $(PYTHON) scripts/handoff.py --revision $$revision --views $(HANDOFF)/views/$$revision --out $(HANDOFF)/$$revision || status=1; \
+	done; \
+	exit $$status
 
 # What CI runs on every landing
 # The layout runs to the final stage at every level, as far as each goes; check-flow then judges what it reached

@@ -10,6 +10,10 @@ from pathlib import Path
 
 PARTITIONS = ("aida_lane", "aida_fe")
 
+# Layers that carry nothing but the top's power grid, hidden so that the partitions, the channel and the
+# pass-through show through
+POWER_LAYERS = {"aida_mvu": ("V7", "M8", "V8", "M9")}
+
 
 def lef_files(platform, level, def_path):
     lef = Path(platform) / "lef"
@@ -33,10 +37,11 @@ def main():
     args = parser.parse_args()
 
     lines = [f"read_lef {path}" for path in lef_files(args.platform, args.level, args.def_path)]
+    hidden = "".join(f" -display_option {{{{Layers/{layer}}} false}}" for layer in POWER_LAYERS.get(args.level, ()))
     lines += [
         f"read_def {args.def_path}",
         f"save_image -width {args.width} -display_option {{{{Nets/Power}} false}} "
-        f"-display_option {{{{Nets/Ground}} false}} {args.out}",
+        f"-display_option {{{{Nets/Ground}} false}}{hidden} {args.out}",
     ]
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
