@@ -50,12 +50,29 @@ set free_test_ports {scan_en test_mode}
 # Repair
 set setup_margin 10
 set hold_margin 5
+# Slew repair keeps 15% of the limit in hand: the channel's long nets read up to 11% slower at sign-off's SS
+# extraction than in the flow (0.356 ns against 0.32 ns in run pin_pieces)
+set slew_margin 15
+# Hold buffers on a failing input-port path are taken back at global route while the path keeps the hold margin
+# and this much more at the fast corner without them. None more: sign-off read the AXI4 ready input 12 ps better
+# at FF than the global-route estimate did (28.6 against 16.6 ps in run pin_pieces).
+set grt_hold_allowance 0
+# The routed stage gives an input-port path a faster port buffer and hold buffers while it is within this much of
+# setup (ps). The flow read the AXI4 ready input 10.3 ps better than sign-off did in run pin_pieces, because
+# sign-off's extraction puts the top's mean clock arrival 12 ps later at SS, and the budgets count from it.
+set port_path_margin 20
 
-# Hold repair on the front end's inputs keeps 10 ps more in hand. Its AXI4 ready input met setup by 18.6 ps and
-# missed hold by 0.8 ps at sign-off, where the front end alone has a window of 60 ps on it: the 5% variation on the
-# top's 0.57 ns tree, from whose registers the port budgets count, takes the rest.
+# Port budgets count from the register that the stage's wires put nearest the mean clock arrival, as sign-off
+# picks it. The register picked on the opened database was 17 ps earlier at SS, which read the AXI4 ready input
+# 18.7 ps better than sign-off did. The partitions keep the register of the opened database: on theirs it reads
+# them about 15 ps worse than sign-off, and the front end, which closes at its edge, lost 9 ps to the routed pick.
+set budget_reference routed
+
+# Hold repair on the front end's inputs could keep more in hand (partition_hold_margin, ps). The 10 ps that it
+# kept cost the AXI4 ready input hold buffers that left it short of setup, while every input of the front end read
+# at least 25 ps of hold at FF at sign-off in run pin_pieces.
 set partition_hold_pins {u_fe/clk_core}
-set partition_hold_margin 10
+set partition_hold_margin 0
 set macro_hold_margin 0
 set slvt_limit_pct 25
 

@@ -106,6 +106,15 @@ proc flow_read_sdc {clocked} {
   }
 }
 
+# Read the constraints again once a stage's parasitics are in, where the level's budget_reference is routed. The
+# port budgets count from the register nearest the mean clock arrival, and on the opened database, without wires,
+# the flow picked another register than sign-off does.
+proc flow_refresh_budgets {} {
+  if {[info exists ::budget_reference] && $::budget_reference eq "routed"} {
+    flow_read_sdc 1
+  }
+}
+
 # Open the previous stage's database with its timing set up
 proc flow_open {stage {options {}}} {
   global build_dir dont_use_cells
@@ -351,3 +360,11 @@ proc flow_cut_supply_pins {} {
   }
 }
 
+# Mend slew, load and fanout, with the level's slew_margin (percent of the limit) in hand where it sets one
+proc flow_repair_design {} {
+  if {[info exists ::slew_margin]} {
+    repair_design -slew_margin $::slew_margin
+  } else {
+    repair_design
+  }
+}

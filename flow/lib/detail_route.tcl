@@ -44,6 +44,9 @@ for {set round 1} {$round <= 3} {incr round} {
 # Extraction refuses a layout with open or shorted nets. The stage then keeps the routed database with its
 # violations counted, times it on global-route estimates and says so, so that the later stages and sign-off
 # still run and show the faults.
+if {![catch {flow_read_extracted $build_dir/layout/7_drt.spef}]} {
+  flow_refresh_budgets
+}
 flow_macro_hold
 set extraction_refused [catch {flow_hook routed_repair} refusal]
 if {$extraction_refused} {
@@ -54,11 +57,16 @@ if {$extraction_refused} {
 }
 
 # An input port's path into its first register carries the hold buffers that the port's zero minimum delay asks
-# for, and repair can't trade them back for setup. Where such a path still misses setup at the slow corner, give
-# its hold buffers a faster threshold flavour of the same footprint, one at a time from the register back, while
-# hold at the fast corner keeps its margin. The wires stay as they are.
+# for, and repair can't trade them back for setup. Where such a path still misses setup at the slow corner (by the
+# level's port_path_margin, ps, where it sets one), give its port buffer and hold buffers a faster threshold
+# flavour of the same footprint, one at a time from the register back, while hold at the fast corner keeps its
+# margin. The wires stay as they are.
 proc drt_port_path_flavours {} {
   global platform hold_margin
+  set margin 0
+  if {[info exists ::port_path_margin]} {
+    set margin $::port_path_margin
+  }
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set swapped 0
   foreach port [get_ports -filter "direction == input"] {
@@ -67,15 +75,16 @@ proc drt_port_path_flavours {} {
       continue
     }
     set end [lindex $ends 0]
-    if {[get_property $end slack] >= 0} {
+    if {[get_property $end slack] >= $margin} {
       continue
     }
     set endpoint [get_property $end endpoint]
     set buffers {}
     foreach point [get_property $end points] {
       set cell [get_cells -of_objects [get_property $point pin]]
-      if {[string match hold* [get_full_name $cell]] && [get_full_name $cell] ni $buffers} {
-        lappend buffers [get_full_name $cell]
+      set name [get_full_name $cell]
+      if {([string match hold* $name] || [string match port_buffer_* $name]) && $name ni $buffers} {
+        lappend buffers $name
       }
     }
     foreach name [lreverse $buffers] {
@@ -85,21 +94,27 @@ proc drt_port_path_flavours {} {
         if {![string match *$from $master]} {
           continue
         }
+        # The port buffers are don't-touch against removal; a cell of the same footprint keeps them
+        set inst [[ord::get_db_block] findInst $name]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         replace_cell $cell [lindex [get_lib_cells */[regsub "${from}\$" $master $to]] 0]
         if {[get_property $endpoint slack_min] < $hold_margin} {
           replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          $inst setDoNotTouch $kept
           break
         }
+        $inst setDoNotTouch $kept
         incr swapped
         puts [format "drt: %s from %s to %s on %s, setup %.1f ps, hold %.1f ps" $name $master [get_property $cell ref_name] \
           [get_full_name $port] [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
       }
-      if {[get_property $endpoint slack_max] >= 0} {
+      if {[get_property $endpoint slack_max] >= $margin} {
         break
       }
     }
   }
-  puts "drt: $swapped hold buffers on input-port paths given a faster flavour"
+  puts "drt: $swapped buffers on input-port paths given a faster flavour"
 }
 if {!$extraction_refused} {
   drt_port_path_flavours

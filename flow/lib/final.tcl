@@ -29,6 +29,7 @@ if {[catch {flow_read_extracted $final_dir/$level.spef} refusal]} {
   estimate_parasitics -global_routing
   set parasitics estimated
 }
+flow_refresh_budgets
 report_clock_skew > $report_dir/8_final_skew.rpt
 
 # Count the router's remaining violations

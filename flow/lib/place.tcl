@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 
 # Mend slew, load and fanout, the scan enable included
 estimate_parasitics -placement
-repair_design
+flow_repair_design
 detailed_placement
 
 # Report how full the row-mask bands are

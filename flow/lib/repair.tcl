@@ -6,13 +6,14 @@ source $::env(FLOW_ROOT)/flow/lib/common.tcl
 flow_open 4_cts {clocked slvt}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+flow_refresh_budgets
 
 flow_macro_hold
 set block [ord::get_db_block]
 
 # Repair setup in RVT and LVT first, then let SLVT take what is left
 set_dont_use *_ASAP7_75t_SL
-repair_design
+flow_repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
