@@ -302,24 +302,37 @@ Power grid
      - macro rails, joined to M5
      - (inside the partitions)
    * - M5
-     - 0.12 um straps, 4.32 um pitch; over the lane's register-file
-       macros also 0.216 um straps, 1.92 um pitch
+     - 0.12 um straps, 4.32 um pitch; over the SRAM macros (the lane's
+       register files and the front end's SRAMs) also 0.216 um straps,
+       1.92 um pitch
      - the same, outside the partitions
    * - M6
-     - 0.288 um straps, 4.32 um pitch, block pins
+     - 0.288 um straps, 4.32 um pitch, block pins in 4.32 um pieces
      - the same, outside the partitions
    * - M7
      - not used
      - 0.544 um straps, 10.8 um pitch, joined to the partitions' M6 pins
    * - M8, M9
      - not used
-     - 1.6 um straps, 8 um pitch, M9 as the pins
+     - 2 um straps, 6 um pitch, M9 as the pins
 
 The register-file macros draw most of a lane's current. With the core's M5
 straps alone, each macro stack fed its current through one M5 strap and its
 vias to the M6 straps, about 1 mA a via, and the lane's drop was 0.97%.
 Macro straps of their own every 1.92 um spread it over four times as many
 vias (run record *Lane macro straps*).
+
+Each partition's supply pins are its M6 straps, cut into pieces at the M5
+strap pitch. The cuts fall where no M7 strap of the top lands, for the front
+end and for every lane in either orientation (VDD at 0.49 um and VSS at
+1.57 um from the partition's origin, then every 4.32 um), so each landing
+keeps its whole via. The pieces are the same metal as whole straps, but an
+analysis that feeds a block's current in at the centre of each pin shape
+then spreads it along the straps, as the partition's own M5 straps do. With
+whole straps it entered every strap at the partition's centre, and nearly
+all of the front end's current climbed through the two M7 straps nearest
+that point (run record *Partition pin pieces*). ``make check-supply-pins``
+holds the cuts to the top's straps.
 
 The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, because the default via arrays break the kit's via spacing rules.

@@ -23,7 +23,7 @@ aida_lane,bench_dot_macs_per_cycle,128
 aida_lane,bench_store_cycles_per_row_aligned,1
 aida_lane,bench_store_cycles_per_row_contiguous_unaligned,1
 aida_lane,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_lane,cell_area_um2,4939.89
+aida_lane,cell_area_um2,4650.76
 aida_lane,core_area_um2,11290
 aida_lane,die_area_um2,11771.4
 aida_lane,excepted_endpoints,0
