@@ -74,7 +74,8 @@ $(ECO_LANE)/final/aida_lane.lef: $(ECO_LANE)/final/aida_lane_ss.lib
 
 eco-views: $(ECO_LANE)/final/aida_lane.lef $(foreach corner,$(ECO_CORNERS),$(ECO_LANE)/final/aida_lane_$(corner).lib)
 
-# GDS of the lane, and of the unchanged top around the changed lane.
+# GDS of the lane, and of the unchanged top around the changed lane, whose DEF is the base top's, copied beside
+# it for the revision's sign-off to compare with the base.
 # The top's merge reads its partitions beside its DEF, so the DEF is copied into a folder that holds the changed lane.
 $(ECO_LANE)/final/aida_lane.gds: $(ECO_LANE)/final/aida_lane.def
 	$(PYTHON) flow/scripts/merge_gds.py --level aida_lane --platform $(PLATFORM_DIR) --def $< --out $@
@@ -83,6 +84,7 @@ $(ECO_TOP)/final/aida_mvu.gds: $(ECO_LANE)/final/aida_lane.gds $(ECO_LANE)/final
 	@test -f build/aida_mvu/final/aida_mvu.def || { echo "eco: the top's final DEF is missing, make final-aida_mvu first"; exit 1; }
 	@rm -rf $(ECO_COPY)/top && mkdir -p $(ECO_COPY)/top/aida_mvu/final $(ECO_COPY)/top/aida_lane $(ECO_COPY)/top/aida_fe
 	@cp build/aida_mvu/final/aida_mvu.def $(ECO_COPY)/top/aida_mvu/final/
+	@mkdir -p $(ECO_TOP)/final && cp build/aida_mvu/final/aida_mvu.def $(ECO_TOP)/final/aida_mvu.def
 	@ln -s $(realpath $(ECO_LANE)/final) $(ECO_COPY)/top/aida_lane/final
 	@ln -s $(realpath build/aida_fe/final) $(ECO_COPY)/top/aida_fe/final
 	$(PYTHON) flow/scripts/merge_gds.py --level aida_mvu --platform $(PLATFORM_DIR) \

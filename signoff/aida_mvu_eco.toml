@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/aida_mvu/synth/aida_mvu.v"
-def = "build/aida_mvu/final/aida_mvu.def"
+def = "build/aida_mvu_eco/final/aida_mvu.def"
 gds = "build/aida_mvu_eco/final/aida_mvu.gds"
 
 [[mode]]
