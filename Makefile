@@ -209,6 +209,12 @@ handoff: final eco
 	done; \
 	exit $$status
 
+# The README's pictures, made small from the final layouts' pictures
+.PHONY: pictures
+pictures:
+	convert build/aida_mvu/reports/final.png -resize 640x -colors 48 runs/layout.png
+	convert build/aida_lane/reports/final.png -resize 400x -colors 48 runs/aida_lane.png
+
 # What CI runs on every landing
 # The layout runs to the final stage at every level, as far as each goes; check-flow then judges what it reached
 .PHONY: ci-route ci-equiv-final
