@@ -100,10 +100,15 @@ check-drc-markers:
 	  --lane-def build/aida_lane_eco/final/aida_lane.def --fe-def build/aida_fe/final/aida_fe.def || status=1; \
 	exit $$status
 
+# The row-mask revision's top: the base top's layout, unchanged
+.PHONY: check-eco-top
+check-eco-top:
+	bash tests/eco_top_check.sh build/aida_mvu/final/aida_mvu.def build/aida_mvu_eco/final/aida_mvu.def
+
 # Every check above, each run to its end
 checks:
 	@status=0; \
-	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-clock-tree check-drc-markers check-supply-pins; do \
+	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-clock-tree check-drc-markers check-supply-pins check-eco-top; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
