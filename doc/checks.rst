@@ -30,7 +30,7 @@ Checks
        on must equal the input, inverted where the chain has an odd number of
        QN outputs and inverters. Every scan flop must lie on a chain.
      - ``make check-scan-LEVEL``, ``make check-scan``
-     - PASS at every level (run timing_by_tables): the lane's 8 chains, the
+     - PASS at every level (run release_1_0): the lane's 8 chains, the
        front end's 16 and the top's 64, through all 4,118 of the top's
        own scan flops and the partitions' chains.
    * - Reset from X
@@ -41,7 +41,7 @@ Checks
        ready, valid, bresp, rresp and rlast outputs (core), ahb_hreadyout and
        ahb_hresp (fab) and pass_out (pass) must never be unknown.
      - ``make check-reset-x``
-     - PASS in all four cases (run timing_by_tables).
+     - PASS in all four cases (run release_1_0).
    * - Flat timing
      - Times a level's final netlist and parasitics with every partition
        placed in it (``read_spef -path`` for ``u_lane0`` to ``u_lane3`` and
@@ -49,38 +49,39 @@ Checks
        FF, in both modes. It gives WNS and TNS per clock and the worst path
        through each partition's boundary.
      - ``make check-timing`` (top), ``make check-timing-LEVEL``
-     - Top PASS (run timing_by_tables), func mode: clk_core setup +23.2 ps
-       (``axi_rready`` into the front end) and hold +3.0 ps; clk_fab and
-       clk_pass met (+964.2 and +180.6 ps setup, +11.1 and +10.4 ps hold).
-       Every path through a lane meets setup (+43.1 ps at the worst) and
-       hold. Shift mode meets both at every clock (hold +9.2 ps at the
-       worst). Run signoff_closure had read -35.8 ps in func mode, from the
-       core reset synchronizer through the front end's AXI4 output gating.
+     - Top FAIL in func mode, listed as open (run release_1_0, both
+       revisions): clk_core hold -9.0 ps at FF over 2 endpoints, the worst
+       from ``scan_in[38]`` into the SI pin of the front end's first scan
+       flop of a chain, which sign-off on the front end's timing view meets.
+       Setup is met (+49.3 ps through the front end on ``axi_rready``, +61.2
+       ps through the lanes at the worst), and so is every path through a
+       lane at FF (+4.6 ps at the worst). Shift mode meets both. Run
+       timing_by_tables, with 10 ps more hold kept at the front end's inputs,
+       had read +3.0 ps.
    * - SLVT share
      - Counts the SLVT cells (``*_SL``) among the standard cells of each final
        netlist, fill, tap and decap cells left out, and over the unit with
        each lane counted four times. The limit is 25% everywhere.
      - ``make check-slvt``
-     - PASS (run timing_by_tables): lane 15.03%, front end 4.86%, top 2.65%,
-       the unit 10.64% of 259,992 cells.
+     - PASS (run release_1_0): lane 7.85%, front end 4.86%, top 2.67%,
+       the unit 6.38% of 246,265 cells.
    * - Pass-through
      - Follows every ``pass_in`` bit of the top's final netlist to its
        ``pass_out`` bit. The path may hold only buffers, inverters and gates
        whose other input is the clk_pass reset flop, with exactly three flops
        clocked from ``clk_pass``, and must arrive uninverted.
      - ``make check-pass``
-     - PASS (run timing_by_tables): every bit through exactly three clk_pass
+     - PASS (run release_1_0): every bit through exactly three clk_pass
        flops, 1,728 in all, and only its input buffer and reset gate besides.
    * - IR split
      - Reads ``ir_drop_pct`` from each level's sign-off report
        (``build/signoff/LEVEL/report.json``). Each partition may drop 0.5%
        and the top 2.5%, and the worse partition plus the top at most 3%.
      - ``make check-ir``
-     - FAIL (run timing_by_tables): the top drops 3.762% against its 2.5%
-       share, now that its run counts the partitions' own power (open items
-       ir_split_aida_mvu and ir_split_total); the lane 0.333% and the front
-       end 0.479% are within theirs, and the front end and top together make
-       4.241% of 3%.
+     - PASS in both revisions (run release_1_0): lane 0.333%, front end
+       0.479%, top 0.822%, and the front end and top together 1.301% of 3%.
+       Run timing_by_tables had read 3.762% at the top, before the
+       partitions' supply pins were cut into pieces.
    * - DRC markers on the memory macros
      - Reads the top sign-off run's DRC markers of rule M4.W.3 and places the
        kit's register-file macros from the lane's final DEF into each lane,
@@ -90,7 +91,8 @@ Checks
        the rule's minimum width) into its layout, while each partition's own
        run passes the same macros. A marker anywhere else fails it.
      - ``make check-drc-markers``
-     - PASS: all 4,884 markers lie on the 44 macros (run timing_by_tables).
+     - PASS in both revisions: all 4,948 markers lie on the 44 macros (run
+       release_1_0).
    * - Supply pins
      - Reads each partition's LEF abstract and the top's final DEF. Every
        stripe of a partition's VDD and VSS pins on M6 must be cut into pieces
@@ -99,7 +101,17 @@ Checks
        inside one piece of its net on each stripe it crosses, so that its via
        is whole.
      - ``make check-supply-pins``
-     - RESULT_SUPPLY_PINS
+     - PASS (run release_1_0): 2,000 pieces a net in the front end, 627 and
+       660 in the lane, the longest 4.32 um, and every one of the top's 800
+       landings a net on the front end and 231 to 264 on each lane inside one
+       piece.
+   * - Row-mask top
+     - Compares the row-mask revision's top DEF with the base top's final
+       DEF, which must be equal, since only the lanes change. It stands in for
+       sign-off's frozen check at that level, which refuses to compare a
+       layout with itself.
+     - ``make check-eco-top``
+     - PASS (run release_1_0): the two DEFs are equal.
    * - Clock-path slew
      - Looks for ``set_max_transition -clock_path`` in every constraint file.
        Where one is set, it reads the slew at every clock-network pin (tree
@@ -116,16 +128,15 @@ Checks
        It fails where no clock reaches a register or the run breaks. The
        table goes to ``build/checks/clock_tree/clock_tree.csv``.
      - ``make check-clock-tree``
-     - PASS (run timing_by_tables). clk_core at SS: lane 241.6 to 278.4 ps
-       (skew 36.8 ps), front end 346.1 to 394.5 ps (48.4 ps); flat at the top
-       497.7 to 627.7 ps over all 33,796 registers, the top's own 2,312
-       between 560.9 and 604.5 ps (43.6 ps), the front end's mean 608.8 ps
-       and the lanes' 515.7 to 549.3 ps. clk_pass 340.9 to 364.9 ps and
-       clk_fab 89.1 to 90.4 ps at the top.
+     - PASS (run release_1_0). clk_core at SS: lane 237.7 to 284.8 ps
+       (skew 47.1 ps), front end 346.1 to 394.5 ps (48.4 ps); flat at the top
+       463.8 to 603.7 ps over all 33,796 registers, the top's own 2,312
+       between 527.9 and 583.8 ps (55.9 ps), the front end's mean 584.8 ps
+       and the lanes' 475.4 to 478.4 ps. clk_pass 350.9 to 375.7 ps and
+       clk_fab 92.7 to 93.5 ps at the top.
 
-The results are those of the final views in ``build/`` at commit 110ace3,
-before the top had routed. The planted clock-path limit showed a worst lane
-clock pin of 101 ps at SS and 79 ps at FF.
+The planted clock-path limit showed a worst lane clock pin of 101 ps at SS
+and 79 ps at FF, on the views of commit 110ace3.
 
 Trial on the unrouted top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,6 +197,7 @@ Clock tree         The lane's clock port held at 0 by case analysis
 DRC markers        An M4.W.3 marker added in the channel, away from every macro
 Supply pins        The lane's pin pieces merged into whole stripes, and every cut
                    moved 0.5 um east
+Row-mask top       One component of a copy of the DEF moved
 =================  ==========================================================
 
 Limits of the checks
@@ -207,11 +219,12 @@ function.
 Results on the clean-checkout run
 ---------------------------------
 
-On the layouts of run signoff_final (``runs/signoff_final.rst``) the scan
-shift passes at the lane and at the front end, the reset run from X passes in
-all four cases, flat timing of the lane alone passes in both modes, and the
-clock-path slew check passes because no constraint file limits clock slew.
-The SLVT share, the pass-through trace, flat timing at the top and the IR
-split fail, because the top has no final netlist, parasitics or sign-off
-report. A check that can't run fails whatever the pending list says, so these
-stay failures until the top is routed.
+In run release_1_0 (``make signoff`` from a clean checkout), the scan shift,
+the reset run from X, the SLVT share, the pass-through trace, the clock-path
+slew, the clock tree and the supply pins passed. Flat timing failed in func
+mode in both revisions, on the two scan inputs into the front end (listed
+since as open). The IR split and the DRC markers passed for the base
+revision and failed for the row-mask revision, because its top's sign-off was
+being run again after a configuration fix and its report was not there yet;
+run again on that report, both passed, as did the row-mask top's check, which
+was added after the run.

@@ -75,8 +75,10 @@ the mean arrival of each clock at its registers, not from the clock pin. The
 constraints call ``at_mean_arrival`` of the sign-off command's SDC helpers
 for that reference. The hand-off's effective SDC files hold each budget
 resolved to a register's clock pin at each corner, which a chip-level timer
-can read without the helper. The mean arrivals of the signed-off layout are
-given in the README's release section.
+can read without the helper. In run release_1_0 the mean arrivals at the
+top's own registers at SS were 551.4 ps for clk_core, 93.0 ps for clk_fab and
+363.0 ps for clk_pass, with the front end's registers at 584.8 ps and the
+lanes' at 475 to 478 ps (``make check-clock-tree``).
 
 The block's budgets outside the die are 410 ps for AXI4 (input and output),
 1.0 ns for AHB-Lite, 500 ps for the pass-through bus, 360 ps for irq, and 30%

@@ -40,8 +40,17 @@ Attempts
      - The two hold buffers stayed: the early stages put them in on
        placement estimates, and the routed top did not need them.
    * - Port budgets read again on each stage's wires at the top
-     - +5.6 / +25.4 ps (trial), RELEASE_FIGURE
+     - +5.6 / +25.4 ps (trial, with the partitions on the same pick)
+     - Taken to the top alone, see below.
+   * - As above at the top alone, hold buffers of input-port paths taken
+       back at global route, faster port and hold buffer flavours on input
+       paths within 20 ps of setup
+     - +15.0 / +24.7 ps (release_1_0)
      - Kept, with the extra hold left at 0.
+
+The four trial tops are the rows of run pin_pieces in the run table. Their
+settings were not committed as such, so their commit reads ``trial``, and the
+columns left empty were not measured.
 
 The cause of the remaining gap was the register that the budgets count from.
 The constraints pick the register nearest the mean clock arrival, and the
@@ -56,6 +65,23 @@ reads them about 15 ps worse than sign-off, and with the routed pick the
 front end, which closes at its edge on its load data outputs, read +0.6 ps in
 the flow where it read +9.7 ps.
 
+Even with the routed pick the flow read the input 10.3 ps better than
+sign-off, because sign-off's extraction puts the top's mean clock arrival
+12 ps later at SS; the flavour step therefore acts within 20 ps of setup. In
+run release_1_0 it gave the port buffer the SLVT flavour, and one hold buffer
+stayed, since removal keeps a buffer that a port drives.
+
 The top's slew repair also keeps 15% of the limit in hand now, after the
 first trial read four channel nets over the 320 ps limit at sign-off's SS
 extraction (0.356 ns at the worst).
+
+What it cost
+------------
+
+With the 10 ps of extra hold at the front end's inputs gone, the flat timing
+of run release_1_0, which times the front end's netlist in place of its view,
+misses hold by 9.0 ps at FF in func mode from ``scan_in[38]`` to the SI pin
+of the front end's first scan flop of a chain, and by 2.2 ps on one more
+path. Sign-off, on the view, meets hold there. The miss is listed as open; a
+hold margin kept at the front end's scan inputs alone would cover it and is
+the next change to try.

@@ -1,139 +1,112 @@
 Row-mask change on the routed lane
 ==================================
 
-The row-mask revision was made on the routed base lane with ``make eco``
+The row-mask revision is made on the routed base lane with ``make eco``
 (``eco/eco.mk``), which patches copies of ``rtl/`` and ``tb/`` in
 ``build/eco/``, synthesizes the patched lane, and runs
 ``flow/aida_lane/eco.tcl`` on ``build/aida_lane/layout/8_final.odb``. The RTL
 change holds the operation's row mask in eight flops, sampled every cycle as
 the operation fields are, and ANDs each slot's mask bit into the first valid
 bit of the slot, and ``ld_rowen`` and ``acc_rowen`` into the load and
-accumulator row valid flops.
+accumulator row valid flops. The top's layout is the base top's, with the
+changed lane in all four places, and its GDS is merged again around it.
+
+The figures below come from run release_1_0, on the base lane of that run
+(final DEF b92ca371), which this session's change of the lane's timing method
+made anew; the change was redone by its script on it.
 
 What the change added
 ---------------------
 
 The cone copy compares the routed base netlist with the resynthesized one by
-random simulation (1,024 patterns on every register and input) and finds
-exactly the expected endpoints::
+random simulation and finds the expected endpoints: 8 registers added and 6
+inputs rewired. The eco log::
 
-    eco_cones: 8 registers added, 6 endpoints changed
-    eco_cones:   changed acc_valid_q$_SDFF_PP0_/D
-    eco_cones:   changed g_slot[0].u_slot.valid_read_q$_SDFF_PP0_/D
-    ...
-    eco_cones:   changed ld_valid_q$_SDFF_PP0_/D
-    eco_cones: 14 cells and 8 registers to add
+   eco: before setup_wns_ps_ss 11.0 setup_tns_ps_ss 0.0 hold_wns_ps_ff 9.5 hold_tns_ps_ff 0.0
+   eco: 22 instances added, 8 of them registers, 6 inputs rewired
+   eco: 8 dead cells removed
+   eco: rowmask_q\[0\]$_DFF_P_ clocked by clknet_leaf_27_clk_core beside u_control.op_q\[14\]$_DFF_P_
+   eco: 8 registers spliced into a chain ahead of u_control.op_q\[14\]$_DFF_P_
+   eco: 12 inputs padded for hold, 73 buffers so far
+   eco: 95 cells added, 0 moved, 0 resized, 8 removed, fill 2766 cleared and 2466 placed
 
-Each cone is cut at the first net whose function the base already has, so the
-copy holds only the mask select and the new AND terms. The old gates before
-the six rewired inputs (8 cells) were swept. The eight registers joined the
-clock leaf of the nearest free-running register and were spliced into one scan
-chain ahead of ``u_control.hold_q[18]``, an even count that keeps the chain's
-inversion parity. Of the 88 cells added, 66 are hold pads on the new port
-paths. No old cell moved.
+The eight mask registers join an existing clock leaf (``clknet_leaf_27``)
+beside the operation registers and are spliced into an existing chain, an
+even count that keeps the chain's inversion parity. Of the 95 cells added, 73
+are hold buffers on the new and rewired inputs. No old cell moved, against the
+300 cells per lane that the requirements allow.
 
 Figures
 -------
 
-The figures are this flow's own, on wires extracted and read back for timing,
-with the same constraints and corners before and after.
+.. list-table::
+   :header-rows: 1
 
-=========================  ==========  ===========
-Figure                     Base        Row mask
-=========================  ==========  ===========
-Setup WNS at SS            +1.6 ps     +0.4 ps
-Setup TNS at SS            0           0
-Hold WNS at FF             +8.8 ps     +3.6 ps
-Cells added                            88
-Cells moved                            0
-Cells removed                          8
-Router violations          0           0
-Sign-off setup slack       not run     +42 ps
-Sign-off hold slack        not run     +13.6 ps
-Equivalence with its RTL   not run     proved
-=========================  ==========  ===========
+   * - Figure
+     - Base lane
+     - Row-mask lane
+   * - Cells added / moved / removed
+     -
+     - 95 / 0 / 8 (sign-off figure eco_cells 95)
+   * - Flow setup WNS at SS / hold WNS at FF
+     - +11.0 / +9.5 ps
+     - +11.0 / +9.5 ps
+   * - Sign-off setup / hold
+     - +25.4 / +9.7 ps
+     - +25.4 / +9.7 ps
+   * - Cell area, power at TT
+     - 4,650.8 um2, 72.16 mW
+     - 4,659.7 um2, 72.18 mW
+   * - Static IR drop
+     - 0.333%
+     - 0.333%
+   * - Router violations
+     - 0
+     - 0
+   * - Equivalence
+     - with the RTL
+     - with the patched RTL (sign-off equiv and rtl)
 
-Fill cells were cleared only in windows around the new cells and placed
-again afterwards (1,359 and 1,080). The sign-off frozen check does not count
-fill in its figures.
-
-Cause and fix
--------------
-
-The first runs tapped the nets of the reset tree and placed each new gate at
-the mean of every pin on its nets, which pulled the gates to the middle of the
-lane. The valid-bit paths then missed setup by up to 185 ps. The gates are
-now seeded from the drivers of their inputs and the loads of their outputs, a
-gate fed by the channel's ports stands at those ports, and any other gate that
-feeds an old register stands beside it.
-
-The register-file load and accumulator valid flops sit about 66 um from their
-ports, and their window between hold at FF and setup at SS is narrow. Hold
-repair padded at the register, which slowed the old, already padded input as
-well, and its buffers for old scan paths found room only far off among the
-locked fill, which cost a multiplier path 20 ps of setup. The change now pads
-only the new and rewired inputs, with buffers beside them and only as many as
-setup has in hand, and leaves setup on old paths to sizing in place.
-
-An enable on the mask flops loaded ``op_valid``, an input port whose old path
-to ``op_valid_q`` then missed setup by 24 ps. The mask is now sampled every
-cycle. This rests on the front end's operation port flops, which hold their
-value until the next operation, so the next mask arrives only after the last
-row group of the current operation is read. New loads of an input port that
-already feeds old logic get a buffer of their own at the port.
-
-The layout tool's ``extract_parasitics`` feeds timing only with
-``-for_timing``. Without it the first runs, on a copy of an earlier base,
-timed that base without wires and reported +44 ps where it has +0.3 ps.
+The lane's worst paths before and after are the multiplier's operand
+registers, which the change does not touch; the write-enable and partial-sum
+endpoints were not timed on their own in this run, so no separate figure is
+given for them.
 
 Sign-off
 --------
 
-Sign-off was run on the lane's row-mask revision in two subsets::
+Both revisions of the lane passed every sign-off check in run release_1_0::
 
-    PASS  structure    6 of 6 items passed, 29 s
-    PASS  frozen       4 of 4 items passed, 62 s
-            note: clock_tree: frozen.except allows 8 changes
-    PASS  equiv        6 of 6 items passed, 75 s
-    PASS  goals        1 of 1 items passed, 0 s
-    figures: eco_cells=88
+   PASS  frozen       4 of 4 items passed
+           note: clock_tree: frozen.except allows 8 changes
+   PASS  slack        36 of 36 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS aida_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-    FAIL  electrical   12 of 13 items passed, 102 s
-            fail port_buffers: 2 ports meet logic with no buffer or pad between: op_valid, rst_n
-    PASS  slack        36 of 36 items passed, 102 s
-    PASS  routing      6 of 6 items passed, 123 s
-    figures: setup_slack_ns=0.041962 hold_slack_ns=0.013566
+The record check wrote the revision's figures in place of comparing them,
+since the base lane had changed. The top of the revision is in the release
+record.
 
-The bench of the row-mask revision (``make eco-bench``) passed every run but
-one::
+The bench
+---------
 
-    PASS  design       14 of 14 items passed, 23 s
-    FAIL  bench        14 of 15 items passed, 49 s
-            fail run/test=strided,rowmask: BENCH FAIL, after: 30496038 FAIL [strided]
-            store rate aligned: 28 cycles for one store, 100 for five, 2.25 per row against 1.00
-
-The three row-mask programs passed, each in a run of its own. The store-rate
-miss is the front end's and fails the same way on the base revision's RTL in
-the simulator. The row-mask bench leaves out the pass-through and the two
-resets of the clk_fab and clk_pass domains, which have no path into a lane, to
-stay within the 12 runs that sign-off allows. The base revision's bench runs
-them on the same top-level RTL.
-
-Sign-off's own timing gives +42 ps of setup and +13.6 ps of hold. The
-``port_buffers`` miss is the base revision's: the nets of ``op_valid`` and
-``rst_n`` in the base's final DEF reach logic straight from the port, and the
-change leaves both nets as they are.
+The revision's bench is the base bench on the patched RTL, with the three
+row-mask programs (int8, int16 and four threads at once), whose expected
+images come from the reference model with the mask. Each program writes a new
+mask before every matrix operation (loads, row moves, elementwise operations,
+multiply-accumulate) from a sequence that steps as 5 x mask + 59 mod 256 from
+a seed per thread, after operations under the reset mask 0xFF. Masked rows
+must keep their old contents and add no partial sum, which the images check.
 
 What failed or was not checked
 ------------------------------
 
-- The rest of the lane's sign-off, and all of the top's, was not run here, for
-  memory and time.
-- The top's GDS around the changed lane was not built, because the top's own
-  final DEF was being rebuilt at the time.
-- The three row-mask programs were also run in the four-state simulator on
-  both revisions (seeds 1 to 3), and matched the base image on the base
-  revision and the row-mask image on the row-mask revision.
+- The bench does not run mask 0x00, nor five of the eight single-row masks
+  (only 0x04, 0x08 and 0x10 occur in the int8 and int16 sequences); the
+  sequences give about 60 other masks. A directed program for those masks is
+  not written yet.
 - The cone copy trusts random simulation to find equal nets. A false match
   would make the equivalence check fail, which it did not.
 - The mask is sampled every cycle and so rests on the front end's operation

@@ -99,8 +99,9 @@ about the 50 um bump pitch, nearest the bumps. The worst node is now a cell of
 the channel, between the partitions and away from the bumps. Total power was
 397 mW. These figures come from an ir run of the top of pin_pieces with the
 front end's power set to its last recorded 94.0 mW, before the front end's
-own run of the same layout had finished; the release run gives the figures
-that count.
+own run of the same layout had finished. Run release_1_0 read the same, 0.58%
+on VDD and 0.82% on VSS, in both revisions, with the front end's own
+0.479%, also as before.
 
 The DRC markers of the memory macros' LEF rails (the tool row) are unchanged,
 since the change touches only the partitions' pin shapes.

@@ -38,3 +38,12 @@ signoff_closure,aida_lane,eco,35.9,0.0,13.9,,0,4948.5,02c77c6
 timing_by_tables,aida_lane,8_final,36.5,0.0,13.9,5,0,4939.9,47ed986
 timing_by_tables,aida_fe,8_final,25.5,0.0,8.5,313,0,13669.8,47ed986
 timing_by_tables,aida_mvu,8_final,0.5,0.0,11.0,5735,0,3036.9,f67144a
+pin_pieces,aida_mvu,8_final,-4.3,-4.3,,9052,0,,trial
+pin_pieces,aida_mvu,8_final,-18.4,-18.4,,7332,0,,trial
+pin_pieces,aida_mvu,8_final,5.6,0.0,9.1,6436,0,3029.4,trial
+pin_pieces,aida_mvu,8_final,-0.1,-0.1,,7250,0,2984.4,trial
+release_1_0,aida_lane,8_final,25.4,0.0,9.7,10,0,4650.8,2aea9e5
+release_1_0,aida_lane_eco,eco,25.4,0.0,9.7,,0,4659.7,2aea9e5
+release_1_0,aida_fe,8_final,25.5,0.0,8.5,313,0,13669.8,2aea9e5
+release_1_0,aida_mvu,8_final,15.0,0.0,9.1,7250,0,2984.4,2aea9e5
+release_1_0,aida_mvu_eco,8_final,15.0,0.0,9.1,7250,0,2984.4,2aea9e5

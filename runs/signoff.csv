@@ -38,35 +38,51 @@ aida_lane,wire_length_um,262124
 aida_lane_eco,bench_axi_max_wait_cycles,6
 aida_lane_eco,bench_cycles,4090
 aida_lane_eco,bench_dot_macs_per_cycle,128
-aida_lane_eco,cell_area_um2,4948.48
+aida_lane_eco,cell_area_um2,4659.68
 aida_lane_eco,core_area_um2,11290
 aida_lane_eco,die_area_um2,11771.4
-aida_lane_eco,eco_cells,91
+aida_lane_eco,eco_cells,95
 aida_lane_eco,excepted_endpoints,0
 aida_lane_eco,exceptions,4
-aida_lane_eco,hold_slack_ns,0.013887
+aida_lane_eco,hold_slack_ns,0.009695
 aida_lane_eco,period_ns,0.909
-aida_lane_eco,power_mw,72.8871
-aida_lane_eco,setup_slack_ns,0.035944
+aida_lane_eco,power_mw,72.1777
+aida_lane_eco,setup_slack_ns,0.025441
 aida_lane_eco,synth_cells,28469
 aida_lane_eco,timed_endpoints,15588
-aida_lane_eco,wire_length_um,262613
+aida_lane_eco,wire_length_um,261340
 aida_mvu,bench_axi_max_wait_cycles,6
 aida_mvu,bench_cycles,4090
 aida_mvu,bench_dot_macs_per_cycle,128
 aida_mvu,bench_store_cycles_per_row_aligned,1
 aida_mvu,bench_store_cycles_per_row_contiguous_unaligned,1
 aida_mvu,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_mvu,cell_area_um2,3036.94
+aida_mvu,cell_area_um2,2984.37
 aida_mvu,core_area_um2,93821.8
 aida_mvu,die_area_um2,93821.8
 aida_mvu,excepted_endpoints,1248
 aida_mvu,exceptions,16
-aida_mvu,hold_slack_ns,0.010988
+aida_mvu,hold_slack_ns,0.00911
 aida_mvu,max_delays_ns,10.909
 aida_mvu,period_ns,0.909
-aida_mvu,power_mw,399.672
-aida_mvu,setup_slack_ns,0.000518
+aida_mvu,power_mw,396.769
+aida_mvu,setup_slack_ns,0.014961
 aida_mvu,synth_cells,13856
 aida_mvu,timed_endpoints,20950
-aida_mvu,wire_length_um,336611
+aida_mvu,wire_length_um,337554
+aida_mvu_eco,bench_axi_max_wait_cycles,6
+aida_mvu_eco,bench_cycles,4090
+aida_mvu_eco,bench_dot_macs_per_cycle,128
+aida_mvu_eco,cell_area_um2,2984.37
+aida_mvu_eco,core_area_um2,93821.8
+aida_mvu_eco,die_area_um2,93821.8
+aida_mvu_eco,excepted_endpoints,1248
+aida_mvu_eco,exceptions,16
+aida_mvu_eco,hold_slack_ns,0.00911
+aida_mvu_eco,max_delays_ns,10.909
+aida_mvu_eco,period_ns,0.909
+aida_mvu_eco,power_mw,396.827
+aida_mvu_eco,setup_slack_ns,0.014961
+aida_mvu_eco,synth_cells,13856
+aida_mvu_eco,timed_endpoints,21030
+aida_mvu_eco,wire_length_um,337554
