@@ -44,7 +44,12 @@ sign-off was run again on the same build: the check refused again, since the
 copy is the same layout byte for byte. That is the command's limit for an
 unchanged level, so the item is listed with reason ``tool:``, and
 ``make check-eco-top`` (the two DEFs equal, with its planted fault) stands
-in. No run was made with the row in place, so the verdict stays FAIL.
+in. Run again with the row in place, at commit cc03b36 on the same build, it
+ended OPEN::
+
+   OPEN  frozen       0 of 1 items passed
+   OPEN  drc          3 of 4 items passed
+   SIGNOFF OPEN aida_mvu_eco (not signed off): 28 passed; open: frozen, drc; not applicable: lock, antenna, rebuilt, faults
 
 Figures
 -------
@@ -117,5 +122,6 @@ What was not run or stays open
   per row against one.
 - Eight surviving mutants of the lane and seven of the front end, and the
   row-mask masks that the bench does not run (0x00 and five single rows).
-- The row-mask top's run was not repeated with its tool row in place, and
-  the flat timing was not repeated with its rows in place.
+- With their rows in place, the row-mask top's sign-off (OPEN) and the flat
+  timing (PASS with the two rows open in func mode) were run again on the
+  same build at commit cc03b36; the rest of the run was not repeated.
