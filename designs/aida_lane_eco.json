@@ -80,9 +80,8 @@
       "+test=reset_all +rowmask",
       "+test=workload +rowmask",
       "+test=random +seed=1 +rowmask",
-      "+test=case +case=rowmask_int8 +rowmask",
-      "+test=case +case=rowmask_int16 +rowmask",
-      "+test=case +case=rowmask_threads +rowmask"
+      "+test=rowmask +rowmask",
+      "+test=case +case=rowmask_rows +rowmask"
     ],
     "instance": "dut.u_lane0"
   },

@@ -101,9 +101,8 @@
       "+test=reset_all +rowmask",
       "+test=workload +rowmask",
       "+test=random +seed=1 +rowmask",
-      "+test=case +case=rowmask_int8 +rowmask",
-      "+test=case +case=rowmask_int16 +rowmask",
-      "+test=case +case=rowmask_threads +rowmask"
+      "+test=rowmask +rowmask",
+      "+test=case +case=rowmask_rows +rowmask"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,7 @@
 diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
 --- a/tb/aida_tb.sv
 +++ b/tb/aida_tb.sv
-@@ -254,6 +254,7 @@
+@@ -256,6 +256,7 @@
  
    string       test_name = "rv32";
    string       case_folder = "tests/cases";
@@ -9,7 +9,7 @@ diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
    int unsigned seed = 1;
    real         core_period = 0.909;
    real         fab_period = 2.5;
-@@ -765,6 +766,16 @@
+@@ -803,6 +804,16 @@
    longint unsigned run_end_cycle;
    bit          compare_measure = 1;
  
@@ -26,7 +26,7 @@ diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
    task automatic read_case(input string name);
      string path;
      for (int word = 0; word < 1024; word++)
-@@ -780,6 +791,8 @@
+@@ -818,6 +829,8 @@
      $readmemh({path, ".dmem.hex"}, case_dmem);
      $readmemh({path, ".start.hex"}, case_start);
      $readmemh({path, ".expect.hex"}, case_expect);
@@ -35,3 +35,44 @@ diff -ruN a/tb/aida_tb.sv b/tb/aida_tb.sv
      case_threads = '0;
      for (int thread = 0; thread < 4; thread++)
        if (case_start[thread] !== 32'hFFFF_FFFF)
+@@ -1969,6 +1982,16 @@
+       reset_in_traffic(1, $urandom % 2, $urandom % 2, "random");
+   endtask
+ 
++  //--------------------------------------------------------------------------
++  // Row-mask programs on drawn mask sequences
++
++  // Run the three programs in one run, since the sign-off allows twelve runs
++  task automatic test_rowmask();
++    run_case("rowmask_int8", 60000);
++    run_case("rowmask_int16", 60000);
++    run_case("rowmask_threads", 60000);
++  endtask
++
+   // One block per test keeps each test's code apart
+   bit started = 0;
+   bit finished = 0;
+@@ -1976,7 +1999,7 @@
+   initial begin
+     power_on_reset();
+     if (!(test_name inside {"rv32", "matrix", "strided", "dma", "csr_irq", "pass", "reset_core", "reset_fab",
+-                            "reset_pass", "reset_all", "workload", "random", "store_rate", "case"})) begin
++                            "reset_pass", "reset_all", "workload", "random", "store_rate", "case", "rowmask"})) begin
+       fail($sformatf("unknown test '%s'", test_name));
+       finished = 1;
+     end
+@@ -2086,6 +2109,14 @@
+       finished = 1;
+     end
+   end
++
++  initial begin
++    wait (started);
++    if (test_name == "rowmask") begin
++      test_rowmask();
++      finished = 1;
++    end
++  end
+ 
+   // Any one case by name, for debugging
+   initial begin
