@@ -111,7 +111,8 @@ named by its make target (doc/checks.rst).
        of slack is kept on those endpoints.
      - smoke_matrix and its row-mask image, bench runs of the row-mask
        revision with masks changing every operation (make eco-bench with
-       rowmask_int8, rowmask_int16 and rowmask_threads), equivalence of the
+       rowmask_int8, rowmask_int16 and rowmask_threads) and with every
+       single-row mask, 0x00 and 0xFF (rowmask_rows), equivalence of the
        patched lane (make eco-equiv)
    * - R10
      - With one feed point per bump at 50 um pitch, a recorded 2.7% drop at

@@ -92,23 +92,131 @@ record.
 The bench
 ---------
 
-The revision's bench is the base bench on the patched RTL, with the three
-row-mask programs (int8, int16 and four threads at once), whose expected
-images come from the reference model with the mask. Each program writes a new
-mask before every matrix operation (loads, row moves, elementwise operations,
-multiply-accumulate) from a sequence that steps as 5 x mask + 59 mod 256 from
-a seed per thread, after operations under the reset mask 0xFF. Masked rows
-must keep their old contents and add no partial sum, which the images check.
+The revision's bench is the base bench on the patched RTL. With ``+rowmask``
+each program is compared with its row-mask image (``NAME.expect_rowmask.hex``)
+where the reference model's mask changes the result. Masked rows must keep
+their old contents and add no partial sum. Two runs hold the row-mask
+programs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Programs
+     - Masks
+   * - ``+test=rowmask +rowmask``
+     - rowmask_int8, rowmask_int16, rowmask_threads
+     - a new mask before every matrix operation, from a sequence that steps
+       as 5 x mask + 59 mod 256 from a seed per thread
+   * - ``+test=case +case=rowmask_rows +rowmask``
+     - rowmask_rows
+     - every single-row mask from 0x01 to 0x80, 0x00, 0xFF, 0x55, 0xAA, 0x0F,
+       0xF0, 0x7E and 0x81, on both widths, from each of the four threads
+
+The sign-off allows twelve bench runs, so the bench patch adds the run
+``rowmask``, which runs the three sequence programs one after another in
+place of their three ``+test=case`` runs, and the directed program has a run
+of its own.
+
+In rowmask_rows each thread steps through the sixteen masks, starting at
+entry 4t of the table, so that operations from different threads reach the
+lanes with different masks. Under each mask it runs an int8 block and an
+int16 block. Each block masks a load, an elementwise operation (madd.b or
+msub.h), a shift (msll.b or msra.h), a multiply-accumulate, a dot product
+and four accumulator row moves (rows 0, 2, 5 and 7 in the int8 block, 1, 3, 4
+and 6 in the int16 block). The destinations are copied from source registers
+under 0xFF before every block, and a dot product under 0xFF leaves every
+accumulator nonzero after the clear, so any write to a masked row or partial
+sum of a masked row changes the image. Each block's destinations are added
+into m7 under 0xFF. The stores and the clear run under 0x00, since neither is
+masked. The program runs 1,764 instructions a thread and 1,712 matrix
+operations, and its threads halt after 12,229 cycles (rowmask_threads takes
+9,833).
+
+The sign-off's bench check on the patched sources passes::
+
+   PASS  bench        16 of 16 items passed, 45 s
+   pass run/test=rowmask,rowmask | BENCH PASS
+   pass run/test=case,case=rowmask_rows,rowmask | BENCH PASS
+
+The design check passes with the eleven runs at both levels (``14 of 14
+items passed``), and the bench check at the lane's level passes too.
+
+Faults that the bench catches
+-----------------------------
+
+The row-mask bench was run in the four-state simulator, seed 1, on copies of
+the RTL that are not committed: the unpatched base RTL, and the patched RTL
+with one fault each. Every run ends ``BENCH FAIL`` except where the table
+says PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - rowmask_rows
+     - rowmask run (int8, int16, threads)
+   * - Base, without the row mask
+     - 304 words differ
+     - 228, 200 and 404 words differ
+   * - Slot 1 ignores its mask bit
+     - 118 words differ
+     - 44, 48 and 114 words differ
+   * - Load valid ignores ``ld_rowen``
+     - 224 words differ
+     - 56, 64 and 48 words differ
+   * - Slots take mask 0x00 as 0xFF
+     - 156 words differ
+     - PASS
+
+The base and the slot 1 runs print::
+
+   FAIL [case] case rowmask_rows: scratchpad word 00000080 (byte 00000400) is 85224ae38b6de527, expected 40257c8096316310
+   FAIL [case] case rowmask_rows: 304 scratchpad words differ
+   BENCH FAIL
+
+   FAIL [case] case rowmask_rows: scratchpad word 00000080 (byte 00000400) is dccfa4b596316310, expected 40257c8096316310
+   FAIL [case] case rowmask_rows: 118 scratchpad words differ
+   BENCH FAIL
+
+The last fault is caught by the directed program alone, because the
+sequences never give 0x00.
+
+Hold of the mask at the lane
+----------------------------
+
+A check of the lane's ``op_rowmask`` input was bound into every lane from the
+bench: after the edge that takes ``op_valid``, the mask must not change for
+the edges at which the lane samples it for the later row groups (one edge at
+R = 4). It passed in all eleven runs on the patched design and failed in both
+simulators on a front end that reloads the mask every cycle::
+
+   %Error: aida_tb.sv:2178: Assertion failed in aida_tb.dut.u_lane0.u_rowmask_hold.g_group[1]: ... op_rowmask changed while the operation's row groups were read
+
+The sign-off's design check refuses a bench that reaches inside the design,
+and a bound check does::
+
+   fail bench/inside: 1 places where the bench reaches inside the design: build/eco/tb/aida_tb.sv:2151 bind aida_lane
+
+The check was therefore taken out of the bench patch, and the mask's hold is
+still checked only through the results.
 
 What failed or was not checked
 ------------------------------
 
-- The bench does not run mask 0x00, nor five of the eight single-row masks
-  (only 0x04, 0x08 and 0x10 occur in the int8 and int16 sequences); the
-  sequences give about 60 other masks. A directed program for those masks is
-  not written yet.
 - The cone copy trusts random simulation to find equal nets. A false match
   would make the equivalence check fail, which it did not.
 - The mask is sampled every cycle and so rests on the front end's operation
   port flops holding their value until the next operation, which the frozen
-  front end does. The bench covers it, and no assertion checks it.
+  front end does. The bench covers it through the results, and no assertion
+  in the sign-off's bench checks it, since the sign-off refuses a check
+  inside the design.
+- rowmask_rows masks madd.b, msub.h, msll.b, msra.h and mmac. The other
+  elementwise and shift operations are masked only by the sequence programs,
+  which never give 0x00.
+- rowmask_rows adds every block's results into one register, so a failure
+  shows as differing words of that sum and does not name the mask or the
+  operation. The reference model's trace of the program finds them.
+- The fault runs were made in the four-state simulator. The sign-off's
+  coverage, mutants and gate-level checks were not run with the new runs,
+  only its design and bench checks.
