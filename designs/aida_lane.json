@@ -82,7 +82,8 @@
       "+test=reset_pass",
       "+test=reset_all",
       "+test=workload",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=case +case=matrix_forward"
     ],
     "instance": "dut.u_lane0"
   },

@@ -103,7 +103,8 @@
       "+test=random +seed=1 +rowmask",
       "+test=case +case=rowmask_int8 +rowmask",
       "+test=case +case=rowmask_int16 +rowmask",
-      "+test=case +case=rowmask_threads +rowmask"
+      "+test=case +case=rowmask_threads +rowmask",
+      "+test=case +case=matrix_forward +rowmask"
     ]
   },
   "spec": "doc/spec.rst",
