@@ -82,8 +82,7 @@
       "+test=reset_pass",
       "+test=reset_all",
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=case +case=matrix_forward"
+      "+test=random +seed=1"
     ],
     "instance": "dut.u_fe"
   },

@@ -103,8 +103,7 @@
       "+test=reset_pass",
       "+test=reset_all",
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=case +case=matrix_forward"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

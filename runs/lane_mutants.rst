@@ -70,9 +70,10 @@ fifth set puts an mdot directly behind a row move and behind a load of its
 vector register. These meet the scoreboard's own distances for moves and
 loads and reach no forward, so they are ordinary coverage. The same scratch
 print counted 16 forwards in the run, four in each bank, and all 16 take the
-forwarded row for the first row group. The case runs as
-``+test=case +case=matrix_forward`` at the end of the plusargs of every
-design file (with ``+rowmask`` in the row-mask revision's two).
+forwarded row for the first row group. The case runs in the matrix run
+(``+test=matrix``), after matrix_acc, at every level and in both revisions,
+because the sign-off allows twelve bench runs and the base design files hold
+twelve already.
 
 Each forwarding mutant was applied by hand to a scratch copy of the RTL and
 built with Verilator as sign-off builds the bench. Both fail the new run on

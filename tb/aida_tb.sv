@@ -1163,7 +1163,7 @@ module aida_tb;
 
   task automatic test_matrix();
     logic [31:0] cycles;
-    string names [4] = '{"matrix_int8", "matrix_int16", "matrix_hazard", "matrix_acc"};
+    string names [5] = '{"matrix_int8", "matrix_int16", "matrix_hazard", "matrix_acc", "matrix_forward"};
     foreach (names[index]) begin
       load_case(names[index], 1);
       csr_write(CSR_PERF_CTRL, 32'h1);
