@@ -4,7 +4,7 @@ PYTHON ?= python3
 CHECK_DIR := build/checks
 CHECK_LEVELS := aida_lane aida_fe aida_mvu
 
-.PHONY: checks check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-drc-markers check-supply-pins check-faults
+.PHONY: checks check-scan check-reset-x check-timing check-eco-paths check-slvt check-pass check-ir check-clock-slew check-drc-markers check-supply-pins check-faults
 
 # Scan shift through every chain of a level's final netlist, as in make check-scan-aida_lane
 define scan_rules
@@ -61,6 +61,11 @@ check-timing-rowmask:
 	done; \
 	exit $$status
 
+# Write enables, partial sums, valid and mask flops of both lane revisions, with sign-off parasitics
+.PHONY: check-eco-paths
+check-eco-paths:
+	$(PYTHON) scripts/check_eco_paths.py --out $(CHECK_DIR)/eco_paths
+
 # SLVT share per level and over the whole unit
 check-slvt:
 	$(PYTHON) scripts/check_slvt_share.py
@@ -108,7 +113,7 @@ check-eco-top:
 # Every check above, each run to its end
 checks:
 	@status=0; \
-	for target in check-scan check-reset-x check-timing check-slvt check-pass check-ir check-clock-slew check-clock-tree check-drc-markers check-supply-pins check-eco-top; do \
+	for target in check-scan check-reset-x check-timing check-eco-paths check-slvt check-pass check-ir check-clock-slew check-clock-tree check-drc-markers check-supply-pins check-eco-top; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -118,7 +123,7 @@ checks:
 PASS_FAULT_NETLIST = $(firstword $(wildcard build/aida_mvu/final/aida_mvu.v) build/aida_mvu/synth/aida_mvu.v)
 check-faults:
 	@status=0; \
-	for test in scan_shift reset_x flat_timing slvt_share ir_split clock_slew clock_tree supply_pins; do \
+	for test in scan_shift reset_x flat_timing eco_paths slvt_share ir_split clock_slew clock_tree supply_pins; do \
 	  echo "== $$test"; \
 	  MAKE="$(MAKE)" bash tests/$${test}_fault.sh || status=1; \
 	done; \

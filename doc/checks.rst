@@ -58,6 +58,19 @@ Checks
        lane at FF (+4.6 ps at the worst). Shift mode meets both. Run
        timing_by_tables, with 10 ps more hold kept at the front end's inputs,
        had read +3.0 ps.
+   * - Row-mask paths
+     - Times the lane's final netlist of each revision with the parasitics
+       that sign-off extracted for SS and FF, setup at SS and hold at FF under
+       the lane's func-mode constraints. It gives the worst slack, the path
+       count and the worst path into the register files' ``wen_in`` pins, the
+       ``psum_q`` flops, the slots' valid flops, ``ld_valid_q`` and
+       ``acc_valid_q``, and in the revision the ``rowmask_q`` flops. It fails
+       on negative slack, on a group whose pin count differs from the
+       lane's, or on a loaded net without parasitics.
+     - ``make check-eco-paths``
+     - PASS in both revisions (run release_1_0). The closest are the mask
+       flops' setup at +28.5 ps and the accumulator row valid flop's hold at
+       +11.0 ps, both in the revision and both from the lane's inputs.
    * - SLVT share
      - Counts the SLVT cells (``*_SL``) among the standard cells of each final
        netlist, fill, tap and decap cells left out, and over the unit with
@@ -169,6 +182,7 @@ Key                               Item
                                   or all)
 ``flat_timing_LEVEL_CLOCK``       negative slack of that clock
 ``flat_timing_LEVEL_boundary``    negative slack through a partition port
+``eco_paths``                     negative slack in a row-mask path group
 ``slvt_share_LEVEL``              a level's share above 25%
 ``slvt_share_total``              the unit's share above 25%
 ``pass_through``                  the pass-through structure
@@ -189,6 +203,7 @@ Check              Planted fault
 Scan shift         The scan enable of the lane's first scan flop tied to 0
 Reset from X       The reset of ``irq_en_q`` and ``irq_status_q`` removed
 Flat timing        The lane's clk_core period cut to 600 ps
+Row-mask paths     The lane's clk_core period cut to 600 ps
 SLVT share         Every LVT cell of the lane turned into SLVT
 Pass-through       ``pass_in[6]`` connected in place of ``pass_in[5]``
 IR split           The top's drop raised to 2.7% (``tests/cases/ir_split``)

@@ -32,8 +32,13 @@ foreach file $::env(FLAT_NETLISTS) {
 link_design -hier $level
 puts "read: $level linked, [llength [get_cells -hierarchical *]] instances"
 
-# Parasitics of the level, then of each placed copy of a partition
-if {$::env(FLAT_SPEF) ne ""} {
+# Parasitics of the level, one file for every corner or one per corner, then of each placed copy of a partition
+if {[info exists ::env(FLAT_CORNER_SPEFS)] && $::env(FLAT_CORNER_SPEFS) ne ""} {
+  foreach {corner spef} $::env(FLAT_CORNER_SPEFS) {
+    read_spef -corner $corner $spef
+    puts "read: parasitics of corner $corner read"
+  }
+} elseif {$::env(FLAT_SPEF) ne ""} {
   read_spef $::env(FLAT_SPEF)
 }
 foreach {path spef} $::env(FLAT_BLOCK_SPEFS) {
