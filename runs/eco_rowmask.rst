@@ -68,9 +68,58 @@ Figures
      - with the patched RTL (sign-off equiv and rtl)
 
 The lane's worst paths before and after are the multiplier's operand
-registers, which the change does not touch; the write-enable and partial-sum
-endpoints were not timed on their own in this run, so no separate figure is
-given for them.
+registers, which the change does not touch. The endpoints that hang on the
+valid bits were timed on their own with ``make check-eco-paths``, on each
+revision's final netlist with the parasitics that sign-off extracted for SS
+and FF, setup at SS and hold at FF under the lane's func-mode constraints.
+Every group meets both checks on every endpoint (run release_1_0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Pins
+     - Base setup / hold
+     - Row-mask setup / hold
+   * - Register-file write enables (``wen_in``)
+     - 8
+     - +382.1 / +51.7 ps
+     - +381.3 / +51.7 ps
+   * - Partial sums (``psum_q``)
+     - 128
+     - +33.3 / +36.8 ps
+     - +33.3 / +36.8 ps
+   * - Slot valid flops (five stages a slot)
+     - 20
+     - +208.2 / +36.8 ps
+     - +104.4 / +37.2 ps
+   * - Load and accumulator row valid flops
+     - 2
+     - +49.0 / +33.2 ps
+     - +91.9 / +11.0 ps
+   * - Mask flops (``rowmask_q``)
+     - 8
+     -
+     - +28.5 / +44.8 ps
+
+The partial sums are limited by the multiplier's product registers through
+the row adder, not by the valid bits, and the write enables have over 380 ps
+to spare, so the change leaves both where they were. The new logic is limited
+by the channel budgets at the lane's inputs: ``op_rowmask`` into the mask
+flops, and ``rst_n`` into ``valid_read_q``, which now passes the reset
+inverter that the change loaded with its new gates (193 ps slew at SS). The
+accumulator row valid flop keeps the least hold margin, because the change's
+AND gate drives it from ``acc_valid`` through one pad buffer where the base
+lane had three hold buffers. From the check's report::
+
+   rowmask  row_valid     hold       2      2     10.95        0  acc_valid -> acc_valid_q$_SDFF_PP0_/D
+   rowmask  row_mask      setup      8      8     28.50        0  op_rowmask[5] -> rowmask_q[5]$_DFF_P_/D
+
+The check was seen to fail on a copy of the constraints with clk_core cut to
+600 ps (``tests/eco_paths_fault.sh``): the partial sums at -275.7 ps over 119
+endpoints in both revisions, and the mask flops at -280.5 ps, among seven
+failing groups. The hold figures rest on the one extraction that sign-off
+wrote for every corner, since its SS and FF files are the same.
 
 Sign-off
 --------
