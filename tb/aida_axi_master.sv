@@ -112,6 +112,24 @@ module aida_axi_master (
       $display("%t AXI ERROR: %s", $realtime, message);
   endtask
 
+  // Change the address payload once valid is low, which AXI4 allows, so that a slave that samples
+  // it outside the handshake picks up another burst's ID and address
+  task automatic scramble_write_address();
+    awid = ~awid;
+    awaddr = ~awaddr;
+    awlen = ~awlen;
+    awsize = ~awsize;
+    awburst = ~awburst;
+  endtask
+
+  task automatic scramble_read_address();
+    arid = ~arid;
+    araddr = ~araddr;
+    arlen = ~arlen;
+    arsize = ~arsize;
+    arburst = ~arburst;
+  endtask
+
   // Address channel of a write
   task automatic send_write_address(input logic [3:0] id, input logic [31:0] address,
                                     input logic [7:0] length, input logic [2:0] size,
@@ -147,6 +165,7 @@ module aida_axi_master (
       write_aborted = 1;
     note_wait(waited);
     awvalid = 1'b0;
+    scramble_write_address();
   endtask
 
   // Data channel of a write
@@ -300,6 +319,7 @@ module aida_axi_master (
     end
     note_wait(waited);
     arvalid = 1'b0;
+    scramble_read_address();
     if (abort)
       read_aborted = 1;
 
