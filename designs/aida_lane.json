@@ -63,7 +63,8 @@
       "tb/aida_irq_monitor.sv",
       "tb/aida_pass_checker.sv",
       "tb/aida_reset_model.sv",
-      "tb/aida_tb.sv"
+      "tb/aida_tb.sv",
+      "tb/aida_gate_monitor.sv"
     ],
     "inc": [],
     "data": [
