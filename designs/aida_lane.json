@@ -83,7 +83,8 @@
       "+test=reset_pass",
       "+test=reset_all",
       "+test=workload",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=case +case=move_raw"
     ],
     "instance": "dut.u_lane0"
   },

@@ -83,7 +83,8 @@
       "+test=random +seed=1 +rowmask",
       "+test=case +case=rowmask_int8 +rowmask",
       "+test=case +case=rowmask_int16 +rowmask",
-      "+test=case +case=rowmask_threads +rowmask"
+      "+test=case +case=rowmask_threads +rowmask",
+      "+test=case +case=move_raw +rowmask"
     ],
     "instance": "dut.u_lane0"
   },

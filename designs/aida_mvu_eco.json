@@ -104,7 +104,8 @@
       "+test=random +seed=1 +rowmask",
       "+test=case +case=rowmask_int8 +rowmask",
       "+test=case +case=rowmask_int16 +rowmask",
-      "+test=case +case=rowmask_threads +rowmask"
+      "+test=case +case=rowmask_threads +rowmask",
+      "+test=case +case=move_raw +rowmask"
     ]
   },
   "spec": "doc/spec.rst",
