@@ -1,55 +1,110 @@
 # Reads of a register right behind an accumulator row move into it
 
 .thread 0 main
+.thread 1 main
+.thread 2 main
+.thread 3 main
 
-# Each round parks a move behind an mdot, so that the reader behind it is already queued when the
-# move fires and issues in the first cycle that the scoreboard allows
+# The threads run one after another, each behind the previous one's flag, so that no other
+# thread's operation takes the issue slot. Each round parks a move behind an mdot, so that the
+# reader behind it is already queued when the move fires and issues in the first cycle that the
+# scoreboard allows. A reader that issues a cycle early takes rows 0 to 3 as they are written.
 main:
+    csrr    s1, mhartid
+    beqz    s1, start
+    la      t0, flags
+    slli    t1, s1, 2
+    add     t0, t0, t1
+wait:
+    lw      t1, -4(t0)
+    beqz    t1, wait
+
+start:
     li      s2, 32
+    li      s3, 3
+    la      s0, result
+    slli    t1, s1, 11
+    add     s0, s0, t1
     la      t0, input
     mld     m0, (t0), s2
-    addi    t0, t0, 0x100
+    addi    t0, t0, 0x20
     mld     m1, (t0), s2
-    addi    t0, t0, 0x100
+    addi    t0, t0, 0x20
     mld     m2, (t0), s2
-    mmov.b  m4, m2
-    la      s0, result
-
-    # Row 0 read as the first source of an add
+    addi    t0, t0, 0x20
+    mld     m3, (t0), s2
+    addi    t0, t0, 0x20
+    mld     m4, (t0), s2
+    addi    t0, t0, 0x20
+    mld     m5, (t0), s2
+    addi    t0, t0, 0x20
+    mld     m6, (t0), s2
+    addi    t0, t0, 0x20
+    mld     m7, (t0), s2
     maccz
-    mdot.b  m0, m1, 0
-    maccmv  m2, 0
-    madd.b  m3, m2, m1
-    mst     m3, (s0), s2
+
+    # m0 row 0 as the first source of an add
+    mdot.b  m2, m3, 1
+    maccmv  m0, 0
+    madd.b  m1, m0, m2
+    mst     m1, (s0), s2
     addi    s0, s0, 0x100
 
-    # Row 1 read as the second source of a subtract
-    mdot.b  m1, m0, 3
-    maccmv  m2, 1
-    msub.h  m3, m0, m2
-    mst     m3, (s0), s2
-    addi    s0, s0, 0x100
-
-    # Row 2 read as the accumulated destination of a multiply-add
-    mdot.h  m0, m0, 6
-    maccmv  m4, 2
-    mmac.b  m4, m1, m0
-    mst     m4, (s0), s2
-    addi    s0, s0, 0x100
-
-    # Row 3 stored straight after the move
-    mdot.b  m1, m1, 7
-    maccmv  m2, 3
+    # m1 row 1 as the second source of a subtract
+    mdot.b  m3, m4, 2
+    maccmv  m1, 1
+    msub.h  m2, m3, m1
     mst     m2, (s0), s2
     addi    s0, s0, 0x100
 
-    # Row 0 read as the vector of a dot product, then moved out
-    mdot.b  m0, m1, 2
-    maccmv  m2, 0
-    mdot.b  m0, m2, 0
-    maccmv  m3, 7
+    # m2 row 2 as the first source of a multiply-add
+    mdot.h  m4, m5, 3
+    maccmv  m2, 2
+    mmac.b  m3, m2, m4
     mst     m3, (s0), s2
+    addi    s0, s0, 0x100
+
+    # m3 row 0 stored straight after the move
+    mdot.b  m5, m6, 4
+    maccmv  m3, 0
+    mst     m3, (s0), s2
+    addi    s0, s0, 0x100
+
+    # m4 row 3 as the first source of a maximum
+    mdot.b  m6, m7, 5
+    maccmv  m4, 3
+    mmax.b  m5, m4, m6
+    mst     m5, (s0), s2
+    addi    s0, s0, 0x100
+
+    # m5 row 1 as the second source of an add
+    mdot.h  m7, m0, 6
+    maccmv  m5, 1
+    madd.h  m6, m7, m5
+    mst     m6, (s0), s2
+    addi    s0, s0, 0x100
+
+    # m6 row 2 as the matrix of a dot product, moved out afterwards
+    mdot.b  m0, m1, 7
+    maccmv  m6, 2
+    mdot.b  m6, m1, 0
+    maccmv  m7, 7
+    mst     m7, (s0), s2
+    addi    s0, s0, 0x100
+
+    # m7 row 0 as the source of a shift
+    mdot.b  m1, m2, 0
+    maccmv  m7, 0
+    msll.b  m0, m7, s3
+    mst     m0, (s0), s2
+
+    # Hand over to the next thread
     fence
+    la      t0, flags
+    slli    t1, s1, 2
+    add     t0, t0, t1
+    li      t1, 1
+    sw      t1, 0(t0)
     ecall
 
 .data 0x0000
@@ -79,6 +134,11 @@ input:
     .word   0x076CE2EF, 0xD7210DFF, 0x77330BDB, 0xC6A53877, 0xF17FD374, 0x3FC1EA36, 0xA6233255, 0x0D464138
     .word   0xE6A16A3B, 0x2827688D, 0x1CFB10F6, 0x5F2DD97F, 0x7814E8A2, 0xDE527100, 0x3F1F65A8, 0x617959CE
 
+
+.data 0x0F00
+flags:
+    .word   0, 0, 0, 0
+
 .data 0x1000
 result:
-    .space  0x500
+    .space  0x2000
