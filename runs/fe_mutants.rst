@@ -1,0 +1,201 @@
+Front-end mutants
+=================
+
+The sign-off mutants check draws mutants of the front end's RTL and runs the
+front end's bench entries against each. Run release_1_0 passed it with 29 of
+30 mutants caught over all modules and 14 of 20 in control logic, the second
+figure on its 70% bar. Seven mutants survived. This run gives three of them a
+test that catches them and explains why the other four can't be caught by a
+functional bench.
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Cause
+   * - 20
+     - ``~rst_n`` stuck at 0 in the load/store unit's gate enable
+       (``enable | ~rst_n``)
+     - No flop behind that gate has a reset, and what they hold is used
+       only under valid flops on the ungated clock, which the reset clears.
+       A closed gate in reset therefore changes no value that the bench
+       reads.
+   * - 90
+     - ``store_free`` stuck at 1 in the issue unit's ``store_ready``
+     - Equivalent, see below.
+   * - 95
+     - A move's destination never sets its read-after-write count
+       (``raw_count_q``)
+     - The hold is one cycle. It matters only when the op that reads the
+       moved register is already queued as the move fires and issues in the
+       first cycle after it, which no bench program arranged.
+   * - 96
+     - ``id_q`` loaded from the AW port flops in every cycle, not only at the
+       handshake
+     - The AXI4 master held ``awid`` at the burst's ID until its next burst,
+       so the port flops never held anything else.
+   * - 100
+     - ``!axi_write`` inverted in the scratchpad's ``axi_need``
+     - Performance only, see below.
+   * - 107
+     - ``store_busy_q != 0`` stuck at 1, so the load/store unit's gate never
+       closes
+     - A gate left open changes no value, and the specification does not
+       say when that gate closes.
+   * - 110
+     - ``ld_row_q`` without its reset
+     - ``ld_row`` is read only with ``ld_valid``, which is reset, and every
+       load writes both flops in the same cycle.
+
+New tests
+---------
+
+Mutant 20 is caught by a monitor that the bench binds to every
+``ICGx1_ASAP7_75t_R`` instance (``tb/aida_gate_monitor.sv``). The
+specification's clocks and resets section states that a clock gate is
+enabled while its domain's reset is asserted. At each falling clock edge in
+the core reset the monitor requires ENA or SE high, and it reports through
+the bench's own failure count. It is bound to the cell rather than to the
+wrapper because the mutants check flattens the front end, so the wrapper is
+gone from the mutated netlist while the cell remains. The monitor runs in
+every bench entry and catches the mutant at the power-on reset::
+
+   3633 FAIL [rv32] clock gate aida_tb.dut.u_fe.u_mem.u_lsu.u_gate.u_icg.gate_monitor closed in the core reset (ENA 0)
+
+Mutant 95 is caught by the new case ``move_raw``. The mutant drops the hold
+for one thread and register alone, because synthesis unrolls the comparison
+for every thread and register and the mutant takes one copy (thread 2's m5
+in the mutated netlist), so the case covers every pair. The four threads run one after another, each behind
+the previous thread's flag, so that no other thread takes the issue slot.
+Each thread moves a row into each of m0 to m7, every move parked behind an
+``mdot``, so that it waits out the ten cycles after the dot product while the
+next instruction, which reads the move's destination, is already queued
+behind it. The reader then issues in the first cycle that the scoreboard
+allows. The readers take the moved row (0 to 3) as the first or second
+source of an elementwise op, as the first source of ``mmac``, as the source
+of ``mst`` and of a shift, and as the matrix of ``mdot``. Without the hold,
+the reader takes rows 0 to 3 at the edge that writes them::
+
+   FAIL [case] case move_raw: scratchpad word 000004a4 (byte 00002520) is b355b1ab7f15d5a2, expected 5d55e1531d0109e7
+
+Byte 0x2520 is row 1 of thread 2's m5 round. A first version of the case,
+with thread 0 alone moving into m2, m3 and m4, failed on a scratch copy with
+the hold dropped for every register but passed the sign-off mutant, which is
+why the case now covers every thread and register.
+
+The case runs as ``+test=case +case=move_raw`` at the end of the bench list
+of every design file (with ``+rowmask`` in the two row-mask designs).
+
+Mutant 96 is caught by the AXI4 master, which now inverts the AW and AR
+payloads in the cycle after each address handshake. AXI4 leaves the payload
+free while valid is low, so the slave must take it only at the handshake.
+The mutant then answers each burst with the inverted ID::
+
+   68445 AXI ERROR: bid f, expected 0
+
+Mutants that remain
+-------------------
+
+Mutant 90 is equivalent. ``store_free`` is low only while the thread's
+``handshake_q`` is nonzero or its load holds the write port
+(``EXCL_LOAD``). The strided unit's ready flop is low for the two cycles
+after every handshake, which covers ``handshake_q``, and it stays low while
+a load is busy. The load's ``finish`` clears the busy flag and raises
+``ld_done`` at the same edge, so ready rises in the cycle in which the issue
+unit leaves ``EXCL_LOAD``. ``store_ready`` is read only together with
+``sc_ready``, so the mutant changes no output. An assertion that ready
+implies ``store_free`` in every thread held in all 13 bench entries on a
+scratch copy of the RTL. This is simulation evidence, and no proof was run.
+
+Mutant 100 makes a write beat whose strobes miss one 8-byte half also claim
+that half's bank. The bank then does a read-modify-write with an empty mask,
+which writes back the word that it read in the cycle before, so no byte
+changes. The beat can wait longer for a bank that it does not write, but
+the wait stays inside the 12 cycles that the specification bounds, and no
+other figure of the specification covers it. A test would need a bound on
+AXI4 write throughput beside scalar traffic on the other bank, which the
+specification does not give.
+
+Mutant 107 leaves the load/store unit's gate open. Every flop behind it
+captures only under its own enable, or (``st_data_q``) is read only with a
+valid flop on the ungated clock, so nothing functional changes. The
+specification lists the gate but does not state when it is closed, so a
+monitor of it would test a behaviour that nobody has asked for. It stays a
+power weakness of the bench.
+
+Mutant 110 changes ``ld_row`` only while ``ld_valid`` is low. The lane
+qualifies its load write with ``ld_valid``, and no document gives the
+partition's outputs a reset value, so no functional bench can tell the two
+apart.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before (release_1_0)
+     - After
+   * - 20
+     - survived
+     - caught by the gate monitor, every entry
+   * - 90
+     - survived
+     - survives, equivalent
+   * - 95
+     - survived
+     - caught by move_raw (every thread and register)
+   * - 96
+     - survived
+     - caught by the AXI4 master's bid check, every entry
+   * - 100
+     - survived
+     - survives, performance only
+   * - 107
+     - survived
+     - survives, gate left open
+   * - 110
+     - survived
+     - survives, unread while ld_valid is low
+
+Each new test was seen to fail on a scratch copy of the RTL with its mutant
+written in by hand, and to pass on the real RTL, in the bench built with
+Verilator as sign-off builds it. Mutant 20 was written into the load/store
+unit's gate instance alone and mutant 96 into ``id_q`` alone. With the old
+bench, both passed all 12 earlier entries, as in release_1_0. The case
+move_raw passed in the four-state simulator on the real RTL with the monitor
+in the file list, but the monitor was not run against a mutant there, so it
+is not known whether that simulator binds it.
+
+The sign-off mutants check was then run on the final bench (commit
+ede0353), with three jobs. Every one of the 13 bench entries passed twice
+on the unmutated RTL, and the check passed::
+
+   PASS  mutants      2 of 2 items passed, 537 s
+   all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - release_1_0
+     - This run
+   * - All modules
+     - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
+   * - Control logic
+     - 14 of 20 (70%)
+     - 16 of 20 (80%)
+
+Mutants 20 and 96 were caught in the first entry that the check ran
+(store_rate), and mutant 95 by ``+test=case +case=move_raw``. A run at commit
+0a55e72, with the first version of move_raw, gave 30 of 30 and 15 of 20. The
+other checks of the front end's sign-off, and the bench of the other four
+design files, were not run with the new entries.
