@@ -1163,7 +1163,7 @@ module aida_tb;
 
   task automatic test_matrix();
     logic [31:0] cycles;
-    string names [5] = '{"matrix_int8", "matrix_int16", "matrix_hazard", "matrix_acc", "matrix_forward"};
+    string names [6] = '{"matrix_int8", "matrix_int16", "matrix_hazard", "matrix_acc", "matrix_forward", "move_raw"};
     foreach (names[index]) begin
       load_case(names[index], 1);
       csr_write(CSR_PERF_CTRL, 32'h1);
