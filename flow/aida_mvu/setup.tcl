@@ -73,6 +73,11 @@ set budget_reference routed
 # at least 25 ps of hold at FF at sign-off in run pin_pieces.
 set partition_hold_pins {u_fe/clk_core}
 set partition_hold_margin 0
+# Scan inputs into the front end keep 50 ps more hold at the top than its timing view asks. Flat timing read them up
+# to 63 ps worse than sign-off did in run release_1_0 (scan_in[38], -9.0 against +54.1 ps at FF): the flat netlist
+# puts the budgets' reference register 26 ps earlier, and the view reads the wire inside the edge 17 ps short.
+set partition_scan_hold_instances {u_fe}
+set partition_scan_hold_margin 50
 set macro_hold_margin 0
 set slvt_limit_pct 25
 

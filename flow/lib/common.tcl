@@ -103,7 +103,31 @@ proc flow_read_sdc {clocked} {
   }
   if {$clocked} {
     set_propagated_clock [all_clocks]
+    flow_partition_scan_hold
   }
+}
+
+# Move the minimum input delay of the scan inputs that end in a partition (partition_scan_hold_instances) earlier
+# by partition_scan_hold_margin (ps), for the flow alone, so that hold repair gives them that much more delay
+proc flow_partition_scan_hold {} {
+  if {![info exists ::partition_scan_hold_margin]} {
+    return
+  }
+  set moved 0
+  foreach port [get_ports -filter "direction == input" scan_in*] {
+    set path [lindex [find_timing_paths -from $port -path_delay min] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set endpoint [get_property $path endpoint]
+    if {[get_full_name [get_cells -of_objects $endpoint]] ni $::partition_scan_hold_instances} {
+      continue
+    }
+    set clock [get_name [get_property $path startpoint_clock]]
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::partition_scan_hold_margin}] $port
+    incr moved
+  }
+  puts "sdc: $moved scan inputs into $::partition_scan_hold_instances keep $::partition_scan_hold_margin ps more hold"
 }
 
 # Read the constraints again once a stage's parasitics are in, where the level's budget_reference is routed. The

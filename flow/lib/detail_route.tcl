@@ -83,7 +83,7 @@ proc drt_port_path_flavours {} {
     foreach point [get_property $end points] {
       set cell [get_cells -of_objects [get_property $point pin]]
       set name [get_full_name $cell]
-      if {([string match hold* $name] || [string match port_buffer_* $name]) && $name ni $buffers} {
+      if {([string match hold* $name] || [string match *port_buffer_* $name]) && $name ni $buffers} {
         lappend buffers $name
       }
     }
