@@ -63,8 +63,7 @@
       "build/eco/tb/aida_irq_monitor.sv",
       "build/eco/tb/aida_pass_checker.sv",
       "build/eco/tb/aida_reset_model.sv",
-      "build/eco/tb/aida_tb.sv",
-      "build/eco/tb/aida_gate_monitor.sv"
+      "build/eco/tb/aida_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -84,8 +84,7 @@
       "tb/aida_irq_monitor.sv",
       "tb/aida_pass_checker.sv",
       "tb/aida_reset_model.sv",
-      "tb/aida_tb.sv",
-      "tb/aida_gate_monitor.sv"
+      "tb/aida_tb.sv"
     ],
     "inc": [],
     "data": [

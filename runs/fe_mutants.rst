@@ -4,9 +4,9 @@ Front-end mutants
 The sign-off mutants check draws mutants of the front end's RTL and runs the
 front end's bench entries against each. Run release_1_0 passed it with 29 of
 30 mutants caught over all modules and 14 of 20 in control logic, the second
-figure on its 70% bar. Seven mutants survived. This run gives three of them a
-test that catches them and explains why the other four can't be caught by a
-functional bench.
+figure on its 70% bar. Seven mutants survived. Two of them now have a test
+that catches them. For the other five the record explains why a bench that
+sees only the unit's ports can't catch them.
 
 Surviving mutants
 -----------------
@@ -55,17 +55,18 @@ Surviving mutants
 New tests
 ---------
 
-Mutant 20 is caught by a monitor that the bench binds to every
-``ICGx1_ASAP7_75t_R`` instance (``tb/aida_gate_monitor.sv``). The
-specification's clocks and resets section states that a clock gate is
-enabled while its domain's reset is asserted. At each falling clock edge in
-the core reset the monitor requires ENA or SE high, and it reports through
-the bench's own failure count. It is bound to the cell rather than to the
-wrapper because the mutants check flattens the front end, so the wrapper is
-gone from the mutated netlist while the cell remains. The monitor runs in
-every bench entry and catches the mutant at the power-on reset::
+Mutant 20 was caught by a monitor bound to every ``ICGx1_ASAP7_75t_R``
+instance, which checked the rule of the specification's clocks and resets
+section that a clock gate is enabled while its domain's reset is asserted.
+It failed the mutant at the power-on reset::
 
    3633 FAIL [rv32] clock gate aida_tb.dut.u_fe.u_mem.u_lsu.u_gate.u_icg.gate_monitor closed in the core reset (ENA 0)
+
+The sign-off's design check refuses a bench that reaches inside the design
+(``fail bench/inside: 2 places where the bench reaches inside the design``,
+the bind and the reference to the reset), so the monitor is not part of the
+bench and mutant 20 still survives. No port shows the closed gate, because
+no flop behind it has a reset.
 
 Mutant 95 is caught by the new case ``move_raw``. The mutant drops the hold
 for one thread and register alone, because synthesis unrolls the comparison
@@ -110,7 +111,7 @@ a load is busy. The load's ``finish`` clears the busy flag and raises
 ``ld_done`` at the same edge, so ready rises in the cycle in which the issue
 unit leaves ``EXCL_LOAD``. ``store_ready`` is read only together with
 ``sc_ready``, so the mutant changes no output. An assertion that ready
-implies ``store_free`` in every thread held in all 13 bench entries on a
+implies ``store_free`` in every thread held in every bench run on a
 scratch copy of the RTL. This is simulation evidence, and no proof was run.
 
 Mutant 100 makes a write beat whose strobes miss one 8-byte half also claim
@@ -145,16 +146,16 @@ Results
      - After
    * - 20
      - survived
-     - caught by the gate monitor, every entry
+     - survives, the closed gate shows at no port
    * - 90
      - survived
      - survives, equivalent
    * - 95
      - survived
-     - caught by move_raw (every thread and register)
+     - caught by move_raw in the matrix run
    * - 96
      - survived
-     - caught by the AXI4 master's bid check, every entry
+     - caught by the AXI4 master's bid check (store_rate, the first run)
    * - 100
      - survived
      - survives, performance only
@@ -167,19 +168,17 @@ Results
 
 Each new test was seen to fail on a scratch copy of the RTL with its mutant
 written in by hand, and to pass on the real RTL, in the bench built with
-Verilator as sign-off builds it. Mutant 20 was written into the load/store
-unit's gate instance alone and mutant 96 into ``id_q`` alone. With the old
-bench, both passed all 12 earlier entries, as in release_1_0. The case
-move_raw passed in the four-state simulator on the real RTL with the monitor
-in the file list, but the monitor was not run against a mutant there, so it
-is not known whether that simulator binds it.
+Verilator as sign-off builds it. Mutant 96 was written into ``id_q`` alone.
+With the old bench, it passed all 12 runs, as in release_1_0.
 
-The sign-off mutants check was then run on the final bench (commit
-ede0353), with three jobs. Every one of the 13 bench entries passed twice
-on the unmutated RTL, and the check passed::
+The sign-off's design, bench and mutants checks were then run on the final
+bench, with move_raw in the matrix run and without the gate monitor, with
+three jobs::
 
-   PASS  mutants      2 of 2 items passed, 537 s
-   all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  bench        15 of 15 items passed, 130 s
+   PASS  mutants      2 of 2 items passed, 644 s
+   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
    control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
 
 .. list-table::
@@ -190,14 +189,12 @@ on the unmutated RTL, and the check passed::
      - This run
    * - All modules
      - 29 of 30 (96.7%)
-     - 30 of 30 (100%)
+     - 29 of 30 (96.7%)
    * - Control logic
      - 14 of 20 (70%)
      - 16 of 20 (80%)
 
-Mutants 20 and 96 were caught in the first entry that the check ran
-(store_rate), and mutant 95 by move_raw, then a run of its own
-(``+test=case +case=move_raw``). A run at commit
-0a55e72, with the first version of move_raw, gave 30 of 30 and 15 of 20. The
-other checks of the front end's sign-off, and the bench of the other four
-design files, were not run with the new entries.
+The design and bench checks of the lane, the top and both row-mask levels
+passed with the same bench. With the gate monitor in, a first run of the
+mutants check caught 30 of 30 and 16 of 20, but the design check refused
+the monitor, as above.

@@ -1163,7 +1163,7 @@ module aida_tb;
 
   task automatic test_matrix();
     logic [31:0] cycles;
-    string names [6] = '{"matrix_int8", "matrix_int16", "matrix_hazard", "matrix_acc", "matrix_forward", "move_raw"};
+    string names [5] = '{"matrix_int8", "matrix_int16", "matrix_hazard", "matrix_acc", "matrix_forward"};
     foreach (names[index]) begin
       load_case(names[index], 1);
       csr_write(CSR_PERF_CTRL, 32'h1);
@@ -1173,6 +1173,9 @@ module aida_tb;
       check_case(names[index]);
       check_perf_groups(names[index]);
     end
+
+    // Row moves whose readers issue at the first cycle the scoreboard allows
+    run_case("move_raw", 60000);
 
     // Each thread in turn times a load and four operations that wait for it
     compare_measure = 0;
