@@ -30,7 +30,7 @@ Checks
        on must equal the input, inverted where the chain has an odd number of
        QN outputs and inverters. Every scan flop must lie on a chain.
      - ``make check-scan-LEVEL``, ``make check-scan``
-     - PASS at every level (run release_1_0): the lane's 8 chains, the
+     - PASS at every level (run release_1_1): the lane's 8 chains, the
        front end's 16 and the top's 64, through all 4,118 of the top's
        own scan flops and the partitions' chains.
    * - Reset from X
@@ -41,7 +41,7 @@ Checks
        ready, valid, bresp, rresp and rlast outputs (core), ahb_hreadyout and
        ahb_hresp (fab) and pass_out (pass) must never be unknown.
      - ``make check-reset-x``
-     - PASS in all four cases (run release_1_0).
+     - PASS in all four cases (run release_1_1).
    * - Flat timing
      - Times a level's final netlist and parasitics with every partition
        placed in it (``read_spef -path`` for ``u_lane0`` to ``u_lane3`` and
@@ -49,15 +49,12 @@ Checks
        FF, in both modes. It gives WNS and TNS per clock and the worst path
        through each partition's boundary.
      - ``make check-timing`` (top), ``make check-timing-LEVEL``
-     - Top FAIL in func mode, listed as open (run release_1_0, both
-       revisions): clk_core hold -9.0 ps at FF over 2 endpoints, the worst
-       from ``scan_in[38]`` into the SI pin of the front end's first scan
-       flop of a chain, which sign-off on the front end's timing view meets.
-       Setup is met (+49.3 ps through the front end on ``axi_rready``, +61.2
-       ps through the lanes at the worst), and so is every path through a
-       lane at FF (+4.6 ps at the worst). Shift mode meets both. Run
-       timing_by_tables, with 10 ps more hold kept at the front end's inputs,
-       had read +3.0 ps.
+     - PASS at the top in both modes and both revisions (run release_1_1):
+       clk_core setup +3.5 ps at SS and hold +5.7 ps at FF in func, the
+       closest hold from ``axi_rready`` into the front end, and +12.1 ps at
+       the worst through a lane. Run release_1_0 had failed func hold by
+       -9.0 ps on two scan inputs into the front end, which the top now keeps
+       50 ps more hold on (record *Scan-input hold at the front end*).
    * - Row-mask paths
      - Times the lane's final netlist of each revision with the parasitics
        that sign-off extracted for SS and FF, setup at SS and hold at FF under
@@ -68,7 +65,8 @@ Checks
        on negative slack, on a group whose pin count differs from the
        lane's, or on a loaded net without parasitics.
      - ``make check-eco-paths``
-     - PASS in both revisions (run release_1_0). The closest are the mask
+     - PASS in both revisions (runs release_1_0 and release_1_1, on the same
+       lane layouts). The closest are the mask
        flops' setup at +28.5 ps and the accumulator row valid flop's hold at
        +11.0 ps, both in the revision and both from the lane's inputs.
    * - SLVT share
@@ -76,23 +74,23 @@ Checks
        netlist, fill, tap and decap cells left out, and over the unit with
        each lane counted four times. The limit is 25% everywhere.
      - ``make check-slvt``
-     - PASS (run release_1_0): lane 7.85%, front end 4.86%, top 2.67%,
-       the unit 6.38% of 246,265 cells.
+     - PASS (run release_1_1): lane 7.85%, front end 4.86%, top 2.54%,
+       the unit 6.36% of 246,775 cells.
    * - Pass-through
      - Follows every ``pass_in`` bit of the top's final netlist to its
        ``pass_out`` bit. The path may hold only buffers, inverters and gates
        whose other input is the clk_pass reset flop, with exactly three flops
        clocked from ``clk_pass``, and must arrive uninverted.
      - ``make check-pass``
-     - PASS (run release_1_0): every bit through exactly three clk_pass
+     - PASS (run release_1_1): every bit through exactly three clk_pass
        flops, 1,728 in all, and only its input buffer and reset gate besides.
    * - IR split
      - Reads ``ir_drop_pct`` from each level's sign-off report
        (``build/signoff/LEVEL/report.json``). Each partition may drop 0.5%
        and the top 2.5%, and the worse partition plus the top at most 3%.
      - ``make check-ir``
-     - PASS in both revisions (run release_1_0): lane 0.333%, front end
-       0.479%, top 0.822%, and the front end and top together 1.301% of 3%.
+     - PASS in both revisions (run release_1_1): lane 0.333%, front end
+       0.479%, top 0.825%, and the front end and top together 1.304% of 3%.
        Run timing_by_tables had read 3.762% at the top, before the
        partitions' supply pins were cut into pieces.
    * - DRC markers on the memory macros
@@ -105,7 +103,7 @@ Checks
        run passes the same macros. A marker anywhere else fails it.
      - ``make check-drc-markers``
      - PASS in both revisions: all 4,948 markers lie on the 44 macros (run
-       release_1_0).
+       release_1_1).
    * - Supply pins
      - Reads each partition's LEF abstract and the top's final DEF. Every
        stripe of a partition's VDD and VSS pins on M6 must be cut into pieces
@@ -114,7 +112,7 @@ Checks
        inside one piece of its net on each stripe it crosses, so that its via
        is whole.
      - ``make check-supply-pins``
-     - PASS (run release_1_0): 2,000 pieces a net in the front end, 627 and
+     - PASS (run release_1_1): 2,000 pieces a net in the front end, 627 and
        660 in the lane, the longest 4.32 um, and every one of the top's 800
        landings a net on the front end and 231 to 264 on each lane inside one
        piece.
@@ -124,7 +122,7 @@ Checks
        sign-off's frozen check at that level, which refuses to compare a
        layout with itself.
      - ``make check-eco-top``
-     - PASS (run release_1_0): the two DEFs are equal.
+     - PASS (run release_1_1): the two DEFs are equal.
    * - Clock-path slew
      - Looks for ``set_max_transition -clock_path`` in every constraint file.
        Where one is set, it reads the slew at every clock-network pin (tree
@@ -141,12 +139,12 @@ Checks
        It fails where no clock reaches a register or the run breaks. The
        table goes to ``build/checks/clock_tree/clock_tree.csv``.
      - ``make check-clock-tree``
-     - PASS (run release_1_0). clk_core at SS: lane 237.7 to 284.8 ps
+     - PASS (run release_1_1). clk_core at SS: lane 237.7 to 284.8 ps
        (skew 47.1 ps), front end 346.1 to 394.5 ps (48.4 ps); flat at the top
-       463.8 to 603.7 ps over all 33,796 registers, the top's own 2,312
-       between 527.9 and 583.8 ps (55.9 ps), the front end's mean 584.8 ps
-       and the lanes' 475.4 to 478.4 ps. clk_pass 350.9 to 375.7 ps and
-       clk_fab 92.7 to 93.5 ps at the top.
+       466.0 to 601.2 ps over all 33,796 registers, the top's own 2,312
+       between 533.4 and 583.5 ps (50.1 ps), the front end's mean 582.3 ps
+       and the lanes' 477.6 to 488.6 ps. clk_pass 350.2 to 371.2 ps and
+       clk_fab 90.7 to 91.4 ps at the top.
 
 The planted clock-path limit showed a worst lane clock pin of 101 ps at SS
 and 79 ps at FF, on the views of commit 110ace3.
@@ -234,12 +232,9 @@ function.
 Results on the clean-checkout run
 ---------------------------------
 
-In run release_1_0 (``make signoff`` from a clean checkout), the scan shift,
-the reset run from X, the SLVT share, the pass-through trace, the clock-path
-slew, the clock tree and the supply pins passed. Flat timing failed in func
-mode in both revisions, on the two scan inputs into the front end (listed
-since as open). The IR split and the DRC markers passed for the base
-revision and failed for the row-mask revision, because its top's sign-off was
-being run again after a configuration fix and its report was not there yet;
-run again on that report, both passed, as did the row-mask top's check, which
-was added after the run.
+In run release_1_1 (``make signoff`` from a clean checkout of commit
+60270aa), every project check passed in both revisions: the scan shift, the
+reset run from X, flat timing, the row-mask paths, the SLVT share, the
+pass-through trace, the IR split, the clock-path slew, the clock tree, the
+DRC markers, the supply pins and the row-mask top. In run release_1_0 flat
+timing had failed in func mode on two scan inputs into the front end.

@@ -75,10 +75,10 @@ the mean arrival of each clock at its registers, not from the clock pin. The
 constraints call ``at_mean_arrival`` of the sign-off command's SDC helpers
 for that reference. The hand-off's effective SDC files hold each budget
 resolved to a register's clock pin at each corner, which a chip-level timer
-can read without the helper. In run release_1_0 the mean arrivals at the
-top's own registers at SS were 551.4 ps for clk_core, 93.0 ps for clk_fab and
-363.0 ps for clk_pass, with the front end's registers at 584.8 ps and the
-lanes' at 475 to 478 ps (``make check-clock-tree``).
+can read without the helper. In run release_1_1 the mean arrivals at the
+top's own registers at SS were 555.4 ps for clk_core, 91.0 ps for clk_fab and
+360.4 ps for clk_pass, with the front end's registers at 582.3 ps and the
+lanes' at 478 to 489 ps (``make check-clock-tree``).
 
 The block's budgets outside the die are 410 ps for AXI4 (input and output),
 1.0 ns for AHB-Lite, 500 ps for the pass-through bus, 360 ps for irq, and 30%
@@ -102,7 +102,14 @@ DEF and ODB                    an ECO on the block, or a look at the layout
 =============================  ==================================================
 
 The SS view is for setup and the FF view for hold. The TT view is given for
-power and typical timing only. The SRAM macros inside the partitions have a
+power and typical timing only. The top's views are written from the top's
+netlist with the partitions' views, and on short input paths into a
+partition they read hold better than flat timing does: up to 63 ps on the
+scan inputs into the front end (*Scan-input hold at the front end* in the
+run records). The top keeps 50 ps more hold on those inputs, and flat timing
+meets them, so a chip-level hold check on the block's views is sound, but
+keep 10 ps of margin on any partition input that you time from the views
+alone. The SRAM macros inside the partitions have a
 typical view only, so paths through them carry a 10% derate and are
 estimates.
 

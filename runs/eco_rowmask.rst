@@ -124,19 +124,23 @@ wrote for every corner, since its SS and FF files are the same.
 Sign-off
 --------
 
-Both revisions of the lane passed every sign-off check in run release_1_0::
+Both revisions of the lane passed every sign-off check in run release_1_1,
+on the same lane layouts as in run release_1_0, and the revision's record
+check compared its figures with those that release_1_0 had written::
 
-   PASS  frozen       4 of 4 items passed
+   PASS  frozen       4 of 4 items passed, 129 s
            note: clock_tree: frozen.except allows 8 changes
-   PASS  slack        36 of 36 items passed
-   PASS  bench        15 of 15 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  goals        2 of 2 items passed
-   SIGNOFF PASS aida_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 220 s
+   PASS  slack        36 of 36 items passed, 228 s
+   PASS  bench        14 of 14 items passed, 564 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS aida_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The record check wrote the revision's figures in place of comparing them,
-since the base lane had changed. The top of the revision is in the release
-record.
+The revision's top, the base top with the changed lane in all four places,
+ended OPEN on the two tool items (DRC on the memory macros, and the frozen
+check that refuses an unchanged layout), with 27 checks passed, +6.0 ps
+setup and +9.3 ps hold (record *Release 1.1*).
 
 The bench
 ---------

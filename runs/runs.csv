@@ -47,4 +47,9 @@ release_1_0,aida_lane_eco,eco,25.4,0.0,9.7,,0,4659.7,2aea9e5
 release_1_0,aida_fe,8_final,25.5,0.0,8.5,313,0,13669.8,2aea9e5
 release_1_0,aida_mvu,8_final,15.0,0.0,9.1,7250,0,2984.4,2aea9e5
 release_1_0,aida_mvu_eco,8_final,15.0,0.0,9.1,7250,0,2984.4,2aea9e5
-scan_hold,aida_mvu,8_final,6.0,0.0,9.3,7541,0,3026.0,trial
+scan_hold,aida_mvu,8_final,6.0,0.0,9.3,7541,0,3026.0,1737a8e
+release_1_1,aida_lane,8_final,25.4,0.0,9.7,10,0,4650.8,60270aa
+release_1_1,aida_lane_eco,eco,25.4,0.0,9.7,,0,4659.7,60270aa
+release_1_1,aida_fe,8_final,25.5,0.0,8.5,313,0,13669.8,60270aa
+release_1_1,aida_mvu,8_final,6.0,0.0,9.3,7541,0,3026.0,60270aa
+release_1_1,aida_mvu_eco,8_final,6.0,0.0,9.3,7541,0,3026.0,60270aa

@@ -70,7 +70,7 @@ Results
 
    * - Figure
      - release_1_0
-     - scan_hold (quick checks)
+     - scan_hold and release_1_1
    * - Flat timing, func hold at FF
      - -9.0 ps (2 endpoints)
      - +5.7 ps (axi_rready), every scan input met
@@ -84,8 +84,13 @@ Results
      - 18,008
      - 18,518
 
-The quick checks were sign-off's slack, electrical and clocks checks and the
-project's flat timing on the new top beside run release_1_0's partitions. The
-top's worst setup is now inside the top (``u_accumulator.u_sum.pair_q[11]``
-into the accumulator rows, +6.0 ps), not at a port. The release run gives the
-full figures.
+Run scan_hold was sign-off's slack, electrical and clocks checks and the
+project's flat timing on the new top beside run release_1_0's partitions.
+Run release_1_1 built the same top (final DEF 269bd81b) from a clean checkout
+and gave the same figures in its full sign-off and project checks, in both
+revisions. The top's worst setup is now inside the top
+(``u_accumulator.u_sum.pair_q[11]`` into the accumulator rows, +6.0 ps), not
+at a port, and ``axi_rready`` keeps +13.4 ps. The top has 510 more cells:
+77 more hold buffers at global route (751 against 674), and 375 that repair
+on the routed top added where hold was met too narrowly for coupling, which
+it had not done on release_1_0's top.

@@ -57,32 +57,32 @@ aida_mvu,bench_dot_macs_per_cycle,128
 aida_mvu,bench_store_cycles_per_row_aligned,1
 aida_mvu,bench_store_cycles_per_row_contiguous_unaligned,1
 aida_mvu,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_mvu,cell_area_um2,2984.37
+aida_mvu,cell_area_um2,3026.05
 aida_mvu,core_area_um2,93821.8
 aida_mvu,die_area_um2,93821.8
 aida_mvu,excepted_endpoints,1248
 aida_mvu,exceptions,16
-aida_mvu,hold_slack_ns,0.00911
+aida_mvu,hold_slack_ns,0.009298
 aida_mvu,max_delays_ns,10.909
 aida_mvu,period_ns,0.909
-aida_mvu,power_mw,396.769
-aida_mvu,setup_slack_ns,0.014961
+aida_mvu,power_mw,396.911
+aida_mvu,setup_slack_ns,0.006044
 aida_mvu,synth_cells,13856
 aida_mvu,timed_endpoints,20950
-aida_mvu,wire_length_um,337554
+aida_mvu,wire_length_um,337454
 aida_mvu_eco,bench_axi_max_wait_cycles,6
 aida_mvu_eco,bench_cycles,4090
 aida_mvu_eco,bench_dot_macs_per_cycle,128
-aida_mvu_eco,cell_area_um2,2984.37
+aida_mvu_eco,cell_area_um2,3026.05
 aida_mvu_eco,core_area_um2,93821.8
 aida_mvu_eco,die_area_um2,93821.8
 aida_mvu_eco,excepted_endpoints,1248
 aida_mvu_eco,exceptions,16
-aida_mvu_eco,hold_slack_ns,0.00911
+aida_mvu_eco,hold_slack_ns,0.009298
 aida_mvu_eco,max_delays_ns,10.909
 aida_mvu_eco,period_ns,0.909
-aida_mvu_eco,power_mw,396.827
-aida_mvu_eco,setup_slack_ns,0.014961
+aida_mvu_eco,power_mw,396.969
+aida_mvu_eco,setup_slack_ns,0.006044
 aida_mvu_eco,synth_cells,13856
 aida_mvu_eco,timed_endpoints,21030
-aida_mvu_eco,wire_length_um,337554
+aida_mvu_eco,wire_length_um,337454
