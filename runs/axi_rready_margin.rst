@@ -82,6 +82,6 @@ With the 10 ps of extra hold at the front end's inputs gone, the flat timing
 of run release_1_0, which times the front end's netlist in place of its view,
 misses hold by 9.0 ps at FF in func mode from ``scan_in[38]`` to the SI pin
 of the front end's first scan flop of a chain, and by 2.2 ps on one more
-path. Sign-off, on the view, meets hold there. The miss is listed as open; a
-hold margin kept at the front end's scan inputs alone would cover it and is
-the next change to try.
+path. Sign-off, on the view, meets hold there. A hold margin kept at the
+front end's scan inputs alone covered it since (record *Scan-input hold at the
+front end*).
