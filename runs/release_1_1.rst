@@ -122,7 +122,9 @@ The IR split gave 1.304% for the front end and the top together (limit
 3.0%), the SLVT share 6.36% of 246,775 cells (top 2.54%), and the clock
 check a spread of 135.2 ps over all clk_core registers at SS (50.1 ps over
 the top's own). The check of the row-mask lane's write enables, partial sums,
-valid and mask flops passed in both revisions.
+valid and mask flops passed in both revisions. ``make check-faults``, run
+afterwards in the same checkout, saw every project check fail on its planted
+fault.
 
 The hand-off target then built both revisions' views in this checkout
 (``make handoff``): 60 files for the base revision and 61 for the row-mask
