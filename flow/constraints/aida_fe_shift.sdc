@@ -5,6 +5,9 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 300 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# Clock transition: the same 80 ps as in functional mode, since shift runs on the same trees
+set_max_transition 80 -clock_path [all_clocks]
+
 # Shift holds the scan enable high and forces every clock gate open through its test enable
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

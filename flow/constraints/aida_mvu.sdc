@@ -11,6 +11,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_pass]
 
+# Clock transition: 80 ps at every clock-tree pin, at every corner. 80 ps is an index point of the libraries'
+# tables, which are characterised from 5 to 320 ps, so the registers' clock-to-output, setup and hold are read
+# inside the tables, and it is under a tenth of the shortest period (909 ps), so that the edges keep the tree's
+# skew and its delay spread between corners small. The trees are built to it at SS.
+set_max_transition 80 -clock_path [all_clocks]
+
 # Scan is off in functional mode, so the scan enable and the clock-gate test enable are held low
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

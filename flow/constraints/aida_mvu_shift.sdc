@@ -11,6 +11,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_pass]
 
+# Clock transition: the same 80 ps as in functional mode, since shift runs on the same trees
+set_max_transition 80 -clock_path [all_clocks]
+
 # Shift holds the scan enable high and forces every clock gate open through its test enable
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
