@@ -5,29 +5,23 @@ set dbu [$block getDefUnits]
 set site_width 0.054
 set row_height 0.27
 
-# Size the core from the netlist at the lane height
+# Size the core from the netlist at the fixed lane width
 set core_area [flow_core_area $target_utilization $growth]
-set core_width [flow_snap [expr {$core_area / $core_height}] $site_width]
+set core_height [flow_snap [expr {$core_area / $core_width}] $row_height]
+puts [format "outline: the netlist asks for a core %.3f um tall at the fixed width of %.3f um" $core_height $core_width]
 
-# Widen the core where the north edge can't take every port at two tracks a pin
+# The north edge must take every port at two tracks a pin
 set port_count [llength [$block getBTerms]]
-set pin_width [flow_snap [expr {1.25 * $port_count * 2 * 0.048 + 4.0}] $site_width]
+set pin_width [expr {1.25 * $port_count * 2 * 0.048 + 4.0}]
 if {$pin_width > $core_width} {
-  puts "outline: core widened from $core_width to $pin_width um for the ports"
-  set core_width $pin_width
+  error [format "floorplan: the north edge needs %.3f um for %d ports, the core is %.3f um wide" $pin_width $port_count $core_width]
 }
-# Give the die an odd number of half M5 pitches (0.054 um sites, 8 of them to 0.432 um), so that the pins of
+# The die must be an odd number of half M5 pitches wide (0.054 um sites, 8 of them to 0.432 um), so that the pins of
 # the mirrored lanes, at die width less their own x, stay on the M5 tracks of the front end and the top
 set sites [expr {round($core_width / $site_width)}]
 set margin_sites [expr {round(2 * $core_margin / $site_width)}]
-while {($sites + $margin_sites) % 8 != 4} {
-  incr sites
-}
-set core_width [expr {$sites * $site_width}]
-# The outline stays the one stated at the RTL freeze, whatever width the netlist's area asks for
-if {[info exists outline_core_width]} {
-  puts [format "outline: the netlist asks for a core %.3f um wide, the frozen outline's is %.3f um" $core_width $outline_core_width]
-  set core_width $outline_core_width
+if {($sites + $margin_sites) % 8 != 4} {
+  error "floorplan: a die of [expr {$sites + $margin_sites}] sites is not an odd number of half M5 pitches wide"
 }
 set core_height [flow_snap $core_height $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -72,6 +66,12 @@ foreach bank [lsort -integer [dict keys $rf_macros]] {
   dict set bank_y $bank $y
   place_macro -macro_name [dict get $rf_macros $bank 0] -location [list $core_left $y] -orientation MY -exact
   place_macro -macro_name [dict get $rf_macros $bank 1] -location [list [expr {$core_right - $macro_width}] $y] -orientation R0 -exact
+}
+set stack_top [expr {$stack_bottom + ($rf_banks - 1) * $stack_pitch + $macro_height}]
+set control_band [expr {$core_margin + $core_height - $stack_top}]
+puts [format "outline: register-file stacks up to %.3f um, control band %.3f um" $stack_top $control_band]
+if {$control_band < $min_control_band} {
+  error [format "floorplan: the control band above the stacks is %.3f um, under %.1f um" $control_band $min_control_band]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -7,13 +7,20 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set grid_pin_layer M6
 
-# Outline
-set core_height 140.0
+# Outline. The core width is fixed: the front end keeps its outline, and it spans the four lanes and their three
+# gaps, so a lane's die is (342.936 - 3 x 4.008) / 4 = 82.728 um wide. The height follows from the netlist's area.
+# Congestion in the routed lane is vertical, where the operand buses come down from the north pins into the
+# datapath between the register-file columns, so the vertical tracks are kept and the control band above the
+# stacks gives up the height.
+set core_width 80.568
 set core_margin 1.08
 set target_utilization 0.62
-set growth 0.20
-# Core width of the outline stated at the RTL freeze (die 82.728 x 142.290 um)
-set outline_core_width 80.568
+# Growth from the scan netlist to the routed lane, measured on run release_1_1: 4,243 um2 of cells with scan
+# became 4,697.7 um2 of cells and taps
+set growth 0.107
+# The register-file stacks reach 113.4 um; the control band above them holds the operation decode, the row
+# registers and the port flops
+set min_control_band 15.0
 
 # Macro stacks
 set rf_master fakeregfile_64x64

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Outline and north-edge pin positions of the lane, from its floorplan DEF."""
+"""Width and north-edge pin positions of the lane, from its floorplan DEF.
+
+The front end reads only these, so a change of the lane's height alone leaves its floorplan as it is."""
 
 import argparse
 import re
@@ -14,8 +16,8 @@ def main():
 
     text = Path(args.def_path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    width, height = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups()
-    lines = [f"die {int(width) / units:.3f} {int(height) / units:.3f}"]
+    width = re.search(r"DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text).group(1)
+    lines = [f"die {int(width) / units:.3f}"]
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
     for name, x in re.findall(r"- (\S+) \+ NET [^;]*?\+ PLACED \( (-?\d+) -?\d+ \)", pins, re.S):
         lines.append(f"pin {name} {int(x) / units:.3f}")
