@@ -8,6 +8,11 @@ set cts_max_skew 25
 
 # Clock nets take single-width wires, because the channel has no horizontal tracks to spare
 set cts_ndr none
+# The tree's trunk runs along the channel, and one of its nets reached 221 um from one buffer, whose far ends saw
+# 90 ps of transition at SS after routing against the SDC's 80 ps. Sign-off's extraction read the channel's long
+# nets up to 11% slower than the flow's, so no tree net reaches further than 85 um unrepeated (at 70 um the
+# worst was 57 ps, but the top's registers came 38 ps later).
+set clock_max_wire_length 85
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set macro_clock_levels 2

@@ -270,6 +270,16 @@ proc flow_metrics {stage {extra {}}} {
     }
   }
   set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  # Worst transition at a pin of the clock network, the SDC's clock-path limit beside it
+  set clock_slew 0.0
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} {
+      set slew [get_property $pin slew_max]
+      if {$slew > $clock_slew} {
+        set clock_slew $slew
+      }
+    }
+  }
   set file [open $report_dir/$stage.metrics w]
   puts $file "die_um [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]"
   puts $file "core_um [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]"
@@ -283,6 +293,7 @@ proc flow_metrics {stage {extra {}}} {
   puts $file "setup_tns_ps_ss [format %.1f $setup_tns]"
   puts $file "hold_wns_ps_ff [format %.1f $hold_wns]"
   puts $file "hold_tns_ps_ff [format %.1f $hold_tns]"
+  puts $file "clock_slew_ps [format %.1f $clock_slew]"
   foreach {key value} $extra {
     puts $file "$key $value"
   }

@@ -78,6 +78,61 @@ proc clock_net_driver_xy {net} {
   return {0 0 0}
 }
 
+# Repeat long tree wires. The tree builder bounds the transition at the registers, not on its own trunk: at the
+# top one trunk net ran 221 um from one buffer along the channel, and its far loads saw 90 ps at SS after routing,
+# against the SDC's 80 ps. A tree net whose farthest load lies more than clock_max_wire_length from its driver gets
+# a tree buffer halfway to each load beyond half that length, so that the net's long branches all gain one buffer.
+if {[info exists clock_max_wire_length]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set repeated 0
+  set long_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $cts_buffer} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set loads {}
+    set farthest 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      lappend loads [list $iterm $x $y $distance]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest <= $clock_max_wire_length} {
+      continue
+    }
+    incr long_nets
+    foreach load $loads {
+      lassign $load iterm x y distance
+      if {$distance <= $clock_max_wire_length / 2.0} {
+        continue
+      }
+      set name clock_repeater_$repeated
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_buffer] $name]
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $iterm connect $out
+      $buffer setLocation [expr {int(($x + $dx) / 2)}] [expr {int(($y + $dy) / 2)}]
+      $buffer setPlacementStatus PLACED
+      incr repeated
+    }
+  }
+  puts "clock: $repeated repeaters on $long_nets tree nets longer than $clock_max_wire_length um"
+  detailed_placement
+}
+
 # Feed each macro from a buffer of its own, taken off the tree some levels above the nearest leaf.
 # The macros' clock pins load about 25 fF each, so their buffer starts higher up to arrive with the registers.
 set db [ord::get_db]

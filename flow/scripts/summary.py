@@ -43,7 +43,14 @@ def main():
 
     reports = Path(args.reports)
     logs = reports.parent / "logs"
-    reached = [stage for stage in STAGES if (reports / f"{stage}.metrics").is_file()]
+    # Stages in order, up to the first whose results are older than the stage before it, which a rerun of an
+    # earlier stage has left behind
+    reached = []
+    for stage in STAGES:
+        path = reports / f"{stage}.metrics"
+        if not path.is_file() or (reached and path.stat().st_mtime < (reports / f"{reached[-1]}.metrics").stat().st_mtime):
+            break
+        reached.append(stage)
     lines = [f"level {args.level}"]
     if not reached:
         lines.append("stage reached: none")
@@ -61,6 +68,7 @@ def main():
     lines.append(f"cell, tap and macro area um2: {metrics['std_area_um2']}, {metrics['tap_area_um2']}, {metrics['macro_area_um2']}")
     lines.append(f"setup WNS / TNS ps at SS: {metrics['setup_wns_ps_ss']} / {metrics['setup_tns_ps_ss']}")
     lines.append(f"hold WNS / TNS ps at FF: {metrics['hold_wns_ps_ff']} / {metrics['hold_tns_ps_ff']}")
+    lines.append(f"worst clock-tree transition ps at SS: {metrics.get('clock_slew_ps', 'not measured')}")
     overflow = route_overflow(logs / "6_grt.log")
     congestion = reports / "6_grt_congestion.rpt"
     if overflow.endswith("rerouting passes"):
@@ -82,11 +90,11 @@ def main():
         parasitics = "estimated from placement"
     lines.append(f"parasitics: {parasitics}")
     lines.append("")
-    lines.append("stage        util%   setup WNS   hold WNS   cells")
+    lines.append("stage        util%   setup WNS   hold WNS   cells   clock slew")
     for stage in reached:
         values = read_metrics(reports / f"{stage}.metrics")
         lines.append(f"{stage:12} {values['utilization_pct']:>6} {values['setup_wns_ps_ss']:>11} "
-                     f"{values['hold_wns_ps_ff']:>10} {values['cells']:>7}")
+                     f"{values['hold_wns_ps_ff']:>10} {values['cells']:>7} {values.get('clock_slew_ps', '-'):>12}")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"summary: wrote {args.out}")
 
