@@ -12,7 +12,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import LANE_COPIES, LEVELS, Check, run  # noqa: E402
 from check_flat_timing import LEFS, LIB_DIR, OPENROAD, final  # noqa: E402
 
-CORNERS = ("ss", "ff")
+CORNERS = ("ss", "tt", "ff")
+
+# Revisions: the base layouts, and the row-mask revision's lane, alone and in the top
+ROWMASK_LANE = "build/aida_lane_eco/final/aida_lane"
 
 
 def clock_limits(path):
@@ -42,13 +45,19 @@ def level_and_mode(path):
     return name, "func"
 
 
-def measure(check, level, mode, sdc, limits, corner, out):
-    netlists = [final(level, "v")]
+def measure(check, level, mode, sdc, limits, corner, out, revision="base"):
+    lane = ROWMASK_LANE if revision == "rowmask" else "build/aida_lane/final/aida_lane"
+    if level == "aida_lane":
+        netlists = [lane + ".v"]
+        spef = lane + ".spef"
+    else:
+        netlists = [final(level, "v")]
+        spef = final(level, "spef")
     blocks = []
     if level == "aida_mvu":
-        netlists += [final("aida_lane", "v"), final("aida_fe", "v")]
-        blocks = [(copy, final("aida_lane", "spef")) for copy in LANE_COPIES] + [("u_fe", final("aida_fe", "spef"))]
-    needed = netlists + [final(level, "spef")] + [spef for _, spef in blocks]
+        netlists += [lane + ".v", final("aida_fe", "v")]
+        blocks = [(copy, lane + ".spef") for copy in LANE_COPIES] + [("u_fe", final("aida_fe", "spef"))]
+    needed = netlists + [spef] + [spef for _, spef in blocks]
     if not check.require(sorted(set(needed))):
         return
     environment = dict(os.environ)
@@ -58,12 +67,13 @@ def measure(check, level, mode, sdc, limits, corner, out):
         "FLAT_LIB_DIR": LIB_DIR,
         "FLAT_LEFS": " ".join(LEFS),
         "FLAT_NETLISTS": " ".join(netlists),
-        "FLAT_SPEF": final(level, "spef"),
+        "FLAT_SPEF": spef,
         "FLAT_BLOCK_SPEFS": " ".join("%s %s" % pair for pair in blocks),
         "FLAT_SDC": sdc,
         "SLEW_LIMITS": " ".join("%s %s" % item for item in limits.items()),
     })
-    log_path = os.path.join(out, "%s_%s_%s.log" % (level, mode, corner))
+    name = level if revision == "base" else "%s_%s" % (level, revision)
+    log_path = os.path.join(out, "%s_%s_%s.log" % (name, mode, corner))
     command = [OPENROAD, "-no_init", "-no_splash", "-exit", "-threads", "4", "scripts/clock_slew.tcl"]
     over = []
     worst = []
@@ -78,23 +88,23 @@ def measure(check, level, mode, sdc, limits, corner, out):
             elif line.startswith(("read:", "Error")):
                 print("info  " + line.strip(), flush=True)
         status = process.wait()
-    key = "clock_slew_%s_%s" % (level, mode)
+    key = "clock_slew_%s_%s" % (name, mode)
     if status != 0 or not worst:
-        check.broken("%s %s at %s: the run ended with status %d (log %s)" % (level, mode, corner.upper(), status, log_path))
+        check.broken("%s %s at %s: the run ended with status %d (log %s)" % (name, mode, corner.upper(), status, log_path))
         return
     for corner_name, clock, slew, pins, pin in worst:
         limit = limits.get(clock)
         print("info  %s %s %s %s: worst %.1f ps at %s over %s pins, limit %s" % (
-            level, mode, corner_name.upper(), clock, float(slew), pin, pins, "%.1f ps" % limit if limit else "none"), flush=True)
+            name, mode, corner_name.upper(), clock, float(slew), pin, pins, "%.1f ps" % limit if limit else "none"), flush=True)
     by_clock = {}
     for corner_name, clock, slew, pin in over:
         by_clock.setdefault(clock, []).append((float(slew), pin))
     for clock, pins in sorted(by_clock.items()):
         slew, pin = max(pins)
         check.fail("%s %s at %s: %d pins of %s over %.1f ps, the worst %.1f ps at %s"
-                   % (level, mode, corner.upper(), len(pins), clock, limits[clock], slew, pin), key)
+                   % (name, mode, corner.upper(), len(pins), clock, limits[clock], slew, pin), key)
     if not by_clock:
-        check.ok("%s %s at %s: every clock-tree pin within its limit" % (level, mode, corner.upper()))
+        check.ok("%s %s at %s: every clock-tree pin within its limit" % (name, mode, corner.upper()))
 
 
 def main():
@@ -102,6 +112,7 @@ def main():
     parser.add_argument("--sdc-dir", default="flow/constraints")
     parser.add_argument("--level", action="append", choices=LEVELS, help="measure only these levels")
     parser.add_argument("--out", default="build/checks/clock_slew")
+    parser.add_argument("--base-only", action="store_true", help="leave out the row-mask revision")
     args = parser.parse_args()
     check = Check("clock_slew")
     files = sorted(glob.glob(os.path.join(args.sdc_dir, "*.sdc")))
@@ -125,12 +136,14 @@ def main():
         check.ok("no constraint file limits the slew on clock paths, so there is nothing to measure")
         return check.finish()
 
-    # Measure each limited level and mode at both corners
+    # Measure each limited level and mode at every corner, in both revisions where the lane differs
     os.makedirs(args.out, exist_ok=True)
     for level, mode, path, limits in limited:
-        for corner in CORNERS:
-            print("clock slew: %s %s at %s" % (level, mode, corner.upper()), flush=True)
-            measure(check, level, mode, path, limits, corner, args.out)
+        revisions = ["base"] + (["rowmask"] if level in ("aida_lane", "aida_mvu") and not args.base_only else [])
+        for revision in revisions:
+            for corner in CORNERS:
+                print("clock slew: %s %s %s at %s" % (level, revision, mode, corner.upper()), flush=True)
+                measure(check, level, mode, path, limits, corner, args.out, revision)
     return check.finish()
 
 

@@ -11,7 +11,7 @@ echo "fault: set_max_transition 20 -clock_path in a copy of the lane's constrain
 echo 'set_max_transition 20 -clock_path [all_clocks]' >> "$work/sdc/aida_lane.sdc"
 
 # Expect the measured slews to fail the limit
-if python3 scripts/check_clock_slew.py --sdc-dir "$work/sdc" --level aida_lane --out "$work" > "$work/log" 2>&1; then
+if python3 scripts/check_clock_slew.py --sdc-dir "$work/sdc" --level aida_lane --base-only --out "$work" > "$work/log" 2>&1; then
   cat "$work/log"
   echo "fault: the clock slew check passed a limit that the tree cannot meet"
   exit 1
