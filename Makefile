@@ -214,6 +214,7 @@ handoff: final eco
 pictures:
 	convert build/aida_mvu/reports/final.png -resize 640x -colors 48 runs/layout.png
 	convert build/aida_lane/reports/final.png -resize 400x -colors 48 runs/aida_lane.png
+	convert build/aida_mvu/reports/channel.png -resize 640x -colors 48 runs/channel.png
 
 # What CI runs on every landing
 # The layout runs to the final stage at every level, as far as each goes; check-flow then judges what it reached

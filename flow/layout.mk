@@ -81,7 +81,8 @@ $(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(LAYOUT_BUILD)/$(1)/final/$(1).def $(layou
 	$(PYTHON) flow/scripts/merge_gds.py --level $(1) --platform $(PLATFORM_DIR) --def $$< --out $$@
 
 $(LAYOUT_BUILD)/$(1)/reports/final.png: $(LAYOUT_BUILD)/$(1)/final/$(1).def
-	$(PYTHON) flow/scripts/picture.py --openroad $(OPENROAD) --platform $(PLATFORM_DIR) --level $(1) --def $$< --out $$@
+	$(PYTHON) flow/scripts/picture.py --openroad $(OPENROAD) --platform $(PLATFORM_DIR) --level $(1) --def $$< --out $$@ \
+	  $(if $(filter aida_mvu,$(1)),--detail $(LAYOUT_BUILD)/$(1)/reports/channel.png)
 
 $(LAYOUT_BUILD)/$(1)/reports/placed.png: $(LAYOUT_BUILD)/$(1)/layout/3_place.odb
 	$(PYTHON) flow/scripts/picture.py --openroad $(OPENROAD) --platform $(PLATFORM_DIR) --level $(1) --def $(LAYOUT_BUILD)/$(1)/layout/3_place.def --out $$@

@@ -21,9 +21,9 @@ HIDDEN_LAYERS = {"aida_mvu": ("V6", "M6", "V7", "M8", "V8", "M9")}
 OUTLINED = ("aida_mvu",)
 
 # Half the width and the height of the detail picture around the channel where lanes 0 and 1 meet (um)
-DETAIL_HALF_WIDTH = 30.0
-DETAIL_BELOW = 20.0
-DETAIL_ABOVE = 12.0
+DETAIL_HALF_WIDTH = 20.0
+DETAIL_BELOW = 16.0
+DETAIL_ABOVE = 6.0
 
 
 def placement(def_path, instance):
