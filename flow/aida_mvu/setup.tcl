@@ -49,7 +49,10 @@ set free_test_ports {scan_en test_mode}
 
 # Repair
 set setup_margin 10
-set hold_margin 5
+# Hold repair keeps 10 ps in hand. With 5 ps, the pass-through's first flops read only +3.9 ps of hold at FF at
+# sign-off once the clk_pass trunk had its repeaters for the clock transition limit; with 10 ps sign-off read +10.9 ps
+# of hold and +10.9 ps of setup
+set hold_margin 10
 # Slew repair keeps 15% of the limit in hand: the channel's long nets read up to 11% slower at sign-off's SS
 # extraction than in the flow (0.356 ns against 0.32 ns in run pin_pieces)
 set slew_margin 15
