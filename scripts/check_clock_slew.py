@@ -2,6 +2,7 @@
 # Clock-path slew against the SDC's limit
 
 import argparse
+import concurrent.futures
 import glob
 import os
 import re
@@ -16,6 +17,9 @@ CORNERS = ("ss", "tt", "ff")
 
 # Revisions: the base layouts, and the row-mask revision's lane, alone and in the top
 ROWMASK_LANE = "build/aida_lane_eco/final/aida_lane"
+
+# Threads of each timing run; runs go side by side (--jobs)
+THREADS = 2
 
 
 def clock_limits(path):
@@ -74,7 +78,7 @@ def measure(check, level, mode, sdc, limits, corner, out, revision="base"):
     })
     name = level if revision == "base" else "%s_%s" % (level, revision)
     log_path = os.path.join(out, "%s_%s_%s.log" % (name, mode, corner))
-    command = [OPENROAD, "-no_init", "-no_splash", "-exit", "-threads", "4", "scripts/clock_slew.tcl"]
+    command = [OPENROAD, "-no_init", "-no_splash", "-exit", "-threads", str(THREADS), "scripts/clock_slew.tcl"]
     over = []
     worst = []
     with open(log_path, "w") as log:
@@ -113,6 +117,7 @@ def main():
     parser.add_argument("--level", action="append", choices=LEVELS, help="measure only these levels")
     parser.add_argument("--out", default="build/checks/clock_slew")
     parser.add_argument("--base-only", action="store_true", help="leave out the row-mask revision")
+    parser.add_argument("--jobs", type=int, default=4, help="timing runs side by side, two threads each")
     args = parser.parse_args()
     check = Check("clock_slew")
     files = sorted(glob.glob(os.path.join(args.sdc_dir, "*.sdc")))
@@ -138,12 +143,22 @@ def main():
 
     # Measure each limited level and mode at every corner, in both revisions where the lane differs
     os.makedirs(args.out, exist_ok=True)
+    runs = []
     for level, mode, path, limits in limited:
         revisions = ["base"] + (["rowmask"] if level in ("aida_lane", "aida_mvu") and not args.base_only else [])
         for revision in revisions:
             for corner in CORNERS:
-                print("clock slew: %s %s %s at %s" % (level, revision, mode, corner.upper()), flush=True)
-                measure(check, level, mode, path, limits, corner, args.out, revision)
+                runs.append((level, mode, path, limits, corner, revision))
+    print("clock slew: %d timing runs, %d side by side" % (len(runs), args.jobs), flush=True)
+
+    def one(run_args):
+        level, mode, path, limits, corner, revision = run_args
+        print("clock slew: %s %s %s at %s" % (level, revision, mode, corner.upper()), flush=True)
+        measure(check, level, mode, path, limits, corner, args.out, revision)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for future in [pool.submit(one, run_args) for run_args in runs]:
+            future.result()
     return check.finish()
 
 
