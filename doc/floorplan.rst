@@ -30,57 +30,115 @@ follow the netlist.
 Sizing
 ------
 
-Every partition is sized from its synthesized netlist for 62% utilization on
-the routed partition, counted as standard cells, taps and macros over the
-core. The floorplan stage sums the cell area with every flop counted at the
-area of its scan twin, scales it by the growth from scan netlist to routed
-layout, adds the macros and divides by 0.62:
+Every partition is sized for 62% utilization on the routed partition, counted
+as standard cells, taps and macros over the core. The floorplan stage sums
+the cell area with every flop counted at the area of its scan twin, scales it
+by the growth from scan netlist to routed layout, adds the macros and divides
+by 0.62:
 
 .. math::
 
    A_{core} = \frac{g\,A_{cells,scan} + A_{macros}}{0.62}
 
-The growth g is measured on the routed layout and moves with the netlist.
-The first lane grew by 28% (4,048 um2 of cells with scan became 5,178 um2
-after the clock tree, hold buffers and repair). A later netlist grew by only
-18% and routed at 58.6%, so both partitions now use g = 1.20. The lane routes
-at 63.6% and the front end at 62.4%.
+The growth g is measured on the routed layout and moves with the netlist and
+the flow. The front end's outline is the one frozen at the RTL freeze (core
+340.740 x 105.570 um); it spans the four lanes and their three 4.008 um gaps,
+so it fixes the lane's width at (342.936 - 3 x 4.008) / 4 = 82.728 um.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane of release 1.1 kept an outline frozen for a netlist that an earlier,
+crosstalk-aware repair had grown, and routed at 58.2%. Its routed layout (run
+release_1_1) gives what the check counts: 4,650.8 um2 of cells, 46.9 um2 of
+taps and 1,872.6 um2 for the eight register-file macros, 6,570.3 um2 in all,
+from 4,243 um2 of cells with scan at the floorplan, so g = 1.107 (cells and
+taps). At 62% that needs a core of 10,597 um2.
+
+Which side gives it up follows from the data flow and the congestion map.
+Every port is on the north edge, and the operand buses come down from it into
+the datapath between the two register-file columns; the congested gcells of
+the routed lane (10 tracks of overflow at global route) are vertical ones in
+that datapath, at x = 39 to 50 um just below the top of the stacks. The
+vertical tracks are kept, so the width stays at 80.568 um, which the front end
+needs anyway, and the height shrinks. The macro columns keep their place,
+orientation, straps and halos: copy 0 against the west edge with its pins
+east, copy 1 against the east edge with its pins west, four banks from the
+south edge at 28.08 um steps, up to 113.344 um. The channel between the
+columns stays 61.7 um wide, with every macro pin and both buses where they
+were. What shrinks is the control band above the stacks, from 27.87 um to
+19.50 um, which holds the operation decode, the row registers and the port
+flops. The north edge still takes the 402 ports at two M5 tracks a pin with
+room to spare (52.5 um of the 80.6 needed).
+
+The floorplan stage now derives the height from the netlist at the fixed
+width: 10,595 um2 / 80.568 um = 131.50 um, rounded up to 488 rows, 131.760 um,
+and refuses a control band under 15 um. The die is 82.728 x 133.920 um.
+
+.. list-table:: Lane outline, judged at global route before detailed routing
+   :header-rows: 1
+
+   * - Outline
+     - Die (um)
+     - Utilization
+     - Overflow
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - release 1.1
+     - 82.728 x 142.290
+     - 58.20% (routed)
+     - 10
+     - +11.0 (routed)
+     - +9.5 (routed)
+   * - 62% (first placement)
+     - 82.728 x 133.920
+     - 62.67% (global route)
+     - 16
+     - +5.4
+     - +10.9
+   * - 62%, released
+     - 82.728 x 133.920
+     - 62.34% (routed)
+     - 10
+     - +18.3 (routed)
+     - +10.4 (routed)
+
+The figures are the flow's own (``summary.txt``); the first placement used
+the clock tree of release 1.1, the released one the tree built to the clock
+transition limit (*Clock tree*). The row-mask endpoints are named in the run
+record *Lane outline for 62%*.
 
 The die follows from the partitions. With lane die width :math:`w`, lane die
 height :math:`h`, front-end die height :math:`h_F`, a 12 um west strip,
-4 um gaps and a 12 um channel:
+4.008 um gaps, 1.056 um free rows at the north and south edges and a 12 um
+channel:
 
 .. math::
 
-   W = 12 + 4w + 3 \cdot 4, \qquad H = h + 12 + h_F
+   W = 12 + 4w + 3 \cdot 4.008, \qquad H = 1.056 + h + 12 + h_F + 1.056
 
-The front end spans exactly the four lanes, so its width is :math:`W - 12`
-and its height is its core area over that width. The lane height is the one
-free choice. The register-file stacks need 112.3 um, so it must be at least
-125 um with the control band. It is set to 140 um because that gives the
-required aspect of about 1.4 with the areas that synthesis gives:
+rounded to the site and row grids and the front end's y to the track grid.
 
-.. list-table:: Outline at the current netlists (run signoff_closure)
+.. list-table:: Outline (the flow's floorplan logs)
    :header-rows: 1
 
    * - Level
      - Die (um)
      - Utilization (routed)
    * - aida_lane
-     - 82.728 x 142.290
-     - 60.8%
+     - 82.728 x 133.920
+     - 62.3%
    * - aida_fe
-     - 342.936 x 111.240
-     - 63.0%
+     - 342.936 x 107.730
+     - 61.4%
    * - aida_mvu
-     - 354.942 x 267.840
-     - partitions and 3,442 um2 of its own cells
+     - 354.942 x 255.960
+     - partitions and its own cells
 
-The top die is 354.9 x 267.8 um, an aspect of 1.33, which is close to the
-floorplan check's lower bound of 1.3. The front end sets the height, so a
-front-end netlist that grows by another 10% needs a taller lane. The
+The top die is 354.9 x 256.0 um, an aspect of 1.39 (release 1.1: 354.9 x
+264.3 um, 1.34), against the specification's target of about 1.4. The
 specification's floorplan estimate of 344 x 243 um assumed a front-end core
-of 27,000 um2, and the netlist needs 38,900.
+of 27,000 um2, and the netlist needs 35,900 um2 at 62%.
 The partitions have a core margin of 1.08 um (four rows) on every side.
 
 Every partition pin must stay on the M4 and M5 track grids (0.048 um pitch,
@@ -90,8 +148,9 @@ w - x, so the lane die width w must be an odd number of half pitches
 (w = 0.024 mod 0.048 um). The lane floorplan widens its core by whole sites
 until it is. The lane gap of 4.008 um is an odd number of half pitches too,
 and the west strip of 12.000 um, the lanes' y of 1.056 um and the front
-end's y of 155.328 um (the first multiple of 0.048 um at or below the lanes'
-top plus 12 um) are whole pitches. The channel is then 11.982 um. The top's die is rounded up to whole
+end's y of 146.976 um (the first multiple of 0.048 um at or below the lanes'
+top plus 12 um) are whole pitches. The lanes' top is then at 134.976 um and
+the channel exactly 12.000 um. The top's die is rounded up to whole
 sites and rows, so the front end stops 1.056 um and up to 0.27 um more short
 of the north edge, and up to one site short of the east edge.
 
@@ -231,7 +290,7 @@ Top
      - Orientation
    * - ``u_fe``
      - 12.000
-     - 155.328
+     - 146.976
      - R0
    * - ``u_lane0``
      - 12.000
@@ -263,14 +322,14 @@ and ``stage3_q`` with its output inverter in the six rows next to the lanes.
 Within its band each group takes the row where it lands nearest its pin, so
 no flop is more than about 1.2 um from its bit's x. The last flop is swapped
 for ``SDFHx4`` and the output inverter for ``INVx8``, because they drive
-142 um of M7 over a lane with no buffer. The ``pass_in`` and ``pass_out``
+134 um of M7 over a lane with no buffer (142 um in release 1.1). The ``pass_in`` and ``pass_out``
 nets are don't-touch for every repair and are routed on M7 alone. The
 pass-through clock and reset enter on the north edge above the west strip.
 AXI4 enters on the west edge at the front end's height, and the AHB-Lite
 slave, the interrupt, the other clocks and resets and scan below it, next
 to the CSR block and the reset synchronizers in the west strip.
 
-The channel is 11.98 um tall, so it holds about 450 horizontal tracks on M2,
+The channel is 12.00 um tall, so it holds about 450 horizontal tracks on M2,
 M4 and M6 after the router's reserve, and every bus that runs along it must
 fit in them. Only M7 crosses the partitions, and it runs north to south.
 Signals that reach a partition from the west edge therefore run the length of
@@ -386,10 +445,36 @@ upper levels, and the top's take single-width wires, because the channel
 has no horizontal tracks to spare. The SRAM clock pins load about 25 fF each, so
 they are taken off their nets before the tree is built and fed afterwards by
 a buffer of their own, taken off the tree two levels above the nearest
-register leaf. The SRAMs then arrive with the registers instead of ahead of
-them, which saves hold buffers on their inputs. For hold repair the SRAM
-clock pins get 20 ps of extra hold uncertainty, because their models are
-typical only.
+register leaf (in the lane, one level above it). The SRAMs then arrive with
+the registers instead of ahead of them, which saves hold buffers on their
+inputs. For hold repair the SRAM clock pins get 20 ps of extra hold
+uncertainty, because their models are typical only.
+
+The constraints limit the transition at every clock-tree pin to 80 ps, at
+every corner and in both modes. 80 ps is an index point of the libraries'
+tables, which are characterised from 5 to 320 ps, so the registers'
+clock-to-output, setup and hold are read inside the tables rather than
+extrapolated, and it is under a tenth of the 909 ps period, which keeps the
+tree's skew and its spread between corners small. The tree builder aims its
+leaves at 62 ps (its share of the limit) but does not bound its own trunk
+nets, and two places broke the limit at SS:
+
+* In the lane, the four register-file buffers of a macro column hung on one
+  level-2 net, which then ran 84 um down the column; its far loads saw
+  144 ps. Hung one level above the register leaves, each buffer sits on a
+  local net, and the lane's worst is 64 ps in the flow.
+* At the top, the tree's trunk runs the length of the channel, and one net
+  reached 221 um from one buffer (90 ps at its far loads after routing). The
+  clock stage now gives every tree net that reaches beyond 85 um a tree
+  buffer halfway to each of its loads beyond 42.5 um, so that all long
+  branches of a net gain one buffer each: 10 repeaters on 5 nets, and the
+  top's worst is 52 ps in the flow. A limit of 70 um gave 57 ps but put the
+  top's registers 38 ps later. Wider wires on the upper half of the tree
+  (a non-default rule) gave 96 ps, and the router's own repair of long clock
+  wires put a weak buffer on the trunk (111 ps).
+
+``make check-clock-slew`` measures every clock pin against the limit at SS,
+TT and FF in both modes, at every level and in the row-mask revision.
 
 At the top the tree builder places each partition's clock pin from the
 clock-tree latency in the partition's view, which left the front end's

@@ -5,84 +5,84 @@ aida_fe,bench_dot_macs_per_cycle,128
 aida_fe,bench_store_cycles_per_row_aligned,1
 aida_fe,bench_store_cycles_per_row_contiguous_unaligned,1
 aida_fe,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_fe,cell_area_um2,13669.8
+aida_fe,cell_area_um2,13518.4
 aida_fe,core_area_um2,35971.9
 aida_fe,die_area_um2,36944.5
 aida_fe,excepted_endpoints,0
 aida_fe,exceptions,4
-aida_fe,hold_slack_ns,0.008474
+aida_fe,hold_slack_ns,0.008108
 aida_fe,period_ns,0.909
-aida_fe,power_mw,94.0106
-aida_fe,setup_slack_ns,0.02554
+aida_fe,power_mw,94.0843
+aida_fe,setup_slack_ns,0.019852
 aida_fe,synth_cells,73226
 aida_fe,timed_endpoints,73250
-aida_fe,wire_length_um,801030
+aida_fe,wire_length_um,800748
 aida_lane,bench_axi_max_wait_cycles,6
 aida_lane,bench_cycles,4090
 aida_lane,bench_dot_macs_per_cycle,128
 aida_lane,bench_store_cycles_per_row_aligned,1
 aida_lane,bench_store_cycles_per_row_contiguous_unaligned,1
 aida_lane,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_lane,cell_area_um2,4650.76
-aida_lane,core_area_um2,11290
-aida_lane,die_area_um2,11771.4
+aida_lane,cell_area_um2,4700.84
+aida_lane,core_area_um2,10615.6
+aida_lane,die_area_um2,11078.9
 aida_lane,excepted_endpoints,0
 aida_lane,exceptions,4
-aida_lane,hold_slack_ns,0.013887
+aida_lane,hold_slack_ns,0.010251
 aida_lane,period_ns,0.909
-aida_lane,power_mw,72.8726
-aida_lane,setup_slack_ns,0.036493
+aida_lane,power_mw,72.2232
+aida_lane,setup_slack_ns,0.032585
 aida_lane,synth_cells,29220
 aida_lane,timed_endpoints,15556
-aida_lane,wire_length_um,262124
+aida_lane,wire_length_um,256382
 aida_lane_eco,bench_axi_max_wait_cycles,6
 aida_lane_eco,bench_cycles,4090
 aida_lane_eco,bench_dot_macs_per_cycle,128
-aida_lane_eco,cell_area_um2,4659.68
-aida_lane_eco,core_area_um2,11290
-aida_lane_eco,die_area_um2,11771.4
-aida_lane_eco,eco_cells,95
+aida_lane_eco,cell_area_um2,4707.81
+aida_lane_eco,core_area_um2,10615.6
+aida_lane_eco,die_area_um2,11078.9
+aida_lane_eco,eco_cells,69
 aida_lane_eco,excepted_endpoints,0
 aida_lane_eco,exceptions,4
-aida_lane_eco,hold_slack_ns,0.009695
+aida_lane_eco,hold_slack_ns,0.008309
 aida_lane_eco,period_ns,0.909
-aida_lane_eco,power_mw,72.1777
-aida_lane_eco,setup_slack_ns,0.025441
+aida_lane_eco,power_mw,72.2374
+aida_lane_eco,setup_slack_ns,0.032585
 aida_lane_eco,synth_cells,28469
 aida_lane_eco,timed_endpoints,15588
-aida_lane_eco,wire_length_um,261340
+aida_lane_eco,wire_length_um,256881
 aida_mvu,bench_axi_max_wait_cycles,6
 aida_mvu,bench_cycles,4090
 aida_mvu,bench_dot_macs_per_cycle,128
 aida_mvu,bench_store_cycles_per_row_aligned,1
 aida_mvu,bench_store_cycles_per_row_contiguous_unaligned,1
 aida_mvu,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_mvu,cell_area_um2,3026.05
-aida_mvu,core_area_um2,93821.8
-aida_mvu,die_area_um2,93821.8
+aida_mvu,cell_area_um2,3153.55
+aida_mvu,core_area_um2,90851
+aida_mvu,die_area_um2,90851
 aida_mvu,excepted_endpoints,1248
 aida_mvu,exceptions,16
-aida_mvu,hold_slack_ns,0.009298
+aida_mvu,hold_slack_ns,0.010868
 aida_mvu,max_delays_ns,10.909
 aida_mvu,period_ns,0.909
-aida_mvu,power_mw,396.911
-aida_mvu,setup_slack_ns,0.006044
+aida_mvu,power_mw,397.459
+aida_mvu,setup_slack_ns,0.010936
 aida_mvu,synth_cells,13856
 aida_mvu,timed_endpoints,20950
-aida_mvu,wire_length_um,337454
+aida_mvu,wire_length_um,339121
 aida_mvu_eco,bench_axi_max_wait_cycles,6
 aida_mvu_eco,bench_cycles,4090
 aida_mvu_eco,bench_dot_macs_per_cycle,128
-aida_mvu_eco,cell_area_um2,3026.05
-aida_mvu_eco,core_area_um2,93821.8
-aida_mvu_eco,die_area_um2,93821.8
+aida_mvu_eco,cell_area_um2,3153.55
+aida_mvu_eco,core_area_um2,90851
+aida_mvu_eco,die_area_um2,90851
 aida_mvu_eco,excepted_endpoints,1248
 aida_mvu_eco,exceptions,16
-aida_mvu_eco,hold_slack_ns,0.009298
+aida_mvu_eco,hold_slack_ns,0.010868
 aida_mvu_eco,max_delays_ns,10.909
 aida_mvu_eco,period_ns,0.909
-aida_mvu_eco,power_mw,396.969
-aida_mvu_eco,setup_slack_ns,0.006044
+aida_mvu_eco,power_mw,397.516
+aida_mvu_eco,setup_slack_ns,0.010913
 aida_mvu_eco,synth_cells,13856
 aida_mvu_eco,timed_endpoints,21030
-aida_mvu_eco,wire_length_um,337454
+aida_mvu_eco,wire_length_um,339121
