@@ -69,7 +69,7 @@ columns stays 61.7 um wide, with every macro pin and both buses where they
 were. What shrinks is the control band above the stacks, from 27.87 um to
 19.50 um, which holds the operation decode, the row registers and the port
 flops. The north edge still takes the 402 ports at two M5 tracks a pin with
-room to spare (52.5 um of the 80.6 needed).
+room to spare (it needs 52.5 um of the 80.6 um).
 
 The floorplan stage now derives the height from the netlist at the fixed
 width: 10,595 um2 / 80.568 um = 131.50 um, rounded up to 488 rows, 131.760 um,
@@ -397,6 +397,33 @@ The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, because the default via arrays break the kit's via spacing rules.
 The static drop limit of 3% is shared as 0.5% in each partition and 2.5% at
 the top.
+
+What follows the shorter lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid does not depend on the lanes' height: its M7 straps stand at
+x = 2.16 um plus multiples of 10.8 um and its M8 and M9 straps at a 6 um
+pitch over the whole die, and the partitions' pin pieces are cut by x, so the
+lanes' x and the cuts are unchanged. ``make check-supply-pins`` finds every
+M7 landing inside one piece (217 to 248 a net on each lane, 800 on the front
+end). The pin edges follow the front end's y: AXI4 stays at its height on the
+west edge, the rest below it.
+
+The modelled bumps are a 50 um grid for each rail, 16 um pads, the ground grid
+half a pitch from the power grid in x and y (the spacing may not fall under
+40 um a rail). Counted from the die's south-west corner, the 8.4 um shorter
+die lost its northern row of ground bumps, above the front end's SRAMs (24
+ground bumps against 35 power bumps). The two grids together are now centred
+on the die (first bump at 14.97, 15.48 um), which gives 35 bumps to each rail
+and both rails a row along every edge. ``make power-sources`` writes them
+from the routed DEF.
+
+The static drop in run release_1_2 was 0.333% in the lane, 0.478% in the
+front end and 0.838% in the top's grid (VDD; VSS 0.72%), 1.316% for the front
+end and the top together against 3% (``make check-ir``). Release 1.1, with
+the corner-counted grid on the taller die, had 0.825% on VSS and 0.59% on
+VDD: the centred grid moves the worst drop to VDD and raises it by 0.013
+points, well inside the top's 2.5%.
 
 Scan chains
 -----------

@@ -53,3 +53,17 @@ release_1_1,aida_lane_eco,eco,25.4,0.0,9.7,,0,4659.7,60270aa
 release_1_1,aida_fe,8_final,25.5,0.0,8.5,313,0,13669.8,60270aa
 release_1_1,aida_mvu,8_final,6.0,0.0,9.3,7541,0,3026.0,60270aa
 release_1_1,aida_mvu_eco,8_final,6.0,0.0,9.3,7541,0,3026.0,60270aa
+lane_outline_62,aida_lane,6_grt,5.4,0.0,10.9,16,,,trial
+lane_outline_62,aida_lane,8_final,18.3,0.0,10.4,10,0,4700.8,2aebff6
+lane_outline_62,aida_mvu,8_final,1.8,0.0,10.2,6626,0,3054.1,trial
+lane_outline_62,aida_mvu,8_final,3.4,0.0,10.0,7164,0,,trial
+lane_outline_62,aida_mvu,8_final,11.1,0.0,5.0,,0,,trial
+lane_outline_62,aida_mvu,8_final,17.8,0.0,6.9,,0,,trial
+lane_outline_62,aida_mvu,8_final,1.1,0.0,5.4,,0,,trial
+lane_outline_62,aida_mvu,8_final,8.8,0.0,5.9,,0,,2aebff6
+lane_outline_62,aida_mvu,8_final,1.6,0.0,10.4,5750,0,3153.6,29d8ecb
+release_1_2,aida_lane,8_final,32.6,0.0,10.3,10,0,4700.8,ec8dd2c
+release_1_2,aida_lane_eco,eco,32.6,0.0,8.3,,0,4707.8,ec8dd2c
+release_1_2,aida_fe,8_final,19.9,0.0,8.1,338,0,13518.4,ec8dd2c
+release_1_2,aida_mvu,8_final,10.9,0.0,10.9,5750,0,3153.6,ec8dd2c
+release_1_2,aida_mvu_eco,8_final,10.9,0.0,10.9,5750,0,3153.6,ec8dd2c
