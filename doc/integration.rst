@@ -2,7 +2,7 @@ Aida-MVU integration notes
 ==========================
 
 Aida-MVU is handed over as one hard macro, ``aida_mvu``, with a die of
-354.942 x 264.330 um. It holds the front end and four copies of the lane as
+354.942 x 255.960 um. It holds the front end and four copies of the lane as
 hardened partitions, and it is routed on M1 to M9: M1 to M6 inside the
 partitions, M7 for the top's signals, and M7 to M9 for the top's power grid.
 The chip places it with the west edge towards its AXI4 and AHB-Lite masters,
@@ -45,8 +45,9 @@ Supply and IR drop
 
 The block has one supply, VDD at 0.7 V, and one ground, VSS. Both are pins on
 the M9 straps over the whole die, and the chip connects them to its bumps.
-The block's own analysis assumes bumps on a 50 um grid for each rail (35 for
-VDD and 30 for VSS, each a 16 um pad), fed at points along the M9 straps
+The block's own analysis assumes bumps on a 50 um grid for each rail, the
+ground grid half a pitch from the power grid in x and y and both centred on
+the die (35 for each rail, each a 16 um pad), fed at points along the M9 straps
 under each pad. ``signoff/aida_mvu_power.toml`` lists those points; it is
 generated from the routed DEF by ``make power-sources``. Another bump plan
 must be analysed again with its own feed points.
@@ -75,10 +76,13 @@ the mean arrival of each clock at its registers, not from the clock pin. The
 constraints call ``at_mean_arrival`` of the sign-off command's SDC helpers
 for that reference. The hand-off's effective SDC files hold each budget
 resolved to a register's clock pin at each corner, which a chip-level timer
-can read without the helper. In run release_1_1 the mean arrivals at the
-top's own registers at SS were 555.4 ps for clk_core, 91.0 ps for clk_fab and
-360.4 ps for clk_pass, with the front end's registers at 582.3 ps and the
-lanes' at 478 to 489 ps (``make check-clock-tree``).
+can read without the helper. In run release_1_2 the mean arrivals at the
+top's own registers at SS were 599.1 ps for clk_core, 93.6 ps for clk_fab and
+423.0 ps for clk_pass, with the front end's registers at 611.8 ps and the
+lanes' at 506 to 512 ps; clk_core reaches its registers 496 to 626 ps after
+the clock pin over all levels (``make check-clock-tree``). The constraints
+limit the clock transition to 80 ps on every clock, and every clock pin of
+the block meets it at SS, TT and FF (``make check-clock-slew``).
 
 The block's budgets outside the die are 410 ps for AXI4 (input and output),
 1.0 ns for AHB-Lite, 500 ps for the pass-through bus, 360 ps for irq, and 30%
