@@ -10,4 +10,4 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 
 # Macro clock pins hang on the register tree after it is built
-set macro_clock_levels 2
+set macro_clock_levels 1

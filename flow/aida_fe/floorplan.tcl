@@ -175,6 +175,13 @@ set accc_low [expr {$lane_width + $lane_gap + 2.0}]
 set accc_high [expr {$lane_width + $lane_gap + $lane_width - $lane_high - 2.0}]
 set_io_pin_constraint -pin_names [get_ports accc_*] -region bottom:[format %.2f $accc_low]-[format %.2f $accc_high]
 
-# AXI4, clock, reset and scan come from the west strip
-set_io_pin_constraint -pin_names [get_ports {axi_* clk_core rst_n scan_* test_mode}] -region left:30.00-*
+# Put the clock pin on the south edge above the gap between lanes 1 and 2, the middle of the channel, where the
+# top's clock trunk passes and the tree spans half the width it would from the west edge
+set clock_x [expr {($lane_count / 2) * ($lane_width + $lane_gap) - $lane_gap / 2.0}]
+set clock_x [expr {round(($clock_x - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+place_pin -pin_name clk_core -layer $pin_ver_layer -location [list $clock_x 0.042] -pin_size {0.024 0.084}
+puts [format "floorplan: clk_core at x %.3f um on the south edge" $clock_x]
+
+# AXI4, reset and scan come from the west strip
+set_io_pin_constraint -pin_names [get_ports {axi_* rst_n scan_* test_mode}] -region left:30.00-*
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0
