@@ -238,4 +238,4 @@ ci-equiv-final: ci-route
 
 ci: cases-check lint synth equiv
 	$(MAKE) -j 2 bench ci-route
-	$(MAKE) -k ci-equiv-final early check-floorplan check-flow
+	$(MAKE) -k -j 3 --output-sync=target ci-equiv-final early check-floorplan check-flow
