@@ -32,7 +32,7 @@ layout_sdc = $(firstword $(wildcard flow/constraints/$(1).sdc) build/pnr_work/$(
 layout_inputs_1_floorplan = flow/lib/floorplan.tcl flow/lib/ports.tcl flow/lib/grid_partition.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl flow/$(1)/tracks.tcl
 layout_inputs_2_scan = flow/lib/scan_swap.tcl flow/lib/scan.tcl
 layout_inputs_3_place = flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/place.tcl
-layout_inputs_4_cts = flow/lib/cts.tcl flow/$(1)/clock.tcl
+layout_inputs_4_cts = flow/lib/cts.tcl flow/lib/clock_align.tcl flow/$(1)/clock.tcl flow/$(1)/trunk.tcl
 layout_inputs_5_repair = flow/lib/repair.tcl
 layout_inputs_6_grt = flow/lib/global_route.tcl
 layout_inputs_7_drt = flow/lib/detail_route.tcl
@@ -59,7 +59,9 @@ layout_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(LAYOUT_B
   PLATFORM_DIR=$(PLATFORM_DIR)
 
 layout_run = @mkdir -p $(LAYOUT_BUILD)/$(1)/logs && echo "layout: $(1) $(2)" && \
-  $(call layout_env,$(1)) $(PNR_RUN) -log $(LAYOUT_BUILD)/$(1)/logs/$(2).log flow/lib/$(layout_script_$(2)).tcl
+  $(call layout_env,$(1)) $(PNR_RUN) -log $(LAYOUT_BUILD)/$(1)/logs/$(2).log flow/lib/$(layout_script_$(2)).tcl \
+  $(if $(and $(filter 4_cts,$(2)),$(wildcard flow/$(1)/trunk.tcl)),&& echo "layout: $(1) clock alignment" && \
+  $(call layout_env,$(1)) $(PNR_RUN) -log $(LAYOUT_BUILD)/$(1)/logs/4_cts_align.log flow/lib/clock_align.tcl)
 
 .PHONY: FORCE layout layout-place layout-route
 FORCE:

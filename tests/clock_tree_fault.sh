@@ -19,3 +19,20 @@ fi
 grep -q "^FAIL  aida_lane at SS: no clock reaches a register" "$work/log" || { cat "$work/log"; echo "fault: wrong failure"; exit 1; }
 grep "^FAIL\|^BROKEN" "$work/log" | head -n 3
 echo "fault: the clock tree check caught the unclocked level"
+
+# Give the top's clock 200 ps of source latency in a copy of its constraints, declare no buffer as placed by design
+# and state a wrong offset for the front end
+echo "fault: 200 ps of source latency on clk_core at the top, no designed chains, the front end's offset at -200 ps"
+cp flow/constraints/aida_mvu.sdc "$work/sdc/aida_mvu.sdc"
+echo 'set_clock_latency -source 200 [get_clocks clk_core]' >> "$work/sdc/aida_mvu.sdc"
+if python3 scripts/check_clock_tree.py --sdc-dir "$work/sdc" --level aida_mvu --corner ss --offset u_fe=-200 \
+  --out "$work/top" > "$work/top.log" 2>&1; then
+  cat "$work/top.log"
+  echo "fault: the clock tree check passed a top whose insertion, chains and skew are all wrong"
+  exit 1
+fi
+for key in clock_insertion clock_chain clock_skew; do
+  grep -q "^FAIL .*\[$key\]" "$work/top.log" || { cat "$work/top.log"; echo "fault: no $key failure"; exit 1; }
+done
+grep "^FAIL" "$work/top.log" | head -n 5
+echo "fault: the clock tree check caught the late, chained and skewed top"

@@ -72,8 +72,15 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 # The pass-through clock and reset come with the bus from the north, at the west end
 set_io_pin_constraint -pin_names [get_ports {clk_pass pass_rst_n}] -region top:[format %.2f [expr {$west_strip - 10.0}]]-[format %.2f $west_strip]
 
-# AXI4 enters at the front end's height, the AHB-Lite slave, interrupt, clocks, resets and scan below it
+# Put clk_core on the west edge at the middle of the channel, on an M4 track, so that its trunk runs straight east
+# along the channel to every partition's clock pin
+set channel_middle [expr {$fe_y - $channel / 2.0}]
+set clock_y [expr {round(($channel_middle - 0.012) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk_core -layer $pin_hor_layer -location [list 0.042 $clock_y] -pin_size {0.084 0.024}
+puts [format "floorplan: clk_core at y %.3f um on the west edge" $clock_y]
+
+# AXI4 enters at the front end's height, the AHB-Lite slave, interrupt, the other clock, resets and scan below it
 set_io_pin_constraint -pin_names [get_ports axi_*] -region left:[format %.2f $fe_y]-[format %.2f [expr {$die_height - 2.0}]]
-set_io_pin_constraint -pin_names [get_ports {ahb_* irq clk_core clk_fab core_rst_n fab_rst_n scan_* test_mode}] \
+set_io_pin_constraint -pin_names [get_ports {ahb_* irq clk_fab core_rst_n fab_rst_n scan_* test_mode}] \
   -region left:2.00-[format %.2f [expr {$fe_y - 1.0}]]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0

@@ -2,7 +2,9 @@
 
 # Layers: signals up to M7, grid on M8 and M9
 set signal_layers M2-M7
-set clock_layers M4-M7
+# Clock nets that reach no register take M6 and M7, the least resistive layers that the top routes on: the trunk
+# along the channel on M6 ran 27 ps later at SS on the lower layers that the router chose for it
+set clock_layers M6-M7
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pass_pin_layer M7

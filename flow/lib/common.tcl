@@ -403,3 +403,25 @@ proc flow_repair_design {} {
     repair_design
   }
 }
+
+# Output pin on a clock net
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Arrival of the clock's rising edge at a pin at one corner, midway between early and late, as the port budgets
+# count the mean arrival at the registers
+proc clock_pin_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "clock: no arrival of $clock at [get_full_name $pin]: $text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}

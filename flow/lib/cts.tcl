@@ -24,6 +24,24 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
 
+# Take the partitions' clock pins off too, where the level feeds them from a trunk of its own
+set partition_clocks {}
+if {[info exists clock_trunk_script]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin $partition_clock_pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend partition_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "clock: [expr {[llength $partition_clocks] / 2}] partition clock pins taken off the tree"
+}
+
 clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -max_skew $cts_max_skew -apply_ndr $cts_ndr \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
@@ -55,15 +73,6 @@ proc clock_leaf_nets {root} {
     }
   }
   return $leaves
-}
-
-proc clock_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return {}
 }
 
 proc clock_net_driver_xy {net} {
@@ -180,89 +189,21 @@ foreach {iterm net} $macro_clocks {
 }
 puts "clock: $hung macro clock pins fed by [dict size $buffers] buffers at register depth"
 
+# Feed the partitions from the level's trunk
+if {[info exists clock_trunk_script]} {
+  source $clock_trunk_script
+  set dbu [$block getDefUnits]
+  foreach net [lsort -unique [dict values $partition_clocks]] {
+    trunk_build $net [dict keys [dict filter $partition_clocks value $net]]
+  }
+  detailed_placement
+}
+
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 flow_read_sdc 1
 estimate_parasitics -placement
-
-# Arrival of the clock's rising edge at a pin at one corner, midway between early and late, as the port budgets
-# count the mean arrival at the registers
-proc clock_pin_arrival {pin clock corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "clock: no arrival of $clock at [get_full_name $pin]: $text"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-# Put a tree buffer ahead of a clock pin, beside the net's driver, and return it
-proc clock_insert_ahead {iterm name} {
-  global block db cts_buffer
-  set net [$iterm getNet]
-  set driver [clock_net_driver $net]
-  if {$driver ne ""} {
-    lassign [$driver getAvgXY] ok x y
-  } else {
-    lassign [$iterm getAvgXY] ok x y
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster $cts_buffer] $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  $iterm disconnect
-  $iterm connect $out
-  [$buffer findITerm Y] connect $out
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# A partition's registers sit behind its clock pin by the inner latency that its view stage wrote. The port budgets
-# take that partition's registers and the level's own to share one mean clock arrival (Port budgets, Derivation), so
-# a partition that the tree builder clocks early gets tree buffers ahead of its pin until the two means meet at the
-# slow corner, the level's own grown by the share that routing adds to its deep tree. A partition that it clocks
-# late is left as it is and reported.
-if {[info exists partition_clock_align]} {
-  foreach {instance clock_pin clock} $partition_clock_align {
-    set inst [$block findInst $instance]
-    set master [[$inst getMaster] getName]
-    set iterm [$inst findITerm $clock_pin]
-    set latency_file [file dirname $build_dir]/$master/final/${master}_latency.txt
-    set inner {}
-    foreach line [split [string trim [read [set channel [open $latency_file]]]] \n] {
-      if {[lindex $line 0] eq $clock} {
-        set inner [lindex $line 1]
-      }
-    }
-    close $channel
-    if {$inner eq ""} {
-      error "clock: $latency_file gives no latency for $clock"
-    }
-    set target [expr {[mean_clock_arrival $clock ss] * (1.0 + $partition_clock_wire_growth)}]
-    set added 0
-    # Until a buffer has been measured, take one of about 30 ps
-    set last_step 30.0
-    while 1 {
-      set arrival [expr {[clock_pin_arrival [get_pins $instance/$clock_pin] $clock ss] + $inner}]
-      set short [expr {$target - $arrival}]
-      if {$short < $last_step / 2.0 || $added >= $partition_clock_max_buffers} {
-        break
-      }
-      clock_insert_ahead $iterm clock_align_${instance}_$added
-      incr added
-      estimate_parasitics -placement
-      set after [expr {[clock_pin_arrival [get_pins $instance/$clock_pin] $clock ss] + $inner}]
-      set last_step [expr {$after - $arrival}]
-    }
-    puts [format "clock: %s registers at %.1f ps against the level's mean %.1f ps at SS, %d buffers added ahead of %s" \
-      $instance $arrival $target $added $clock_pin]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
 
 report_clock_skew > $report_dir/4_cts_skew.rpt
 report_clock_latency > $report_dir/4_cts_latency.rpt
