@@ -89,9 +89,13 @@ check-supply-pins:
 check-clock-slew:
 	$(PYTHON) scripts/check_clock_slew.py --out $(CHECK_DIR)/clock_slew
 
-# Clock insertion delay and skew at the registers of every level, the top flat with its partitions
+# Clock insertion delay and skew at the registers of every level, the top flat with its partitions. The partitions'
+# registers stand at designed offsets from the top's (flow/aida_mvu/clock.tcl), and the trunk and delay lines are
+# chains by design.
+CLOCK_TREE_DESIGN = --offset u_fe=0 --offset u_lane0=0 --offset u_lane1=0 --offset u_lane2=0 --offset u_lane3=0 \
+  --designed clock_trunk_ --designed clock_tap_ --designed clock_delay_
 check-clock-tree:
-	$(PYTHON) scripts/check_clock_tree.py --out $(CHECK_DIR)/clock_tree
+	$(PYTHON) scripts/check_clock_tree.py --out $(CHECK_DIR)/clock_tree $(CLOCK_TREE_DESIGN)
 
 # The top's DRC markers of the memory rail rule, each on a kit memory macro inside a partition
 DRC_MARKERS = build/signoff/aida_mvu/drc/violations.txt

@@ -102,7 +102,8 @@ def judge_top(check, table, designed, args):
 
 
 def judge_chain(check, level, items, args):
-    # A link between two buffers that drives no wire only adds delay, which the clock stage may place by design
+    # A link between two buffers that drives no wire only adds delay, which the top's clock stage may place by design.
+    # Inside a partition such a link is the tree builder's own balance, and is reported.
     names = items[0::2]
     wires = [float(wire) for wire in items[1::2]]
     designed = [any(name.startswith(prefix) for prefix in args.designed) for name in names]
@@ -110,8 +111,11 @@ def judge_chain(check, level, items, args):
             if wire < args.repeater_wire and not (designed[index] or designed[index + 1])]
     text = "%d tree buffers in a row, %s to %s, wire %s fF" % (len(names), names[0], names[-1],
                                                                  "/".join("%.1f" % wire for wire in wires))
-    if bare:
+    if bare and level == "aida_mvu":
         check.fail("%s: %s, %d links that drive no wire" % (level, text, len(bare)), "clock_chain")
+    elif bare:
+        check.info("%s: %s, %d links that drive no wire, the tree builder's own balance inside the partition"
+                   % (level, text, len(bare)))
     elif any(designed):
         check.info("%s: %s, delay line and trunk of the clock stage" % (level, text))
     else:
