@@ -31,8 +31,11 @@ if python3 scripts/check_clock_tree.py --sdc-dir "$work/sdc" --level aida_mvu --
   echo "fault: the clock tree check passed a top whose insertion, chains and skew are all wrong"
   exit 1
 fi
-for key in clock_insertion clock_chain clock_skew; do
+for key in clock_chain clock_skew; do
   grep -q "^FAIL .*\[$key\]" "$work/top.log" || { cat "$work/top.log"; echo "fault: no $key failure"; exit 1; }
 done
-grep "^FAIL" "$work/top.log" | head -n 5
+# The insertion target is open in the pending list, so its miss reads OPEN rather than FAIL
+grep -Eq "^(FAIL|OPEN)  clk_core insertion reaches [6-9][0-9][0-9]\.[0-9] ps" "$work/top.log" \
+  || { cat "$work/top.log"; echo "fault: the planted insertion was not reported"; exit 1; }
+grep -E "^(FAIL|OPEN)" "$work/top.log" | head -n 6
 echo "fault: the clock tree check caught the late, chained and skewed top"
