@@ -215,6 +215,9 @@ pictures:
 	convert build/aida_mvu/reports/final.png -resize 640x -colors 48 runs/layout.png
 	convert build/aida_lane/reports/final.png -resize 400x -colors 48 runs/aida_lane.png
 	convert build/aida_mvu/reports/channel.png -resize 640x -colors 48 runs/channel.png
+	$(PYTHON) flow/scripts/clock_picture.py --def build/aida_mvu/final/aida_mvu.def \
+	  --lef build/aida_lane/final/aida_lane.lef --lef build/aida_fe/final/aida_fe.lef --out build/aida_mvu/reports/clock.png
+	convert build/aida_mvu/reports/clock.png -resize 800x -colors 32 runs/clock_tree.png
 
 # What CI runs on every landing
 # The layout runs to the final stage at every level, as far as each goes; check-flow then judges what it reached
