@@ -92,7 +92,7 @@ check-clock-slew:
 # Clock insertion delay and skew at the registers of every level, the top flat with its partitions. The partitions'
 # registers stand at designed offsets from the top's (flow/aida_mvu/clock.tcl), and the trunk and delay lines are
 # chains by design.
-CLOCK_TREE_DESIGN = --offset u_fe=0 --offset u_lane0=0 --offset u_lane1=0 --offset u_lane2=0 --offset u_lane3=0 \
+CLOCK_TREE_DESIGN = --offset u_fe=0 --offset u_lane0=-27 --offset u_lane1=-27 --offset u_lane2=0 --offset u_lane3=0 \
   --designed clock_trunk_ --designed clock_tap_ --designed clock_delay_
 check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py --out $(CHECK_DIR)/clock_tree $(CLOCK_TREE_DESIGN)

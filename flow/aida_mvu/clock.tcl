@@ -32,8 +32,11 @@ set trunk_buffer_master BUFx16f_ASAP7_75t_SL
 set trunk_segment 85
 set trunk_ndr clock_trunk
 
-# Offsets of the partitions' registers from the top's mean arrival (ps at SS): every level keeps one time
-set trunk_offsets {u_fe 0 u_lane* 0}
+# Offsets of the partitions' registers from the top's mean arrival (ps at SS), the first pattern that matches
+# counting. Lanes 0 and 1 run one delay buffer ahead of the top's registers, since the pair adder of their partial
+# sums takes the longer wires: level with the top, sign-off read the partial sum from lane 1 into
+# u_accumulator.u_pair01.pair_q[31] at -9.8 ps of setup at SS. The other groups keep one time.
+set trunk_offsets {u_fe 0 u_lane0 -27 u_lane1 -27 u_lane* 0}
 set trunk_max_delay_buffers 12
 
 # A group gets as many delay buffers as fit whole into its shortfall, each 27 ps at SS as routed (26 to 32 ps in
