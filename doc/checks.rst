@@ -142,20 +142,31 @@ Checks
        the limit, release 1.1's trees had 109.5 ps in the lane and 116.5 ps
        on the top's clk_pass trunk.
    * - Clock insertion and skew
-     - Times each final layout with its extracted parasitics at SS and FF in
-       func mode, the top flat with its partitions' netlists and parasitics,
-       and reports the late clock arrival at every rising-edge register: the
-       least, mean and greatest insertion delay and the skew between them,
-       for the level's own registers and for each partition copy inside it.
-       It fails where no clock reaches a register or the run breaks. The
-       table goes to ``build/checks/clock_tree/clock_tree.csv``.
+     - Times each final layout with its extracted parasitics at SS, TT and
+       FF in func mode, the top flat with its partitions' netlists and
+       parasitics, and reports the late clock arrival at every rising-edge
+       register: the least, mean and greatest insertion delay and the skew
+       between them, for the level's own registers and for each partition
+       copy inside it, and each tree's buffers and inverters with their
+       area. At the top it fails where clk_core reaches a register more than
+       450 ps after the clock port at SS (``clock_insertion``), where the
+       skew over all levels, each group's designed offset from the top's
+       mean taken out, exceeds 129.4 ps (``clock_skew``), and where the
+       top's tree holds three or more buffers in a row that each drive only
+       the next over less than 1 fF of wire, unless the clock stage placed
+       them (``clock_chain``; the trunk, taps and delay lines). It fails too
+       where no clock reaches a register or the run breaks. The tables go to
+       ``build/checks/clock_tree/clock_tree.csv`` and ``clock_cells.csv``.
      - ``make check-clock-tree``
-     - PASS (run release_1_2). clk_core at SS: lane 237.4 to 284.7 ps
-       (skew 47.3 ps), front end 371.6 to 406.2 ps (34.6 ps); flat at the top
-       496.4 to 625.8 ps over all 33,796 registers, the top's own 2,312
-       between 575.4 and 620.1 ps (44.7 ps), the front end's mean 611.8 ps
-       and the lanes' 505.7 to 511.9 ps. clk_pass 405.5 to 441.4 ps and
-       clk_fab 92.7 to 94.7 ps at the top.
+     - PASS with one open item (run release_1_3). clk_core at SS: lane
+       237.4 to 284.7 ps (skew 47.3 ps), front end 293.5 to 329.9 ps
+       (36.4 ps); flat at the top 357.3 to 469.4 ps over all 33,796
+       registers (``clock_insertion``, open), skew 85.1 ps beyond the
+       designed offsets (lanes 0 and 1 27 ps ahead) and 112.1 ps in all; the
+       top's own 2,312 between 387.4 and 430.5 ps, the front end's mean
+       425.0 ps and the lanes' 366.6 to 431.4 ps. clk_pass 303.3 to
+       314.6 ps and clk_fab 68.6 to 72.4 ps at the top. No chain of the
+       top's tree but the balance's delay lines.
 
 The planted clock-path limit showed a worst lane clock pin of 101 ps at SS
 and 79 ps at FF, on the views of commit 110ace3.
@@ -198,6 +209,9 @@ Key                               Item
 ``ir_split_LEVEL``                a level's drop above its share
 ``ir_split_total``                the worse partition and the top above 3%
 ``clock_slew_LEVEL_MODE``         a clock pin over the limit
+``clock_insertion``               clk_core later than 450 ps at a register at SS
+``clock_skew``                    skew beyond the designed offsets above 129.4 ps
+``clock_chain``                   a chain of tree buffers that drives no wire
 ================================  ==================================================
 
 Planted faults
@@ -217,7 +231,10 @@ SLVT share         Every LVT cell of the lane turned into SLVT
 Pass-through       ``pass_in[6]`` connected in place of ``pass_in[5]``
 IR split           The top's drop raised to 2.7% (``tests/cases/ir_split``)
 Clock-path slew    A 20 ps clock-path limit added to the lane's constraints
-Clock tree         The lane's clock port held at 0 by case analysis
+Clock tree         The lane's clock port held at 0 by case analysis; at the top,
+                   200 ps of source latency on clk_core, no buffer declared as
+                   placed by design and the front end's offset stated as
+                   -200 ps (insertion, chains and skew)
 DRC markers        An M4.W.3 marker added in the channel, away from every macro
 Supply pins        The lane's pin pieces merged into whole stripes, and every cut
                    moved 0.5 um east

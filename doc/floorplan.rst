@@ -270,8 +270,9 @@ blocked the top's wires to the neighbouring ``accc_`` pins. Control and status
 below AXI4, facing the CSR block in the top's west strip, so that the 128
 start-address bits stay out of the channel. The accumulator commands
 (``accc_``) use the free part of the south edge over lane 1, towards the
-centre of the channel. AXI4, the clock, the reset and scan are on the west
-edge, on M4.
+centre of the channel. AXI4, the reset and scan are on the west edge, on M4.
+The clock pin stands on the south edge above the gap between lanes 1 and 2,
+in the middle of the channel (*Clock distribution*).
 
 The registers that take each lane's store rows (``st_data_q``) are held by a
 placement region to a 6 um band against the south edge under that lane's
@@ -326,8 +327,9 @@ for ``SDFHx4`` and the output inverter for ``INVx8``, because they drive
 nets are don't-touch for every repair and are routed on M7 alone. The
 pass-through clock and reset enter on the north edge above the west strip.
 AXI4 enters on the west edge at the front end's height, and the AHB-Lite
-slave, the interrupt, the other clocks and resets and scan below it, next
-to the CSR block and the reset synchronizers in the west strip.
+slave, the interrupt, clk_fab, the resets and scan below it, next to the CSR
+block and the reset synchronizers in the west strip. clk_core enters on the
+west edge at the middle of the channel (*Clock distribution*).
 
 The channel is 12.00 um tall, so it holds about 450 horizontal tracks on M2,
 M4 and M6 after the router's reserve, and every bus that runs along it must
@@ -466,16 +468,13 @@ chains.
 Clock tree
 ----------
 
-The tree is built from ``BUFx12_ASAP7_75t_L`` with its wires estimated on M5
-and a skew limit of 25 ps. The partitions' trees take wide wires on their
-upper levels, and the top's take single-width wires, because the channel
-has no horizontal tracks to spare. The SRAM clock pins load about 25 fF each, so
-they are taken off their nets before the tree is built and fed afterwards by
-a buffer of their own, taken off the tree two levels above the nearest
-register leaf (in the lane, one level above it). The SRAMs then arrive with
-the registers instead of ahead of them, which saves hold buffers on their
-inputs. For hold repair the SRAM clock pins get 20 ps of extra hold
-uncertainty, because their models are typical only.
+Each level's tree is built by the tree builder from ``BUFx12_ASAP7_75t_L``
+in the partitions, with its wires estimated on M5 and a skew limit of 25 ps.
+The partitions' trees take wide wires on their upper levels. The SRAM clock
+pins load about 25 fF each, so they are taken off their nets before the tree
+is built and fed afterwards by a buffer of their own, taken off the tree one
+level above the nearest register leaf. For hold repair the SRAM clock pins
+get 20 ps of extra hold uncertainty, because their models are typical only.
 
 The constraints limit the transition at every clock-tree pin to 80 ps, at
 every corner and in both modes. 80 ps is an index point of the libraries'
@@ -484,36 +483,105 @@ clock-to-output, setup and hold are read inside the tables rather than
 extrapolated, and it is under a tenth of the 909 ps period, which keeps the
 tree's skew and its spread between corners small. The tree builder aims its
 leaves at 62 ps (its share of the limit) but does not bound its own trunk
-nets, and two places broke the limit at SS:
+nets, and three places broke the limit at SS:
 
 * In the lane, the four register-file buffers of a macro column hung on one
-  level-2 net, which then ran 84 um down the column; its far loads saw
+  level-2 net, which then ran 84 um down the column, and its far loads saw
   144 ps. Hung one level above the register leaves, each buffer sits on a
-  local net, and the lane's worst is 64 ps in the flow.
-* At the top, the tree's trunk runs the length of the channel, and one net
-  reached 221 um from one buffer (90 ps at its far loads after routing). The
-  clock stage now gives every tree net that reaches beyond 85 um a tree
-  buffer halfway to each of its loads beyond 42.5 um, so that all long
-  branches of a net gain one buffer each: 10 repeaters on 5 nets, and the
-  top's worst is 52 ps in the flow. A limit of 70 um gave 57 ps but put the
-  top's registers 38 ps later. Wider wires on the upper half of the tree
-  (a non-default rule) gave 96 ps, and the router's own repair of long clock
-  wires put a weak buffer on the trunk (111 ps).
+  local net.
+* In the front end, whose tree now starts in the middle of its south edge,
+  the instruction SRAMs' buffers hung two levels up saw 95 ps at their
+  inputs. They hang one level above the leaves, as in the lane.
+* At the top, the register tree runs the length of the channel. The clock
+  stage gives every tree net that reaches beyond 70 um a tree buffer halfway
+  to each of its loads beyond 35 um. At 85 um a net with eight loads spread
+  82 um east and 27 um west of its driver saw 79.5 ps after routing.
 
 ``make check-clock-slew`` measures every clock pin against the limit at SS,
 TT and FF in both modes, at every level and in the row-mask revision.
 
-At the top the tree builder places each partition's clock pin from the
-clock-tree latency in the partition's view, which left the front end's
-registers about 130 ps ahead of the top's. The port budgets assume that both
-share one mean clock arrival, so the top's clock stage adds tree buffers ahead
-of the front end's clock pin until the pin's arrival plus the front end's own
-mean latency meets the mean arrival at the top's registers at SS, grown by
-13% for the wire that routing adds to the top's deep tree. Each
-partition's view stage writes that mean latency to
-``build/LEVEL/final/LEVEL_latency.txt``. The lanes are left about 60 ps ahead
-of the top's registers, which gives the pair adders behind their partial sums
-that much more time.
+Clock distribution
+------------------
+
+clk_core reaches about 34,000 registers in six trees: the top's own (2,312
+registers in the channel and the west strip), the front end's (17,576) and
+one in each lane (3,477). The partitions' trees are deep, because they are
+wide: a lane's registers sit 237 to 285 ps behind its pin at SS and the
+front end's about 270 to 300 ps. Every level exchanges data with every other
+in one cycle (the front end's row ports to each lane, the partial sums into
+the top's pair adders, the accumulator rows back, the accumulator commands
+and the CSR block's control), so the design keeps one time for all of them:
+each group's mean arrival at SS is the same, and the distribution above the
+partitions' pins is made as short as the floorplan allows, since whatever it
+adds comes on top of their own trees.
+
+The distribution is designed from the outline as follows.
+
+#. **Port.** clk_core enters on the west edge, as every interface but the
+   pass-through does, at the middle of the channel (y = 140.988 um). AXI4
+   keeps the front end's height of the west edge and the AHB-Lite slave, the
+   interrupt, clk_fab, the resets and scan keep the part below the channel.
+   From there the channel is a straight, free path east to every partition.
+#. **Front end's pin.** The front end's clock pin moved from its west edge
+   to the middle of its south edge, at x = 171.468 um in the front end
+   (183.468 um at the top), above the gap between lanes 1 and 2. Its tree
+   then spans half the width, and its registers sit 100 ps nearer their pin:
+   the tree builder reported 385.6 to 393.3 ps from the west edge and 296.7
+   to 308.6 ps from the south edge, and the routed front end's mean fell from
+   358.4 ps to 255.2 ps (the flow's figure, midway between early and late).
+#. **Trunk.** Four ``BUFx16f_ASAP7_75t_SL`` buffers stand along the middle
+   of the channel from the port, 78.9 um apart, on wires of twice the width
+   and spacing. 85 um is the longest segment that keeps the 80 ps
+   transition limit with its taps at SS after sign-off's extraction, which
+   reads the channel's long nets up to 11% slower than the flow: three
+   segments of 105 um reached the last lane 4 to 10 ps sooner, but the far
+   end of the segment that carries the front end's tap saw 74.6 ps in the
+   flow. As routed, each trunk stage takes 24 to 27 ps at SS and each
+   segment's wire 11 to 14 ps more; on placement estimates the same trunk
+   in ``BUFx12_ASAP7_75t_L`` put the last lane's pin 56 ps later.
+#. **Taps.** Each partition's clock pin has a tap buffer beside it in the
+   channel, on the trunk segment that passes it: lane 0 at x = 50.1 um,
+   lane 1 at 143.3 um, the front end at 183.5 um, lane 2 at 223.6 um and
+   lane 3 at 316.8 um. The tap keeps the partitions' pins off the trunk:
+   with them on it, the timer read every load after each pin 16 ps later,
+   which no routed measurement showed, and the balance went wrong by it.
+#. **The top's registers.** The tree builder builds their tree from the
+   port, in ``BUFx12f_ASAP7_75t_SL``. In ``BUFx12_ASAP7_75t_L`` the routed
+   tree put them 385 ps behind its root at SS (record *Clock distribution*,
+   attempt 1); in the faster buffer the balance stage estimates 233 ps.
+#. **Balance.** A stage of its own (``flow/lib/clock_align.tcl``) then
+   times each group at SS on the placed database: the top's registers by
+   their mean arrival, each partition by the arrival at its tap's output
+   plus the mean latency that its view stage wrote. The latest group,
+   against its offset, is the reference. Every other group gets as many
+   ``BUFx4_ASAP7_75t_L`` delay buffers as fit whole into its shortfall, at
+   27 ps each (26 to 32 ps in the routed delay lines; placement estimates
+   read them at about 20 ps), in a delay line at the root of the top's
+   register tree or ahead of a partition's tap. These are the only buffers
+   in the distribution that drive no wire. They balance named paths: the
+   lanes' partial sums into the top's pair adders and the accumulator rows
+   back, the front end's row ports to each lane, and the accumulator
+   commands and control between the front end and the top. The designed
+   offsets are 0 but for lanes 0 and 1, which run one delay buffer (27 ps)
+   ahead of the top's registers: the pair adder of their partial sums
+   stands towards the channel's middle, and with the lanes level with the
+   top sign-off read the partial sum from lane 1 into
+   ``u_accumulator.u_pair01.pair_q[31]`` at -9.8 ps of setup at SS.
+
+Expected delays at SS, from the balance stage's estimates on the placed
+top of the release (``build/aida_mvu/logs/4_cts_align.log``), as each group
+leaves the trunk, before any delay buffer: the top's registers 232.9 ps
+(their tree from the port), lane 0 at 284.3 ps, lane 1 at 313.3 ps, lane 2 at
+343.3 ps, lane 3 at 370.7 ps and the front end at 378.0 ps, all for the mean of
+their registers. The front end sets the reference; the top's registers get
+five delay buffers, lane 0 two, lane 1 one and lane 2 one.
+
+The release figures of the distribution (expected and routed delay of each
+tap, the buffers added, insertion and skew at SS, TT and FF) are in the run
+record *Clock distribution*. The previous release balanced the top's
+registers against the front end's by the tree builder alone, which gave
+chains of up to 16 buffers with a fanout of one and 496 to 626 ps of
+insertion at SS.
 
 Partition timing views are written without the router's own sign-off margins,
 so that the top times each partition as the partition's sign-off does.

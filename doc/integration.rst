@@ -25,8 +25,8 @@ Pins                                   Edge   Layer   Notes
 =====================================  =====  ======  ======================================
 axi_* (394)                            west   M4      at the front end's height
 ahb_* (113), irq                       west   M4      below the AXI4 group
-clk_core, clk_fab, core_rst_n,         west   M4      next to the reset synchronizers
-fab_rst_n
+clk_core                               west   M4      y = 140.988 um, middle of the channel
+clk_fab, core_rst_n, fab_rst_n         west   M4      next to the reset synchronizers
 scan_in (64), scan_out (64),           west   M4
 scan_en, test_mode
 pass_in (576)                          north  M7      spread over the M7 tracks, clear
@@ -76,13 +76,45 @@ the mean arrival of each clock at its registers, not from the clock pin. The
 constraints call ``at_mean_arrival`` of the sign-off command's SDC helpers
 for that reference. The hand-off's effective SDC files hold each budget
 resolved to a register's clock pin at each corner, which a chip-level timer
-can read without the helper. In run release_1_2 the mean arrivals at the
-top's own registers at SS were 599.1 ps for clk_core, 93.6 ps for clk_fab and
-423.0 ps for clk_pass, with the front end's registers at 611.8 ps and the
-lanes' at 506 to 512 ps; clk_core reaches its registers 496 to 626 ps after
-the clock pin over all levels (``make check-clock-tree``). The constraints
-limit the clock transition to 80 ps on every clock, and every clock pin of
-the block meets it at SS, TT and FF (``make check-clock-slew``).
+can read without the helper. The constraints limit the clock transition to
+80 ps on every clock, and every clock pin of the block meets it at SS, TT and
+FF (``make check-clock-slew``).
+
+clk_core enters the west edge at the middle of the channel, and a trunk
+along the channel feeds a tap at each partition's clock pin and the tree of
+the top's own registers (*Clock distribution* in the floorplan document).
+The trunk balances the top's registers and the partitions' against one
+another, so the block has one clk_core insertion for the chip's tree to
+balance, from the clock pin to the registers of every level
+(``make check-clock-tree``, run release_1_3, in ps):
+
+===========================  =======================  =======================  =======================
+Registers                    SS                       TT                       FF
+===========================  =======================  =======================  =======================
+every level                  357.3 / 415.0 / 469.4    263.8 / 315.1 / 362.9    209.7 / 259.4 / 303.4
+the top's own (2,312)        387.4 / 409.0 / 430.5    286.6 / 309.4 / 328.7    230.7 / 254.5 / 273.1
+front end (17,576)           415.1 / 425.0 / 451.4    313.8 / 323.1 / 344.9    256.7 / 266.8 / 287.9
+lanes (4 x 3,477)            357.3 / 403.4 / 469.4    263.8 / 305.9 / 362.9    209.7 / 250.9 / 303.4
+===========================  =======================  =======================  =======================
+
+Each entry is the least, mean and greatest insertion; the lanes' mean is
+that of the four copies.
+
+The chip's tree must deliver clk_core to the pin so that the block's
+registers keep time with the chip's registers that talk to its AXI4 slave
+and its interrupt, whose budgets count from the mean arrival at the top's
+own registers (409.0 ps at SS, 309.4 ps at TT, 254.5 ps at FF). clk_fab reaches its 88
+registers after 68.6 to 72.4 ps at SS and clk_pass its 1,732 after
+303.3 to 314.6 ps. Lanes 0 and 1 are clocked 27 ps ahead of the rest by
+design (lane 0's registers 42.4 ps and lane 1's 21.9 ps before the top's at
+SS), so the spread over all levels is 112.1 ps at SS.
+
+The Liberty views carry the insertion: each clock pin of the top's view has
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, indexed by the
+transition at the pin, which a chip-level clock tree builder reads as the
+block's sink latency. They are written from the top with its partitions'
+views, so they can differ by a few ps from the flat figures above; where the
+two differ, the flat figures are the measured ones.
 
 The block's budgets outside the die are 410 ps for AXI4 (input and output),
 1.0 ns for AHB-Lite, 500 ps for the pass-through bus, 360 ps for irq, and 30%

@@ -67,3 +67,14 @@ release_1_2,aida_lane_eco,eco,32.6,0.0,8.3,,0,4707.8,ec8dd2c
 release_1_2,aida_fe,8_final,19.9,0.0,8.1,338,0,13518.4,ec8dd2c
 release_1_2,aida_mvu,8_final,10.9,0.0,10.9,5750,0,3153.6,ec8dd2c
 release_1_2,aida_mvu_eco,8_final,10.9,0.0,10.9,5750,0,3153.6,ec8dd2c
+clock_distribution_1,aida_mvu,8_final,15.2,0.0,10.7,,0,,
+clock_distribution_2,aida_mvu,8_final,16.9,0.0,10.1,7250,0,,
+clock_distribution_3,aida_mvu,8_final,1.5,0.0,10.1,,0,,
+clock_distribution_4,aida_mvu,8_final,12.5,0.0,10.1,,0,,
+clock_distribution_5,aida_mvu,8_final,1.3,0.0,10.2,8297,0,,0dc0755
+clock_distribution_6,aida_mvu,8_final,28.9,0.0,10.1,8191,0,3021.0,dac7ca8
+release_1_3,aida_lane,8_final,32.6,0.0,10.3,10,0,4700.8,0dc0755
+release_1_3,aida_lane_eco,eco,32.6,0.0,8.3,,0,4707.8,0dc0755
+release_1_3,aida_fe,8_final,18.7,0.0,5.1,414,0,13921.8,0dc0755
+release_1_3,aida_mvu,8_final,35.8,0.0,8.2,8191,0,3021.0,dac7ca8
+release_1_3,aida_mvu_eco,8_final,35.8,0.0,8.2,8191,0,3021.0,dac7ca8

@@ -5,18 +5,18 @@ aida_fe,bench_dot_macs_per_cycle,128
 aida_fe,bench_store_cycles_per_row_aligned,1
 aida_fe,bench_store_cycles_per_row_contiguous_unaligned,1
 aida_fe,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_fe,cell_area_um2,13518.4
+aida_fe,cell_area_um2,13921.8
 aida_fe,core_area_um2,35971.9
 aida_fe,die_area_um2,36944.5
 aida_fe,excepted_endpoints,0
 aida_fe,exceptions,4
-aida_fe,hold_slack_ns,0.008108
+aida_fe,hold_slack_ns,0.005123
 aida_fe,period_ns,0.909
-aida_fe,power_mw,94.0843
-aida_fe,setup_slack_ns,0.019852
+aida_fe,power_mw,94.0538
+aida_fe,setup_slack_ns,0.018651
 aida_fe,synth_cells,73226
 aida_fe,timed_endpoints,73250
-aida_fe,wire_length_um,800748
+aida_fe,wire_length_um,799652
 aida_lane,bench_axi_max_wait_cycles,6
 aida_lane,bench_cycles,4090
 aida_lane,bench_dot_macs_per_cycle,128
@@ -57,32 +57,32 @@ aida_mvu,bench_dot_macs_per_cycle,128
 aida_mvu,bench_store_cycles_per_row_aligned,1
 aida_mvu,bench_store_cycles_per_row_contiguous_unaligned,1
 aida_mvu,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_mvu,cell_area_um2,3153.55
+aida_mvu,cell_area_um2,3021.01
 aida_mvu,core_area_um2,90851
 aida_mvu,die_area_um2,90851
 aida_mvu,excepted_endpoints,1248
 aida_mvu,exceptions,16
-aida_mvu,hold_slack_ns,0.010868
+aida_mvu,hold_slack_ns,0.00818
 aida_mvu,max_delays_ns,10.909
 aida_mvu,period_ns,0.909
-aida_mvu,power_mw,397.459
-aida_mvu,setup_slack_ns,0.010936
+aida_mvu,power_mw,397.89
+aida_mvu,setup_slack_ns,0.035816
 aida_mvu,synth_cells,13856
 aida_mvu,timed_endpoints,20950
-aida_mvu,wire_length_um,339121
+aida_mvu,wire_length_um,341891
 aida_mvu_eco,bench_axi_max_wait_cycles,6
 aida_mvu_eco,bench_cycles,4090
 aida_mvu_eco,bench_dot_macs_per_cycle,128
-aida_mvu_eco,cell_area_um2,3153.55
+aida_mvu_eco,cell_area_um2,3021.01
 aida_mvu_eco,core_area_um2,90851
 aida_mvu_eco,die_area_um2,90851
 aida_mvu_eco,excepted_endpoints,1248
 aida_mvu_eco,exceptions,16
-aida_mvu_eco,hold_slack_ns,0.010868
+aida_mvu_eco,hold_slack_ns,0.00818
 aida_mvu_eco,max_delays_ns,10.909
 aida_mvu_eco,period_ns,0.909
-aida_mvu_eco,power_mw,397.516
-aida_mvu_eco,setup_slack_ns,0.010913
+aida_mvu_eco,power_mw,397.947
+aida_mvu_eco,setup_slack_ns,0.035701
 aida_mvu_eco,synth_cells,13856
 aida_mvu_eco,timed_endpoints,21030
-aida_mvu_eco,wire_length_um,339121
+aida_mvu_eco,wire_length_um,341891
