@@ -30,7 +30,7 @@ Checks
        on must equal the input, inverted where the chain has an odd number of
        QN outputs and inverters. Every scan flop must lie on a chain.
      - ``make check-scan-LEVEL``, ``make check-scan``
-     - PASS at every level (run release_1_2): the lane's 8 chains, the
+     - PASS at every level (run release_1_3): the lane's 8 chains, the
        front end's 16 and the top's 64, through all 4,118 of the top's
        own scan flops and the partitions' chains.
    * - Reset from X
@@ -41,7 +41,7 @@ Checks
        ready, valid, bresp, rresp and rlast outputs (core), ahb_hreadyout and
        ahb_hresp (fab) and pass_out (pass) must never be unknown.
      - ``make check-reset-x``
-     - PASS in all four cases (run release_1_2).
+     - PASS in all four cases (run release_1_3).
    * - Flat timing
      - Times a level's final netlist and parasitics with every partition
        placed in it (``read_spef -path`` for ``u_lane0`` to ``u_lane3`` and
@@ -49,11 +49,13 @@ Checks
        FF, in both modes. It gives WNS and TNS per clock and the worst path
        through each partition's boundary.
      - ``make check-timing`` (top), ``make check-timing-LEVEL``
-     - PASS at the top in both modes and both revisions (run release_1_2):
-       clk_core setup +24.6 ps at SS and hold +6.6 ps at FF in func, the
-       closest hold from lane 3's store rows into the front end; clk_pass
-       +181.9 / +10.3 ps and clk_fab +953.4 / +14.2 ps. Run release_1_1 gave
-       clk_core +3.5 / +5.7 ps. Run release_1_0 had failed func hold by
+     - PASS at the top in both modes and both revisions (run release_1_3):
+       clk_core setup +26.0 ps at SS and hold +4.4 ps at FF in func (+4.6 ps
+       in the row-mask revision), the closest hold from lane 0's partial
+       sums into the pair adder, which takes the lane's designed 27 ps lead;
+       clk_pass +188.0 / +9.0 ps and clk_fab +953.7 / +10.2 ps. Run
+       release_1_2 gave clk_core +24.6 / +6.6 ps, run release_1_1
+       +3.5 / +5.7 ps. Run release_1_0 had failed func hold by
        -9.0 ps on two scan inputs into the front end, which the top now keeps
        50 ps more hold on (record *Scan-input hold at the front end*).
    * - Row-mask paths
@@ -66,8 +68,8 @@ Checks
        on negative slack, on a group whose pin count differs from the
        lane's, or on a loaded net without parasitics.
      - ``make check-eco-paths``
-     - PASS in both revisions (run release_1_2, on the lane of the new
-       outline). The closest are the partial sums' setup at +32.6 ps in both
+     - PASS in both revisions (run release_1_3, on the lane of release
+       1.2). The closest are the partial sums' setup at +32.6 ps in both
        revisions and the row valid flops' hold at +8.1 ps in the revision,
        from the lane's inputs (release 1.1: mask flops' setup +28.5 ps,
        accumulator row valid hold +11.0 ps).
@@ -76,23 +78,24 @@ Checks
        netlist, fill, tap and decap cells left out, and over the unit with
        each lane counted four times. The limit is 25% everywhere.
      - ``make check-slvt``
-     - PASS (run release_1_2): lane 0.01%, front end 5.44%, top 2.65%,
-       the unit 2.16% of 247,902 cells.
+     - PASS (run release_1_3): lane 0.01%, front end 7.12%, top 1.63%,
+       the unit 2.77% of 251,359 cells (run release_1_2: front end 5.44%,
+       top 2.65%, the unit 2.16%).
    * - Pass-through
      - Follows every ``pass_in`` bit of the top's final netlist to its
        ``pass_out`` bit. The path may hold only buffers, inverters and gates
        whose other input is the clk_pass reset flop, with exactly three flops
        clocked from ``clk_pass``, and must arrive uninverted.
      - ``make check-pass``
-     - PASS (run release_1_2): every bit through exactly three clk_pass
+     - PASS (run release_1_3): every bit through exactly three clk_pass
        flops, 1,728 in all, and only its input buffer and reset gate besides.
    * - IR split
      - Reads ``ir_drop_pct`` from each level's sign-off report
        (``build/signoff/LEVEL/report.json``). Each partition may drop 0.5%
        and the top 2.5%, and the worse partition plus the top at most 3%.
      - ``make check-ir``
-     - PASS in both revisions (run release_1_2): lane 0.333%, front end
-       0.478%, top 0.838%, and the front end and top together 1.316% of 3%.
+     - PASS in both revisions (run release_1_3): lane 0.333%, front end
+       0.472%, top 0.874%, and the front end and top together 1.345% of 3%.
        Run timing_by_tables had read 3.762% at the top, before the
        partitions' supply pins were cut into pieces.
    * - DRC markers on the memory macros
@@ -104,9 +107,9 @@ Checks
        the rule's minimum width) into its layout, while each partition's own
        run passes the same macros. A marker anywhere else fails it.
      - ``make check-drc-markers``
-     - PASS in both revisions: all 4,878 markers of the 188 windows drawn lie
-       on the 44 macros (run release_1_2; 4,948 in 195 windows in run
-       release_1_1).
+     - PASS in both revisions: all 4,874 markers of the 188 windows drawn lie
+       on the 44 macros (run release_1_3; 4,878 in run release_1_2, 4,948 in
+       195 windows in run release_1_1).
    * - Supply pins
      - Reads each partition's LEF abstract and the top's final DEF. Every
        stripe of a partition's VDD and VSS pins on M6 must be cut into pieces
@@ -115,7 +118,7 @@ Checks
        inside one piece of its net on each stripe it crosses, so that its via
        is whole.
      - ``make check-supply-pins``
-     - PASS (run release_1_2): 2,000 pieces a net in the front end, 589 and
+     - PASS (run release_1_3): 2,000 pieces a net in the front end, 589 and
        620 in the shorter lane, the longest 4.32 um, and every one of the
        top's 800 landings a net on the front end and 217 to 248 on each lane
        inside one piece.
@@ -125,7 +128,7 @@ Checks
        sign-off's frozen check at that level, which refuses to compare a
        layout with itself.
      - ``make check-eco-top``
-     - PASS (run release_1_2): the two DEFs are equal.
+     - PASS (run release_1_3): the two DEFs are equal.
    * - Clock-path slew
      - Looks for ``set_max_transition -clock_path`` in every constraint file
        (every one limits every clock to 80 ps). Where one is set, it reads the
@@ -136,9 +139,10 @@ Checks
        pin over the limit. A constraint file without a limit is reported and
        measures nothing.
      - ``make check-clock-slew``
-     - PASS (run release_1_2), 30 timing runs. Worst at SS: lane 64.5 ps,
-       front end 53.7 ps, top clk_core 64.5 ps (inside a lane), clk_pass
-       52.6 ps, clk_fab 42.7 ps; the same in the row-mask revision. Before
+     - PASS (run release_1_3), 30 timing runs. Worst at SS: lane 64.5 ps,
+       front end 66.5 ps, top clk_core 66.5 ps (inside the front end),
+       clk_pass 69.7 ps, clk_fab 42.4 ps; the same in the row-mask revision
+       (run release_1_2: front end 53.7 ps, clk_pass 52.6 ps). Before
        the limit, release 1.1's trees had 109.5 ps in the lane and 116.5 ps
        on the top's clk_pass trunk.
    * - Clock insertion and skew
@@ -260,11 +264,13 @@ function.
 Results on the clean-checkout run
 ---------------------------------
 
-In run release_1_2 (``make signoff`` from a clean checkout of commit
-ec8dd2c), every project check passed in both revisions: the scan shift, the
-reset run from X, flat timing, the row-mask paths, the SLVT share, the
-pass-through trace, the IR split, the clock-path slew, the clock tree, the
-DRC markers, the supply pins and the row-mask top. The clock-path slew check
-measured the constraints' new 80 ps limit for the first time in this run;
-before, no constraint file set one. In run release_1_0 flat timing had
+In run release_1_3 (``make signoff`` from a clean checkout of commit
+0dc0755, the top built and signed off again at dac7ca8), every project
+check passed in both revisions: the scan shift, the reset run from X, flat
+timing, the row-mask paths, the SLVT share, the pass-through trace, the IR
+split, the clock-path slew, the clock tree (with its insertion item open),
+the DRC markers, the supply pins and the row-mask top. ``make check-faults``
+ran on the same layouts and every planted fault was caught. In run
+release_1_2 the clock-path slew check measured the constraints' new 80 ps
+limit for the first time; before, no constraint file set one. In run release_1_0 flat timing had
 failed in func mode on two scan inputs into the front end.

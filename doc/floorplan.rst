@@ -420,9 +420,10 @@ on the die (first bump at 14.97, 15.48 um), which gives 35 bumps to each rail
 and both rails a row along every edge. ``make power-sources`` writes them
 from the routed DEF.
 
-The static drop in run release_1_2 was 0.333% in the lane, 0.478% in the
-front end and 0.838% in the top's grid (VDD; VSS 0.72%), 1.316% for the front
-end and the top together against 3% (``make check-ir``). Release 1.1, with
+The static drop in run release_1_3 was 0.333% in the lane, 0.472% in the
+front end and 0.874% in the top's grid (VDD; VSS 0.73%), 1.345% for the front
+end and the top together against 3% (``make check-ir``; run release_1_2:
+0.838% at the top, 1.316% together). Release 1.1, with
 the corner-counted grid on the taller die, had 0.825% on VSS and 0.59% on
 VDD: the centred grid moves the worst drop to VDD and raises it by 0.013
 points, well inside the top's 2.5%.

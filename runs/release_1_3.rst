@@ -12,7 +12,7 @@ runs lanes 0 and 1 one delay buffer ahead of the top's registers (record
 *Clock distribution*, attempt 6); in the same checkout it rebuilt the top
 from its clock stage, both tops' sign-off ran again, and then the project
 checks (``make final eco power-sources``, both tops' ``signoff-kept`` runs
-and ``make checks``: TOTAL_SECOND). Nothing but the top changed between the
+and ``make checks``: 2 hours 21 minutes). Nothing but the top changed between the
 two commits: the partitions' layouts, scripts and sign-off runs are those of
 0dc0755.
 
@@ -90,7 +90,28 @@ item of this release.
 Project checks
 --------------
 
-CHECKS_TEXT
+Every project check passed in both revisions, the clock tree check with
+its one open item. Flat timing of the top, with the partitions' netlists and
+parasitics, met every clock in both modes::
+
+   flat: result func ss max clk_core 25.9904 0.0000 0
+   flat: result func ff min clk_core 4.4381 0.0000 0
+   ok    FF hold through u_lane0: 4.4 ps, u_lane0/g_slot[1].u_slot.psum_q[15]$_DFFE_PP_/QN to u_accumulator.u_pair01.pair_q[47]$_DFF_P_/D
+
+The closest hold is the partial sum of lane 0 into the pair adder, which
+takes the lane's designed lead; the row-mask revision read +4.6 ps there.
+The IR split gave 1.345% for the front end and the top together (limit
+3.0%), the SLVT share 2.77% of 251,359 cells (front end 7.12%, top 1.63%).
+The clock tree check measured 357.3 to 469.4 ps of clk_core insertion at SS
+over every level (``clock_insertion``, open), 85.1 ps of skew beyond the
+designed offsets and 112.1 ps in all, and no chain of the top's tree but the
+delay lines. The clock transition check found the worst pin at SS at 69.7 ps (a
+clk_pass leaf buffer at the top) against the 80 ps limit, the front end's
+worst at 66.5 ps and the lane's at 64.5 ps. The row-mask paths passed in both revisions, the
+closest +8.1 ps of hold on the row valid flops in the revision, as in
+release 1.2. All 4,874 DRC markers of the tops lie on the 44 memory macros
+(``make check-drc-markers``), the supply pin pieces took every M7 landing,
+and the row-mask top's DEF is the base top's byte for byte.
 
 The hand-off target then built both revisions' views in this checkout
 (``make handoff``, started when the tops' sign-off ended, beside the
