@@ -258,8 +258,8 @@ What limits it
 
 The last lane's clock pin lies 315 um from the port, and its registers sit
 276 to 285 ps behind the pin at SS. Under the 80 ps transition limit the
-trunk needs four segments to reach it, so its pin sees the clock about
-170 ps after the port, and its last register about 455 to 470 ps. Three
+trunk needs four segments and a tap to reach it, so its pin sees the clock
+about 190 ps after the port, and its last register about 460 to 470 ps. Three
 segments reached it about 15 ps sooner but broke the transition limit. What
 would meet 450 ps is a shallower lane tree or a clock port nearer the
 channel's middle, which the specification puts on the west edge; neither
