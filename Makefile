@@ -18,7 +18,19 @@ clocks_aida_lane := clk_core
 clocks_aida_fe := clk_core
 clocks_aida_mvu := clk_core clk_fab clk_pass
 
+# Speed grade. The 1.1 GHz grade builds in build/ by default; GRADE=1g2 builds the 1.2 GHz grade in a folder of its
+# own, with the constraints, settings and sign-off configurations that flow/grade_1g2.mk names.
+GRADE ?=
+BUILD := build
+GRADE_SUFFIX :=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
 -include tools/synth.mk
+ifneq ($(GRADE),)
+include tools/grade.mk
+endif
 -include tools/pnr.mk
 -include flow/layout.mk
 -include checks/checks.mk
@@ -53,32 +65,32 @@ lint-$(1): $$(LINT_CELLS)
 	$$(call lint_rtl,$(1),$$(files_$(1)))
 
 # Synthesis, redone when the content of its inputs changes
-build/$(1)/synth/inputs.sha256: FORCE
-	@mkdir -p build/$(1)/synth
-	@$$(STAMP) $$@ $$(SYNTH_SCRIPT) flow/constraints/$(1).sdc designs/$(1).json $$(files_$(1))
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE
+	@mkdir -p $(BUILD)/$(1)/synth
+	@$$(STAMP) $$@ $$(SYNTH_SCRIPT) flow/constraints/$(1)$(GRADE_SUFFIX).sdc designs/$(1).json $$(files_$(1))
 
-build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	@echo "synth: $(1)"
 	$$(call synthesize,$(1),$$(files_$(1)),$$(blackboxes_$(1)))
 
 .PHONY: synth-$(1)
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 # Equivalence of the synthesized netlist, or another given as EQUIV_NETLIST, with the RTL
 .PHONY: equiv-$(1)
-equiv-$(1): build/$(1)/synth/$(1).v
-	$$(call prove_equal,$(1),$$(files_$(1)),$$(blackboxes_$(1)),$$(or $$(EQUIV_NETLIST),build/$(1)/synth/$(1).v),$$(clocks_$(1)))
+equiv-$(1): $(BUILD)/$(1)/synth/$(1).v
+	$$(call prove_equal,$(1),$$(files_$(1)),$$(blackboxes_$(1)),$$(or $$(EQUIV_NETLIST),$(BUILD)/$(1)/synth/$(1).v),$$(clocks_$(1)))
 
 # Bench on the RTL
 .PHONY: bench-$(1)
 bench-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml --only $$(BENCH_CHECKS) --out build/signoff_work/$(1)_bench
+	$$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml --only $$(BENCH_CHECKS) --out build/signoff_work/$(1)$(GRADE_SUFFIX)_bench
 
 # Constraints and taps on the placed DEF, or on the netlist before placement
 .PHONY: early-$(1)
-early-$(1): build/$(1)/synth/$(1).v
-	$$(SIGNOFF) run signoff/$(1).toml --early $$(firstword $$(wildcard build/$(1)/layout/3_place.def) build/$(1)/synth/$(1).v) \
-	  --out build/signoff_work/$(1)_early
+early-$(1): $(BUILD)/$(1)/synth/$(1).v
+	$$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml --early $$(firstword $$(wildcard $(BUILD)/$(1)/layout/3_place.def) $(BUILD)/$(1)/synth/$(1).v) \
+	  --out build/signoff_work/$(1)$(GRADE_SUFFIX)_early
 
 # Layout stages: placement, detailed routing, and the final database with its GDS and views
 .PHONY: place-$(1) route-$(1) final-$(1)
@@ -89,7 +101,7 @@ final-$(1): layout-$(1)
 # Whole sign-off of the level
 .PHONY: signoff-$(1)
 signoff-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml -j $$(TOOL_THREADS)
+	$$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml -j $$(TOOL_THREADS)
 
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

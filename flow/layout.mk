@@ -9,6 +9,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 STAMP = $(PYTHON) flow/scripts/stamp.py
 LAYOUT_BUILD ?= build
 
+# Flow root of the stage scripts and level settings, and what a speed grade adds to each stage's inputs
+LAYOUT_FLOW_ROOT ?= $(CURDIR)
+layout_grade_scripts ?=
+
 LAYOUT_LEVELS = aida_lane aida_fe aida_mvu
 # Levels that the top reads as blocks, and so need timing views
 LAYOUT_PARTITIONS = aida_lane aida_fe
@@ -26,7 +30,7 @@ layout_script_7_drt = detail_route
 layout_script_8_final = final
 
 # Constraints, with a bring-up file in build/ until the level's own exists
-layout_sdc = $(firstword $(wildcard flow/constraints/$(1).sdc) build/pnr_work/$(1).sdc)
+layout_sdc = $(firstword $(wildcard flow/constraints/$(1)$(GRADE_SUFFIX).sdc) build/pnr_work/$(1).sdc)
 
 # Scripts whose content each stage depends on
 layout_inputs_1_floorplan = flow/lib/floorplan.tcl flow/lib/ports.tcl flow/lib/grid_partition.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl flow/$(1)/tracks.tcl
@@ -38,7 +42,7 @@ layout_inputs_6_grt = flow/lib/global_route.tcl
 layout_inputs_7_drt = flow/lib/detail_route.tcl
 layout_inputs_8_final = flow/lib/final.tcl
 layout_inputs_view = flow/lib/views.tcl
-layout_scripts = $(wildcard flow/lib/common.tcl flow/$(1)/setup.tcl $(FLOW_HOOKS) $(layout_inputs_$(2)))
+layout_scripts = $(wildcard flow/lib/common.tcl flow/$(1)/setup.tcl $(FLOW_HOOKS) $(layout_inputs_$(2))) $(call layout_grade_scripts,$(1),$(2))
 
 # The front end aligns its lane ports with the lane's own pins
 layout_views_aida_fe = $(LAYOUT_BUILD)/aida_lane/layout/1_floorplan.ports
@@ -54,9 +58,9 @@ layout_views_aida_mvu = $(foreach block,aida_lane aida_fe,$(LAYOUT_BUILD)/$(bloc
   $(LAYOUT_BUILD)/$(block)/final/$(block)_latency.txt \
   $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_BUILD)/$(block)/final/$(block)_$(corner).lib))
 
-layout_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
+layout_env = FLOW_ROOT=$(LAYOUT_FLOW_ROOT) FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
   FLOW_NETLIST=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/synth/$(1).v FLOW_SDC=$(CURDIR)/$(call layout_sdc,$(1)) \
-  PLATFORM_DIR=$(PLATFORM_DIR)
+  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_ENV_EXTRA)
 
 layout_run = @mkdir -p $(LAYOUT_BUILD)/$(1)/logs && echo "layout: $(1) $(2)" && \
   $(call layout_env,$(1)) $(PNR_RUN) -log $(LAYOUT_BUILD)/$(1)/logs/$(2).log flow/lib/$(layout_script_$(2)).tcl \
@@ -67,7 +71,7 @@ layout_run = @mkdir -p $(LAYOUT_BUILD)/$(1)/logs && echo "layout: $(1) $(2)" && 
 FORCE:
 
 define layout_level
-$(LAYOUT_BUILD)/$(1)/stamps/1_floorplan.key: $(LAYOUT_BUILD)/$(1)/synth/$(1).v $(layout_views_$(1)) FORCE
+$(LAYOUT_BUILD)/$(1)/stamps/1_floorplan.key: $(LAYOUT_BUILD)/$(1)/synth/$(1).v $(layout_views_$(1)) FORCE $(LAYOUT_ORDER)
 	@$(STAMP) $$@ $(LAYOUT_BUILD)/$(1)/synth/$(1).v $(call layout_sdc,$(1)) $(layout_views_$(1)) $(call layout_scripts,$(1),1_floorplan)
 
 $(LAYOUT_BUILD)/$(1)/layout/1_floorplan.odb: $(LAYOUT_BUILD)/$(1)/stamps/1_floorplan.key
@@ -111,7 +115,7 @@ endef
 
 # Each later stage reads the one before it
 define layout_stage
-$(LAYOUT_BUILD)/$(1)/stamps/$(3).key: $(LAYOUT_BUILD)/$(1)/layout/$(2).odb FORCE
+$(LAYOUT_BUILD)/$(1)/stamps/$(3).key: $(LAYOUT_BUILD)/$(1)/layout/$(2).odb FORCE $(LAYOUT_ORDER)
 	@$(STAMP) $$@ $(LAYOUT_BUILD)/$(1)/layout/$(2).odb $(call layout_sdc,$(1)) $(call layout_scripts,$(1),$(3))
 
 $(LAYOUT_BUILD)/$(1)/layout/$(3).odb: $(LAYOUT_BUILD)/$(1)/stamps/$(3).key
@@ -122,7 +126,7 @@ endef
 LAYOUT_VIEW_STAGE ?= 8_final
 
 define layout_view
-$(LAYOUT_BUILD)/$(1)/stamps/view_$(2).key: $(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_VIEW_STAGE).odb FORCE
+$(LAYOUT_BUILD)/$(1)/stamps/view_$(2).key: $(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_VIEW_STAGE).odb FORCE $(LAYOUT_ORDER)
 	@$(STAMP) $$@ $(LAYOUT_BUILD)/$(1)/layout/$(LAYOUT_VIEW_STAGE).odb $(call layout_sdc,$(1)) $(call layout_scripts,$(1),view)
 
 $(LAYOUT_BUILD)/$(1)/final/$(1)_$(2).lib: $(LAYOUT_BUILD)/$(1)/stamps/view_$(2).key

@@ -1,0 +1,3 @@
+# Lane settings, 1.2 GHz grade
+
+source $::env(FLOW_BASE)/flow/aida_lane/setup.tcl

@@ -1,0 +1,3 @@
+# Top-level settings, 1.2 GHz grade
+
+source $::env(FLOW_BASE)/flow/aida_mvu/setup.tcl
