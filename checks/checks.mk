@@ -137,3 +137,13 @@ check-faults:
 	echo "== pass_through"; \
 	bash tests/pass_through_fault.sh $(PASS_FAULT_NETLIST) || status=1; \
 	exit $$status
+
+# Every stage input of the 1.1 GHz grade, held to its release while the 1.2 GHz grade builds from settings of its own
+GRADE_BASE_RELEASE ?= dac7ca8
+GRADE_BASE_INPUTS := flow/lib flow/scripts flow/aida_lane flow/aida_fe flow/aida_mvu \
+  $(foreach level,aida_lane aida_fe aida_mvu,flow/constraints/$(level).sdc flow/constraints/$(level)_shift.sdc) \
+  tools/synth.tcl tools/synth.mk tools/pnr_hooks.tcl tools/eco.mk eco rtl \
+  $(foreach name,aida_lane aida_fe aida_mvu aida_lane_eco aida_mvu_eco,designs/$(name).json signoff/$(name).toml)
+.PHONY: check-grade-inputs
+check-grade-inputs:
+	@bash tests/grade_inputs_check.sh $(GRADE_BASE_RELEASE) $(GRADE_BASE_INPUTS)

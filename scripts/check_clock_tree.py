@@ -80,7 +80,8 @@ def judge_top(check, table, designed, args):
         return
     low, high = every[0][5], every[0][7]
     if high > args.insertion_limit:
-        check.fail("clk_core insertion reaches %.1f ps at SS, over %.0f ps" % (high, args.insertion_limit), "clock_insertion")
+        check.fail_over("clk_core insertion reaches %.1f ps at SS, over %.0f ps" % (high, args.insertion_limit),
+                        args.insertion_key, high)
     else:
         check.ok("clk_core insertion %.1f to %.1f ps at SS over every level, within %.0f ps" % (low, high, args.insertion_limit))
     top_mean = top[0][6]
@@ -129,6 +130,7 @@ def main():
     parser.add_argument("--out", default="build/checks/clock_tree")
     parser.add_argument("--corner", action="append", choices=CORNERS, help="measure only at these corners")
     parser.add_argument("--insertion-limit", type=float, default=450.0, help="clk_core insertion at SS, ps")
+    parser.add_argument("--insertion-key", default="clock_insertion", help="pending key of the insertion target")
     parser.add_argument("--skew-limit", type=float, default=129.4, help="skew beyond the designed offsets at SS, ps")
     parser.add_argument("--offset", action="append", help="designed offset GROUP=PS of a group's mean from the top's")
     parser.add_argument("--repeater-wire", type=float, default=1.0,

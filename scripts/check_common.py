@@ -1,6 +1,7 @@
 # Reporting for the project's own checks
 
 import os
+import re
 import sys
 
 LEVELS = ("aida_lane", "aida_fe", "aida_mvu")
@@ -44,6 +45,20 @@ class Check:
             return
         self.failures.append(message)
         print("FAIL  %s [%s]" % (message, key), flush=True)
+
+    def fail_over(self, message, key, value, unit="ps"):
+        # A listed miss stays open only up to the figure that its pending row starts with, and 1% above it
+        if key not in self.pending:
+            return self.fail(message, key)
+        match = re.match(r"(-?\d+(?:\.\d+)?) %s\b" % unit, self.pending[key])
+        if not match:
+            return self.broken("%s, and the pending row %s starts with no figure in %s" % (message, key, unit))
+        listed = float(match.group(1))
+        if value > listed + abs(listed) * 0.01:
+            self.failures.append(message)
+            print("FAIL  %s, worse than the %.1f %s that %s lists [%s]" % (message, listed, unit, key, key), flush=True)
+            return
+        return self.fail(message, key)
 
     def broken(self, message):
         # A check that could not run fails whatever the pending list says

@@ -34,8 +34,8 @@ fi
 for key in clock_chain clock_skew; do
   grep -q "^FAIL .*\[$key\]" "$work/top.log" || { cat "$work/top.log"; echo "fault: no $key failure"; exit 1; }
 done
-# The insertion target is open in the pending list, so its miss reads OPEN rather than FAIL
-grep -Eq "^(FAIL|OPEN)  clk_core insertion reaches [6-9][0-9][0-9]\.[0-9] ps" "$work/top.log" \
-  || { cat "$work/top.log"; echo "fault: the planted insertion was not reported"; exit 1; }
+# The insertion target is open in the pending list, at a figure that the planted latency exceeds, so it fails
+grep -Eq "^FAIL  clk_core insertion reaches [6-9][0-9][0-9]\.[0-9] ps at SS, over 450 ps, worse than the [0-9.]+ ps that clock_insertion lists" "$work/top.log" \
+  || { cat "$work/top.log"; echo "fault: the planted insertion did not fail beyond the listed figure"; exit 1; }
 grep -E "^(FAIL|OPEN)" "$work/top.log" | head -n 6
 echo "fault: the clock tree check caught the late, chained and skewed top"
