@@ -72,3 +72,63 @@ every port (shift)              top        in, out    3000            6700
 The constraints that carry these figures are in ``flow/constraints``, one file
 for each level and mode, and the sign-off configurations hold the partitions to
 the same figures.
+
+Budgets of the 1.2 GHz grade
+----------------------------
+
+The 1.2 GHz grade runs clk_core at 833 ps with 25 ps of setup uncertainty,
+which leaves 808 ps for the path. Kept at 300 ps for each end, a crossing
+would leave the top's wires 208 ps, so the budgets are set again from what
+each end of each crossing uses in the layouts of release 1.3 and in the
+grade's first layouts (record *Plan of the 1.2 GHz grade*).
+
+The front end's pins for the lanes lie over the lanes' own pins across the
+12 um channel, and timed flat at 833 ps the crossings between them keep
+between 388 and 462 ps of slack. The top's wire on these crossings needs a
+small part of its 208 ps. The lanes' inputs end in port flops beside the north
+pins and use at most 201 ps, so they give up 50 ps and keep 250 ps. The front
+end's operations and load rows leave the issue stage and the row aligner deep
+inside the partition and used up to 338 ps, so they take 100 ps and keep
+400 ps, which leaves the top 158 ps for the channel. The store rows, the thread
+control and status and the accumulator commands keep 300 ps at each end.
+
+The partial sums are the one crossing that the top cannot pass. The pair
+adders' path from the lanes' pins through the wire and the adder to the pair
+register took about 552 ps in release 1.3, so the lanes' partial-sum outputs
+keep 250 ps (they used 266 ps in the grade's first lane) and the top gets
+558 ps.
+
+The reset-gated AXI4 outputs have no wire time to trade. With 410 ps outside,
+about 20 ps for the top's port buffer and 250 ps kept by the top, 128 ps would
+remain in the front end for the input buffer, the gate and the output buffer.
+The grade stands the top's core reset register in the west strip beside the
+front end's reset pin, so the top keeps 150 ps for the register's clock to
+output and the short wire, and the gated outputs have 808 - 430 - 150 = 228 ps.
+Each gate that drives an AXI4 output drives nothing else, so that its delay is
+that of the port's own load.
+
+The top's scan ports are timed at 30% of 833 ps (250 ps), which with the wire
+to the far lane gives the partitions' scan ports 430 ps. Shift mode is as for
+the 1.1 GHz grade.
+
+==============================  =========  =========  ==============  =============
+Ports                           Level      Direction  External (ps)   Inside (ps)
+==============================  =========  =========  ==============  =============
+op_*, ld_*, acc_*               lane       in         558             250
+st_*                            lane       out        508             300
+psum_*                          lane       out        558             250
+op_*, ld_*                      fe         out        408             400
+ctl_*, st_*                     fe         in         508             300
+sts_*, accc_*                   fe         out        508             300
+axi_*                           fe         in, out    430             378
+rst_n                           lane       in         300             508
+rst_n                           fe         in         150             658
+scan_*, test_mode               lane, fe   in, out    430             378
+every port (shift)              lane, fe   in, out    4000            5700
+axi_*                           top        in, out    410             398
+scan_in, scan_out               top        in, out    30% of clock    the rest
+==============================  =========  =========  ==============  =============
+
+The grade's constraints are ``flow/constraints/LEVEL_1g2.sdc``, and its sign-off
+configurations ``signoff/LEVEL_1g2.toml`` hold the partitions to the same
+figures.

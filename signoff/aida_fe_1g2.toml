@@ -2,10 +2,14 @@
 include = "signoff/aida_fe_1g2.limits.toml"
 design = "designs/aida_fe_1g2.json"
 
+# Build folder of the grade, which make GRADE=1g2 BUILD=... moves
+[vars]
+build = "build/1g2"
+
 [files]
-synth = "build/1g2/aida_fe/synth/aida_fe.v"
-def = "build/1g2/aida_fe/final/aida_fe.def"
-gds = "build/1g2/aida_fe/final/aida_fe.gds"
+synth = "$build/aida_fe/synth/aida_fe.v"
+def = "$build/aida_fe/final/aida_fe.def"
+gds = "$build/aida_fe/final/aida_fe.gds"
 
 [[mode]]
 name = "func"
@@ -15,7 +19,7 @@ sdc = ["flow/constraints/aida_fe_1g2.sdc"]
 name = "shift"
 sdc = ["flow/constraints/aida_fe_shift.sdc"]
 
-# Port budgets, derived from the top's in the budget notes
+# Port budgets of the grade, derived in the budget notes
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
@@ -23,15 +27,20 @@ input_ns = [0.0, 0.43]
 output_ns = [0.0, 0.43]
 
 [[timing.port]]
-name = ["ctl_*", "sts_*", "accc_*", "op_*", "ld_*", "st_*"]
+name = ["ctl_*", "sts_*", "accc_*", "st_*"]
 modes = ["func"]
 input_ns = [0.0, 0.508]
 output_ns = [0.0, 0.508]
 
 [[timing.port]]
+name = ["op_*", "ld_*"]
+modes = ["func"]
+output_ns = [0.0, 0.408]
+
+[[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.15]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]

@@ -2,10 +2,14 @@
 include = "signoff/aida_lane_1g2.limits.toml"
 design = "designs/aida_lane_1g2.json"
 
+# Build folder of the grade, which make GRADE=1g2 BUILD=... moves
+[vars]
+build = "build/1g2"
+
 [files]
-synth = "build/1g2/aida_lane/synth/aida_lane.v"
-def = "build/1g2/aida_lane/final/aida_lane.def"
-gds = "build/1g2/aida_lane/final/aida_lane.gds"
+synth = "$build/aida_lane/synth/aida_lane.v"
+def = "$build/aida_lane/final/aida_lane.def"
+gds = "$build/aida_lane/final/aida_lane.gds"
 
 [[mode]]
 name = "func"
@@ -15,11 +19,16 @@ sdc = ["flow/constraints/aida_lane_1g2.sdc"]
 name = "shift"
 sdc = ["flow/constraints/aida_lane_shift.sdc"]
 
-# Port budgets, derived from the top's in the budget notes
+# Port budgets of the grade, derived in the budget notes
 [[timing.port]]
-name = ["op_*", "ld_*", "acc_*", "st_*", "psum_*"]
+name = ["op_*", "ld_*", "acc_*", "psum_*"]
 modes = ["func"]
-input_ns = [0.0, 0.508]
+input_ns = [0.0, 0.558]
+output_ns = [0.0, 0.558]
+
+[[timing.port]]
+name = ["st_*"]
+modes = ["func"]
 output_ns = [0.0, 0.508]
 
 [[timing.port]]

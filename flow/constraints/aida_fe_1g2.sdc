@@ -48,15 +48,17 @@ set_output_delay {*}$core -min 0 [get_ports sts_*]
 set_output_delay {*}$core -max 508 [get_ports accc_*]
 set_output_delay {*}$core -min 0 [get_ports accc_*]
 
-# Lane operations, load rows and store rows across the channel
+# Lane operations, load rows and store rows across the channel. The operations and load rows leave the issue stage
+# and the row aligner deep in the front end, so they keep 400 ps here, and the lanes' port flops take 250 ps.
 set lane_out [get_ports {op_* ld_*}]
-set_output_delay {*}$core -max 508 $lane_out
+set_output_delay {*}$core -max 408 $lane_out
 set_output_delay {*}$core -min 0 $lane_out
 set_input_delay {*}$core -max 508 [get_ports st_*]
 set_input_delay {*}$core -min 0 [get_ports st_*]
 
-# Synchronized core reset from the top's west strip, which also gates the AXI4 ready and valid outputs
-set_input_delay {*}$core -max 250 [get_ports rst_n]
+# Synchronized core reset from the top's reset register beside the pin, which also gates the AXI4 ready and valid
+# outputs: 150 ps for the top leaves 228 ps for the gated outputs between 430 ps outside and the pin
+set_input_delay {*}$core -max 150 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Scan chains

@@ -30,15 +30,18 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-# Operations, load rows and accumulator rows from the channel
+# Operations, load rows and accumulator rows from the channel, into port flops beside the north pins
 set channel_in [get_ports {op_* ld_* acc_*}]
-set_input_delay {*}$core -max 508 $channel_in
+set_input_delay {*}$core -max 558 $channel_in
 set_input_delay {*}$core -min 0 $channel_in
 
-# Store rows and partial sums into the channel
-set channel_out [get_ports {st_* psum_*}]
-set_output_delay {*}$core -max 508 $channel_out
-set_output_delay {*}$core -min 0 $channel_out
+# Store rows into the channel
+set_output_delay {*}$core -max 508 [get_ports st_*]
+set_output_delay {*}$core -min 0 [get_ports st_*]
+
+# Partial sums into the top's pair adders, which take 558 ps of the cycle for the wire and the add
+set_output_delay {*}$core -max 558 [get_ports psum_*]
+set_output_delay {*}$core -min 0 [get_ports psum_*]
 
 # Synchronized core reset from the top
 set_input_delay {*}$core -max 300 [get_ports rst_n]
