@@ -32,3 +32,14 @@ define prove_equal
 	cd $(realpath $(BUILD))/$(1)/equiv && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep 'Verdict' run.log; exit $$status
 endef
+
+# Synthesis of a changed copy of a level's RTL into a folder of its own: $(1) top, $(2) output folder, $(3) RTL files
+define synthesize_copy
+	@mkdir -p $(2)
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=flow/constraints/$(1)$(GRADE_SUFFIX).sdc \
+	SYNTH_FILES="$(3)" SYNTH_BLACKBOXES="" SYNTH_THREADS=$(TOOL_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -n 30 $(2)/synth.log; exit 1; }
+	@grep -E '^synth:|FLOW-04[0-2]' $(2)/synth.log || true
+endef
