@@ -28,13 +28,13 @@ include flow/grade_$(GRADE).mk
 endif
 
 -include tools/synth.mk
-ifneq ($(GRADE),)
-include tools/grade.mk
-endif
 -include tools/pnr.mk
 -include flow/layout.mk
 -include checks/checks.mk
 -include eco/eco.mk
+ifneq ($(GRADE),)
+include tools/grade.mk
+endif
 
 .PHONY: help cases cases-check lint bench synth equiv early power-sources check-floorplan signoff ci place route final FORCE
 FORCE:
@@ -158,8 +158,8 @@ check-flow:
 # Bump feed points on the top's M9 straps, from its final DEF or else its floorplan
 .PHONY: power-sources
 power-sources:
-	$(PYTHON) scripts/power_sources.py --out signoff/aida_mvu_power.toml \
-	  --def $(firstword $(wildcard build/aida_mvu/final/aida_mvu.def) build/aida_mvu/layout/1_floorplan.def)
+	$(PYTHON) scripts/power_sources.py --out signoff/aida_mvu$(GRADE_SUFFIX)_power.toml \
+	  --def $(firstword $(wildcard $(BUILD)/aida_mvu/final/aida_mvu.def) $(BUILD)/aida_mvu/layout/1_floorplan.def)
 
 signoff-aida_mvu: power-sources
 

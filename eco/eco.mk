@@ -4,9 +4,12 @@
 
 ECO_PATCHES := eco/rowmask.patch eco/rowmask_bench.patch
 ECO_COPY := build/eco
-ECO_LANE := build/aida_lane_eco
-ECO_TOP := build/aida_mvu_eco
-ECO_BASE ?= build/aida_lane/layout/8_final.odb
+ECO_LANE := $(BUILD)/aida_lane_eco
+ECO_TOP := $(BUILD)/aida_mvu_eco
+ECO_BASE ?= $(BUILD)/aida_lane/layout/8_final.odb
+# Folder in which the top's merge finds the changed lane beside the front end
+ECO_MERGE := $(patsubst build%,build/eco%,$(BUILD))
+ECO_SDC := flow/constraints/aida_lane$(GRADE_SUFFIX).sdc
 ECO_CORNERS := ss tt ff
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-views eco-gds eco-equiv eco-bench eco-signoff
@@ -30,7 +33,7 @@ eco_lane_files = $(call design_files,aida_lane_eco)
 
 $(ECO_LANE)/synth/inputs.sha256: $(ECO_COPY)/applied FORCE
 	@mkdir -p $(dir $@)
-	@$(STAMP) $@ $(SYNTH_SCRIPT) flow/constraints/aida_lane.sdc designs/aida_lane_eco.json $(eco_lane_files)
+	@$(STAMP) $@ $(SYNTH_SCRIPT) $(ECO_SDC) designs/aida_lane_eco.json $(eco_lane_files)
 
 $(ECO_LANE)/synth/aida_lane.v: $(ECO_LANE)/synth/inputs.sha256
 	@echo "synth: aida_lane, row-mask revision"
@@ -41,16 +44,16 @@ eco-synth: $(ECO_LANE)/synth/aida_lane.v
 # The change on the routed base: new cones, placement among locked cells, incremental routing, fill.
 # The base levels are built by their own rules (make final), never from here, and their content decides
 # whether the change runs again.
-$(ECO_LANE)/stamps/eco.key: $(ECO_LANE)/synth/aida_lane.v FORCE
+$(ECO_LANE)/stamps/eco.key: $(ECO_LANE)/synth/aida_lane.v FORCE $(LAYOUT_ORDER)
 	@test -f $(ECO_BASE) || { echo "eco: $(ECO_BASE) is missing, make final-aida_lane first"; exit 1; }
-	@$(STAMP) $@ $(ECO_LANE)/synth/aida_lane.v $(ECO_BASE) flow/constraints/aida_lane.sdc flow/aida_lane/eco.tcl \
-	  flow/aida_lane/setup.tcl flow/lib/common.tcl flow/scripts/eco_cones.py $(wildcard $(FLOW_HOOKS))
+	@$(STAMP) $@ $(ECO_LANE)/synth/aida_lane.v $(ECO_BASE) $(ECO_SDC) flow/aida_lane/eco.tcl \
+	  flow/aida_lane/setup.tcl flow/lib/common.tcl flow/scripts/eco_cones.py $(wildcard $(FLOW_HOOKS)) $(call layout_grade_scripts,aida_lane,eco)
 
 $(ECO_LANE)/layout/8_final.odb: $(ECO_LANE)/stamps/eco.key
 	@mkdir -p $(ECO_LANE)/logs && echo "layout: aida_lane row-mask change on $(ECO_BASE)"
-	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=aida_lane FLOW_BUILD=$(CURDIR)/$(ECO_LANE) \
-	  FLOW_NETLIST=$(CURDIR)/$(ECO_LANE)/synth/aida_lane.v FLOW_SDC=$(CURDIR)/flow/constraints/aida_lane.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) ECO_BASE=$(CURDIR)/$(ECO_BASE) \
+	FLOW_ROOT=$(LAYOUT_FLOW_ROOT) FLOW_LEVEL=aida_lane FLOW_BUILD=$(CURDIR)/$(ECO_LANE) \
+	  FLOW_NETLIST=$(CURDIR)/$(ECO_LANE)/synth/aida_lane.v FLOW_SDC=$(CURDIR)/$(ECO_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_ENV_EXTRA) ECO_BASE=$(CURDIR)/$(ECO_BASE) \
 	  $(PNR_RUN) -log $(ECO_LANE)/logs/eco.log flow/aida_lane/eco.tcl
 
 $(ECO_LANE)/final/aida_lane.def $(ECO_LANE)/final/aida_lane.v: $(ECO_LANE)/layout/8_final.odb
@@ -62,9 +65,9 @@ eco-layout: $(ECO_LANE)/final/aida_lane.def
 define eco_view
 $(ECO_LANE)/final/aida_lane_$(1).lib: $(ECO_LANE)/layout/8_final.odb flow/lib/views.tcl
 	@echo "layout: aida_lane row-mask view $(1)"
-	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=aida_lane FLOW_BUILD=$(CURDIR)/$(ECO_LANE) \
-	  FLOW_NETLIST=$(CURDIR)/$(ECO_LANE)/synth/aida_lane.v FLOW_SDC=$(CURDIR)/flow/constraints/aida_lane.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CORNER=$(1) FLOW_VIEW_STAGE=8_final \
+	FLOW_ROOT=$(LAYOUT_FLOW_ROOT) FLOW_LEVEL=aida_lane FLOW_BUILD=$(CURDIR)/$(ECO_LANE) \
+	  FLOW_NETLIST=$(CURDIR)/$(ECO_LANE)/synth/aida_lane.v FLOW_SDC=$(CURDIR)/$(ECO_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_ENV_EXTRA) FLOW_CORNER=$(1) FLOW_VIEW_STAGE=8_final \
 	  $(PNR_RUN) -log $(ECO_LANE)/logs/view_$(1).log flow/lib/views.tcl
 endef
 $(foreach corner,$(ECO_CORNERS),$(eval $(call eco_view,$(corner))))
@@ -81,14 +84,14 @@ $(ECO_LANE)/final/aida_lane.gds: $(ECO_LANE)/final/aida_lane.def
 	$(PYTHON) flow/scripts/merge_gds.py --level aida_lane --platform $(PLATFORM_DIR) --def $< --out $@
 
 $(ECO_TOP)/final/aida_mvu.gds: $(ECO_LANE)/final/aida_lane.gds $(ECO_LANE)/final/aida_lane.lef FORCE
-	@test -f build/aida_mvu/final/aida_mvu.def || { echo "eco: the top's final DEF is missing, make final-aida_mvu first"; exit 1; }
-	@rm -rf $(ECO_COPY)/top && mkdir -p $(ECO_COPY)/top/aida_mvu/final $(ECO_COPY)/top/aida_lane $(ECO_COPY)/top/aida_fe
-	@cp build/aida_mvu/final/aida_mvu.def $(ECO_COPY)/top/aida_mvu/final/
-	@mkdir -p $(ECO_TOP)/final && cp build/aida_mvu/final/aida_mvu.def $(ECO_TOP)/final/aida_mvu.def
-	@ln -s $(realpath $(ECO_LANE)/final) $(ECO_COPY)/top/aida_lane/final
-	@ln -s $(realpath build/aida_fe/final) $(ECO_COPY)/top/aida_fe/final
+	@test -f $(BUILD)/aida_mvu/final/aida_mvu.def || { echo "eco: the top's final DEF is missing, make final-aida_mvu first"; exit 1; }
+	@rm -rf $(ECO_MERGE)/top && mkdir -p $(ECO_MERGE)/top/aida_mvu/final $(ECO_MERGE)/top/aida_lane $(ECO_MERGE)/top/aida_fe
+	@cp $(BUILD)/aida_mvu/final/aida_mvu.def $(ECO_MERGE)/top/aida_mvu/final/
+	@mkdir -p $(ECO_TOP)/final && cp $(BUILD)/aida_mvu/final/aida_mvu.def $(ECO_TOP)/final/aida_mvu.def
+	@ln -s $(realpath $(ECO_LANE)/final) $(ECO_MERGE)/top/aida_lane/final
+	@ln -s $(realpath $(BUILD)/aida_fe/final) $(ECO_MERGE)/top/aida_fe/final
 	$(PYTHON) flow/scripts/merge_gds.py --level aida_mvu --platform $(PLATFORM_DIR) \
-	  --def $(ECO_COPY)/top/aida_mvu/final/aida_mvu.def --out $@
+	  --def $(ECO_MERGE)/top/aida_mvu/final/aida_mvu.def --out $@
 
 eco-gds: $(ECO_LANE)/final/aida_lane.gds $(ECO_TOP)/final/aida_mvu.gds
 
@@ -100,8 +103,8 @@ eco-equiv: $(ECO_LANE)/final/aida_lane.v
 
 # Bench of the row-mask revision on the patched RTL, and the sign-off of both levels
 eco-bench: $(ECO_COPY)/applied
-	$(SIGNOFF) run signoff/aida_lane_eco.toml --only lock,design,bench --out build/signoff_work/aida_lane_eco_bench
+	$(SIGNOFF) run signoff/aida_lane$(GRADE_SUFFIX)_eco.toml --only lock,design,bench --out build/signoff_work/aida_lane$(GRADE_SUFFIX)_eco_bench
 
 eco-signoff: eco
-	$(SIGNOFF) run signoff/aida_lane_eco.toml -j $(TOOL_THREADS)
-	$(SIGNOFF) run signoff/aida_mvu_eco.toml -j $(TOOL_THREADS)
+	$(SIGNOFF) run signoff/aida_lane$(GRADE_SUFFIX)_eco.toml -j $(TOOL_THREADS)
+	$(SIGNOFF) run signoff/aida_mvu$(GRADE_SUFFIX)_eco.toml -j $(TOOL_THREADS)

@@ -10,7 +10,8 @@ LAYOUT_BUILD := $(BUILD)
 LAYOUT_FLOW_ROOT := $(CURDIR)/$(BUILD)/flow_root
 LAYOUT_ENV_EXTRA := FLOW_BASE=$(CURDIR)
 layout_grade_scripts = $(wildcard $(foreach file,flow/$(1)/setup.tcl $(filter flow/$(1)/%,$(layout_inputs_$(2))),\
-  $(subst flow/$(1)/,flow/$(1)$(GRADE_SUFFIX)/,$(file))) flow/grade$(GRADE_SUFFIX).tcl $(GRADE_HOOKS))
+  $(subst flow/$(1)/,flow/$(1)$(GRADE_SUFFIX)/,$(file))) $(if $(filter 1_floorplan,$(2)),flow/$(1)$(GRADE_SUFFIX)/pins.txt) \
+  flow/grade$(GRADE_SUFFIX).tcl $(GRADE_HOOKS))
 
 # The grade's hooks source the 1.1 GHz grade's
 GRADE_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl

@@ -15,3 +15,39 @@ proc flow_read_sdc {clocked} {
   flow_read_sdc_shared $clocked
   set_false_path -setup -from [get_ports $::setup_free_ports]
 }
+
+# Move every signal pin of the level to its place in release 1.3, as the file of pins lists it, so that the grade
+# drops into the same slot. The 1.1 GHz grade's pin placer works from the netlist, and placed 562 of the front
+# end's and 496 of the top's pins elsewhere for the grade's netlists.
+proc grade_keep_pins {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDefUnits]
+  set listed [dict create]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name in $path is no port of the level"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $bpin setPlacementStatus FIRM
+    dict set listed $name 1
+  }
+  close $file
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+      error "pins: port [$bterm getName] is not in $path"
+    }
+  }
+  puts "pins: [dict size $listed] pins at their places in $path"
+}

@@ -1,0 +1,6 @@
+# Top-level floorplan, 1.2 GHz grade
+
+source $::env(FLOW_BASE)/flow/aida_mvu/floorplan.tcl
+
+# Keep release 1.3's pins
+grade_keep_pins $::env(FLOW_BASE)/flow/aida_mvu_1g2/pins.txt
