@@ -131,20 +131,20 @@ place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 
-# Placed design and flow settings against the floorplan and scan targets
-latest_def = $(firstword $(wildcard build/$(1)/final/$(1).def build/$(1)/layout/7_drt.def build/$(1)/layout/3_place.def) build/$(1)/layout/3_place.def)
+# Placed design and flow settings against the floorplan and scan targets. The script reads the level's settings, and
+# for a grade the grade's after them.
+latest_def = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/layout/7_drt.def $(BUILD)/$(1)/layout/3_place.def) $(BUILD)/$(1)/layout/3_place.def)
 stage_of = $(if $(findstring /final/,$(1)),final,placed)
-partition_lefs := build/aida_lane/final/aida_lane.lef build/aida_fe/final/aida_fe.lef
+partition_lefs := $(BUILD)/aida_lane/final/aida_lane.lef $(BUILD)/aida_fe/final/aida_fe.lef
 
 check-floorplan:
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py aida_lane $(call latest_def,aida_lane) --stage $(call stage_of,$(call latest_def,aida_lane)) \
-	  --floorplan build/aida_lane/layout/1_floorplan.def --settings flow/aida_lane/setup.tcl || status=1; \
-	$(PYTHON) scripts/check_floorplan.py aida_fe $(call latest_def,aida_fe) --stage $(call stage_of,$(call latest_def,aida_fe)) \
-	  --settings flow/aida_fe/setup.tcl || status=1; \
+	  --floorplan $(BUILD)/aida_lane/layout/1_floorplan.def || status=1; \
+	$(PYTHON) scripts/check_floorplan.py aida_fe $(call latest_def,aida_fe) --stage $(call stage_of,$(call latest_def,aida_fe)) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py aida_mvu $(call latest_def,aida_mvu) --stage $(call stage_of,$(call latest_def,aida_mvu)) \
-	  --settings flow/aida_mvu/setup.tcl $(addprefix --lef ,$(partition_lefs)) || status=1; \
-	bash tests/floorplan_fault.sh $(call latest_def,aida_lane) build/aida_lane/layout/1_floorplan.def || status=1; \
+	  $(addprefix --lef ,$(partition_lefs)) || status=1; \
+	bash tests/floorplan_fault.sh $(call latest_def,aida_lane) $(BUILD)/aida_lane/layout/1_floorplan.def || status=1; \
 	exit $$status
 
 # Layout results: stage reached, slack, router violations, unrouted nets, supplies

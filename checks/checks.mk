@@ -3,6 +3,15 @@
 PYTHON ?= python3
 CHECK_DIR := build/checks
 CHECK_LEVELS := aida_lane aida_fe aida_mvu
+CHECK_RUNS := build/signoff
+
+# A speed grade's checks read the grade's build folder, constraints, settings, limits and sign-off runs, and write
+# under build/checks/GRADE. The scripts take the folder and the suffix from the environment.
+ifneq ($(GRADE),)
+CHECK_DIR := build/checks/$(GRADE)
+export CHECK_BUILD := $(BUILD)
+export CHECK_GRADE := $(GRADE_SUFFIX)
+endif
 
 .PHONY: checks check-scan check-reset-x check-timing check-eco-paths check-slvt check-pass check-ir check-clock-slew check-drc-markers check-supply-pins check-faults
 
@@ -56,15 +65,16 @@ check-timing: check-timing-aida_mvu check-timing-rowmask
 check-timing-rowmask:
 	@status=0; \
 	for mode in func shift; do \
-	  $(PYTHON) scripts/check_flat_timing.py aida_mvu --mode $$mode --lane build/aida_lane_eco/final/aida_lane \
+	  $(PYTHON) scripts/check_flat_timing.py aida_mvu --mode $$mode --lane $(BUILD)/aida_lane_eco/final/aida_lane \
 	    --out $(CHECK_DIR)/flat_rowmask || status=1; \
 	done; \
 	exit $$status
 
 # Write enables, partial sums, valid and mask flops of both lane revisions, with sign-off parasitics
+ECO_RESERVE :=
 .PHONY: check-eco-paths
 check-eco-paths:
-	$(PYTHON) scripts/check_eco_paths.py --out $(CHECK_DIR)/eco_paths
+	$(PYTHON) scripts/check_eco_paths.py --out $(CHECK_DIR)/eco_paths $(ECO_RESERVE)
 
 # SLVT share per level and over the whole unit
 check-slvt:
@@ -98,21 +108,24 @@ check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py --out $(CHECK_DIR)/clock_tree $(CLOCK_TREE_DESIGN)
 
 # The top's DRC markers of the memory rail rule, each on a kit memory macro inside a partition
-DRC_MARKERS = build/signoff/aida_mvu/drc/violations.txt
-DRC_MARKERS_ECO = build/signoff/aida_mvu_eco/drc/violations.txt
+DRC_MARKERS = $(CHECK_RUNS)/aida_mvu$(GRADE_SUFFIX)/drc/violations.txt
+DRC_MARKERS_ECO = $(CHECK_RUNS)/aida_mvu$(GRADE_SUFFIX)_eco/drc/violations.txt
+DRC_MARKERS_RUN :=
+DRC_MARKERS_RUN_ECO :=
 check-drc-markers:
 	@status=0; \
-	$(PYTHON) scripts/check_drc_markers.py --violations $(DRC_MARKERS) --top-def build/aida_mvu/final/aida_mvu.def \
-	  --lane-def build/aida_lane/final/aida_lane.def --fe-def build/aida_fe/final/aida_fe.def || status=1; \
+	$(PYTHON) scripts/check_drc_markers.py --violations $(DRC_MARKERS) --top-def $(BUILD)/aida_mvu/final/aida_mvu.def \
+	  --lane-def $(BUILD)/aida_lane/final/aida_lane.def --fe-def $(BUILD)/aida_fe/final/aida_fe.def $(DRC_MARKERS_RUN) || status=1; \
 	echo "drc markers: row-mask revision"; \
-	$(PYTHON) scripts/check_drc_markers.py --violations $(DRC_MARKERS_ECO) --top-def build/aida_mvu/final/aida_mvu.def \
-	  --lane-def build/aida_lane_eco/final/aida_lane.def --fe-def build/aida_fe/final/aida_fe.def || status=1; \
+	$(PYTHON) scripts/check_drc_markers.py --violations $(DRC_MARKERS_ECO) --top-def $(BUILD)/aida_mvu/final/aida_mvu.def \
+	  --lane-def $(BUILD)/aida_lane_eco/final/aida_lane.def --fe-def $(BUILD)/aida_fe/final/aida_fe.def $(DRC_MARKERS_RUN_ECO) \
+	  || status=1; \
 	exit $$status
 
 # The row-mask revision's top: the base top's layout, unchanged
 .PHONY: check-eco-top
 check-eco-top:
-	bash tests/eco_top_check.sh build/aida_mvu/final/aida_mvu.def build/aida_mvu_eco/final/aida_mvu.def
+	bash tests/eco_top_check.sh $(BUILD)/aida_mvu/final/aida_mvu.def $(BUILD)/aida_mvu_eco/final/aida_mvu.def
 
 # Every check above, each run to its end
 checks:
@@ -124,7 +137,7 @@ checks:
 	exit $$status
 
 # Each check seen to fail on a planted fault
-PASS_FAULT_NETLIST = $(firstword $(wildcard build/aida_mvu/final/aida_mvu.v) build/aida_mvu/synth/aida_mvu.v)
+PASS_FAULT_NETLIST = $(firstword $(wildcard $(BUILD)/aida_mvu/final/aida_mvu.v) $(BUILD)/aida_mvu/synth/aida_mvu.v)
 check-faults:
 	@status=0; \
 	for test in scan_shift reset_x flat_timing eco_paths slvt_share ir_split clock_slew clock_tree supply_pins; do \
@@ -132,11 +145,27 @@ check-faults:
 	  MAKE="$(MAKE)" bash tests/$${test}_fault.sh || status=1; \
 	done; \
 	echo "== drc_markers"; \
-	bash tests/drc_markers_fault.sh $(DRC_MARKERS) build/aida_mvu/final/aida_mvu.def build/aida_lane/final/aida_lane.def \
-	  build/aida_fe/final/aida_fe.def || status=1; \
+	bash tests/drc_markers_fault.sh $(DRC_MARKERS) $(BUILD)/aida_mvu/final/aida_mvu.def $(BUILD)/aida_lane/final/aida_lane.def \
+	  $(BUILD)/aida_fe/final/aida_fe.def || status=1; \
 	echo "== pass_through"; \
 	bash tests/pass_through_fault.sh $(PASS_FAULT_NETLIST) || status=1; \
 	exit $$status
+
+# Figures of a speed grade
+ifneq ($(GRADE),)
+
+# The grade keeps the row-mask reserve of 25 ps on the endpoints that the change loads, and its partial sums need
+# only close, since the change leaves their data path alone
+ECO_RESERVE := --reserve 25
+
+# The grade builds the clock stage of release 1.3, so its designed offsets are release 1.3's
+CLOCK_TREE_DESIGN := --offset u_fe=0 --offset u_lane0=-27 --offset u_lane1=-27 --offset u_lane2=0 --offset u_lane3=0 \
+  --designed clock_trunk_ --designed clock_tap_ --designed clock_delay_
+
+# The grade's build folder moves with BUILD, so the markers must come from a run of that build's top
+DRC_MARKERS_RUN := --report $(CHECK_RUNS)/aida_mvu$(GRADE_SUFFIX)/report.json
+DRC_MARKERS_RUN_ECO := --report $(CHECK_RUNS)/aida_mvu$(GRADE_SUFFIX)_eco/report.json
+endif
 
 # Every stage input of the 1.1 GHz grade, held to its release while the 1.2 GHz grade builds from settings of its own
 GRADE_BASE_RELEASE ?= dac7ca8

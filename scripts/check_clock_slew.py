@@ -10,13 +10,11 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import LANE_COPIES, LEVELS, Check, run  # noqa: E402
-from check_flat_timing import LEFS, LIB_DIR, OPENROAD, final  # noqa: E402
+from check_common import LANE_COPIES, LEVELS, Check, final, final_prefix, mode_sdc, output_dir, run  # noqa: E402
+from check_flat_timing import LEFS, LIB_DIR, OPENROAD  # noqa: E402
 
 CORNERS = ("ss", "tt", "ff")
-
-# Revisions: the base layouts, and the row-mask revision's lane, alone and in the top
-ROWMASK_LANE = "build/aida_lane_eco/final/aida_lane"
+MODES = ("func", "shift")
 
 # Threads of each timing run; runs go side by side (--jobs)
 THREADS = 2
@@ -42,15 +40,9 @@ def clock_limits(path):
     return limits
 
 
-def level_and_mode(path):
-    name = os.path.basename(path)[:-len(".sdc")]
-    if name.endswith("_shift"):
-        return name[:-len("_shift")], "shift"
-    return name, "func"
-
-
 def measure(check, level, mode, sdc, limits, corner, out, revision="base"):
-    lane = ROWMASK_LANE if revision == "rowmask" else "build/aida_lane/final/aida_lane"
+    # The row-mask revision differs only in its lane, alone and in the top
+    lane = final_prefix("aida_lane", revision)
     if level == "aida_lane":
         netlists = [lane + ".v"]
         spef = lane + ".spef"
@@ -115,7 +107,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc-dir", default="flow/constraints")
     parser.add_argument("--level", action="append", choices=LEVELS, help="measure only these levels")
-    parser.add_argument("--out", default="build/checks/clock_slew")
+    parser.add_argument("--out", default=output_dir("clock_slew"))
     parser.add_argument("--base-only", action="store_true", help="leave out the row-mask revision")
     parser.add_argument("--jobs", type=int, default=4, help="timing runs side by side, two threads each")
     args = parser.parse_args()
@@ -126,17 +118,19 @@ def main():
         check.broken("no constraint files in %s" % args.sdc_dir)
         return check.finish()
 
-    # Find the limits, by level and mode
+    # Find the limits of each level's constraints in both modes, as the grade names them
     limited = []
-    for path in files:
-        limits = clock_limits(path)
-        level, mode = level_and_mode(path)
-        if limits:
-            print("info  %s limits %s" % (path, ", ".join("%s to %.1f ps" % item for item in sorted(limits.items()))), flush=True)
-            if level in LEVELS and (not args.level or level in args.level):
+    for level in sorted(args.level or LEVELS):
+        for mode in MODES:
+            path = os.path.join(args.sdc_dir, os.path.basename(mode_sdc(level, mode)))
+            if not check.require([path]):
+                continue
+            limits = clock_limits(path)
+            if limits:
+                print("info  %s limits %s" % (path, ", ".join("%s to %.1f ps" % item for item in sorted(limits.items()))), flush=True)
                 limited.append((level, mode, path, limits))
-        else:
-            print("info  %s sets no clock-path slew limit" % path, flush=True)
+            else:
+                print("info  %s sets no clock-path slew limit" % path, flush=True)
     if not limited:
         check.ok("no constraint file limits the slew on clock paths, so there is nothing to measure")
         return check.finish()

@@ -2,13 +2,14 @@
 # Clock insertion delay and skew at the registers of every level
 
 import argparse
+import csv
 import os
 import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import LANE_COPIES, LEVELS, Check, run  # noqa: E402
-from check_flat_timing import LEFS, LIB_DIR, OPENROAD, final  # noqa: E402
+from check_common import LANE_COPIES, LEVELS, Check, final, mode_sdc, output_dir, run  # noqa: E402
+from check_flat_timing import LEFS, LIB_DIR, OPENROAD  # noqa: E402
 
 CORNERS = ("ss", "tt", "ff")
 PARTITIONS = LANE_COPIES + ("u_fe",)
@@ -127,24 +128,38 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc-dir", default="flow/constraints")
     parser.add_argument("--level", action="append", choices=LEVELS, help="measure only these levels")
-    parser.add_argument("--out", default="build/checks/clock_tree")
+    parser.add_argument("--out", default=output_dir("clock_tree"))
     parser.add_argument("--corner", action="append", choices=CORNERS, help="measure only at these corners")
     parser.add_argument("--insertion-limit", type=float, default=450.0, help="clk_core insertion at SS, ps")
-    parser.add_argument("--insertion-key", default="clock_insertion", help="pending key of the insertion target")
+    parser.add_argument("--insertion-key", default="clock_insertion", help="pending key of the insertion target, to which a grade adds its suffix")
     parser.add_argument("--skew-limit", type=float, default=129.4, help="skew beyond the designed offsets at SS, ps")
     parser.add_argument("--offset", action="append", help="designed offset GROUP=PS of a group's mean from the top's")
     parser.add_argument("--repeater-wire", type=float, default=1.0,
                         help="wire capacitance (fF) between two buffers of a chain that makes them repeaters")
     parser.add_argument("--designed", action="append", default=[],
                         help="name prefix of buffers that the clock stage places by design (trunk, delay lines)")
+    parser.add_argument("--table", help="judge the top again from a clock_tree.csv of an earlier run, without timing")
     args = parser.parse_args()
     designed = offsets(args.offset)
     check = Check("clock_tree")
+
+    # Judge a recorded table alone
+    if args.table:
+        print("clock tree: judging the top from %s" % args.table, flush=True)
+        if not check.require([args.table]):
+            return check.finish()
+        with open(args.table) as handle:
+            table = [(row["level"], row["corner"], row["clock"], row["registers_of"], int(row["count"]),
+                      float(row["insertion_min_ps"]), float(row["insertion_mean_ps"]), float(row["insertion_max_ps"]))
+                     for row in csv.DictReader(handle)]
+        judge_top(check, table, designed, args)
+        return check.finish()
+
     cell_table = []
     os.makedirs(args.out, exist_ok=True)
     table = []
     for level in args.level or LEVELS:
-        sdc = os.path.join(args.sdc_dir, level + ".sdc")
+        sdc = os.path.join(args.sdc_dir, os.path.basename(mode_sdc(level)))
         for corner in args.corner or CORNERS:
             print("clock tree: %s at %s" % (level, corner.upper()), flush=True)
             measured = measure(check, level, sdc, corner, args.out)

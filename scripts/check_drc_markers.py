@@ -7,6 +7,8 @@ same macros. Exit 1 if a marker lies elsewhere.
 """
 
 import argparse
+import json
+import os
 import re
 import sys
 
@@ -30,7 +32,20 @@ def main():
     parser.add_argument("--lane-size", nargs=2, type=float, default=None, help="lane die width and height, um")
     parser.add_argument("--macro-size", nargs=2, type=float, default=(8.36, 28.0))
     parser.add_argument("--sram-size", nargs=2, type=float, default=(16.72, 42.0))
+    parser.add_argument("--report", help="the top sign-off run's report, whose inputs must list the top's DEF")
     args = parser.parse_args()
+
+    # Every input must exist, since a marker file that is not there holds no marker off the macros
+    missing = [path for path in (args.violations, args.top_def, args.lane_def, args.fe_def, args.report) if path and not os.path.exists(path)]
+    for path in missing:
+        print("FAIL  missing input %s" % path)
+    if missing:
+        print("CHECK FAIL")
+        return 1
+    if args.report and args.top_def not in json.load(open(args.report)).get("inputs", {}):
+        print("FAIL  %s is the report of a run that did not read %s" % (args.report, args.top_def))
+        print("CHECK FAIL")
+        return 1
 
     top = open(args.top_def).read()
     lane = open(args.lane_def).read()

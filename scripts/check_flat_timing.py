@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
-from check_common import LANE_COPIES, LEVELS, Check, run  # noqa: E402
+from check_common import LANE_COPIES, LEVELS, Check, final, final_prefix, mode_sdc, output_dir, run  # noqa: E402
 
 LEF_DIR = os.path.join(netlist.PLATFORM, "lef")
 LEFS = [os.path.join(LEF_DIR, "asap7_tech_1x_201209.lef")] + netlist.CELL_LEFS
@@ -16,22 +16,18 @@ LIB_DIR = os.path.join(netlist.PLATFORM, "lib", "NLDM")
 OPENROAD = os.environ.get("OPENROAD", "openroad")
 
 
-def final(level, suffix, build="build"):
-    return "%s/%s/final/%s.%s" % (build, level, level, suffix)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--mode", choices=["func", "shift"], default="func")
-    parser.add_argument("--out", default="build/checks/flat")
+    parser.add_argument("--out", default=output_dir("flat"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--sdc", help="constraints other than the level's own for the mode")
-    parser.add_argument("--lane", default="build/aida_lane/final/aida_lane",
+    parser.add_argument("--lane", default=final_prefix("aida_lane"),
                         help="the lane's final files without their suffix, for the row-mask revision")
     args = parser.parse_args()
     check = Check("flat_timing_%s" % args.level)
-    sdc = args.sdc or "flow/constraints/%s.sdc" % (args.level if args.mode == "func" else args.level + "_shift")
+    sdc = args.sdc or mode_sdc(args.level, args.mode)
     print("flat timing: %s, mode %s, setup at SS and hold at FF, constraints %s" % (args.level, args.mode, sdc), flush=True)
 
     # Every netlist and parasitics file of the level and its partitions

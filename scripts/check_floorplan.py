@@ -7,6 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_common import GRADE, pending_key, read_pending, settings_files  # noqa: E402
 from defread import Def, read_lef_sizes  # noqa: E402
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -68,19 +69,8 @@ failures = []
 state = {"level": "", "section": "inputs", "pending": {}}
 
 
-def read_pending(path="signoff/pending"):
-    # Rows of the project's own checks have keys without a colon
-    rows = {}
-    if os.path.exists(path):
-        for line in open(path):
-            words = line.split(None, 1)
-            if words and not words[0].startswith("#") and ":" not in words[0]:
-                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
-    return rows
-
-
 def fail(message, section=None):
-    key = "floorplan_%s_%s" % (state["level"], section or state["section"])
+    key = pending_key("floorplan_%s_%s" % (state["level"], section or state["section"]))
     if key in state["pending"]:
         print("OPEN  %s (listed as %s)" % (message, key))
         return
@@ -233,6 +223,18 @@ def check_pins(design, target):
         ok("%d pins on their edges" % checked)
 
 
+def read_settings(paths):
+    # Read the files in order, so that a later setting wins
+    text = ""
+    for path in paths:
+        if not os.path.exists(path):
+            failures.append(path)
+            print("FAIL  missing settings file %s" % path)
+            continue
+        text += open(path).read() + "\n"
+    return text
+
+
 def check_layers(design, target, settings):
     top = target["top_layer"]
     above = sorted(layer for layer in design.wire_layers if layer_number(layer) > top)
@@ -243,12 +245,12 @@ def check_layers(design, target, settings):
     else:
         print("info  no routed wires in this database")
     if settings:
-        text = open(settings).read()
-        match = re.search(r"set signal_layers\s+M(\d+)-M(\d+)", text)
+        found = re.findall(r"set signal_layers\s+M(\d+)-M(\d+)", read_settings(settings))
+        match = found[-1] if found else None
         if not match:
-            fail("no signal_layers setting in %s" % settings)
-        elif int(match.group(2)) != top:
-            fail("signal_layers ends at M%s, the target is M%d" % (match.group(2), top))
+            fail("no signal_layers setting in %s" % ", ".join(settings))
+        elif int(match[1]) != top:
+            fail("signal_layers ends at M%s, the target is M%d" % (match[1], top))
         else:
             ok("flow setting signal_layers ends at M%d" % top)
 
@@ -402,7 +404,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
     parser.add_argument("--floorplan", help="floorplan DEF with the row-mask bands (lane)")
-    parser.add_argument("--settings", help="the level's flow setup file")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings files, later ones winning, if not the level's own and the grade's")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF (partition abstracts)")
     parser.add_argument("--no-chains", action="store_true", help="skip chain tracing (unstitched floorplan)")
     args = parser.parse_args()
@@ -425,11 +428,15 @@ def main():
 
     state["section"] = "placement"
 
+    # The grade keeps release 1.3's outline where its floorplan fixes the core, so the netlist alone sets utilization
+    fixed = "flow/%s%s/floorplan.tcl" % (args.level, GRADE)
+    if GRADE and os.path.exists(fixed) and "proc flow_core_area" in open(fixed).read():
+        print("info  the outline is fixed by %s, not sized for the utilization target" % fixed)
     check_placement(design, sizes, args.level, args.stage, target)
     state["section"] = "pins"
     check_pins(design, target)
     state["section"] = "layers"
-    check_layers(design, target, args.settings)
+    check_layers(design, target, args.settings or settings_files(args.level))
     if args.level == "aida_lane":
         state["section"] = "macros"
         check_lane_macros(design, sizes)

@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import read_pending  # noqa: E402
+from check_common import BUILD, pending_key, read_pending  # noqa: E402
 
 ROUTED_STAGES = ("7_drt", "8_final")
 
@@ -15,6 +15,7 @@ failures = []
 
 
 def verdict(pending, key, good, message):
+    key = pending_key(key)
     if good:
         print("ok    " + message)
     elif key in pending:
@@ -68,8 +69,8 @@ def unrouted_nets(def_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("levels", nargs="+")
-    parser.add_argument("--build", default="build")
-    parser.add_argument("--pending", default="signoff/pending", help="open items; a planted-fault test gives an empty file")
+    parser.add_argument("--build", default=BUILD)
+    parser.add_argument("--pending", help="open items, if not signoff/pending; a planted-fault test gives an empty file")
     args = parser.parse_args()
     pending = read_pending(args.pending)
 

@@ -7,10 +7,20 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import LEVELS, PARTITIONS, Check, run  # noqa: E402
+from check_common import LEVELS, PARTITIONS, Check, limits_file, read_limits, run, run_name, signoff_report  # noqa: E402
 
-SHARES = {"aida_lane": 0.5, "aida_fe": 0.5, "aida_mvu": 2.5}
 TOTAL_PCT = 3.0
+
+
+def read_share(check, level, path):
+    # Each level's share of the drop is its limit in the locked limits of the grade
+    if not check.require([path]):
+        return None
+    value = read_limits(level, path).get("limits", {}).get("ir_drop_pct")
+    if value is None:
+        check.broken("%s: no limits.ir_drop_pct in %s" % (level, path))
+        return None
+    return float(value)
 
 
 def read_drop(check, level, path, name):
@@ -34,19 +44,27 @@ def read_drop(check, level, path, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH",
-                        help="a report other than build/signoff/LEVEL/report.json")
+                        help="a report other than the level's sign-off report")
+    parser.add_argument("--limits", action="append", default=[], metavar="LEVEL=PATH",
+                        help="limits other than the level's locked ones")
     parser.add_argument("--rowmask", action="store_true", help="the row-mask revision's lane and top runs")
     args = parser.parse_args()
-    names = {level: level for level in LEVELS}
+    revision = "rowmask" if args.rowmask else "base"
     if args.rowmask:
-        names.update({"aida_lane": "aida_lane_eco", "aida_mvu": "aida_mvu_eco"})
         print("ir split: row-mask revision", flush=True)
-    paths = {level: "build/signoff/%s/report.json" % names[level] for level in LEVELS}
-    for item in args.report:
-        level, path = item.split("=", 1)
-        paths[level] = path
+    names = {level: run_name(level, revision) for level in LEVELS}
+    paths = {level: signoff_report(level, revision) for level in LEVELS}
+    limits = {level: limits_file(level) for level in LEVELS}
+    given = dict(item.split("=", 1) for item in args.report)
+    paths.update(given)
+    limits.update(dict(item.split("=", 1) for item in args.limits))
     check = Check("ir_split")
-    print("ir split: %.1f%% per partition, %.1f%% at the top, %.1f%% in all" % (SHARES["aida_lane"], SHARES["aida_mvu"], TOTAL_PCT), flush=True)
+
+    # The shares, which the row-mask revision takes from the same limits
+    shares = {level: read_share(check, level, limits[level]) for level in LEVELS}
+    print("ir split: shares %s, %.1f%% in all" % (", ".join(
+        "%s %s" % (level, "%g%%" % shares[level] if shares[level] is not None else "unknown") for level in LEVELS), TOTAL_PCT),
+        flush=True)
 
     # Each level against its share
     drops = {}
@@ -54,9 +72,13 @@ def main():
         drop = read_drop(check, level, paths[level], names[level])
         if drop is None:
             continue
+        if level not in given and not check.require_run(level, revision):
+            continue
         drops[level] = drop
-        message = "%s: %.3f%% static drop (share %.1f%%)" % (level, drop, SHARES[level])
-        if drop > SHARES[level]:
+        if shares[level] is None:
+            continue
+        message = "%s: %.3f%% static drop (share %g%%)" % (level, drop, shares[level])
+        if drop > shares[level]:
             check.fail(message, "ir_split_%s" % level)
         else:
             check.ok(message)

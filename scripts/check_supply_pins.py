@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import Check, run  # noqa: E402
+from check_common import Check, final, run  # noqa: E402
 
 NETS = ("VDD", "VSS")
 EPS = 1e-6
@@ -90,13 +90,12 @@ def stripes_of(rects):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top-def", default="build/aida_mvu/final/aida_mvu.def")
+    parser.add_argument("--top-def", default=final("aida_mvu", "def"))
     parser.add_argument("--lef", action="append", default=[], metavar="MASTER=PATH")
     parser.add_argument("--layer", default="M6", help="the partitions' supply pin layer")
     parser.add_argument("--max-piece", type=float, default=8.64, help="longest piece allowed, in um")
     args = parser.parse_args()
-    lefs = dict(item.split("=", 1) for item in args.lef) or {
-        "aida_lane": "build/aida_lane/final/aida_lane.lef", "aida_fe": "build/aida_fe/final/aida_fe.lef"}
+    lefs = dict(item.split("=", 1) for item in args.lef) or {level: final(level, "lef") for level in ("aida_lane", "aida_fe")}
     check = Check("supply_pins")
     if not check.require([args.top_def] + list(lefs.values())):
         return check.finish()

@@ -40,6 +40,12 @@ proc group_pins {pattern pin_name} {
   return $pins
 }
 
+# Setup slack that a group must keep, where a grade sets one; every other count is of negative slack
+set floors {}
+if {[info exists ::env(ECO_SETUP_FLOORS)]} {
+  set floors $::env(ECO_SETUP_FLOORS)
+}
+
 # Worst slack and path count of each group
 foreach {group pattern pin_name} $::env(ECO_GROUPS) {
   set pins [group_pins $pattern $pin_name]
@@ -56,9 +62,13 @@ foreach {group pattern pin_name} $::env(ECO_GROUPS) {
       continue
     }
     set worst [lindex $paths 0]
+    set floor 0.0
+    if {$delay eq "max" && [dict exists $floors $group]} {
+      set floor [dict get $floors $group]
+    }
     set failing 0
     foreach path $paths {
-      if {[get_property $path slack] < 0} {
+      if {[get_property $path slack] < $floor} {
         incr failing
       }
     }
