@@ -2,13 +2,14 @@
 # Clock-path slew check against a planted fault
 set -euo pipefail
 
-work=build/checks/fault/clock_slew
+work=$(python3 scripts/check_common.py out fault/clock_slew)
+lane_sdc=$(python3 scripts/check_common.py sdc aida_lane)
 rm -rf "$work" && mkdir -p "$work/sdc"
 cp flow/constraints/*.sdc "$work/sdc/"
 
 # Limit the lane's clock-path slew to 20 ps, which its tree cannot meet
-echo "fault: set_max_transition 20 -clock_path in a copy of the lane's constraints"
-echo 'set_max_transition 20 -clock_path [all_clocks]' >> "$work/sdc/aida_lane.sdc"
+echo "fault: set_max_transition 20 -clock_path in a copy of $lane_sdc"
+echo 'set_max_transition 20 -clock_path [all_clocks]' >> "$work/sdc/$(basename "$lane_sdc")"
 
 # Expect the measured slews to fail the limit
 if python3 scripts/check_clock_slew.py --sdc-dir "$work/sdc" --level aida_lane --base-only --out "$work" > "$work/log" 2>&1; then

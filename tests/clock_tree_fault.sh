@@ -2,13 +2,36 @@
 # Clock tree measurement against a planted fault
 set -euo pipefail
 
-work=build/checks/fault/clock_tree
+work=$(python3 scripts/check_common.py out fault/clock_tree)
+lane_sdc=$(python3 scripts/check_common.py sdc aida_lane)
+top_sdc=$(python3 scripts/check_common.py sdc aida_mvu)
+key=$(python3 scripts/check_common.py key clock_insertion)
 rm -rf "$work" && mkdir -p "$work/sdc"
 
+# Judge release 1.3's top, 469.4 ps at SS, for the 1.2 GHz grade with only the 1.1 GHz grade's row listed, then with
+# the grade's own
+table=tests/cases/clock_tree/top_ss.csv
+echo "fault: an insertion of 469.4 ps judged for the 1.2 GHz grade under the 1.1 GHz grade's pending row"
+echo "clock_insertion  469.4 ps at SS" > "$work/pending_1g1"
+if CHECK_GRADE=_1g2 CHECK_PENDING="$work/pending_1g1" python3 scripts/check_clock_tree.py --table "$table" \
+  --out "$work/keys" > "$work/keys_1g1.log" 2>&1; then
+  cat "$work/keys_1g1.log"
+  echo "fault: the 1.1 GHz grade's pending row opened the 1.2 GHz grade's insertion item"
+  exit 1
+fi
+grep -q "^FAIL  clk_core insertion reaches 469.4 ps at SS, over 450 ps \[clock_insertion_1g2\]" "$work/keys_1g1.log" \
+  || { cat "$work/keys_1g1.log"; echo "fault: wrong failure"; exit 1; }
+echo "clock_insertion_1g2  469.4 ps at SS" > "$work/pending_1g2"
+CHECK_GRADE=_1g2 CHECK_PENDING="$work/pending_1g2" python3 scripts/check_clock_tree.py --table "$table" \
+  --out "$work/keys" > "$work/keys_1g2.log" 2>&1 || { cat "$work/keys_1g2.log"; echo "fault: the grade's own row did not open it"; exit 1; }
+grep -q "^OPEN  clk_core insertion .*(listed as clock_insertion_1g2)" "$work/keys_1g2.log" \
+  || { cat "$work/keys_1g2.log"; echo "fault: the item was not open under clock_insertion_1g2"; exit 1; }
+echo "fault: the grade's insertion item is open only under clock_insertion_1g2"
+
 # Hold the lane's clock port at 0 in a copy of its constraints, so that no edge reaches a register
-echo "fault: set_case_analysis 0 on clk_core in a copy of the lane's constraints"
-cp flow/constraints/aida_lane.sdc "$work/sdc/aida_lane.sdc"
-echo 'set_case_analysis 0 [get_ports clk_core]' >> "$work/sdc/aida_lane.sdc"
+echo "fault: set_case_analysis 0 on clk_core in a copy of $lane_sdc"
+cp "$lane_sdc" "$work/sdc/"
+echo 'set_case_analysis 0 [get_ports clk_core]' >> "$work/sdc/$(basename "$lane_sdc")"
 
 # Expect the measurement to find no clocked register and fail
 if python3 scripts/check_clock_tree.py --sdc-dir "$work/sdc" --level aida_lane --out "$work" > "$work/log" 2>&1; then
@@ -23,19 +46,25 @@ echo "fault: the clock tree check caught the unclocked level"
 # Give the top's clock 200 ps of source latency in a copy of its constraints, declare no buffer as placed by design
 # and state a wrong offset for the front end
 echo "fault: 200 ps of source latency on clk_core at the top, no designed chains, the front end's offset at -200 ps"
-cp flow/constraints/aida_mvu.sdc "$work/sdc/aida_mvu.sdc"
-echo 'set_clock_latency -source 200 [get_clocks clk_core]' >> "$work/sdc/aida_mvu.sdc"
+cp "$top_sdc" "$work/sdc/"
+echo 'set_clock_latency -source 200 [get_clocks clk_core]' >> "$work/sdc/$(basename "$top_sdc")"
 if python3 scripts/check_clock_tree.py --sdc-dir "$work/sdc" --level aida_mvu --corner ss --offset u_fe=-200 \
   --out "$work/top" > "$work/top.log" 2>&1; then
   cat "$work/top.log"
   echo "fault: the clock tree check passed a top whose insertion, chains and skew are all wrong"
   exit 1
 fi
-for key in clock_chain clock_skew; do
-  grep -q "^FAIL .*\[$key\]" "$work/top.log" || { cat "$work/top.log"; echo "fault: no $key failure"; exit 1; }
+for failed in clock_chain clock_skew; do
+  failed=$(python3 scripts/check_common.py key $failed)
+  grep -q "^FAIL .*\[$failed\]" "$work/top.log" || { cat "$work/top.log"; echo "fault: no $failed failure"; exit 1; }
 done
-# The insertion target is open in the pending list, at a figure that the planted latency exceeds, so it fails
-grep -Eq "^FAIL  clk_core insertion reaches [6-9][0-9][0-9]\.[0-9] ps at SS, over 450 ps, worse than the [0-9.]+ ps that clock_insertion lists" "$work/top.log" \
-  || { cat "$work/top.log"; echo "fault: the planted insertion did not fail beyond the listed figure"; exit 1; }
+
+# Where the insertion target is open in the pending list, the planted latency must exceed its figure and fail
+if grep -q "^$key " signoff/pending; then
+  pattern="^FAIL  clk_core insertion reaches [6-9][0-9][0-9]\.[0-9] ps at SS, over 450 ps, worse than the [0-9.]+ ps that $key lists"
+else
+  pattern="^FAIL  clk_core insertion reaches [6-9][0-9][0-9]\.[0-9] ps at SS, over 450 ps \[$key\]"
+fi
+grep -Eq "$pattern" "$work/top.log" || { cat "$work/top.log"; echo "fault: the planted insertion did not fail"; exit 1; }
 grep -E "^(FAIL|OPEN)" "$work/top.log" | head -n 6
 echo "fault: the clock tree check caught the late, chained and skewed top"

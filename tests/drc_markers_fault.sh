@@ -6,6 +6,9 @@ violations=${1:?drc/violations.txt of the top sign-off run}
 top_def=${2:?the top final DEF}
 lane_def=${3:?the lane final DEF}
 fe_def=${4:?the front-end final DEF}
+for file in "$violations" "$top_def" "$lane_def" "$fe_def"; do
+  [ -f "$file" ] || { echo "fault: missing input $file, so no marker was planted"; exit 1; }
+done
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 

@@ -9,7 +9,7 @@ for file in "$base" "$eco"; do
 done
 
 # A copy with one component moved must not compare equal
-work=build/checks/fault/eco_top
+work=$(python3 scripts/check_common.py out fault/eco_top)
 rm -rf "$work" && mkdir -p "$work"
 awk 'moved == 0 && /^ *- .* \+ (PLACED|FIXED) \( [0-9]+ [0-9]+ \)/ { sub(/\( [0-9]+ /, "( 0 "); moved = 1 } { print }' "$eco" > "$work/moved.def"
 if cmp -s "$base" "$work/moved.def"; then

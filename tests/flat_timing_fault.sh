@@ -2,13 +2,14 @@
 # Flat timing check against a planted fault
 set -euo pipefail
 
-work=build/checks/fault/flat_timing
+work=$(python3 scripts/check_common.py out fault/flat_timing)
+sdc=$(python3 scripts/check_common.py sdc aida_lane)
 rm -rf "$work" && mkdir -p "$work"
 
 # Cut the lane's core clock period to 600 ps
-echo "fault: clk_core at 600 ps in a copy of the lane's constraints"
-sed -E 's/(create_clock -name clk_core -period )909/\1600/' flow/constraints/aida_lane.sdc > "$work/aida_lane.sdc"
-if cmp -s flow/constraints/aida_lane.sdc "$work/aida_lane.sdc"; then
+echo "fault: clk_core at 600 ps in a copy of $sdc"
+sed -E 's/(create_clock -name clk_core -period )[0-9.]+/\1600/' "$sdc" > "$work/aida_lane.sdc"
+if cmp -s "$sdc" "$work/aida_lane.sdc"; then
   echo "fault: the planted change did not apply"
   exit 1
 fi

@@ -3,19 +3,20 @@
 set -euo pipefail
 
 level=aida_lane
+built=$(python3 scripts/check_common.py build $level)
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 mkdir -p "$work/$level/reports" "$work/$level/layout" "$work/$level/logs"
-cp build/$level/logs/1_floorplan.log "$work/$level/logs/"
-stage=$(sed -n 's/^stage reached: //p' build/$level/reports/summary.txt)
+cp "$built/logs/1_floorplan.log" "$work/$level/logs/"
+stage=$(sed -n 's/^stage reached: //p' "$built/reports/summary.txt")
 
 # Plant a setup miss in the summary
 echo "fault: setup WNS made negative"
-sed -E 's/^(setup WNS \/ TNS ps at SS:) .*/\1 -12.5 \/ -40.0/' build/$level/reports/summary.txt > "$work/$level/reports/summary.txt"
+sed -E 's/^(setup WNS \/ TNS ps at SS:) .*/\1 -12.5 \/ -40.0/' "$built/reports/summary.txt" > "$work/$level/reports/summary.txt"
 
 # Strip the wiring of one routed net
 echo "fault: wiring of one net removed"
-python3 - "build/$level/layout/$stage.def" "$work/$level/layout/$stage.def" <<'PYTHON'
+python3 - "$built/layout/$stage.def" "$work/$level/layout/$stage.def" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 start = text.index("\nNETS ")

@@ -2,8 +2,8 @@
 # Pass-through check against a planted fault
 set -euo pipefail
 
-good_netlist=${1:-build/aida_mvu/final/aida_mvu.v}
-work=build/checks/fault/pass_through
+good_netlist=${1:-$(python3 scripts/check_common.py final aida_mvu v)}
+work=$(python3 scripts/check_common.py out fault/pass_through)
 rm -rf "$work" && mkdir -p "$work"
 if [ ! -f "$good_netlist" ]; then
   echo "fault: no netlist $good_netlist to plant the fault in"

@@ -2,7 +2,7 @@
 # Reset check against a planted fault
 set -euo pipefail
 
-work=build/checks/fault/reset_x
+work=$(python3 scripts/check_common.py out fault/reset_x)
 rm -rf "$work" && mkdir -p "$work/copy/tests"
 cp -r rtl designs "$work/copy/"
 cp tests/aida_reset_x_tb.sv "$work/copy/tests/"

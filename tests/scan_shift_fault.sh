@@ -2,8 +2,8 @@
 # Scan shift check against a planted fault
 set -euo pipefail
 
-good_netlist=${1:-build/aida_lane/final/aida_lane.v}
-work=build/checks/fault/scan_shift
+good_netlist=${1:-$(python3 scripts/check_common.py final aida_lane v)}
+work=$(python3 scripts/check_common.py out fault/scan_shift)
 rm -rf "$work" && mkdir -p "$work"
 
 # Tie the scan enable of the first scan flop low, as if its scan_en buffer were lost

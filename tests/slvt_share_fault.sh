@@ -2,8 +2,8 @@
 # SLVT share check against a planted fault
 set -euo pipefail
 
-good_netlist=${1:-build/aida_lane/final/aida_lane.v}
-work=build/checks/fault/slvt_share
+good_netlist=${1:-$(python3 scripts/check_common.py final aida_lane v)}
+work=$(python3 scripts/check_common.py out fault/slvt_share)
 rm -rf "$work" && mkdir -p "$work"
 
 # The lane as built passes

@@ -2,11 +2,11 @@
 # Supply pin pieces against planted faults: the lane's pins merged back into whole stripes, and cut 0.5 um off
 set -euo pipefail
 
-work=build/checks/fault/supply_pins
+work=$(python3 scripts/check_common.py out fault/supply_pins)
 rm -rf "$work" && mkdir -p "$work"
-lef=build/aida_lane/final/aida_lane.lef
-fe=build/aida_fe/final/aida_fe.lef
-top=build/aida_mvu/final/aida_mvu.def
+lef=$(python3 scripts/check_common.py final aida_lane lef)
+fe=$(python3 scripts/check_common.py final aida_fe lef)
+top=$(python3 scripts/check_common.py final aida_mvu def)
 
 # Rewrite the lane's M6 supply rectangles: merged into one per stripe, or with every cut moved 0.5 um east
 python3 - "$lef" "$work" <<'PY'
