@@ -4,16 +4,20 @@
 # layout tool would otherwise lengthen with the period of a missed clock (read by the grade's timing hook)
 set port_growth 0
 
-# Cut setup from the scan enable in the flow alone. Functional mode holds it low by case analysis and shift mode times
-# it at 10 ns, so no sign-off check times it against clk_core; the flow frees it only for hold repair of the shift
-# paths, and setup repair then built a repeater tree on it (3,221 more cells in release 1.3's front end).
-set setup_free_ports {scan_en}
+# Give the scan enable's setup the shift cycle in the flow alone. Functional mode holds it low by case analysis and
+# shift mode times it at 10 ns, so no sign-off check times it against clk_core; the flow frees it only for hold repair
+# of the shift paths, and setup repair then built a repeater tree on it at the functional period (3,221 more cells in
+# release 1.3's front end). Twelve clk_core cycles are 10 ns; the hold check stays on the launching edge.
+set shift_cycles 12
+set shift_enable_ports {scan_en}
 if {![llength [info procs flow_read_sdc_shared]]} {
   rename flow_read_sdc flow_read_sdc_shared
 }
 proc flow_read_sdc {clocked} {
   flow_read_sdc_shared $clocked
-  set_false_path -setup -from [get_ports $::setup_free_ports]
+  set ports [get_ports $::shift_enable_ports]
+  set_multicycle_path -setup $::shift_cycles -from $ports
+  set_multicycle_path -hold [expr {$::shift_cycles - 1}] -from $ports
 }
 
 # Move every signal pin of the level to its place in release 1.3, as the file of pins lists it, so that the grade
@@ -50,4 +54,103 @@ proc grade_keep_pins {path} {
     }
   }
   puts "pins: [dict size $listed] pins at their places in $path"
+}
+
+# Stand each port's buffer in the free row space nearest its pin, fixed for the placer, so that the buffer drives the
+# pin or takes it over a short wire and the logic behind it can be sized. With release 1.3's pins and the grade's
+# netlist, the placer drew the front end's AXI4 read data buffers up to 156 um in from their pins, and each weak
+# buffer then drove that wire (291 ps of transition at the pin, 33 fF on the top's side).
+proc grade_stand_port_buffers {halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set halo [expr {round($halo * $dbu)}]
+
+  # Rows and what already stands in them
+  set rows {}
+  set taken [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
+    dict set taken [$box yMin] {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set grow [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+    foreach row $rows {
+      lassign $row low high
+      if {[$box yMin] - $grow < $high && [$box yMax] + $grow > $low} {
+        dict lappend taken $low [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}]]
+      }
+    }
+  }
+
+  set stood 0
+  set worst 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set buffer {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match port_buffer_* [$inst getName]] && [$inst getPlacementStatus] in {NONE UNPLACED}} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq ""} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+    set width [[$buffer getMaster] getWidth]
+    set best {}
+    set best_cost inf
+    foreach row [lsort -integer -index 0 -command [list apply {{pin_y a b} {
+      expr {abs([lindex $a 0] - $pin_y) < abs([lindex $b 0] - $pin_y) ? -1 : 1}}} $pin_y] $rows] {
+      lassign $row low high left right orient site
+      set dy [expr {abs($low - $pin_y)}]
+      if {$dy >= $best_cost} {
+        break
+      }
+      set want [expr {min(max($pin_x - $width / 2, $left), $right - $width)}]
+      set want [expr {$left + ($want - $left) / $site * $site}]
+      set candidates [list $want]
+      foreach span [dict get $taken $low] {
+        lassign $span span_low span_high
+        lappend candidates [expr {$left + ($span_high - $left + $site - 1) / $site * $site}]
+        lappend candidates [expr {$left + ($span_low - $width - $left) / $site * $site}]
+      }
+      foreach x $candidates {
+        if {$x < $left || $x + $width > $right} {
+          continue
+        }
+        set free 1
+        foreach span [dict get $taken $low] {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        set cost [expr {$dy + abs($x - $want)}]
+        if {$free && $cost < $best_cost} {
+          set best_cost $cost
+          set best [list $x $low $orient]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "place: no row space for [$buffer getName] of port [$bterm getName]"
+    }
+    lassign $best x y orient
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    incr stood
+    set worst [expr {max($worst, $best_cost)}]
+  }
+  puts [format "place: %d port buffers beside their pins, the farthest %.2f um away" $stood [expr {$worst / double($dbu)}]]
 }

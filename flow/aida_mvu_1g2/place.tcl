@@ -26,9 +26,9 @@ set best {}
 set best_cost inf
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set left [expr {$pin_x - $width - 2 * $site}]
+  set left [expr {min($pin_x - 2 * $site, [$box xMax]) - $width}]
   set left [expr {[$box xMin] + ($left - [$box xMin]) / $site * $site}]
-  if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+  if {$left < [$box xMin] || $left + $width > [$box xMax] || [$box xMax] < $pin_x - 20 * $site} {
     continue
   }
   set cost [expr {abs([$box yMin] - $pin_y)}]
@@ -47,3 +47,6 @@ $reset_register setPlacementStatus FIRM
 puts [format "place: %s at (%.3f, %.3f) um, beside the front end's reset pin at (%.3f, %.3f) um" \
   [$reset_register getName] [expr {$left / double($dbu)}] [expr {$y / double($dbu)}] \
   [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+
+# Stand the port buffers beside their pins
+grade_stand_port_buffers $macro_halo
