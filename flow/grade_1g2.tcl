@@ -106,6 +106,7 @@ proc grade_stand_port_buffers {halo} {
     }
     lassign [$bterm getFirstPinLocation] ok pin_x pin_y
     set width [[$buffer getMaster] getWidth]
+    # Rows come in pieces between the macros, so a piece is judged by its distance from the pin in x and y
     set best {}
     set best_cost inf
     foreach row [lsort -integer -index 0 -command [list apply {{pin_y a b} {
@@ -134,7 +135,7 @@ proc grade_stand_port_buffers {halo} {
             break
           }
         }
-        set cost [expr {$dy + abs($x - $want)}]
+        set cost [expr {$dy + abs($x + $width / 2 - $pin_x)}]
         if {$free && $cost < $best_cost} {
           set best_cost $cost
           set best [list $x $low $orient]
