@@ -241,16 +241,39 @@ ci-route: synth
 ci-equiv-final: ci-route
 	@status=0; \
 	for level in $(LEVELS); do \
-	  if [ -f build/$$level/final/$$level.v ]; then \
-	    $(MAKE) --no-print-directory equiv-$$level EQUIV_NETLIST=build/$$level/final/$$level.v || status=1; \
-	  elif grep -q "^flow_$${level}_routed " signoff/pending 2>/dev/null; then \
-	    echo "equiv: $$level has no routed netlist, open as flow_$${level}_routed"; \
+	  if [ -f $(BUILD)/$$level/final/$$level.v ]; then \
+	    $(MAKE) --no-print-directory equiv-$$level EQUIV_NETLIST=$(BUILD)/$$level/final/$$level.v || status=1; \
+	  elif grep -q "^flow_$${level}$(GRADE_SUFFIX)_routed " signoff/pending 2>/dev/null; then \
+	    echo "equiv: $$level has no routed netlist, open as flow_$${level}$(GRADE_SUFFIX)_routed"; \
 	  else \
 	    echo "equiv: $$level has no routed netlist"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
 
-ci: cases-check lint synth equiv
-	$(MAKE) -j 2 bench ci-route
-	$(MAKE) -k -j 3 --output-sync=target ci-equiv-final early check-floorplan check-flow
+# The 1.2 GHz grade runs beside the 1.1 GHz grade at each step. Its bench runs on the same RTL and testbench at the
+# grade's period, so its coverage and mutants are the 1.1 GHz grade's.
+.PHONY: ci-synth ci-grade-synth ci-grade-bench ci-grade-route ci-grade-final
+ci-synth: synth
+	$(MAKE) --no-print-directory equiv
+ci-grade-synth:
+	$(MAKE) --no-print-directory GRADE=1g2 synth
+	$(MAKE) --no-print-directory GRADE=1g2 equiv
+ci-grade-bench:
+	$(MAKE) --no-print-directory GRADE=1g2 BENCH_CHECKS=lock,design,bench bench
+ci-grade-route:
+	$(MAKE) --no-print-directory GRADE=1g2 ci-route
+ci-grade-final:
+	$(MAKE) -k -j 3 --output-sync=target --no-print-directory GRADE=1g2 ci-equiv-final early check-floorplan check-flow
+
+ci: cases-check lint
+	$(MAKE) -j 2 --output-sync=target ci-synth ci-grade-synth
+	$(MAKE) -j 4 bench ci-grade-bench ci-route ci-grade-route PNR_THREADS=$(CI_THREADS)
+	$(MAKE) -k -j 2 --output-sync=target ci-final ci-grade-final
+
+.PHONY: ci-final
+ci-final:
+	$(MAKE) -k -j 3 --output-sync=target --no-print-directory ci-equiv-final early check-floorplan check-flow
+
+# Threads of each layout run in CI, where four run side by side
+CI_THREADS ?= 3
