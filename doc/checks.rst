@@ -8,7 +8,8 @@ a make target that prints its progress, ends in a line with PASS or FAIL and
 exits with a matching status.
 
 You run them all with ``make checks``, or one at a time with the targets in
-the table. Their work files go to ``build/checks/``.
+the table. Their work files go to ``build/checks/``. The checks of the 1.2 GHz
+grade are described in their own section below.
 
 Checks
 ------
@@ -66,7 +67,8 @@ Checks
        ``psum_q`` flops, the slots' valid flops, ``ld_valid_q`` and
        ``acc_valid_q``, and in the revision the ``rowmask_q`` flops. It fails
        on negative slack, on a group whose pin count differs from the
-       lane's, or on a loaded net without parasitics.
+       lane's, or on a loaded net without parasitics. With ``--logs DIR`` it
+       judges the logs of an earlier run again without timing.
      - ``make check-eco-paths``
      - PASS in both revisions (run release_1_3, on the lane of release
        1.2). The closest are the partial sums' setup at +32.6 ps in both
@@ -91,8 +93,10 @@ Checks
        flops, 1,728 in all, and only its input buffer and reset gate besides.
    * - IR split
      - Reads ``ir_drop_pct`` from each level's sign-off report
-       (``build/signoff/LEVEL/report.json``). Each partition may drop 0.5%
-       and the top 2.5%, and the worse partition plus the top at most 3%.
+       (``build/signoff/LEVEL/report.json``) and holds it to the level's
+       share, which is ``limits.ir_drop_pct`` in the level's locked limits
+       (0.5% in each partition and 2.5% at the top). The worse partition
+       plus the top may drop at most 3%.
      - ``make check-ir``
      - PASS in both revisions (run release_1_3): lane 0.333%, front end
        0.472%, top 0.874%, and the front end and top together 1.345% of 3%.
@@ -218,6 +222,10 @@ Key                               Item
 ``clock_chain``                   a chain of tree buffers that drives no wire
 ================================  ==================================================
 
+Each key holds for the 1.1 GHz grade. An item of the 1.2 GHz grade takes the
+same key with the suffix ``_1g2`` (``clock_insertion_1g2``), and a row without
+the suffix never opens it.
+
 Planted faults
 --------------
 
@@ -230,20 +238,83 @@ Check              Planted fault
 Scan shift         The scan enable of the lane's first scan flop tied to 0
 Reset from X       The reset of ``irq_en_q`` and ``irq_status_q`` removed
 Flat timing        The lane's clk_core period cut to 600 ps
-Row-mask paths     The lane's clk_core period cut to 600 ps
+Row-mask paths     The lane's clk_core period cut to 600 ps. Recorded logs
+                   (``tests/cases/eco_paths``) with the slot valid flops at
+                   +18.2 ps, which must fail the 25 ps reserve, and the partial
+                   sums at -1.5 ps, which must fail although they need not
+                   keep the reserve
 SLVT share         Every LVT cell of the lane turned into SLVT
 Pass-through       ``pass_in[6]`` connected in place of ``pass_in[5]``
-IR split           The top's drop raised to 2.7% (``tests/cases/ir_split``)
+IR split           The top's drop raised to 2.7% (``tests/cases/ir_split``). The
+                   front end's drop at 0.6%, which must fail the 1.1 GHz grade's
+                   share and pass the 1.2 GHz grade's, and at 0.8%, which must
+                   fail the 1.2 GHz grade's even with the 1.1 GHz grade's key
+                   listed. The grade's limits without ``ir_drop_pct``
 Clock-path slew    A 20 ps clock-path limit added to the lane's constraints
 Clock tree         The lane's clock port held at 0 by case analysis; at the top,
                    200 ps of source latency on clk_core, no buffer declared as
                    placed by design and the front end's offset stated as
-                   -200 ps (insertion, chains and skew)
+                   -200 ps (insertion, chains and skew). Release 1.3's
+                   insertion of 469.4 ps (``tests/cases/clock_tree``) judged
+                   for the 1.2 GHz grade, which only ``clock_insertion_1g2``
+                   may open
 DRC markers        An M4.W.3 marker added in the channel, away from every macro
 Supply pins        The lane's pin pieces merged into whole stripes, and every cut
                    moved 0.5 um east
 Row-mask top       One component of a copy of the DEF moved
 =================  ==========================================================
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is the same design at clk_core 833 ps, built with
+``make GRADE=1g2`` in ``build/1g2``. You run its checks with
+``make checks GRADE=1g2``, or one at a time with ``make check-X GRADE=1g2``,
+and you can point them at another build of the grade with ``BUILD``
+(``make check-timing GRADE=1g2 BUILD=build/1g2x``). They read the grade's
+final layouts in that folder and the sign-off runs of its configurations
+(``build/signoff/aida_lane_1g2`` to ``build/signoff/aida_mvu_1g2_eco``), and
+their work files go to ``build/checks/1g2/``. Without ``GRADE`` every check
+runs on the 1.1 GHz grade as before.
+
+Each check measures the grade as the table below says, and in every other way
+as for the 1.1 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - In the 1.2 GHz grade
+   * - Flat timing, clock-path slew, clock insertion and skew
+     - The grade's functional constraints (``flow/constraints/LEVEL_1g2.sdc``)
+       and the 1.1 GHz grade's shift-mode constraints.
+   * - Floorplan
+     - The level's settings are read from ``flow/LEVEL/setup.tcl``,
+       ``flow/LEVEL_1g2/setup.tcl`` and ``flow/grade_1g2.tcl`` in that
+       order, and a later setting wins. The lane keeps the outline of release
+       1.3 (``flow/aida_lane_1g2/floorplan.tcl``), so its utilization follows
+       the grade's netlist. It must still lie within 2 points of 62%.
+   * - IR split
+     - The shares come from the grade's locked limits: 0.75% in each
+       partition and 2.25% at the top, 3% in all.
+   * - Row-mask paths
+     - The endpoints that the row-mask change loads (write enables, slot and
+       row valid flops, mask flops) must keep 25 ps of setup slack. The
+       partial sums, whose data path the change leaves alone, and every hold
+       check must keep 0 ps.
+   * - Clock insertion and skew
+     - The grade builds release 1.3's clock stage, so the designed offsets
+       are release 1.3's (lanes 0 and 1 27 ps ahead) and the insertion target
+       is 450 ps at SS.
+   * - IR split, row-mask paths, DRC markers
+     - A sign-off run counts only if its report lists the final DEF of the
+       build being checked among its inputs. Because ``BUILD`` can name a
+       folder other than the one that was signed off, a run of another
+       build fails the check.
+
+A check that reads a sign-off run fails with ``missing input`` until that run
+exists.
 
 Limits of the checks
 --------------------
