@@ -56,11 +56,10 @@ proc grade_keep_pins {path} {
   puts "pins: [dict size $listed] pins at their places in $path"
 }
 
-# Stand each port's buffer in the free row space nearest its pin, fixed for the placer, so that the buffer drives the
-# pin or takes it over a short wire and the logic behind it can be sized. With release 1.3's pins and the grade's
-# netlist, the placer drew the front end's AXI4 read data buffers up to 156 um in from their pins, and each weak
-# buffer then drove that wire (291 ps of transition at the pin, 33 fF on the top's side).
-proc grade_stand_port_buffers {halo} {
+# Stand cells in the free row space nearest a point each, fixed for the placer: a list of cells and points in
+# database units. Rows come in pieces between the macros, so a piece is judged by its distance from the point in x
+# and y.
+proc grade_stand_cells {halo cells} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set halo [expr {round($halo * $dbu)}]
@@ -87,36 +86,19 @@ proc grade_stand_port_buffers {halo} {
     }
   }
 
-  set stood 0
   set worst 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set buffer {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match port_buffer_* [$inst getName]] && [$inst getPlacementStatus] in {NONE UNPLACED}} {
-        set buffer $inst
-      }
-    }
-    if {$buffer eq ""} {
-      continue
-    }
-    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
-    set width [[$buffer getMaster] getWidth]
-    # Rows come in pieces between the macros, so a piece is judged by its distance from the pin in x and y
+  foreach {inst point_x point_y} $cells {
+    set width [[$inst getMaster] getWidth]
     set best {}
     set best_cost inf
-    foreach row [lsort -integer -index 0 -command [list apply {{pin_y a b} {
-      expr {abs([lindex $a 0] - $pin_y) < abs([lindex $b 0] - $pin_y) ? -1 : 1}}} $pin_y] $rows] {
+    foreach row [lsort -integer -index 0 -command [list apply {{point_y a b} {
+      expr {abs([lindex $a 0] - $point_y) < abs([lindex $b 0] - $point_y) ? -1 : 1}}} $point_y] $rows] {
       lassign $row low high left right orient site
-      set dy [expr {abs($low - $pin_y)}]
+      set dy [expr {abs($low - $point_y)}]
       if {$dy >= $best_cost} {
         break
       }
-      set want [expr {min(max($pin_x - $width / 2, $left), $right - $width)}]
+      set want [expr {min(max($point_x - $width / 2, $left), $right - $width)}]
       set want [expr {$left + ($want - $left) / $site * $site}]
       set candidates [list $want]
       foreach span [dict get $taken $low] {
@@ -135,7 +117,7 @@ proc grade_stand_port_buffers {halo} {
             break
           }
         }
-        set cost [expr {$dy + abs($x + $width / 2 - $pin_x)}]
+        set cost [expr {$dy + abs($x + $width / 2 - $point_x)}]
         if {$free && $cost < $best_cost} {
           set best_cost $cost
           set best [list $x $low $orient]
@@ -143,15 +125,38 @@ proc grade_stand_port_buffers {halo} {
       }
     }
     if {$best eq ""} {
-      error "place: no row space for [$buffer getName] of port [$bterm getName]"
+      error "place: no row space for [$inst getName]"
     }
     lassign $best x y orient
     dict lappend taken $y [list $x [expr {$x + $width}]]
-    $buffer setOrient $orient
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus FIRM
-    incr stood
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
     set worst [expr {max($worst, $best_cost)}]
   }
-  puts [format "place: %d port buffers beside their pins, the farthest %.2f um away" $stood [expr {$worst / double($dbu)}]]
+  return [expr {$worst / double($dbu)}]
+}
+
+# Stand each port's buffer beside its pin, so that the buffer drives the pin or takes it over a short wire and the
+# logic behind it can be sized. With release 1.3's pins and the grade's netlist, the placer drew the front end's AXI4
+# read data buffers up to 156 um in from their pins, and each weak buffer then drove that wire (291 ps of transition
+# at the pin, 33 fF on the top's side).
+proc grade_stand_port_buffers {halo} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match port_buffer_* [$inst getName]] && [$inst getPlacementStatus] in {NONE UNPLACED}} {
+        lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+        lappend cells $inst $pin_x $pin_y
+      }
+    }
+  }
+  set worst [grade_stand_cells $halo $cells]
+  puts [format "place: %d port buffers beside their pins, the farthest %.2f um away" [expr {[llength $cells] / 3}] $worst]
 }

@@ -89,7 +89,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 set branches [dict create]
+set gated {}
 foreach {iterm parity} $reset_inputs {
+  lappend gated [$iterm getInst]
   if {![dict exists $branches $parity]} {
     set master [$db findMaster [expr {$parity ? "INVx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]]
     set cell [odb::dbInst_create $block $master axi_reset_branch_$parity]
@@ -102,3 +104,38 @@ foreach {iterm parity} $reset_inputs {
   $iterm connect [dict get $branches $parity]
 }
 puts "place: $copies AXI4 output gates copied for their other loads, [expr {[llength $reset_inputs] / 2}] reset inputs of AXI4 output gates on a branch of their own"
+
+# Stand the gated outputs' gates and port flops beside their port buffers, and the branch between the reset pin and
+# them, so that repair has no wire to mend on the 228 ps path. Left to the placer, repair strung six more cells between
+# the branch and the gates in one build (-64.4 ps).
+set cells {}
+set sum_x 0
+set sum_y 0
+foreach gate $gated {
+  foreach iterm [[[$gate findITerm Y] getNet] getITerms] {
+    if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  lappend cells $gate $x $y
+  incr sum_x $x
+  incr sum_y $y
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [set driver [fe_driver [$iterm getNet]]] ne ""} {
+      set flop [$driver getInst]
+      if {[[$flop getMaster] isSequential] && [$flop getPlacementStatus] in {NONE UNPLACED}} {
+        lappend cells $flop $x $y
+      }
+    }
+  }
+}
+lassign [[lindex [[$block findBTerm rst_n] getBPins] 0] getBoxes] pin_box
+set count [llength $gated]
+foreach parity [dict keys $branches] {
+  set middle_x [expr {([$pin_box xMin] + $sum_x / $count) / 2}]
+  set middle_y [expr {([$pin_box yMin] + $sum_y / $count) / 2}]
+  lappend cells [$block findInst axi_reset_branch_$parity] $middle_x $middle_y
+}
+set farthest [grade_stand_cells $macro_halo $cells]
+puts [format "place: %d cells of the reset-gated AXI4 outputs beside their pins, the farthest %.2f um away" \
+  [expr {[llength $cells] / 3}] $farthest]
