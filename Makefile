@@ -168,14 +168,17 @@ signoff-aida_mvu: power-sources
 # project's checks if a run did not end in PASS or OPEN.
 # A run named in SIGNOFF_RECORD_RUNS writes its figures to runs/signoff.csv in place of comparing them, after a
 # change that moved its layout.
-SIGNOFF_FAILED := build/signoff_failed.txt
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_RUNS := aida_lane aida_fe aida_mvu aida_lane_eco aida_mvu_eco
 SIGNOFF_RECORD_RUNS ?=
+
+# A grade's configuration of each run, as signoff/aida_lane_1g2.toml and signoff/aida_lane_1g2_eco.toml
+signoff_config = signoff/$(if $(filter %_eco,$(1)),$(patsubst %_eco,%$(GRADE_SUFFIX)_eco,$(1)),$(1)$(GRADE_SUFFIX)).toml
 
 define signoff_kept
 .PHONY: signoff-kept-$(1)
 signoff-kept-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml -j $$(TOOL_THREADS) $$(if $$(filter $(1),$$(SIGNOFF_RECORD_RUNS)),--record) \
+	$$(SIGNOFF) run $(call signoff_config,$(1)) -j $$(TOOL_THREADS) $$(if $$(filter $(1),$$(SIGNOFF_RECORD_RUNS)),--record) \
 	  || echo $(1) >> $$(SIGNOFF_FAILED)
 endef
 $(foreach name,$(SIGNOFF_RUNS),$(eval $(call signoff_kept,$(name))))
@@ -186,7 +189,7 @@ signoff-lanes:
 	$(MAKE) signoff-kept-aida_lane_eco
 
 signoff: final
-	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) eco power-sources
 	$(MAKE) -j 2 --output-sync=target signoff-kept-aida_fe signoff-lanes
 	$(MAKE) -j 2 --output-sync=target signoff-kept-aida_mvu signoff-kept-aida_mvu_eco

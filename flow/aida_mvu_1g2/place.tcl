@@ -21,31 +21,10 @@ if {$reset_register eq "" || $reset_pin eq ""} {
   error "place: the core reset register or the front end's reset pin is missing"
 }
 lassign [$reset_pin getAvgXY] ok pin_x pin_y
-set width [[$reset_register getMaster] getWidth]
-set best {}
-set best_cost inf
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set left [expr {min($pin_x - 2 * $site, [$box xMax]) - $width}]
-  set left [expr {[$box xMin] + ($left - [$box xMin]) / $site * $site}]
-  if {$left < [$box xMin] || $left + $width > [$box xMax] || [$box xMax] < $pin_x - 20 * $site} {
-    continue
-  }
-  set cost [expr {abs([$box yMin] - $pin_y)}]
-  if {$cost < $best_cost} {
-    set best_cost $cost
-    set best [list $left [$box yMin] [$row getOrient]]
-  }
-}
-if {$best eq ""} {
-  error "place: no row beside the front end's reset pin"
-}
-lassign $best left y orient
-$reset_register setOrient $orient
-$reset_register setLocation $left $y
-$reset_register setPlacementStatus FIRM
-puts [format "place: %s at (%.3f, %.3f) um, beside the front end's reset pin at (%.3f, %.3f) um" \
-  [$reset_register getName] [expr {$left / double($dbu)}] [expr {$y / double($dbu)}] \
+set farthest [grade_stand_cells $macro_halo [list $reset_register $pin_x $pin_y]]
+lassign [$reset_register getLocation] x y
+puts [format "place: %s at (%.3f, %.3f) um, %.2f um from the front end's reset pin at (%.3f, %.3f) um" \
+  [$reset_register getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $farthest \
   [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
 
 # Stand the port buffers beside their pins
