@@ -95,9 +95,10 @@ check-ir:
 check-supply-pins:
 	$(PYTHON) scripts/check_supply_pins.py
 
-# Clock-tree slew on the final layouts, where a constraint file limits it
+# Clock-tree slew on the final layouts, where a constraint file limits it, in timing runs of two threads side by side
+CLOCK_SLEW_JOBS ?= 4
 check-clock-slew:
-	$(PYTHON) scripts/check_clock_slew.py --out $(CHECK_DIR)/clock_slew
+	$(PYTHON) scripts/check_clock_slew.py --out $(CHECK_DIR)/clock_slew --jobs $(CLOCK_SLEW_JOBS)
 
 # Clock insertion delay and skew at the registers of every level, the top flat with its partitions. The partitions'
 # registers stand at designed offsets from the top's (flow/aida_mvu/clock.tcl), and the trunk and delay lines are
