@@ -36,8 +36,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match port_buffer_* [[$iterm getInst] getName]]} {
-      [$iterm getInst] swapMaster $output_buffer
+    set buffer [$iterm getInst]
+    if {[string match port_buffer_* [$buffer getName]]} {
+      $buffer setDoNotTouch 0
+      $buffer swapMaster $output_buffer
+      $buffer setDoNotTouch 1
       incr swapped
     }
   }
