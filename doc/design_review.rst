@@ -195,3 +195,67 @@ named by its make target (doc/checks.rst).
        drains them, runs the load, and lets the waiting operations issue
        before the next load or move.
      - +test=strided with strided_busy, +test=random
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade, its limits and its work were reviewed against
+the budgets and the limits of release 1.3, by reading that release's records,
+budgets and constraints. Findings G1 to G5 came from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The partial sums set the lane's slack at +32.6 ps in release 1.3, so
+       -41.1 ps at 833 ps. A 25 ps row-mask reserve on the partial-sum
+       endpoints would ask for 66 ps that the row-mask change does not need,
+       since it leaves the partial-sum data path alone.
+     - serious
+     - The reserve applies to the endpoints that the change loads (slot and
+       row valid bits, mask flops, write enables); the partial sums must only
+       close (specification, section *1.2 GHz grade*).
+     - make check-eco-paths GRADE=1g2 on both grade revisions; sign-off of
+       both grade lanes
+   * - G2
+     - The front end's IR share fails: release 1.3 read 0.472% against 0.5%,
+       and at 1.2 GHz the workload's power and the scaled macro power raise
+       it by about 909/833 to 0.515% before any upsizing.
+     - serious
+     - The grade shares the 3% as 0.75% in each partition and 2.25% at the
+       top, and its limits carry the shares.
+     - sign-off ir at each grade level; make check-ir GRADE=1g2
+   * - G3
+     - The reset-gated AXI4 outputs are left 128 ps in the front end
+       (808 - 430 - 250), for the input buffer, the gate and the output
+       buffer, and no top-level wire time can be traded on them.
+     - serious
+     - The top stands its core reset register beside the front end's reset
+       pin and keeps 150 ps, which leaves 228 ps; in the front end each AXI4
+       output gate drives nothing else, and the gated outputs' gates, port
+       flops and reset branch stand beside their pins (Port budgets, section
+       *Budgets of the 1.2 GHz grade*; record *1.2 GHz grade*).
+     - flat timing of both grade tops (make check-timing GRADE=1g2); sign-off
+       of the grade's front end
+   * - G4
+     - One clean release took 3 h 31 min (1.2) and 4 h 4 min in two parts
+       (1.3); the grade adds five levels, and a fix in the shared front-end
+       flow would force the 1.1 GHz grade to be rebuilt.
+     - serious
+     - The grade's settings live in files and make includes of its own, every
+       stage input of the 1.1 GHz grade stays as at release 1.3, and a fix
+       found for the 1.1 GHz flow is listed for a later release. The release
+       runs in two parts, the partitions and then the tops.
+     - make check-grade-inputs; the release record names each part's commit
+   * - G5
+     - CI's aim relaxed: the requirements aim CI at 30 minutes.
+     - serious
+     - CI builds both grades' partitions side by side with pinned threads and
+       keeps the 30-minute aim, or says what holds it above.
+     - .ci/run timed alone from an empty build folder and HOME

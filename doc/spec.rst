@@ -541,6 +541,32 @@ SLVT, which must stay at or below 25% of all cells. The base closure keeps at
 least 25 ps of setup slack on the lane's write-enable and partial-sum
 endpoints for the row-mask change.
 
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+A second grade of the same design runs clk_core at 1.2 GHz, with the same
+RTL, testbench and cycle behaviour, in release 1.3's outlines, macro
+placement, pins and clock structure, so that it drops into the same slot.
+Its levels are aida_lane_1g2, aida_fe_1g2 and aida_mvu_1g2, with the
+row-mask revisions aida_lane_1g2_eco and aida_mvu_1g2_eco.
+
+==========  ============  ===================  ================
+Clock       Period        Setup uncertainty    Hold uncertainty
+==========  ============  ===================  ================
+clk_core    833 ps        25 ps                8 ps
+==========  ============  ===================  ================
+
+clk_fab, clk_pass, the shift mode and every port delay at the top are as
+above, in picoseconds. The partition budgets for the 808 ps of path are
+derived in the Port budgets document, section *Budgets of the 1.2 GHz
+grade*. SLVT stays at most 25% of all cells and utilization 62% in both
+partitions. Macro power for the static IR analysis scales with the clock
+(1.64 mW per fakeregfile_64x64 and 2.73 mW per fakeram_256x64), and the 3%
+limit is shared as 0.75% in each partition and 2.25% at the top. The row-mask
+change's 25 ps reserve applies to the endpoints that the change loads (the
+slot and row valid bits, the mask flops and the write enables); the
+partial-sum data endpoints, which the change leaves alone, must only close.
+
 Scan and clock gating
 ---------------------
 
