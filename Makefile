@@ -199,17 +199,17 @@ signoff: final
 
 # Views that chip integration takes, for each revision: the signed-off layouts' files, the top's abstract and timing
 # views around each revision's partitions, and a manifest of checksums and the commit. make signoff comes first.
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 HANDOFF_REVISIONS := base rowmask
-handoff_partitions_base := $(CURDIR)/build
-handoff_partitions_rowmask := $(CURDIR)/build/eco/top
+handoff_partitions_base := $(CURDIR)/$(BUILD)
+handoff_partitions_rowmask := $(CURDIR)/$(ECO_MERGE)/top
 
 define handoff_view
 $(HANDOFF)/views/$(1)/aida_mvu_$(2).lib: FORCE
 	@mkdir -p $(HANDOFF)/views/$(1) && echo "handoff: top view $(1) $(2)"
-	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=aida_mvu FLOW_BUILD=$(CURDIR)/build/aida_mvu \
-	  FLOW_NETLIST=$(CURDIR)/build/aida_mvu/final/aida_mvu.v FLOW_SDC=$(CURDIR)/flow/constraints/aida_mvu.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CORNER=$(2) FLOW_VIEW_OUT=$(CURDIR)/$(HANDOFF)/views/$(1) \
+	FLOW_ROOT=$(LAYOUT_FLOW_ROOT) FLOW_LEVEL=aida_mvu FLOW_BUILD=$(CURDIR)/$(BUILD)/aida_mvu \
+	  FLOW_NETLIST=$(CURDIR)/$(BUILD)/aida_mvu/final/aida_mvu.v FLOW_SDC=$(CURDIR)/flow/constraints/aida_mvu$(GRADE_SUFFIX).sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_ENV_EXTRA) FLOW_CORNER=$(2) FLOW_VIEW_OUT=$(CURDIR)/$(HANDOFF)/views/$(1) \
 	  FLOW_PARTITION_DIR=$(handoff_partitions_$(1)) \
 	  $(PNR_RUN) -log $(HANDOFF)/views/$(1)/view_$(2).log flow/lib/handoff_views.tcl > /dev/null
 endef
@@ -220,7 +220,8 @@ handoff: final eco
 	$(MAKE) -j 3 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,ss tt ff,$(HANDOFF)/views/$(revision)/aida_mvu_$(corner).lib))
 	@status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
-	  $(PYTHON) scripts/handoff.py --revision $$revision --views $(HANDOFF)/views/$$revision --out $(HANDOFF)/$$revision || status=1; \
+	  $(PYTHON) scripts/handoff.py --revision $$revision --views $(HANDOFF)/views/$$revision --out $(HANDOFF)/$$revision \
+	    $(if $(GRADE),--build $(BUILD) --grade $(GRADE_SUFFIX)) || status=1; \
 	done; \
 	exit $$status
 
