@@ -172,7 +172,7 @@ endif
 GRADE_BASE_RELEASE ?= dac7ca8
 GRADE_BASE_INPUTS := flow/lib flow/scripts flow/aida_lane flow/aida_fe flow/aida_mvu \
   $(foreach level,aida_lane aida_fe aida_mvu,flow/constraints/$(level).sdc flow/constraints/$(level)_shift.sdc) \
-  tools/synth.tcl tools/synth.mk tools/pnr_hooks.tcl tools/eco.mk eco rtl \
+  tools/synth.tcl tools/synth.mk tools/pnr_hooks.tcl tools/eco.mk eco/rowmask.patch eco/rowmask_bench.patch rtl \
   $(foreach name,aida_lane aida_fe aida_mvu aida_lane_eco aida_mvu_eco,designs/$(name).json signoff/$(name).toml)
 .PHONY: check-grade-inputs
 check-grade-inputs:
