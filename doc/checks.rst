@@ -316,6 +316,46 @@ as for the 1.1 GHz grade.
 A check that reads a sign-off run fails with ``missing input`` until that run
 exists.
 
+Results on the grade's development layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks were run on the development build ``build/1g2x``, which holds the
+final layouts of the grade's lane and front end and a top that had not yet
+reached its final stage, with no sign-off run of its own and no row-mask
+revision. The checks of the top failed with ``missing input``, and so did
+every check that reads a sign-off run. The runs of ``build/1g2`` in
+``build/signoff`` are refused for this build, because their reports list
+``build/1g2``'s layouts.
+
+=====================  ==========================================================
+Check                  Result on ``build/1g2x``
+=====================  ==========================================================
+Floorplan              PASS: lane 62.69% and front end 62.26% on the routed
+                       partitions, the lane at release 1.3's outline; the top
+                       checked at placement
+Layout results         FAIL: the lane's layout summary gives setup -7.1 ps at SS
+                       (``flow_aida_lane_setup_1g2``); no summary of the top
+Flat timing            lane +17.6 ps setup at SS and +10.8 ps hold at FF, front
+                       end +33.0 / +7.5 ps in func, both met in shift; the top
+                       and the row-mask top missing
+SLVT share             lane 5.01%, front end 4.34%; the top missing
+Scan shift             PASS in the lane and the front end; the top missing
+Clock-path slew        every pin within 80 ps: lane 66.5 ps and front end 70.3 ps
+                       at SS; the top and the row-mask lane missing
+Clock insertion        lane 246.0 to 286.6 ps at SS (skew 40.6 ps), front end
+                       294.3 to 332.9 ps (38.6 ps); the top missing
+Pass-through, supply   missing input (the top's final netlist and DEF)
+pins, row-mask top
+IR split, row-mask     missing input, or a sign-off run of another build
+paths, DRC markers
+=====================  ==========================================================
+
+On ``build/1g2``, whose lane and row-mask lane had sign-off timing runs,
+``make check-eco-paths GRADE=1g2`` passed. The partial sums kept +38.7 ps of
+setup in both revisions, and the closest loaded group was the mask flops'
+setup at +28.3 ps against the 25 ps reserve. The accumulator row valid flop's
+hold was +0.36 ps in the revision.
+
 Limits of the checks
 --------------------
 
