@@ -78,3 +78,22 @@ release_1_3,aida_lane_eco,eco,32.6,0.0,8.3,,0,4707.8,0dc0755
 release_1_3,aida_fe,8_final,18.7,0.0,5.1,414,0,13921.8,0dc0755
 release_1_3,aida_mvu,8_final,35.8,0.0,8.2,8191,0,3021.0,dac7ca8
 release_1_3,aida_mvu_eco,8_final,35.8,0.0,8.2,8191,0,3021.0,dac7ca8
+grade_1g2_lane_1,aida_lane_1g2,8_final,8.4,0.0,9.6,8,0,4828.9,526a929
+grade_1g2_lane_2,aida_lane_1g2,8_final,-7.1,-13.0,11.5,1,0,4738.8,26ecafc
+grade_1g2_lane_3,aida_lane_1g2,8_final,20.3,0.0,10.3,1,0,4717.8,5785e79
+grade_1g2_fe_1,aida_fe_1g2,8_final,-38.4,-110351.7,9.3,241,0,13902.5,526a929
+grade_1g2_fe_2,aida_fe_1g2,8_final,-41.7,-222.3,8.9,341,0,13647.5,f0b362b
+grade_1g2_fe_3,aida_fe_1g2,8_final,9.3,0.0,8.6,630,0,13847.0,26ecafc
+grade_1g2_fe_3b,aida_fe_1g2,5_repair,2.4,,6.3,,,,26ecafc
+grade_1g2_fe_4,aida_fe_1g2,8_final,5.6,0.0,10.2,447,0,13875.8,7260538
+grade_1g2_fe_5,aida_fe_1g2,8_final,-125.1,-2276.0,5.1,515,0,13830.7,5785e79
+grade_1g2_fe_6,aida_fe_1g2,6_grt,-89.6,,7.5,,,,1be166d
+grade_1g2_fe_7,aida_fe_1g2,8_final,22.7,0.0,10.2,313,0,13914.6,eb27316
+grade_1g2_fe_8,aida_fe_1g2,8_final,-64.4,-286.9,9.1,261,0,13817.3,eb27316
+grade_1g2_fe_8b,aida_fe_1g2,8_final,26.8,0.0,7.9,272,0,14114.0,eb27316
+grade_1g2_fe_9,aida_fe_1g2,8_final,10.5,0.0,9.7,258,0,14067.7,eb43fea
+grade_1g2_top_1,aida_mvu_1g2,8_final,-96.0,-5412.1,9.2,6052,0,3001.1,526a929
+grade_1g2_top_2,aida_mvu_1g2,6_grt,-111.7,-3226.7,9.5,,,,26ecafc
+grade_1g2_top_3,aida_mvu_1g2,8_final,-101.8,-3770.7,9.7,6142,0,2940.2,7260538
+grade_1g2_top_4,aida_mvu_1g2,8_final,-15.5,-53.2,10.7,6784,0,2981.1,5351336
+grade_1g2_top_5,aida_mvu_1g2,8_final,-127.2,-3261.9,10.1,6868,0,2982.2,198615a
