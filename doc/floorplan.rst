@@ -624,3 +624,37 @@ Reports for each stage are in ``build/LEVEL/reports``, and
 ``summary.txt`` there gives size, utilization, setup at SS, hold at FF and
 the router's overflow. The tools that run each stage are listed in
 ``tools/README.rst``.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade keeps release 1.3's outlines, macro places, pins and clock
+structure, so that it drops into the same slot; what its floorplan and
+placement add follows from the shorter cycle (record *1.2 GHz grade*).
+
+- The lane's outline is fixed at release 1.3's 82.728 x 133.920 um, whatever
+  area the grade's netlist asks for (``flow/aida_lane_1g2/floorplan.tcl``). It
+  fills 62.50% of it.
+- The front end's and the top's floorplans run as for the 1.1 GHz grade and
+  then move every signal pin to its place in release 1.3's layouts, from the
+  lists in ``flow/aida_fe_1g2/pins.txt`` and ``flow/aida_mvu_1g2/pins.txt``
+  (written by ``scripts/pin_positions.py``). The pin placer works from the
+  netlist, and for the grade's netlists it put 562 of the front end's pins
+  and 496 of the top's elsewhere. The lane's pins are placed in a fixed order
+  and come out where release 1.3 had them.
+- Before global placement the front end and the top stand each port buffer
+  in the free row space nearest its pin. The buffers are weak and fixed, and
+  left to the placer the front end's AXI4 read data buffers stood up to 156 um
+  inside, so that each drove that wire to its pin.
+- In the front end each gate that drives an AXI4 output drives nothing else,
+  and the reset-gated ready and valid outputs take the reset from a branch of
+  their own beside the reset pin. Their gates, port flops and the branch stand
+  beside their pins, which are within 12 um of the reset pin on the west edge,
+  so the 228 ps that the budget leaves them hold only cells.
+- The top stands its core reset register in the west strip beside the front
+  end's reset pin, so that the top's 150 ps share of that path is the
+  register's clock to output and a short wire. The top's output port buffers
+  are ``BUFx4f_ASAP7_75t_R``.
+- The front end's tree is built in ``BUFx16f_ASAP7_75t_L``: with the port
+  buffers at their pins, ``BUFx12_ASAP7_75t_L`` built nine levels and 84 ps of
+  transition at the east SRAMs' feeds, against eight levels and 72.3 ps.
