@@ -229,3 +229,30 @@ Open items
 
 The items that are not met stand in ``signoff/pending`` with their figures,
 and the README's release section lists them.
+
+The 1.2 GHz grade
+-----------------
+
+The block also comes in a 1.2 GHz grade: the same RTL and the same cycle
+behaviour, with clk_core at 833 ps, in the same outline, with the same pins,
+macro places and supply pins, so that it drops into the same slot. clk_fab,
+clk_pass and every budget outside the die are as above. Use the grade's views
+where the chip runs clk_core above 1.1 GHz, and time the chip's side of the
+AXI4 slave and the interrupt at 833 ps.
+
+``make handoff GRADE=1g2`` builds the grade's views in ``build/1g2/handoff``,
+one folder for each revision as for the 1.1 GHz grade. You tell the grades
+apart by:
+
+- the manifest, whose second line names the speed grade and its clk_core
+  period (``# speed grade 1g2: clk_core at 833 ps``);
+- the timing views, whose library names carry the grade
+  (``aida_mvu_1g2_ss``, ``aida_fe_1g2_ff``) while the cells keep their names,
+  so that a chip library can hold both grades' views;
+- the functional constraints, ``aida_mvu_1g2.sdc`` and the partitions'
+  ``LEVEL_1g2.sdc``; the shift mode's are the 1.1 GHz grade's.
+
+The LEF abstracts, GDS cell names and pins of the two grades are the same.
+The grade's clk_core insertion at each corner, and the mean arrival at the
+top's own registers that the chip's tree must meet, are given with the
+grade's release run (record *Release 1.4*).
