@@ -10,6 +10,7 @@ ECO_BASE ?= $(BUILD)/aida_lane/layout/8_final.odb
 # Folder in which the top's merge finds the changed lane beside the front end
 ECO_MERGE := $(patsubst build%,build/eco%,$(BUILD))
 ECO_SDC := flow/constraints/aida_lane$(GRADE_SUFFIX).sdc
+ECO_SCRIPT ?= flow/aida_lane/eco.tcl
 ECO_CORNERS := ss tt ff
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-views eco-gds eco-equiv eco-bench eco-signoff
@@ -46,7 +47,7 @@ eco-synth: $(ECO_LANE)/synth/aida_lane.v
 # whether the change runs again.
 $(ECO_LANE)/stamps/eco.key: $(ECO_LANE)/synth/aida_lane.v FORCE $(LAYOUT_ORDER)
 	@test -f $(ECO_BASE) || { echo "eco: $(ECO_BASE) is missing, make final-aida_lane first"; exit 1; }
-	@$(STAMP) $@ $(ECO_LANE)/synth/aida_lane.v $(ECO_BASE) $(ECO_SDC) flow/aida_lane/eco.tcl \
+	@$(STAMP) $@ $(ECO_LANE)/synth/aida_lane.v $(ECO_BASE) $(ECO_SDC) $(ECO_SCRIPT) \
 	  flow/aida_lane/setup.tcl flow/lib/common.tcl flow/scripts/eco_cones.py $(wildcard $(FLOW_HOOKS)) $(call layout_grade_scripts,aida_lane,eco)
 
 $(ECO_LANE)/layout/8_final.odb: $(ECO_LANE)/stamps/eco.key
@@ -54,7 +55,7 @@ $(ECO_LANE)/layout/8_final.odb: $(ECO_LANE)/stamps/eco.key
 	FLOW_ROOT=$(LAYOUT_FLOW_ROOT) FLOW_LEVEL=aida_lane FLOW_BUILD=$(CURDIR)/$(ECO_LANE) \
 	  FLOW_NETLIST=$(CURDIR)/$(ECO_LANE)/synth/aida_lane.v FLOW_SDC=$(CURDIR)/$(ECO_SDC) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_ENV_EXTRA) ECO_BASE=$(CURDIR)/$(ECO_BASE) \
-	  $(PNR_RUN) -log $(ECO_LANE)/logs/eco.log flow/aida_lane/eco.tcl
+	  $(PNR_RUN) -log $(ECO_LANE)/logs/eco.log $(ECO_SCRIPT)
 
 $(ECO_LANE)/final/aida_lane.def $(ECO_LANE)/final/aida_lane.v: $(ECO_LANE)/layout/8_final.odb
 	@test -f $@

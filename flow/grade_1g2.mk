@@ -31,3 +31,6 @@ grade-flow-root:
 	  done; \
 	done
 LAYOUT_ORDER := grade-flow-root
+
+# The grade's row-mask change also buffers the ports that only the change reads
+ECO_SCRIPT := flow/aida_lane$(GRADE_SUFFIX)/eco.tcl
