@@ -97,3 +97,7 @@ grade_1g2_top_2,aida_mvu_1g2,6_grt,-111.7,-3226.7,9.5,,,,26ecafc
 grade_1g2_top_3,aida_mvu_1g2,8_final,-101.8,-3770.7,9.7,6142,0,2940.2,7260538
 grade_1g2_top_4,aida_mvu_1g2,8_final,-15.5,-53.2,10.7,6784,0,2981.1,5351336
 grade_1g2_top_5,aida_mvu_1g2,8_final,-127.2,-3261.9,10.1,6868,0,2982.2,198615a
+release_1_4,aida_lane_1g2,8_final,35.4,0.0,10.0,1,0,4717.8,0737cd8
+release_1_4,aida_fe_1g2,8_final,8.0,0.0,9.8,258,0,14067.7,0737cd8
+release_1_4_rowmask_first,aida_lane_1g2_eco,eco,,,0.1,,0,,0737cd8
+release_1_4,aida_lane_1g2_eco,eco,35.4,0.0,2.9,,0,4724.1,6a510ee

@@ -17,6 +17,24 @@ aida_fe,setup_slack_ns,0.018651
 aida_fe,synth_cells,73226
 aida_fe,timed_endpoints,73250
 aida_fe,wire_length_um,799652
+aida_fe_1g2,bench_axi_max_wait_cycles,7
+aida_fe_1g2,bench_cycles,4106
+aida_fe_1g2,bench_dot_macs_per_cycle,128
+aida_fe_1g2,bench_store_cycles_per_row_aligned,1
+aida_fe_1g2,bench_store_cycles_per_row_contiguous_unaligned,1
+aida_fe_1g2,bench_store_cycles_per_row_pitch64_unaligned,2
+aida_fe_1g2,cell_area_um2,14067.7
+aida_fe_1g2,core_area_um2,35971.9
+aida_fe_1g2,die_area_um2,36944.5
+aida_fe_1g2,excepted_endpoints,0
+aida_fe_1g2,exceptions,4
+aida_fe_1g2,hold_slack_ns,0.009794
+aida_fe_1g2,period_ns,0.833
+aida_fe_1g2,power_mw,104.681
+aida_fe_1g2,setup_slack_ns,0.007984
+aida_fe_1g2,synth_cells,75805
+aida_fe_1g2,timed_endpoints,73250
+aida_fe_1g2,wire_length_um,820380
 aida_lane,bench_axi_max_wait_cycles,6
 aida_lane,bench_cycles,4090
 aida_lane,bench_dot_macs_per_cycle,128
@@ -35,6 +53,40 @@ aida_lane,setup_slack_ns,0.032585
 aida_lane,synth_cells,29220
 aida_lane,timed_endpoints,15556
 aida_lane,wire_length_um,256382
+aida_lane_1g2,bench_axi_max_wait_cycles,7
+aida_lane_1g2,bench_cycles,4106
+aida_lane_1g2,bench_dot_macs_per_cycle,128
+aida_lane_1g2,bench_store_cycles_per_row_aligned,1
+aida_lane_1g2,bench_store_cycles_per_row_contiguous_unaligned,1
+aida_lane_1g2,bench_store_cycles_per_row_pitch64_unaligned,2
+aida_lane_1g2,cell_area_um2,4717.83
+aida_lane_1g2,core_area_um2,10615.6
+aida_lane_1g2,die_area_um2,11078.9
+aida_lane_1g2,excepted_endpoints,0
+aida_lane_1g2,exceptions,4
+aida_lane_1g2,hold_slack_ns,0.010027
+aida_lane_1g2,period_ns,0.833
+aida_lane_1g2,power_mw,78.7993
+aida_lane_1g2,setup_slack_ns,0.03543
+aida_lane_1g2,synth_cells,30531
+aida_lane_1g2,timed_endpoints,15556
+aida_lane_1g2,wire_length_um,253415
+aida_lane_1g2_eco,bench_axi_max_wait_cycles,7
+aida_lane_1g2_eco,bench_cycles,4106
+aida_lane_1g2_eco,bench_dot_macs_per_cycle,128
+aida_lane_1g2_eco,cell_area_um2,4724.14
+aida_lane_1g2_eco,core_area_um2,10615.6
+aida_lane_1g2_eco,die_area_um2,11078.9
+aida_lane_1g2_eco,eco_cells,53
+aida_lane_1g2_eco,excepted_endpoints,0
+aida_lane_1g2_eco,exceptions,4
+aida_lane_1g2_eco,hold_slack_ns,0.002902
+aida_lane_1g2_eco,period_ns,0.833
+aida_lane_1g2_eco,power_mw,78.826
+aida_lane_1g2_eco,setup_slack_ns,0.035431
+aida_lane_1g2_eco,synth_cells,29524
+aida_lane_1g2_eco,timed_endpoints,15588
+aida_lane_1g2_eco,wire_length_um,254961
 aida_lane_eco,bench_axi_max_wait_cycles,6
 aida_lane_eco,bench_cycles,4090
 aida_lane_eco,bench_dot_macs_per_cycle,128
