@@ -90,7 +90,7 @@ at TT on the workload. The 1.1 GHz grade's are those of run release_1_3.
      - 62.47%
      - 62.88%
    * - clock arrival at the registers (mean), skew at SS
-     - 
+     - 228.3 ps, 25.1 ps
      - 226.4 ps, 20.5 ps
      - 283.6 ps, 25.9 ps
      - 303.3 ps, 26.4 ps
