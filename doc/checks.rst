@@ -350,6 +350,15 @@ IR split, row-mask     missing input, or a sign-off run of another build
 paths, DRC markers
 =====================  ==========================================================
 
+The grade's own build ``build/1g2`` later held a final top as well. On it
+the SLVT share (4.19% over the unit, the top 1.63%), the pass-through trace,
+the supply pins, the top's scan shift through all 64 chains and the floorplan
+check passed. The top's layout summary gave setup -127.2 ps at SS
+(``flow_aida_mvu_setup_1g2``). Measured flat at SS, clk_core reached the
+registers 370.2 to 480.0 ps after the port, the latest in the last lane,
+which fails the 450 ps target (``clock_insertion_1g2``), with 82.8 ps of skew
+beyond the designed offsets.
+
 On ``build/1g2``, whose lane and row-mask lane had sign-off timing runs,
 ``make check-eco-paths GRADE=1g2`` passed. The partial sums kept +38.7 ps of
 setup in both revisions, and the closest loaded group was the mask flops'
