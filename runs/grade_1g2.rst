@@ -170,13 +170,32 @@ Top
        row registers, +0.3 ps after the repair and -86.5 ps after global
        routing, where two inverters on the broadcast net took 114 and 207 ps
 
+   * - 6, 7
+     - the gaps between the lanes kept free of cells by placement blockages,
+       and 30 ps of setup margin in the top's repair
+     - stopped at global routing, whose placement check refused the
+       blockages over the gaps' fixed end caps
+     -
+   * - 8
+     - the same, each blockage between the end caps
+     - -4.6 / +7.9 ps
+     - unroutable: 32,551 overflows after global routing and 23,411 router
+       violations, with 1,511 SLVT cells and 242 more cells in the channel
+   * - 9
+     - attempt 4's settings again, the output buffers and the margin taken
+       back
+     - -15.5 / +10.7 ps
+     - attempt 4's, to the figure (the layout is deterministic)
+
 Sign-off's own timing read the top of attempt 4 at +3.6 ps setup and
 +10.5 ps hold at SS and FF. The top is not closed: the sum register's
 broadcast to the sixteen row accumulators crosses the whole channel, in
 which global routing leaves about 6,800 overflows (8,191 in release 1.3), and
 the estimate after the repair does not foresee the detours, so the class
 reads anywhere from passing to -127 ps between builds that differ only in
-the output buffers. Release 1.3's layout already read this class at
+the output buffers. Keeping the repair's buffers out of the lanes' gaps
+and asking it for more margin removed the detours but filled the channel
+beyond routing (attempt 8). Release 1.3's layout already read this class at
 -20.9 ps flat at 833 ps (record *Plan of the 1.2 GHz grade*). The top's
 closure, and the flat timing and checks of both grade tops, come with the
 release's second part.

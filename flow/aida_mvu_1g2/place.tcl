@@ -27,25 +27,5 @@ puts [format "place: %s at (%.3f, %.3f) um, %.2f um from the front end's reset p
   [$reset_register getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $farthest \
   [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
 
-# Drive the top's outputs from a stronger buffer. A BUFx2 took 64 ps to drive the 10 fF outside an AXI4 read data
-# pin, where the budget leaves the top about 20 ps for the buffer and the west strip.
-set output_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
-set swapped 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set buffer [$iterm getInst]
-    if {[string match port_buffer_* [$buffer getName]]} {
-      $buffer setDoNotTouch 0
-      $buffer swapMaster $output_buffer
-      $buffer setDoNotTouch 1
-      incr swapped
-    }
-  }
-}
-puts "place: $swapped output port buffers in [$output_buffer getName]"
-
 # Stand the port buffers beside their pins
 grade_stand_port_buffers $macro_halo
