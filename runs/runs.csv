@@ -101,5 +101,5 @@ release_1_4,aida_lane_1g2,8_final,35.4,0.0,10.0,1,0,4717.8,0737cd8
 release_1_4,aida_fe_1g2,8_final,8.0,0.0,9.8,258,0,14067.7,0737cd8
 release_1_4_rowmask_first,aida_lane_1g2_eco,eco,,,0.1,,0,,0737cd8
 release_1_4,aida_lane_1g2_eco,eco,35.4,0.0,2.9,,0,4724.1,6a510ee
-grade_1g2_top_8,aida_mvu_1g2,8_final,-4.6,-12.6,7.9,32551,23411,3020.7,5351336
+grade_1g2_top_8,aida_mvu_1g2,8_final,-4.6,-12.6,7.9,32551,23411,3020.7,198615a
 grade_1g2_top_9,aida_mvu_1g2,8_final,-15.5,-53.2,10.7,6784,0,2981.1,5351336
