@@ -200,6 +200,16 @@ beyond routing (attempt 8). Release 1.3's layout already read this class at
 closure, and the flat timing and checks of both grade tops, come with the
 release's second part.
 
+Timed flat on the development build of attempt 9 with the partitions of the
+release (``make check-timing-aida_mvu GRADE=1g2``, the flow's parasitics),
+clk_core reads +13.6 ps of setup at SS (``axi_rready`` into the front end's
+read channel), clk_fab +947.7 ps and clk_pass +161.8 ps, and every crossing's
+setup passes (the partial sums into the pair adders +29.6 to +66.9 ps). Hold
+fails by 7.0 ps at FF on two endpoints, the accumulator rows into lane 3
+(``u_accumulator.g_lane[3].acc_data_q[6]`` to ``u_lane3/acc_data_q[6]``):
+lane 3's registers stand 15 ps after the top's, against a designed 0 ps. Shift mode meets setup and misses the same two holds by the same 7.0 ps.
+This is not a release figure.
+
 Partitions of the release
 -------------------------
 
