@@ -881,6 +881,8 @@ module aida_tb;
         fail($sformatf("threads %b halted, %b expected within %0d cycles", halted, threads, limit_cycles));
         return;
       end
+      // Read the rise after the monitor has counted it, since both wake at this negedge
+      @(posedge clk_core);
       run_end_cycle = irq_monitor.last_rise_cycle;
       csr_read(CSR_IRQ_STATUS, status);
       if ((status[3:0] & ~threads) != 0)
@@ -1163,7 +1165,7 @@ module aida_tb;
 
   task automatic test_matrix();
     logic [31:0] cycles;
-    string names [5] = '{"matrix_int8", "matrix_int16", "matrix_hazard", "matrix_acc", "matrix_forward"};
+    string names [6] = '{"matrix_int8", "matrix_int16", "matrix_hazard", "matrix_acc", "matrix_forward", "move_raw"};
     foreach (names[index]) begin
       load_case(names[index], 1);
       csr_write(CSR_PERF_CTRL, 32'h1);
@@ -1173,9 +1175,6 @@ module aida_tb;
       check_case(names[index]);
       check_perf_groups(names[index]);
     end
-
-    // Row moves whose readers issue at the first cycle the scoreboard allows
-    run_case("move_raw", 60000);
 
     // Each thread in turn times a load and four operations that wait for it
     compare_measure = 0;
@@ -1206,15 +1205,24 @@ module aida_tb;
     run_case("strided_spare", 20000);
   endtask
 
-  // Store rate from the cycle counts that the program stores
+  // Strided rates from the cycle counts that the program stores for one and for five operations of each case.
+  // The margin is one cycle over the four extra operations, since their difference is exact.
   task automatic test_store_rate();
-    rate_case_t rates [3];
+    rate_case_t rates [11];
     real per_row;
     int single;
     int several;
-    rates[0] = '{"aligned", 1.0};
-    rates[1] = '{"contiguous_unaligned", 1.25};
-    rates[2] = '{"pitch64_unaligned", 2.0};
+    rates[0] = '{"store_cycles_per_row_aligned", 1.0};
+    rates[1] = '{"store_cycles_per_row_contiguous_unaligned", 1.0};
+    rates[2] = '{"store_cycles_per_row_pitch64_unaligned", 2.0};
+    rates[3] = '{"store_cycles_per_row_pitch55_unaligned", 1.0};
+    rates[4] = '{"store_cycles_per_row_pitch_minus54_unaligned", 1.0};
+    rates[5] = '{"store_cycles_per_row_pitch12_overlapping", 1.0};
+    rates[6] = '{"store_cycles_per_row_pitch48_unaligned", 1.25};
+    rates[7] = '{"load_cycles_per_row_aligned", 1.0};
+    rates[8] = '{"load_cycles_per_row_pitch33_unaligned", 1.0};
+    rates[9] = '{"load_cycles_per_row_pitch_minus40_unaligned", 1.0};
+    rates[10] = '{"load_cycles_per_row_pitch0_unaligned", 1.0};
     compare_measure = 0;
     run_case("store_rate", 60000);
     compare_measure = 1;
@@ -1222,9 +1230,9 @@ module aida_tb;
       single = measured_word(8 * index);
       several = measured_word(8 * index + 4);
       per_row = real'(several - single) / 32.0;
-      $display("FIGURE store_cycles_per_row_%s %0.2f", rates[index].label, per_row);
-      if (single <= 0 || several <= single || per_row > rates[index].limit + 0.125)
-        fail($sformatf("store rate %s: %0d cycles for one store, %0d for five, %0.2f per row against %0.2f",
+      $display("FIGURE %s %0.3f", rates[index].label, per_row);
+      if (single <= 0 || several <= single || per_row > rates[index].limit + 1.0 / 32.0)
+        fail($sformatf("%s: %0d cycles for one operation, %0d for five, %0.3f per row against %0.2f",
                        rates[index].label, single, several, per_row, rates[index].limit));
     end
   endtask

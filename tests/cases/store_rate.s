@@ -1,4 +1,4 @@
-# Strided store rate
+# Strided store and load rates
 
 .equ MEASURE, 0x3F00
 
@@ -30,6 +30,46 @@ main:
     mv      a1, s3
     jal     time_stores
 
+    # Unaligned rows, no bank needs more than 7 cycles for the eight rows: 0x1100, pitch 55
+    li      a0, 0x1100
+    li      a1, 55
+    jal     time_stores
+
+    # Unaligned rows going down, at most 8 cycles in a bank: 0x1E02, pitch -54
+    li      a0, 0x1E02
+    li      a1, -54
+    jal     time_stores
+
+    # Overlapping rows, at most 8 cycles in a bank: 0x2005, pitch 12
+    li      a0, 0x2005
+    li      a1, 12
+    jal     time_stores
+
+    # Rows that share no word, banks 0, 2, 4 and 6 need 10 cycles each: 0x2403, pitch 48
+    li      a0, 0x2403
+    li      a1, 48
+    jal     time_stores
+
+    # Whole-word rows: 0x0000, pitch 32
+    li      a0, 0x0000
+    mv      a1, s2
+    jal     time_loads
+
+    # Unaligned rows: 0x0403, pitch 33
+    li      a0, 0x0403
+    li      a1, 33
+    jal     time_loads
+
+    # Unaligned rows going down: 0x0A05, pitch -40
+    li      a0, 0x0A05
+    li      a1, -40
+    jal     time_loads
+
+    # One unaligned row eight times: 0x0C07, pitch 0
+    li      a0, 0x0C07
+    li      a1, 0
+    jal     time_loads
+
     fence
     ecall
 
@@ -49,6 +89,29 @@ time_stores:
     mst     m0, (a0), a1
     mst     m0, (a0), a1
     mst     m0, (a0), a1
+    fence
+    rdcycle t2
+    sub     t2, t2, t1
+    sw      t2, 4(s0)
+    addi    s0, s0, 8
+    ret
+
+# Store the cycles of one mld and of five into different registers at a0 with pitch a1, at s0 and s0 + 4
+time_loads:
+    fence
+    rdcycle t1
+    mld     m1, (a0), a1
+    fence
+    rdcycle t2
+    sub     t2, t2, t1
+    sw      t2, 0(s0)
+    fence
+    rdcycle t1
+    mld     m1, (a0), a1
+    mld     m2, (a0), a1
+    mld     m3, (a0), a1
+    mld     m4, (a0), a1
+    mld     m5, (a0), a1
     fence
     rdcycle t2
     sub     t2, t2, t1

@@ -156,6 +156,21 @@ module aida_fe_issue
   logic [3:0]            lane_read_window;
   logic [3:0]            lane_done;
 
+  // Loads in flight, oldest first, and a next load chosen while they run
+  logic [1:0]            slot_valid_q;
+  logic [1:0]            slot_thread_q [2];
+  logic [2:0]            slot_rd_q [2];
+  logic [1:0]            slot_valid_next;
+  logic [1:0]            slot_thread_next [2];
+  logic [2:0]            slot_rd_next [2];
+  logic [3:0]            load_thread_busy;
+  logic                  chain_q;
+  logic [3:0]            chain_ready;
+  logic [1:0]            chain_pick;
+  logic                  store_wants;
+  logic                  chain_capture;
+  logic                  last_done;
+
   // Pick the first request at or after the pointer
   function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] first);
     logic [1:0] index;
@@ -255,12 +270,16 @@ module aida_fe_issue
       head_store[t] = head[t][F_CODE +: 4] == LOP_STORE;
       head_dot[t] = head[t][F_CODE +: 4] == LOP_DOT;
       head_writes[t] = head[t][F_WRITES];
-      strided_free[t] = !sc_busy_thread[t] && handshake_q[t] == 2'd0 && !(excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t));
-      store_free[t] = handshake_q[t] == 2'd0 && !(excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t));
+      strided_free[t] = !sc_busy_thread[t] && handshake_q[t] == 2'd0 && !load_thread_busy[t];
+      // The strided unit takes no store while a load is in flight
+      store_free[t] = handshake_q[t] == 2'd0 && excl_state_q != EXCL_LOAD;
       writer_blocked[t] = head_live[t] && head[t][F_LANE] && head_writes[t] && raw_ok[t];
       excl_ready[t] = head_live[t] && read_lock_q[t] == 4'd0
                       && ((head[t][F_LOAD] && strided_free[t]) || (head[t][F_MOVE] && dot_count_q[t] == 4'd0));
       clear_ready[t] = head_live[t] && head[t][F_CLEAR] && dot_count_q[t] == 4'd0;
+      // A load may follow any load in flight, its own thread's too, since the strided unit runs loads in order
+      chain_ready[t] = head_live[t] && read_lock_q[t] == 4'd0
+                       && ((head[t][F_LOAD] && !sc_busy_thread[t]) || (head[t][F_MOVE] && dot_count_q[t] == 4'd0));
     end
   end
 
@@ -321,7 +340,14 @@ module aida_fe_issue
   // Run the exclusive load or move once the writes have drained
   assign excl_pick = round_robin(excl_ready, excl_first_q);
   // The chosen head stays ready during the drain because only its own thread could change its scoreboard.
-  assign load_request = excl_state_q == EXCL_DRAIN && drain_count_q == 4'd0 && excl_entry_q[F_LOAD];
+  // While loads hold the write port, the next exclusive head in turn follows them at once if it is a load, unless a
+  // register writer or a store waits; no writer issues meanwhile, so nothing needs to drain.
+  assign chain_pick = round_robin(chain_ready, excl_first_q);
+  assign store_wants = store_candidate[store_thread] && raw_ok[store_thread] && handshake_q[store_thread] == 2'd0;
+  assign chain_capture = excl_state_q == EXCL_LOAD && !chain_q && |chain_ready && head[chain_pick][F_LOAD]
+                         && waited_q == 4'd0 && !store_wants;
+  assign load_request = (excl_state_q == EXCL_DRAIN && drain_count_q == 4'd0 && excl_entry_q[F_LOAD])
+                        || (excl_state_q == EXCL_LOAD && chain_q);
   assign load_fire = load_request && sc_ready;
   assign move_fire = excl_state_q == EXCL_DRAIN && drain_count_q == 4'd0 && excl_entry_q[F_MOVE];
 
@@ -339,7 +365,7 @@ module aida_fe_issue
   end
 
   // Drive the strided unit, a waiting load ahead of a store
-  assign load_waiting = excl_state_q == EXCL_DRAIN && excl_entry_q[F_LOAD];
+  assign load_waiting = (excl_state_q == EXCL_DRAIN && excl_entry_q[F_LOAD]) || (excl_state_q == EXCL_LOAD && chain_q);
 
   always_comb begin
     sc_valid = load_request || store_fire;
@@ -359,6 +385,54 @@ module aida_fe_issue
     end
   end
 
+  // Keep the loads in flight in the order that the strided unit finishes them
+  always_comb begin
+    if (ld_done) begin
+      slot_valid_next = {1'b0, slot_valid_q[1]};
+      slot_thread_next[0] = slot_thread_q[1];
+      slot_rd_next[0] = slot_rd_q[1];
+    end else begin
+      slot_valid_next = slot_valid_q;
+      slot_thread_next[0] = slot_thread_q[0];
+      slot_rd_next[0] = slot_rd_q[0];
+    end
+    slot_thread_next[1] = slot_thread_q[1];
+    slot_rd_next[1] = slot_rd_q[1];
+    if (load_fire) begin
+      if (!slot_valid_next[0]) begin
+        slot_valid_next[0] = 1'b1;
+        slot_thread_next[0] = excl_thread_q;
+        slot_rd_next[0] = excl_entry_q[F_RD +: 3];
+      end else begin
+        slot_valid_next[1] = 1'b1;
+        slot_thread_next[1] = excl_thread_q;
+        slot_rd_next[1] = excl_entry_q[F_RD +: 3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      slot_valid_q <= 2'b00;
+    end else begin
+      slot_valid_q <= slot_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    slot_thread_q <= slot_thread_next;
+    slot_rd_q <= slot_rd_next;
+  end
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      load_thread_busy[t] = (slot_valid_q[0] && slot_thread_q[0] == 2'(t)) || (slot_valid_q[1] && slot_thread_q[1] == 2'(t));
+    end
+  end
+
+  // The write port returns to the other writers when the last load in flight is done and none follows
+  assign last_done = ld_done && !slot_valid_q[1] && !chain_q && !chain_capture;
+
   // Sequence the write-port exclusion
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -366,6 +440,7 @@ module aida_fe_issue
       excl_thread_q <= 2'd0;
       excl_first_q <= 2'd0;
       waited_q <= 4'd0;
+      chain_q <= 1'b0;
     end else begin
       case (excl_state_q)
         EXCL_IDLE: begin
@@ -389,7 +464,15 @@ module aida_fe_issue
         end
         default: begin
           waited_q <= waited_q | writer_blocked;
-          if (ld_done) begin
+          if (chain_capture) begin
+            chain_q <= 1'b1;
+            excl_thread_q <= chain_pick;
+            excl_entry_q <= head[chain_pick];
+            excl_first_q <= chain_pick + 2'd1;
+          end else if (load_fire) begin
+            chain_q <= 1'b0;
+          end
+          if (last_done) begin
             excl_state_q <= EXCL_IDLE;
           end
         end
@@ -452,16 +535,15 @@ module aida_fe_issue
             raw_count_q[t][g] <= RAW_HOLD;
           end else if (move_here && excl_entry_q[F_RD +: 3] == 3'(g)) begin
             raw_count_q[t][g] <= MOVE_HOLD;
-          end else if (ld_done && excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t) && excl_entry_q[F_RD +: 3] == 3'(g)) begin
+          end else if (ld_done && slot_thread_q[0] == 2'(t) && slot_rd_q[0] == 3'(g)) begin
             raw_count_q[t][g] <= LOAD_HOLD;
           end else if (raw_count_q[t][g] != 3'd0) begin
             raw_count_q[t][g] <= raw_count_q[t][g] - 3'd1;
           end
         end
-        if (load_here) begin
-          load_busy_q[t][excl_entry_q[F_RD +: 3]] <= 1'b1;
-        end else if (ld_done && excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t)) begin
-          load_busy_q[t] <= 8'd0;
+        for (int g = 0; g < 8; g++) begin
+          load_busy_q[t][g] <= (slot_valid_next[0] && slot_thread_next[0] == 2'(t) && slot_rd_next[0] == 3'(g))
+                               || (slot_valid_next[1] && slot_thread_next[1] == 2'(t) && slot_rd_next[1] == 3'(g));
         end
         read_lock_q[t] <= hold4(read_lock_q[t], lane_here, lane_read_window);
         dot_count_q[t] <= hold4(dot_count_q[t], lane_here && head_dot[t], DOT_HOLD);
@@ -483,7 +565,7 @@ module aida_fe_issue
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       logic in_flight;
-      in_flight = sc_busy_thread[t] || handshake_q[t] != 2'd0 || (excl_state_q == EXCL_LOAD && excl_thread_q == 2'(t));
+      in_flight = sc_busy_thread[t] || handshake_q[t] != 2'd0 || load_thread_busy[t];
       strided_pending[t] = strided_count_q[t] != 3'd0 || in_flight;
       thread_quiet[t] = queue_empty[t] && done_count_q[t] == 4'd0 && !in_flight;
     end
@@ -613,6 +695,12 @@ module aida_fe_issue
     excl_state_q != EXCL_LOAD || !(lane_fire && head_writes[lane_pick]));
   a_issue_interval: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     !lane_fire || since_issue_q >= last_interval_q);
+  a_load_done_in_flight: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
+    !ld_done || (excl_state_q == EXCL_LOAD && slot_valid_q[0]));
+  a_load_slot_free: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
+    !load_fire || !slot_valid_q[1] || ld_done);
+  a_loads_hold_port: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
+    (slot_valid_q == 2'b00 && !chain_q) || excl_state_q == EXCL_LOAD);
   a_store_with_handshake: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || $time < 10)
     !store_fire || (sc_valid && sc_ready && sc_store));
 

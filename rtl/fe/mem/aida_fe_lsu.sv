@@ -48,10 +48,13 @@ module aida_fe_lsu (
   logic [13:0]  base_q;
   logic [13:0]  pitch_q;
   logic [7:0]   rowmask_q;
-  logic         load_busy_q;
+  logic [1:0]   load_count_q;
+  logic [1:0]   load_count_next;
   logic         load_wait_q;
   logic         load_start;
+  logic         load_taken;
   logic         load_finish;
+  logic         load_handshake;
   logic [1:0]   tag_q;
   logic [3:0]   store_busy_q;
   logic [1:0]   store_thread_q [4];
@@ -59,12 +62,17 @@ module aida_fe_lsu (
   logic         store_waiting;
   logic         clock;
 
-  // Take a store once the older store's rows are in hand, and a load only on its own.
+  // Take a store once the older store's rows are in hand, and a load while at most one other is in flight: the next
+  // load waits in the command flops and takes the row walk as the current one requests its last row. The issue unit
+  // sends no store while a load is in flight.
   // Ready is a flop that drops for the two cycles after a handshake, which keeps the issue unit's late select short.
   assign sc_ready = ready_q;
+  assign load_handshake = sc_valid && sc_ready && !sc_store;
+  assign load_count_next = load_count_q + 2'(load_handshake) - 2'(load_finish);
 
+  // The issue unit keeps the threads of its loads in flight; these are the stores'
   always_comb begin
-    sc_busy_thread = {4{load_busy_q || start_q}} & (4'h1 << thread_q);
+    sc_busy_thread = {4{start_q && store_q}} & (4'h1 << thread_q);
     for (int n = 0; n < 4; n++) begin
       sc_busy_thread = sc_busy_thread | ({4{store_busy_q[n]}} & (4'h1 << store_thread_q[n]));
     end
@@ -74,23 +82,19 @@ module aida_fe_lsu (
     if (!rst_n) begin
       ready_q <= 1'b0;
       start_q <= 1'b0;
-      load_busy_q <= 1'b0;
+      load_count_q <= 2'd0;
       load_wait_q <= 1'b0;
       tag_q <= 2'd0;
       store_busy_q <= 4'h0;
     end else begin
-      ready_q <= !load_busy_q && !store_waiting && !store_busy_q[tag_q] && !start_q && !(sc_valid && sc_ready);
+      ready_q <= load_count_next < 2'd2 && !(load_wait_q && !load_taken) && !store_waiting && !store_busy_q[tag_q]
+                 && !start_q && !(sc_valid && sc_ready);
       start_q <= sc_valid && sc_ready;
-      if (sc_valid && sc_ready && !sc_store) begin
-        load_busy_q <= 1'b1;
+      load_count_q <= load_count_next;
+      if (load_handshake) begin
         load_wait_q <= 1'b1;
-      end else begin
-        if (load_start) begin
-          load_wait_q <= 1'b0;
-        end
-        if (load_finish) begin
-          load_busy_q <= 1'b0;
-        end
+      end else if (load_taken) begin
+        load_wait_q <= 1'b0;
       end
       if (start_q && store_q) begin
         tag_q <= tag_q + 2'd1;
@@ -114,6 +118,14 @@ module aida_fe_lsu (
   // Hold a load until every earlier store has written its rows
   assign load_start = load_wait_q && store_busy_q == 4'h0;
 
+  // The command flops hold a waiting load until the row walk takes it, and no store arrives beside a load
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
+    !(sc_ready && load_wait_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
+    !(sc_valid && sc_ready && sc_store && (load_count_q != 2'd0 || load_wait_q)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
+    load_count_q != 2'd3 && !(load_wait_q && load_count_q == 2'd0));
+
   // Register the command at the boundary, the issue logic before it is long
   always_ff @(posedge clk) begin
     if (sc_ready) begin
@@ -129,7 +141,7 @@ module aida_fe_lsu (
   // Gate the datapath while no access is in flight
   aida_clock_gate u_gate (
     .clk(clk),
-    .enable(load_busy_q || start_q || store_busy_q != 4'h0),
+    .enable(load_count_q != 2'd0 || start_q || store_busy_q != 4'h0),
     .test_mode(test_mode),
     .rst_n(rst_n),
     .gclk(clock)
@@ -140,6 +152,7 @@ module aida_fe_lsu (
     .gclk(clock),
     .rst_n(rst_n),
     .start(load_start),
+    .taken(load_taken),
     .base(base_q),
     .pitch(pitch_q),
     .thread(thread_q),

@@ -6,6 +6,7 @@ module aida_fe_lsu_load (
   input  logic         rst_n,
 
   input  logic         start,
+  output logic         taken,
   input  logic [13:0]  base,
   input  logic [13:0]  pitch,
   input  logic [1:0]   thread,
@@ -31,6 +32,10 @@ module aida_fe_lsu_load (
   logic         generate_active_q;
   logic [2:0]   generate_row_q;
   logic [13:0]  generate_addr_q;
+  logic [13:0]  generate_pitch_q;
+  logic [1:0]   generate_thread_q;
+  logic [2:0]   generate_reg_q;
+  logic [7:0]   generate_rowmask_q;
   logic         advance;
   logic [7:0]   row_banks;
   logic [63:0]  row_addr;
@@ -40,15 +45,19 @@ module aida_fe_lsu_load (
   logic [63:0]  request_addr_q;
   logic [2:0]   request_row_q;
   logic [5:0]   request_offset_q;
+  logic [5:0]   request_tag_q;
 
   logic         read_valid_q;
   logic [2:0]   read_row_q;
   logic [5:0]   read_offset_q;
+  logic [5:0]   read_tag_q;
   logic         data_valid_q;
   logic [2:0]   data_row_q;
   logic [5:0]   data_offset_q;
+  logic [5:0]   data_tag_q;
   logic         words_valid_q;
   logic [2:0]   words_row_q;
+  logic [5:0]   words_tag_q;
 
   logic         done_q;
   logic [3:0]   ld_valid_q;
@@ -57,14 +66,16 @@ module aida_fe_lsu_load (
   logic [2:0]   ld_reg_q [4];
   logic [2:0]   ld_row_q [4];
 
-  // Walk the rows
+  // Walk the rows. The next load takes the generator in the cycle that the current one requests its row 7, so that
+  // its rows follow without a gap; each row carries its load's thread, register and row enable.
   assign advance = generate_active_q && (!request_valid_q || request_gnt);
+  assign taken = start && (!generate_active_q || (advance && generate_row_q == 3'd7));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       generate_active_q <= 1'b0;
       generate_row_q <= 3'd0;
-    end else if (start) begin
+    end else if (taken) begin
       generate_active_q <= 1'b1;
       generate_row_q <= 3'd0;
     end else if (advance) begin
@@ -74,10 +85,14 @@ module aida_fe_lsu_load (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (taken) begin
       generate_addr_q <= base;
+      generate_pitch_q <= pitch;
+      generate_thread_q <= thread;
+      generate_reg_q <= destination;
+      generate_rowmask_q <= rowmask;
     end else if (advance) begin
-      generate_addr_q <= generate_addr_q + pitch;
+      generate_addr_q <= generate_addr_q + generate_pitch_q;
     end
   end
 
@@ -114,6 +129,7 @@ module aida_fe_lsu_load (
       request_addr_q <= row_addr;
       request_row_q <= generate_row_q;
       request_offset_q <= generate_addr_q[5:0];
+      request_tag_q <= {generate_rowmask_q[generate_row_q], generate_reg_q, generate_thread_q};
     end
   end
 
@@ -137,9 +153,12 @@ module aida_fe_lsu_load (
   always_ff @(posedge clk) begin
     read_row_q <= request_row_q;
     read_offset_q <= request_offset_q;
+    read_tag_q <= request_tag_q;
     data_row_q <= read_row_q;
     data_offset_q <= read_offset_q;
+    data_tag_q <= read_tag_q;
     words_row_q <= data_row_q;
+    words_tag_q <= data_tag_q;
   end
 
   aida_fe_row_align u_align (
@@ -166,9 +185,9 @@ module aida_fe_lsu_load (
       end else begin
         ld_valid_q[k] <= words_valid_q;
         if (words_valid_q) begin
-          ld_rowen_q[k] <= rowmask[words_row_q];
-          ld_thread_q[k] <= thread;
-          ld_reg_q[k] <= destination;
+          ld_rowen_q[k] <= words_tag_q[5];
+          ld_thread_q[k] <= words_tag_q[1:0];
+          ld_reg_q[k] <= words_tag_q[4:2];
           ld_row_q[k] <= words_row_q;
         end
       end

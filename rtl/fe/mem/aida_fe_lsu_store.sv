@@ -78,16 +78,11 @@ module aida_fe_lsu_store (
   logic [63:0]  new_data [8];
   logic [7:0]   new_mask [8];
 
-  logic [7:0]   head_valid_q;
-  logic [7:0]   tail_valid_q;
-  logic [7:0]   head_addr_q [8];
-  logic [63:0]  head_data_q [8];
-  logic [7:0]   head_mask_q [8];
-  logic [7:0]   tail_addr_q [8];
-  logic [63:0]  tail_data_q [8];
-  logic [7:0]   tail_mask_q [8];
-  logic [1:0]   head_tag_q [8];
-  logic [1:0]   tail_tag_q [8];
+  logic [7:0]   entry_valid_q [3];
+  logic [7:0]   entry_addr_q [3][8];
+  logic [63:0]  entry_data_q [3][8];
+  logic [7:0]   entry_mask_q [3][8];
+  logic [1:0]   entry_tag_q [3][8];
 
   logic [3:0]   drained;
   logic [3:0]   drained_q;
@@ -280,7 +275,10 @@ module aida_fe_lsu_store (
     end
   end
 
-  assign push = spread_valid_q && (need & tail_valid_q) == 8'h00;
+  // A row enters when each bank that it needs has a free entry at the start of the cycle, so the decision starts at
+  // flops. The third entry covers the cycle in which a granted head frees its place, which lets a bank that is busy
+  // with a read-modify-write fill up behind it while the other banks keep taking rows.
+  assign push = spread_valid_q && (need & entry_valid_q[2]) == 8'h00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,75 +295,100 @@ module aida_fe_lsu_store (
     end
   end
 
-  // Two-entry queue per bank keeps each bank's words in row order
+  // Three-entry queue per bank keeps each bank's words in row order. Entry 0 is the head, and a grant moves the
+  // entries down by one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid_q <= 8'h00;
-      tail_valid_q <= 8'h00;
+      for (int e = 0; e < 3; e++) begin
+        entry_valid_q[e] <= 8'h00;
+      end
     end else begin
       for (int b = 0; b < 8; b++) begin
         logic enter;
         enter = push && need[b];
         if (word_gnt[b]) begin
-          head_valid_q[b] <= tail_valid_q[b] || enter;
-          tail_valid_q[b] <= 1'b0;
-        end else if (enter) begin
-          head_valid_q[b] <= 1'b1;
-          tail_valid_q[b] <= head_valid_q[b];
+          entry_valid_q[0][b] <= entry_valid_q[1][b] || enter;
+          entry_valid_q[1][b] <= entry_valid_q[2][b] || (entry_valid_q[1][b] && enter);
+          entry_valid_q[2][b] <= 1'b0;
+        end else begin
+          entry_valid_q[0][b] <= entry_valid_q[0][b] || enter;
+          entry_valid_q[1][b] <= entry_valid_q[1][b] || (entry_valid_q[0][b] && enter);
+          entry_valid_q[2][b] <= entry_valid_q[2][b] || (entry_valid_q[1][b] && enter);
         end
       end
     end
   end
 
+  // Each entry loads from the one above on a grant, or the new word where it is the first free entry
   always_ff @(posedge gclk) begin
     for (int b = 0; b < 8; b++) begin
       logic enter;
       enter = push && need[b];
-      if (word_gnt[b]) begin
-        if (tail_valid_q[b]) begin
-          head_addr_q[b] <= tail_addr_q[b];
-          head_data_q[b] <= tail_data_q[b];
-          head_mask_q[b] <= tail_mask_q[b];
+      for (int e = 0; e < 3; e++) begin
+        logic from_above;
+        logic from_new;
+        if (e < 2) begin
+          from_above = word_gnt[b] && entry_valid_q[e + 1][b];
         end else begin
-          head_addr_q[b] <= new_addr[b];
-          head_data_q[b] <= new_data[b];
-          head_mask_q[b] <= new_mask[b];
+          from_above = 1'b0;
         end
-      end else if (enter && !head_valid_q[b]) begin
-        head_addr_q[b] <= new_addr[b];
-        head_data_q[b] <= new_data[b];
-        head_mask_q[b] <= new_mask[b];
-      end
-      if (enter && head_valid_q[b] && !(word_gnt[b] && !tail_valid_q[b])) begin
-        tail_addr_q[b] <= new_addr[b];
-        tail_data_q[b] <= new_data[b];
-        tail_mask_q[b] <= new_mask[b];
+        if (e == 0) begin
+          from_new = enter && (word_gnt[b] ? !entry_valid_q[1][b] : !entry_valid_q[0][b]);
+        end else if (e == 1) begin
+          from_new = enter && (word_gnt[b] ? entry_valid_q[1][b] && !entry_valid_q[2][b]
+                                           : entry_valid_q[0][b] && !entry_valid_q[1][b]);
+        end else begin
+          from_new = enter && !word_gnt[b] && entry_valid_q[1][b] && !entry_valid_q[2][b];
+        end
+        if (from_above) begin
+          entry_addr_q[e][b] <= entry_addr_q[(e + 1) % 3][b];
+          entry_data_q[e][b] <= entry_data_q[(e + 1) % 3][b];
+          entry_mask_q[e][b] <= entry_mask_q[(e + 1) % 3][b];
+        end else if (from_new) begin
+          entry_addr_q[e][b] <= new_addr[b];
+          entry_data_q[e][b] <= new_data[b];
+          entry_mask_q[e][b] <= new_mask[b];
+        end
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      word_addr[8 * b +: 8] = head_addr_q[b];
-      word_data[64 * b +: 64] = head_data_q[b];
-      word_mask[8 * b +: 8] = head_mask_q[b];
+      word_addr[8 * b +: 8] = entry_addr_q[0][b];
+      word_data[64 * b +: 64] = entry_data_q[0][b];
+      word_mask[8 * b +: 8] = entry_mask_q[0][b];
     end
   end
 
-  assign word_valid = head_valid_q;
+  assign word_valid = entry_valid_q[0];
 
   // Tag each queue entry with its store
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       logic enter;
       enter = push && need[b];
-      if (word_gnt[b]) begin
-        head_tag_q[b] <= tail_valid_q[b] ? tail_tag_q[b] : spread_tag_q;
-      end else if (enter && !head_valid_q[b]) begin
-        head_tag_q[b] <= spread_tag_q;
-      end
-      if (enter && head_valid_q[b] && !(word_gnt[b] && !tail_valid_q[b])) begin
-        tail_tag_q[b] <= spread_tag_q;
+      for (int e = 0; e < 3; e++) begin
+        logic from_above;
+        logic from_new;
+        if (e < 2) begin
+          from_above = word_gnt[b] && entry_valid_q[e + 1][b];
+        end else begin
+          from_above = 1'b0;
+        end
+        if (e == 0) begin
+          from_new = enter && (word_gnt[b] ? !entry_valid_q[1][b] : !entry_valid_q[0][b]);
+        end else if (e == 1) begin
+          from_new = enter && (word_gnt[b] ? entry_valid_q[1][b] && !entry_valid_q[2][b]
+                                           : entry_valid_q[0][b] && !entry_valid_q[1][b]);
+        end else begin
+          from_new = enter && !word_gnt[b] && entry_valid_q[1][b] && !entry_valid_q[2][b];
+        end
+        if (from_above) begin
+          entry_tag_q[e][b] <= entry_tag_q[(e + 1) % 3][b];
+        end else if (from_new) begin
+          entry_tag_q[e][b] <= spread_tag_q;
+        end
       end
     end
   end
@@ -378,7 +401,9 @@ module aida_fe_lsu_store (
       rows = (!take_row_q[3] && take_tag_q == 2'(n)) || (pending_q && pending_tag_q == 2'(n));
       queued = 1'b0;
       for (int b = 0; b < 8; b++) begin
-        queued = queued || (head_valid_q[b] && head_tag_q[b] == 2'(n)) || (tail_valid_q[b] && tail_tag_q[b] == 2'(n));
+        for (int e = 0; e < 3; e++) begin
+          queued = queued || (entry_valid_q[e][b] && entry_tag_q[e][b] == 2'(n));
+        end
       end
       drained[n] = !rows && !(spread_valid_q && spread_tag_q == 2'(n)) && !queued;
     end
@@ -404,6 +429,11 @@ module aida_fe_lsu_store (
       (to_spare[k] & spare_full_q[k]) == 8'h00 && (to_buffer[k] & spare_full_q[k]) == 8'h00);
   end
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
-    (word_gnt & ~head_valid_q) == 8'h00);
+    (word_gnt & ~entry_valid_q[0]) == 8'h00);
+  // The queues fill from the head: an entry holds a word only where the one below it does
+  for (genvar b = 0; b < 8; b++) begin : g_queue_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 10)
+      (!entry_valid_q[1][b] || entry_valid_q[0][b]) && (!entry_valid_q[2][b] || entry_valid_q[1][b]));
+  end
 
 endmodule
