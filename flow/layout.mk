@@ -35,7 +35,7 @@ layout_sdc = $(firstword $(wildcard flow/constraints/$(1)$(GRADE_SUFFIX).sdc) bu
 # Scripts whose content each stage depends on
 layout_inputs_1_floorplan = flow/lib/floorplan.tcl flow/lib/ports.tcl flow/lib/grid_partition.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl flow/$(1)/tracks.tcl
 layout_inputs_2_scan = flow/lib/scan_swap.tcl flow/lib/scan.tcl
-layout_inputs_3_place = flow/lib/place.tcl flow/lib/scan.tcl flow/$(1)/place.tcl
+layout_inputs_3_place = flow/lib/place.tcl flow/lib/scan.tcl flow/lib/stand.tcl flow/$(1)/place.tcl
 layout_inputs_4_cts = flow/lib/cts.tcl flow/lib/clock_align.tcl flow/$(1)/clock.tcl flow/$(1)/trunk.tcl
 layout_inputs_5_repair = flow/lib/repair.tcl
 layout_inputs_6_grt = flow/lib/global_route.tcl

@@ -45,3 +45,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   puts [format "place: lane %d store-row registers between x %.2f and %.2f um" $lane \
     [expr {($low - $port_band_margin) / double($dbu)}] [expr {($high + $port_band_margin) / double($dbu)}]]
 }
+
+# Stand the port buffers beside their pins
+source $flow_root/flow/lib/stand.tcl
+flow_stand_port_buffers $macro_halo

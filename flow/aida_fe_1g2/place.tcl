@@ -3,7 +3,7 @@
 source $::env(FLOW_BASE)/flow/aida_fe/place.tcl
 
 # Stand the port buffers beside their pins
-grade_stand_port_buffers $macro_halo
+flow_stand_port_buffers $macro_halo
 
 # Give each AXI4 output's gate no other load, and the reset-gated ready and valid outputs a reset branch of their own
 # from the reset pin's buffer, so that the 228 ps that the grade leaves them inside the front end cover the pin, one
@@ -136,6 +136,6 @@ foreach parity [dict keys $branches] {
   set middle_y [expr {([$pin_box yMin] + $sum_y / $count) / 2}]
   lappend cells [$block findInst axi_reset_branch_$parity] $middle_x $middle_y
 }
-set farthest [grade_stand_cells $macro_halo $cells]
+set farthest [flow_stand_cells $macro_halo $cells]
 puts [format "place: %d cells of the reset-gated AXI4 outputs beside their pins, the farthest %.2f um away" \
   [expr {[llength $cells] / 3}] $farthest]

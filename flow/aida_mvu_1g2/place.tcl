@@ -21,11 +21,11 @@ if {$reset_register eq "" || $reset_pin eq ""} {
   error "place: the core reset register or the front end's reset pin is missing"
 }
 lassign [$reset_pin getAvgXY] ok pin_x pin_y
-set farthest [grade_stand_cells $macro_halo [list $reset_register $pin_x $pin_y]]
+set farthest [flow_stand_cells $macro_halo [list $reset_register $pin_x $pin_y]]
 lassign [$reset_register getLocation] x y
 puts [format "place: %s at (%.3f, %.3f) um, %.2f um from the front end's reset pin at (%.3f, %.3f) um" \
   [$reset_register getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $farthest \
   [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
 
 # Stand the port buffers beside their pins
-grade_stand_port_buffers $macro_halo
+flow_stand_port_buffers $macro_halo
