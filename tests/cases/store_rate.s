@@ -70,6 +70,26 @@ main:
     li      a1, 0
     jal     time_loads
 
+    # Fill every entry of each bank's queue with a word that no later row writes again: pitch-64 rows from four
+    # offsets put partial edge words into banks 0 and 4, 1 and 5, 2 and 6, and 3 and 7, one line for each row
+    li      a1, 64
+    li      a0, 0x3003
+    mst     m0, (a0), a1
+    li      a0, 0x320B
+    mst     m0, (a0), a1
+    li      a0, 0x3413
+    mst     m0, (a0), a1
+    li      a0, 0x361B
+    mst     m0, (a0), a1
+
+    # Overlapping rows 2 and 30 bytes apart queue a partial word of each row in one bank behind its read-modify-writes
+    li      a0, 0x2806
+    li      a1, 2
+    mst     m0, (a0), a1
+    li      a0, 0x2C06
+    li      a1, 30
+    mst     m0, (a0), a1
+
     fence
     ecall
 
@@ -125,3 +145,7 @@ input:
     .word   0xBD69FE29, 0xA6EB8C9E, 0xEC1D7DA0, 0x87B0B125, 0x076CE2EF, 0xD7210DFF, 0x77330BDB, 0xC6A53877
     .word   0xF17FD374, 0x3FC1EA36, 0xA6233255, 0x0D464138, 0xE6A16A3B, 0x2827688D, 0x1CFB10F6, 0x5F2DD97F
     .word   0x7814E8A2, 0xDE527100, 0x3F1F65A8, 0x617959CE, 0x8B33E968, 0x1A1AFE87, 0x92EDCF45, 0x3FD42359
+    .word   0x608099F6, 0xC4BB895C, 0xED4202ED, 0xD7F20E07, 0xD7EC202A, 0x03ED3511, 0x36CBB404, 0xEE544EEB
+    .word   0xDF28434D, 0x4E0433B7, 0xA2EF283A, 0x793BFB39, 0x0ADA35D1, 0xDBA8B615, 0xF3F5FA17, 0xC1E3EFAC
+    .word   0x41747C23, 0x08E369B0, 0x4E4F86D7, 0x9092A4D9, 0x6C90847F, 0x189D51EC, 0x96A8DAB3, 0xDBCF34D8
+    .word   0x1FD8218A, 0x936E0B4F, 0xAFCA1560, 0xBA9E5C47, 0xD50DB719, 0x32776FEA, 0x8327575B, 0xF6A6C411
