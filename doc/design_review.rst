@@ -19,17 +19,23 @@ named by its make target (doc/checks.rst).
      - Fix, or reason for none
      - Covered by
    * - R1
-     - An eight-row store at 0x0103 with pitch 64 leaves partial edge words
-       in banks 0 and 4 on every row. Without byte enables each of those
-       banks needs a read and a write per row, so the store takes 16 cycles
-       instead of 8.
+     - Without byte enables every partial word of an unaligned store needs a
+       read and a write in its bank. At base 0x1003 with pitch 48 banks 0, 2,
+       4 and 6 need 10 cycles each for the eight rows, so the store runs at
+       1.25 cycles per row. Base 0x1002 with pitch 33 runs at 1.625, and
+       pitch -32 at an unaligned base and every pitch that is a multiple of
+       64 at 2.0.
      - serious, open
-     - None is possible with single-port banks. Whole-word rows run at one
-       per cycle, contiguous stores merge the shared edge words, and the
-       remaining case runs at 2 cycles per row. The specification states
-       each rate and keeps the shortfall as an open item.
-     - +test=store_rate with store_rate, FIGURE
-       store_cycles_per_row for each case
+     - An unaligned store runs at the larger of 1 cycle per row and its
+       busiest bank's cycles over the eight rows divided by 8, a partial word
+       counting 2 cycles and a whole word 1. Where the rows share no word
+       (pitch 48, 64), no schedule of single-port banks without byte enables
+       does better. Where they share words, only pitch 32 merges them. The
+       specification states the rule and keeps the shortfall as an open
+       item.
+     - +test=store_rate with store_rate, which times seven store shapes and
+       four load shapes (FIGURE store_cycles_per_row_<case> and
+       load_cycles_per_row_<case>)
    * - R2
      - A scalar sw to 0x1000 reads bank 0, a strided edge read of the same
        word wins the next cycle, the scalar write lands, and the strided

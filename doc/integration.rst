@@ -185,8 +185,8 @@ reset.
 Scan and test
 -------------
 
-Every flop but the asynchronous stages of the reset synchronizers is a scan
-flop. The 64 chains each stay in one clock domain:
+Every flop except the four flops of each reset synchronizer is a scan flop.
+The 64 chains each stay in one clock domain:
 
 ======================  ========  ====================
 Pins                    Chains    Contents

@@ -123,18 +123,19 @@ AXI4 address               Target
 anything else              DECERR, writes are dropped, reads return 0
 =========================  ===========================================
 
-The slave takes one write burst and one read burst at a time. It accepts the
-next address on a channel only after the previous burst on that channel has
-passed its data, and it offers ready on an idle address channel every other
-cycle. INCR, WRAP and FIXED bursts of the lengths that AXI4 allows and sizes
-of 1 to 16 bytes are supported, with the byte lanes that AXI4 gives for a narrow or
-unaligned beat. Bytes whose strobe is 0 are not written, and strobes outside
-a beat's byte lanes are ignored, so a master that sets them writes only the
-lanes of the beat. A beat that writes
-less than a whole 8-byte word is a read-modify-write inside the memory, which
-the master does not see. The write response follows the last beat's write
-into the SRAM. Responses are OKAY or DECERR, and the response ID is the
-burst's ID. Exclusive access is not supported.
+The slave takes one write burst at a time. It accepts an address only on an
+idle address channel, where it offers ready every other cycle. A write address
+channel is idle from the B handshake of its previous burst, and a read address
+channel from its previous burst's last read of the SRAM, so up to five beats
+of earlier read bursts can wait for axi_rready. INCR, WRAP and FIXED bursts of
+the lengths that AXI4 allows and sizes of 1 to 16 bytes are supported, with
+the byte lanes that AXI4 gives for a narrow or unaligned beat. Bytes whose
+strobe is 0 are not written, and strobes outside a beat's byte lanes are
+ignored, so a master that sets them writes only the lanes of the beat. A beat
+that writes less than a whole 8-byte word is a read-modify-write inside the
+memory, which the master does not see. The write response follows the last
+beat's write into the SRAM. Responses are OKAY or DECERR, and the response ID
+is the burst's ID. Exclusive access is not supported.
 
 Every AXI4 input is registered at the front end's edge, except axi_rready and
 axi_bready. Those two also select whether the R and B output registers hold
@@ -146,8 +147,9 @@ While the core reset is asserted, every AXI4 ready and valid output is low. A
 burst in progress when the core reset asserts is abandoned. The slave sends
 no further beats or responses, and write data already accepted may or may not
 reach the SRAM. The master must end its own transfers at that reset too. A
-master may present a transfer in the first cycle after the core reset
-releases, and the slave accepts it within two cycles.
+master may present a transfer in the first cycle after the synchronized core
+reset releases (the fourth clk_core edge after core_rst_n rises), and the
+slave accepts it within two cycles.
 
 AHB-Lite behaviour
 ------------------
@@ -156,9 +158,10 @@ Every NONSEQ or SEQ transfer with ahb_hsel and ahb_hready high is one word
 access to the CSR block. Bursts are served as a sequence of single transfers.
 IDLE and BUSY transfers get a zero-wait OKAY. The slave inserts wait states
 (ahb_hreadyout low) while the access crosses to clk_core through the
-four-phase handshake, and it must answer within 16 clk_fab cycles at nominal
-clocks when no reset is asserted. Read data is valid in the last cycle of the
-data phase.
+four-phase handshake. At nominal clocks and with no reset asserted it must
+answer within 16 clk_fab cycles, counted from the edge that samples the
+address phase to the edge that ends the data phase. Read data is valid in the
+last cycle of the data phase.
 
 A transfer is refused with the two-cycle ERROR response (ahb_hreadyout low
 and ahb_hresp high, then both high), and never forwarded, when any of these
@@ -170,20 +173,23 @@ holds:
 
 A synchronized reset asserts at the second edge of its clock after the reset
 port falls and releases at the fourth edge after it rises. A transfer in
-progress ends with ERROR as soon as the slave sees either reset, even if an
-acknowledge is on its way. Such a transfer may or may not have been performed
-in the CSR block. The response flops are not reset but follow the reset's
-own ERROR and idle states, so they reach idle from any state within two
-cycles of reset. After the fab reset the slave answers the first transfer
-normally. After a core reset the CSR block takes
-a request only once it has seen the request line low, so a request left over
-from before the reset is never served.
+progress ends with ERROR as soon as the slave sees either reset (the ERROR
+response starts at the first clk_fab edge that samples the synchronized reset
+asserted), even if an acknowledge is on its way. Such a transfer may or may
+not have been performed in the CSR block. The response flops are not reset
+but follow the reset's own ERROR and idle states, so a transfer in progress
+gets its two ERROR cycles, and they are idle from the third clk_fab edge that
+sees the reset. After the fab reset the slave answers the first transfer
+normally. After a core reset the CSR block takes a request only once it has
+seen the request line low, so a request left over from before the reset is
+never served.
 
 CSR map
 -------
 
 The registers are 32 bits wide and sit at ahb_haddr[7:0]. The other address
-bits are ignored. Offsets not listed read 0 and ignore writes, with OKAY.
+bits are ignored. Offsets not listed read 0 and ignore writes, as do the bits
+that a register doesn't list, with OKAY.
 
 ======  ===========  ======  ==========  ======================================
 Offset  Name         Access  Reset       Meaning
@@ -209,9 +215,10 @@ Offset  Name         Access  Reset       Meaning
                                          accumulation, inclusive, 0 if none
 ======  ===========  ======  ==========  ======================================
 
-irq is registered in clk_core one cycle after IRQ_STATUS or IRQ_EN changes.
-The sustained int8 rate is PERF_GROUPS x R x 32 / PERF_WINDOW
-multiply-accumulates per cycle.
+START_PCt holds 32 bits. The PC keeps them (AUIPC and JAL see them), and
+fetch uses bits 12:0. irq is registered in clk_core one cycle after
+IRQ_STATUS or IRQ_EN changes. The sustained int8 rate is PERF_GROUPS x R x
+32 / PERF_WINDOW multiply-accumulates per cycle.
 
 Partition ports
 ---------------
@@ -284,8 +291,10 @@ results are written at E7 and E8. DOT partial sums leave the lane at E6 and
 E7. STORE reads row r at E(2+r) and sends it on the st port at E(4+r). A read
 sees a write only if the read edge is later than the write edge. Load rows
 are captured at L1 and written at L2, counted from the edge that launches
-ld_valid. Accumulator rows are captured at A3 and written at A4, counted from
-the edge that launches the front end's accc command.
+ld_valid. ld_thread, ld_reg, ld_row and ld_rowen come with every row, and the
+rows of two loads can follow on consecutive cycles. Accumulator rows are
+captured at A3 and written at A4, counted from the edge that launches the
+front end's accc command.
 
 aida_fe
 ~~~~~~~
@@ -368,6 +377,9 @@ resource. Where the order is free, a test must accept either result.
        response sees the write.
    * - AHB clear of IRQ_STATUS bit t and a halt of thread t in the same cycle
      - Set wins, the bit stays 1.
+   * - PERF_CTRL clear and an mdot accumulation in the same cycle
+     - The clear wins, that group is not counted, and PERF_WINDOW starts at
+       the next accumulation.
    * - AHB CSR write and a thread's mrowmask write
      - No interaction, because they are separate registers (mrowmask is per
        thread in the front end).

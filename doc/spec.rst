@@ -209,7 +209,9 @@ Number   Name         Access  Reset  Meaning
 =======  ===========  ======  =====  ==============================================
 0x800    mrowmask     RW      0xFF   bits 7:0, row mask of this thread (bit r for
                                      row r), copied into each matrix operation at
-                                     decode
+                                     decode. It is kept from one program to the
+                                     next and set to 0xFF only by the core reset.
+                                     Bits 31:8 read 0.
 0xB00    mcycle       RO      0      free-running 32-bit clk_core cycle counter
 0xC00    cycle        RO      0      same counter
 0xF14    mhartid      RO      --     thread number 0 to 3
@@ -258,7 +260,8 @@ funct3  funct7            Assembler form               Fields
 011     op << 1 | size    msll.b md, ms1, rs2 (etc.)   rd = md, rs1 = ms1, rs2 = scalar
 100     vrow << 1 | size  mdot.b ms1, ms2, vrow        rs1 = ms1, rs2 = ms2
 101     0000000           maccz
-101     0000010           maccmv md, row               rd = md, rs2 bits 2:0 = row
+101     0000010           maccmv md, row               rd = md, rs2 bits 2:0 = row,
+                                                       bits 4:3 ignored
 ======  ================  ===========================  ================================
 
 The size bit is 0 for int8 (suffix .b) and 1 for int16 (suffix .h). For
@@ -384,17 +387,22 @@ competing traffic depends on their alignment.
      - 1 row per cycle (8 cycles)
    * - Pitch 32, unaligned base
      - 1 row per cycle (a lone store adds 2 edge-word reads)
-   * - Other unaligned, edge words of successive rows in different banks
-     - 1 row per cycle
-   * - Other unaligned, edge words of successive rows in the same banks
-       (every pitch that is a multiple of 64, for example)
-     - 2 cycles per row (16 cycles)
+   * - Other unaligned, overlapping rows included
+     - The larger of 1 cycle per row and the busiest bank's cycles over the
+       eight rows divided by 8. Each row's words count on their own, a
+       partial word 2 cycles and a whole word 1. Base 0x1003 with pitch 48
+       needs 10 cycles on banks 0, 2, 4 and 6 (1.25 cycles per row), and
+       every pitch that is a multiple of 64 takes 2 cycles per row.
 
-The last case falls short of the one row per cycle that the requirements ask
-for. A single-port bank can't read and write in one cycle, so no schedule
-avoids it, and it stays an open item. Strided loads move one row per cycle at
-any alignment and pitch, because a 32-byte row touches four or five
-consecutive words in different banks.
+Stores that take more than 1 cycle per row fall short of the one row per
+cycle that the requirements ask for. Where the rows share no word (pitch 48 or
+64, for example), no schedule of single-port banks without byte enables does
+better. Where they share words, only pitch 32 merges them.
+
+Strided loads move one row per cycle at any alignment and pitch, also from one
+load to the next, because a 32-byte row touches four or five consecutive words
+in different banks. A run of back-to-back loads therefore takes 8 cycles for
+each further load.
 
 Scratchpad arbitration and the write port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,18 +416,29 @@ waited 8 cycles. This bounds an AXI4 beat's wait at the scratchpad to 12
 cycles even under a stream of scalar stores to one bank. A store's eight rows
 leave the lanes at one row per cycle into an eight-row buffer in the front
 end, and the strided unit writes them from there at the rates given above.
-A store is accepted while the previous store is still taking its rows, and
-its rows go to a second eight-row buffer wherever their slot in the first is
-still occupied. Up to four stores can be in flight while their words are
-written. A strided load is held until every earlier store has written all
-its words.
+Each bank has a three-entry queue of store words. A row enters the queues when
+every bank that it needs has a free entry at the start of the cycle, so a bank
+that is busy with a read-modify-write holds back the rows behind it only once
+its queue is full. A store is accepted while the previous store is still
+taking its rows, and its rows go to a second eight-row buffer wherever their
+slot in the first is still occupied. Up to four stores can be in flight while
+their words are written. A strided load is held until every earlier store has
+written all its words.
 
 Load rows and accumulator row moves use the register-file write port that
 elementwise results use. Before a load or a move writes, the issue unit stops
 issuing register-writing operations from every thread and waits until those
-in flight have written back. mdot and mst continue meanwhile. When the load
-or move is done, the register-writing operations that were waiting issue
-before the next load or move may start, so neither side can starve.
+in flight have written back. mdot continues meanwhile. mst continues while a
+move waits, but no mst issues while a load waits or is in flight. While loads
+hold the write port, the next exclusive head in round-robin turn follows at
+once if it is a load, so loads follow one another without a gap while no
+register writer or store waits. At most two loads are in flight. The second
+waits in the strided unit's command flops and starts its row walk in the cycle
+in which the first requests its row 7. Each load's destination register is
+released in the scoreboard when that load is done. When the loads or the move
+are done, the register-writing operations that were waiting issue before the
+next load or move may start, so a waiting register writer still issues between
+two loads and neither side can starve.
 
 Memory map and registers
 ------------------------
@@ -450,21 +469,23 @@ Each partition is sized for 62% utilization, measured on the routed partition
 as cells, taps and macros over the core area. The core area is the
 synthesized cell area, with every flop counted at the area of its scan twin,
 times the growth through placement, clock tree, hold buffers and repair, plus
-the macros, all divided by 0.62. The growth was planned at 15% and measured at
-28% on the first routed lane, which is the figure now used. With lane die
-width w, lane height h and front-end height H_F, all in um, the die is
+the macros, all divided by 0.62. The growth is 1.107 in the lane, measured on
+its routed layout, and 1.14 in the front end.
+
+The front end spans the four lanes and keeps the outline fixed at the RTL
+freeze, which sets the lane width. The lane height follows from the lane's
+core area at that width, and it must be at least 125 um to hold a stack of
+four 28 um register-file macros with the control band. With lane die width w,
+lane die height h and front-end die height H_F, all in um, the die is
 
 .. code-block:: text
 
-   W = 12 + 4 w + 3 x 4
-   H = h + 12 + H_F
+   W = 12 + 4 w + 3 x 4.008
+   H = 1.056 + h + 12 + H_F + 1.056
 
-The front end spans the four lanes, so H_F is its core area over W - 12. The
-lane height is the one free choice. It must be at least 125 um to hold a
-stack of four 28 um register-file macros with the control band, and 140 um
-gives the required aspect of about 1.4 with the synthesized areas. The
-Floorplan document (section Sizing) lists the current outline, about 362 x
-258 um, which is fixed at RTL freeze from a placed trial with scan.
+rounded up to the site and row grids. The lane is 82.728 x 133.920 um and the
+die 354.942 x 255.960 um, an aspect of 1.39. The Floorplan document (section
+Sizing) derives both.
 
 Macros
 ~~~~~~
@@ -570,11 +591,11 @@ partial-sum data endpoints, which the change leaves alone, must only close.
 Scan and clock gating
 ---------------------
 
-Every flop except the asynchronous stages of the reset synchronizers is a
-scan flop. Flops are swapped for scan flops after the floorplan and stitched
-by location after global placement. Each chain stays in one clock domain and
-one level. The first stage of a two-flop synchronizer is stitched straight to
-its second stage, and no chain ends on a first stage.
+Every flop except the four flops of each reset synchronizer is a scan flop.
+Flops are swapped for scan flops after the floorplan and stitched by location
+after global placement. Each chain stays in one clock domain and one level.
+The first stage of a two-flop synchronizer is stitched straight to its second
+stage, and no chain ends on a first stage.
 
 ========================  ========  ========================================
 Top scan ports            Chains    Contents
@@ -680,7 +701,7 @@ the threads in random bursts.
 Open items
 ----------
 
-The strided store of unaligned rows whose edge words share banks from row to
-row runs at 2 cycles per row instead of one. The row-mask revision is
-specified here and in the reference model, and it is made as a change to the
-lane alone.
+An unaligned strided store whose busiest bank needs more than 8 cycles for
+its eight rows runs slower than one row per cycle (see Strided store rate).
+The row-mask revision is specified here and in the reference model, and it is
+made as a change to the lane alone.
