@@ -72,5 +72,5 @@ reason = "the write path ends a burst by its AWLEN count, and an assertion alone
 
 # Registers that the register-by-register comparison can't pair
 [[retimed]]
-registers = ["u_mem.u_axi.u_write.*"]
+registers = ["u_mem.u_axi.u_write.entry_addr*"]
 reason = "synthesis re-encodes the AXI4 write entries' address registers; the equivalence checker proves the routed netlist equal to the RTL"
