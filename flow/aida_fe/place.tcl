@@ -49,3 +49,48 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # Stand the port buffers beside their pins
 source $flow_root/flow/lib/stand.tcl
 flow_stand_port_buffers $macro_halo
+
+# Stand each AXI4 output's register, and the inverter or buffer behind it, beside the port buffer. The top leaves the
+# front end less of the cycle on these outputs than the front end's own budget does, and the read data registers,
+# left to the placer, stood 50 to 130 um in from their pins, which cost the top's axi_rdata 18 ps. The wire then
+# lies ahead of the register, which has the whole cycle.
+proc fe_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set cells {}
+foreach bterm [$block getBTerms] {
+  if {![string match axi_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set buffer [fe_driver_inst [$bterm getNet]]
+  if {$buffer eq "" || ![string match port_buffer_* [$buffer getName]]} {
+    continue
+  }
+  lassign [$buffer getLocation] x y
+  set net [[$buffer findITerm A] getNet]
+  set chain {}
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set inst [fe_driver_inst $net]
+    if {$inst eq "" || [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      break
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend cells {*}$chain $inst $x $y
+      break
+    }
+    if {![regexp {^(INV|BUF)} [$master getName]]} {
+      break
+    }
+    lappend chain $inst $x $y
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set farthest [flow_stand_cells $macro_halo $cells]
+puts [format "place: %d AXI4 output registers and their inverters beside their port buffers, the farthest %.2f um away" \
+  [expr {[llength $cells] / 3}] $farthest]
