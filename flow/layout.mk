@@ -57,6 +57,7 @@ layout_gds_blocks_aida_mvu = $(foreach block,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD
 layout_views_aida_mvu = $(foreach block,aida_lane aida_fe,$(LAYOUT_BUILD)/$(block)/final/$(block).lef \
   $(LAYOUT_BUILD)/$(block)/final/$(block)_latency.txt \
   $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_BUILD)/$(block)/final/$(block)_$(corner).lib))
+layout_timing_views_aida_mvu = $(layout_views_aida_mvu)
 
 layout_env = FLOW_ROOT=$(LAYOUT_FLOW_ROOT) FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
   FLOW_NETLIST=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/synth/$(1).v FLOW_SDC=$(CURDIR)/$(call layout_sdc,$(1)) \
@@ -113,10 +114,11 @@ layout-$(1)-$(stage): $(LAYOUT_BUILD)/$(1)/layout/$(stage).odb
 	$$(layout_summary_$(1)))
 endef
 
-# Each later stage reads the one before it
+# Each later stage reads the one before it, and the top's stages time its paths through the partitions' views too
 define layout_stage
-$(LAYOUT_BUILD)/$(1)/stamps/$(3).key: $(LAYOUT_BUILD)/$(1)/layout/$(2).odb FORCE $(LAYOUT_ORDER)
-	@$(STAMP) $$@ $(LAYOUT_BUILD)/$(1)/layout/$(2).odb $(call layout_sdc,$(1)) $(call layout_scripts,$(1),$(3))
+$(LAYOUT_BUILD)/$(1)/stamps/$(3).key: $(LAYOUT_BUILD)/$(1)/layout/$(2).odb $(layout_timing_views_$(1)) FORCE $(LAYOUT_ORDER)
+	@$(STAMP) $$@ $(LAYOUT_BUILD)/$(1)/layout/$(2).odb $(call layout_sdc,$(1)) $(layout_timing_views_$(1)) \
+	  $(call layout_scripts,$(1),$(3))
 
 $(LAYOUT_BUILD)/$(1)/layout/$(3).odb: $(LAYOUT_BUILD)/$(1)/stamps/$(3).key
 	$(call layout_run,$(1),$(3))
