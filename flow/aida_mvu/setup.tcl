@@ -63,9 +63,10 @@ set slew_margin 15
 # at FF than the global-route estimate did (28.6 against 16.6 ps in run pin_pieces).
 set grt_hold_allowance 0
 # The routed stage gives an input-port path a faster port buffer and hold buffers while it is within this much of
-# setup (ps). The flow read the AXI4 ready input 10.3 ps better than sign-off did in run pin_pieces, because
-# sign-off's extraction puts the top's mean clock arrival 12 ps later at SS, and the budgets count from it.
-set port_path_margin 20
+# setup (ps). The flow reads the AXI4 ready input on the front end's view, with the budgets counted from a top
+# register. Timed flat, where the front end's registers count too, the reference register of run release_1_5 sat at
+# 408 ps at SS, and the input read 29.5 ps worse than the flow had it (-4.6 against +24.9 ps).
+set port_path_margin 50
 
 # Port budgets count from the register that the stage's wires put nearest the mean clock arrival, as sign-off
 # picks it. The register picked on the opened database was 17 ps earlier at SS, which read the AXI4 ready input
