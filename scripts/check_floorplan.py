@@ -330,7 +330,8 @@ def trace_chains(design, pin_dirs, target):
             name = master(inst)
             if not name or pin != "A" or depth > 40:
                 continue
-            if re.match(r"(BUF|INV|HB)", name):
+            # Repair also strings clock inverters (CKINVDC) on long scan nets
+            if re.match(r"(BUF|INV|HB|CKINV)", name):
                 out = output_pin(inst)
                 if out and (inst, out) in net_of and inst not in seen:
                     seen.add(inst)
