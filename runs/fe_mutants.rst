@@ -198,3 +198,40 @@ The design and bench checks of the lane, the top and both row-mask levels
 passed with the same bench. With the gate monitor in, a first run of the
 mutants check caught 30 of 30 and 16 of 20, but the design check refused
 the monitor, as above.
+
+Release 1.5
+-----------
+
+The strided unit's change of release 1.5 moved the draw. Run release_1_5
+caught 29 of 30 mutants over all modules (1 other proved equivalent) and 17 of
+20 in control logic (85%, 2 others proved equivalent). Four survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Cause
+   * - 20
+     - ``~rst_n`` stuck at 0 in the load/store unit's gate enable
+     - As mutant 20 above, the closed gate shows at no port.
+   * - 99
+     - ``!axi_write`` inverted in the scratchpad's ``axi_need``
+     - As mutant 100 above, performance only.
+   * - 109
+     - The row walk loads its row mask in every cycle, not only when it takes
+       a load
+     - The next load's command then reaches the last rows of the load in
+       flight, but only ``ld_rowen`` changes. The base revision's lanes don't
+       read it. Written in by hand, the mutant fails the row-mask revision's
+       rowmask run (rowmask_int8), which passes without it.
+   * - 111
+     - ``ld_row_q`` without its reset
+     - As mutant 110 above, ``ld_row`` is read only with ``ld_valid``.
+
+At the top, a mutant that never loads the address of a bank's third store
+queue entry survived the first bench on the changed RTL. The store_rate
+program now stores through the third entry of every bank with data that no
+later row overwrites, and the mutant, written in by hand for banks 3 and 6,
+fails that run (record *Strided load and store rates*).

@@ -103,3 +103,14 @@ release_1_4_rowmask_first,aida_lane_1g2_eco,eco,,,0.1,,0,,0737cd8
 release_1_4,aida_lane_1g2_eco,eco,35.4,0.0,2.9,,0,4724.1,6a510ee
 grade_1g2_top_8,aida_mvu_1g2,8_final,-4.6,-12.6,7.9,32551,23411,3020.7,198615a
 grade_1g2_top_9,aida_mvu_1g2,8_final,-15.5,-53.2,10.7,6784,0,2981.1,5351336
+strided_rates_fe_1,aida_fe,8_final,-63.0,-500.3,10.1,324,0,14217.2,dd261da
+strided_rates_fe_2,aida_fe,8_final,3.2,0.0,9.6,2396,0,14419.6,1b9f170
+strided_rates_top_2,aida_mvu,8_final,-18.1,-27.0,12.9,6267,0,3087.0,1b9f170
+strided_rates_fe_3,aida_fe,8_final,6.1,0.0,7.9,264,0,14470.2,40fec72
+strided_rates_top_3,aida_mvu,8_final,1.9,0.0,12.7,4258,0,3041.5,35649a6
+strided_rates_grade_fe,aida_fe_1g2,8_final,8.2,0.0,9.9,513,0,14575.3,40fec72
+strided_rates_grade_top,aida_mvu_1g2,8_final,1.2,0.0,1.2,6047,0,3087.8,0f64ae5
+release_1_5,aida_lane,8_final,18.3,0.0,10.4,10,0,4700.8,2caa190
+release_1_5,aida_fe,8_final,6.1,0.0,7.9,264,0,14470.2,2caa190
+release_1_5_first_top,aida_mvu,8_final,1.9,0.0,12.7,4258,0,3041.5,2caa190
+release_1_5,aida_mvu,8_final,1.9,0.0,12.7,4258,0,3041.5,0f64ae5

@@ -1,22 +1,30 @@
 name,figure,value
 aida_fe,bench_axi_max_wait_cycles,6
-aida_fe,bench_cycles,4090
+aida_fe,bench_cycles,3948
 aida_fe,bench_dot_macs_per_cycle,128
+aida_fe,bench_load_cycles_per_row_aligned,1
+aida_fe,bench_load_cycles_per_row_pitch0_unaligned,1
+aida_fe,bench_load_cycles_per_row_pitch33_unaligned,1
+aida_fe,bench_load_cycles_per_row_pitch_minus40_unaligned,1
 aida_fe,bench_store_cycles_per_row_aligned,1
 aida_fe,bench_store_cycles_per_row_contiguous_unaligned,1
+aida_fe,bench_store_cycles_per_row_pitch12_overlapping,1
+aida_fe,bench_store_cycles_per_row_pitch48_unaligned,1.25
+aida_fe,bench_store_cycles_per_row_pitch55_unaligned,1
 aida_fe,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_fe,cell_area_um2,13921.8
+aida_fe,bench_store_cycles_per_row_pitch_minus54_unaligned,1
+aida_fe,cell_area_um2,14470.2
 aida_fe,core_area_um2,35971.9
 aida_fe,die_area_um2,36944.5
 aida_fe,excepted_endpoints,0
 aida_fe,exceptions,4
-aida_fe,hold_slack_ns,0.005123
+aida_fe,hold_slack_ns,0.007233
 aida_fe,period_ns,0.909
-aida_fe,power_mw,94.0538
-aida_fe,setup_slack_ns,0.018651
-aida_fe,synth_cells,73226
-aida_fe,timed_endpoints,73250
-aida_fe,wire_length_um,799652
+aida_fe,power_mw,93.8187
+aida_fe,setup_slack_ns,0.026456
+aida_fe,synth_cells,76660
+aida_fe,timed_endpoints,76166
+aida_fe,wire_length_um,841538
 aida_fe_1g2,bench_axi_max_wait_cycles,7
 aida_fe_1g2,bench_cycles,4106
 aida_fe_1g2,bench_dot_macs_per_cycle,128
@@ -36,11 +44,19 @@ aida_fe_1g2,synth_cells,75805
 aida_fe_1g2,timed_endpoints,73250
 aida_fe_1g2,wire_length_um,820380
 aida_lane,bench_axi_max_wait_cycles,6
-aida_lane,bench_cycles,4090
+aida_lane,bench_cycles,3948
 aida_lane,bench_dot_macs_per_cycle,128
+aida_lane,bench_load_cycles_per_row_aligned,1
+aida_lane,bench_load_cycles_per_row_pitch0_unaligned,1
+aida_lane,bench_load_cycles_per_row_pitch33_unaligned,1
+aida_lane,bench_load_cycles_per_row_pitch_minus40_unaligned,1
 aida_lane,bench_store_cycles_per_row_aligned,1
 aida_lane,bench_store_cycles_per_row_contiguous_unaligned,1
+aida_lane,bench_store_cycles_per_row_pitch12_overlapping,1
+aida_lane,bench_store_cycles_per_row_pitch48_unaligned,1.25
+aida_lane,bench_store_cycles_per_row_pitch55_unaligned,1
 aida_lane,bench_store_cycles_per_row_pitch64_unaligned,2
+aida_lane,bench_store_cycles_per_row_pitch_minus54_unaligned,1
 aida_lane,cell_area_um2,4700.84
 aida_lane,core_area_um2,10615.6
 aida_lane,die_area_um2,11078.9
@@ -48,7 +64,7 @@ aida_lane,excepted_endpoints,0
 aida_lane,exceptions,4
 aida_lane,hold_slack_ns,0.010251
 aida_lane,period_ns,0.909
-aida_lane,power_mw,72.2232
+aida_lane,power_mw,72.2949
 aida_lane,setup_slack_ns,0.032585
 aida_lane,synth_cells,29220
 aida_lane,timed_endpoints,15556
@@ -88,7 +104,7 @@ aida_lane_1g2_eco,synth_cells,29524
 aida_lane_1g2_eco,timed_endpoints,15588
 aida_lane_1g2_eco,wire_length_um,254961
 aida_lane_eco,bench_axi_max_wait_cycles,6
-aida_lane_eco,bench_cycles,4090
+aida_lane_eco,bench_cycles,3948
 aida_lane_eco,bench_dot_macs_per_cycle,128
 aida_lane_eco,cell_area_um2,4707.81
 aida_lane_eco,core_area_um2,10615.6
@@ -98,43 +114,51 @@ aida_lane_eco,excepted_endpoints,0
 aida_lane_eco,exceptions,4
 aida_lane_eco,hold_slack_ns,0.008309
 aida_lane_eco,period_ns,0.909
-aida_lane_eco,power_mw,72.2374
+aida_lane_eco,power_mw,72.3092
 aida_lane_eco,setup_slack_ns,0.032585
 aida_lane_eco,synth_cells,28469
 aida_lane_eco,timed_endpoints,15588
 aida_lane_eco,wire_length_um,256881
 aida_mvu,bench_axi_max_wait_cycles,6
-aida_mvu,bench_cycles,4090
+aida_mvu,bench_cycles,3948
 aida_mvu,bench_dot_macs_per_cycle,128
+aida_mvu,bench_load_cycles_per_row_aligned,1
+aida_mvu,bench_load_cycles_per_row_pitch0_unaligned,1
+aida_mvu,bench_load_cycles_per_row_pitch33_unaligned,1
+aida_mvu,bench_load_cycles_per_row_pitch_minus40_unaligned,1
 aida_mvu,bench_store_cycles_per_row_aligned,1
 aida_mvu,bench_store_cycles_per_row_contiguous_unaligned,1
+aida_mvu,bench_store_cycles_per_row_pitch12_overlapping,1
+aida_mvu,bench_store_cycles_per_row_pitch48_unaligned,1.25
+aida_mvu,bench_store_cycles_per_row_pitch55_unaligned,1
 aida_mvu,bench_store_cycles_per_row_pitch64_unaligned,2
-aida_mvu,cell_area_um2,3021.01
+aida_mvu,bench_store_cycles_per_row_pitch_minus54_unaligned,1
+aida_mvu,cell_area_um2,3041.48
 aida_mvu,core_area_um2,90851
 aida_mvu,die_area_um2,90851
 aida_mvu,excepted_endpoints,1248
 aida_mvu,exceptions,16
-aida_mvu,hold_slack_ns,0.00818
+aida_mvu,hold_slack_ns,0.012497
 aida_mvu,max_delays_ns,10.909
 aida_mvu,period_ns,0.909
-aida_mvu,power_mw,397.89
-aida_mvu,setup_slack_ns,0.035816
+aida_mvu,power_mw,397.806
+aida_mvu,setup_slack_ns,0.012381
 aida_mvu,synth_cells,13856
 aida_mvu,timed_endpoints,20950
-aida_mvu,wire_length_um,341891
+aida_mvu,wire_length_um,329583
 aida_mvu_eco,bench_axi_max_wait_cycles,6
-aida_mvu_eco,bench_cycles,4090
+aida_mvu_eco,bench_cycles,3948
 aida_mvu_eco,bench_dot_macs_per_cycle,128
-aida_mvu_eco,cell_area_um2,3021.01
+aida_mvu_eco,cell_area_um2,3041.48
 aida_mvu_eco,core_area_um2,90851
 aida_mvu_eco,die_area_um2,90851
 aida_mvu_eco,excepted_endpoints,1248
 aida_mvu_eco,exceptions,16
-aida_mvu_eco,hold_slack_ns,0.00818
+aida_mvu_eco,hold_slack_ns,0.012497
 aida_mvu_eco,max_delays_ns,10.909
 aida_mvu_eco,period_ns,0.909
-aida_mvu_eco,power_mw,397.947
-aida_mvu_eco,setup_slack_ns,0.035701
+aida_mvu_eco,power_mw,397.864
+aida_mvu_eco,setup_slack_ns,0.012357
 aida_mvu_eco,synth_cells,13856
 aida_mvu_eco,timed_endpoints,21030
-aida_mvu_eco,wire_length_um,341891
+aida_mvu_eco,wire_length_um,329583
