@@ -31,7 +31,7 @@ Checks
        on must equal the input, inverted where the chain has an odd number of
        QN outputs and inverters. Every scan flop must lie on a chain.
      - ``make check-scan-LEVEL``, ``make check-scan``
-     - PASS at every level (run release_1_3): the lane's 8 chains, the
+     - PASS at every level (run release_1_5): the lane's 8 chains, the
        front end's 16 and the top's 64, through all 4,118 of the top's
        own scan flops and the partitions' chains.
    * - Reset from X
@@ -42,7 +42,7 @@ Checks
        ready, valid, bresp, rresp and rlast outputs (core), ahb_hreadyout and
        ahb_hresp (fab) and pass_out (pass) must never be unknown.
      - ``make check-reset-x``
-     - PASS in all four cases (run release_1_3).
+     - PASS in all four cases (run release_1_5).
    * - Flat timing
      - Times a level's final netlist and parasitics with every partition
        placed in it (``read_spef -path`` for ``u_lane0`` to ``u_lane3`` and
@@ -50,15 +50,13 @@ Checks
        FF, in both modes. It gives WNS and TNS per clock and the worst path
        through each partition's boundary.
      - ``make check-timing`` (top), ``make check-timing-LEVEL``
-     - PASS at the top in both modes and both revisions (run release_1_3):
-       clk_core setup +26.0 ps at SS and hold +4.4 ps at FF in func (+4.6 ps
-       in the row-mask revision), the closest hold from lane 0's partial
-       sums into the pair adder, which takes the lane's designed 27 ps lead;
-       clk_pass +188.0 / +9.0 ps and clk_fab +953.7 / +10.2 ps. Run
-       release_1_2 gave clk_core +24.6 / +6.6 ps, run release_1_1
-       +3.5 / +5.7 ps. Run release_1_0 had failed func hold by
-       -9.0 ps on two scan inputs into the front end, which the top now keeps
-       50 ps more hold on (record *Scan-input hold at the front end*).
+     - PASS at the top in both modes and both revisions (run release_1_5).
+       In func, clk_core keeps +7.4 ps of setup at SS, on the path from
+       ``axi_rready`` into the front end's read counter, and +7.0 ps of hold
+       at FF, the same in the row-mask revision. clk_pass gives
+       +152.7 / +11.8 ps and clk_fab +959.3 / +12.6 ps. The run's first top
+       had read -4.6 ps at ``axi_rready``, which commit 0f64ae5 mended. Run
+       release_1_3 gave clk_core +26.0 / +4.4 ps.
    * - Row-mask paths
      - Times the lane's final netlist of each revision with the parasitics
        that sign-off extracted for SS and FF, setup at SS and hold at FF under
@@ -70,27 +68,26 @@ Checks
        lane's, or on a loaded net without parasitics. With ``--logs DIR`` it
        judges the logs of an earlier run again without timing.
      - ``make check-eco-paths``
-     - PASS in both revisions (run release_1_3, on the lane of release
+     - PASS in both revisions (run release_1_5, on the lane of release
        1.2). The closest are the partial sums' setup at +32.6 ps in both
        revisions and the row valid flops' hold at +8.1 ps in the revision,
-       from the lane's inputs (release 1.1: mask flops' setup +28.5 ps,
-       accumulator row valid hold +11.0 ps).
+       from the lane's inputs, as in run release_1_3.
    * - SLVT share
      - Counts the SLVT cells (``*_SL``) among the standard cells of each final
        netlist, fill, tap and decap cells left out, and over the unit with
        each lane counted four times. The limit is 25% everywhere.
      - ``make check-slvt``
-     - PASS (run release_1_3): lane 0.01%, front end 7.12%, top 1.63%,
-       the unit 2.77% of 251,359 cells (run release_1_2: front end 5.44%,
-       top 2.65%, the unit 2.16%).
+     - PASS (run release_1_5): lane 0.01%, front end 6.47%, top 1.60%,
+       the unit 2.58% of 255,253 cells (run release_1_3: front end 7.12%,
+       top 1.63%, the unit 2.77%).
    * - Pass-through
      - Follows every ``pass_in`` bit of the top's final netlist to its
        ``pass_out`` bit. The path may hold only buffers, inverters and gates
        whose other input is the clk_pass reset flop, with exactly three flops
        clocked from ``clk_pass``, and must arrive uninverted.
      - ``make check-pass``
-     - PASS (run release_1_3): every bit through exactly three clk_pass
-       flops, 1,728 in all, and only its input buffer and reset gate besides.
+     - PASS (run release_1_5): every bit through exactly three clk_pass
+       flops, 1,728 in all, and only buffers and its reset gate besides.
    * - IR split
      - Reads ``ir_drop_pct`` from each level's sign-off report
        (``build/signoff/LEVEL/report.json``) and holds it to the level's
@@ -98,10 +95,9 @@ Checks
        (0.5% in each partition and 2.5% at the top). The worse partition
        plus the top may drop at most 3%.
      - ``make check-ir``
-     - PASS in both revisions (run release_1_3): lane 0.333%, front end
-       0.472%, top 0.874%, and the front end and top together 1.345% of 3%.
-       Run timing_by_tables had read 3.762% at the top, before the
-       partitions' supply pins were cut into pieces.
+     - PASS in both revisions (run release_1_5): lane 0.333%, front end
+       0.480%, top 0.864%, and the front end and top together 1.344% of 3%
+       (run release_1_3: front end 0.472%, top 0.874%).
    * - DRC markers on the memory macros
      - Reads the top sign-off run's DRC markers of rule M4.W.3 and places the
        kit's register-file macros from the lane's final DEF into each lane,
@@ -111,9 +107,8 @@ Checks
        the rule's minimum width) into its layout, while each partition's own
        run passes the same macros. A marker anywhere else fails it.
      - ``make check-drc-markers``
-     - PASS in both revisions: all 4,874 markers of the 188 windows drawn lie
-       on the 44 macros (run release_1_3; 4,878 in run release_1_2, 4,948 in
-       195 windows in run release_1_1).
+     - PASS in both revisions: all 4,628 markers of the 188 windows drawn lie
+       on the 44 macros (run release_1_5, against 4,874 in run release_1_3).
    * - Supply pins
      - Reads each partition's LEF abstract and the top's final DEF. Every
        stripe of a partition's VDD and VSS pins on M6 must be cut into pieces
@@ -122,7 +117,7 @@ Checks
        inside one piece of its net on each stripe it crosses, so that its via
        is whole.
      - ``make check-supply-pins``
-     - PASS (run release_1_3): 2,000 pieces a net in the front end, 589 and
+     - PASS (run release_1_5): 2,000 pieces a net in the front end, 589 and
        620 in the shorter lane, the longest 4.32 um, and every one of the
        top's 800 landings a net on the front end and 217 to 248 on each lane
        inside one piece.
@@ -132,7 +127,7 @@ Checks
        sign-off's frozen check at that level, which refuses to compare a
        layout with itself.
      - ``make check-eco-top``
-     - PASS (run release_1_3): the two DEFs are equal.
+     - PASS (run release_1_5): the two DEFs are equal.
    * - Clock-path slew
      - Looks for ``set_max_transition -clock_path`` in every constraint file
        (every one limits every clock to 80 ps). Where one is set, it reads the
@@ -143,12 +138,10 @@ Checks
        pin over the limit. A constraint file without a limit is reported and
        measures nothing.
      - ``make check-clock-slew``
-     - PASS (run release_1_3), 30 timing runs. Worst at SS: lane 64.5 ps,
-       front end 66.5 ps, top clk_core 66.5 ps (inside the front end),
-       clk_pass 69.7 ps, clk_fab 42.4 ps; the same in the row-mask revision
-       (run release_1_2: front end 53.7 ps, clk_pass 52.6 ps). Before
-       the limit, release 1.1's trees had 109.5 ps in the lane and 116.5 ps
-       on the top's clk_pass trunk.
+     - PASS (run release_1_5), 30 timing runs. Worst at SS: lane 64.5 ps,
+       front end 64.3 ps, top clk_core 64.5 ps (inside lane 0), clk_pass
+       64.9 ps and clk_fab 44.4 ps, the same in the row-mask revision (run
+       release_1_3: front end 66.5 ps, clk_pass 69.7 ps).
    * - Clock insertion and skew
      - Times each final layout with its extracted parasitics at SS, TT and
        FF in func mode, the top flat with its partitions' netlists and
@@ -166,14 +159,14 @@ Checks
        where no clock reaches a register or the run breaks. The tables go to
        ``build/checks/clock_tree/clock_tree.csv`` and ``clock_cells.csv``.
      - ``make check-clock-tree``
-     - PASS with one open item (run release_1_3). clk_core at SS: lane
-       237.4 to 284.7 ps (skew 47.3 ps), front end 293.5 to 329.9 ps
-       (36.4 ps); flat at the top 357.3 to 469.4 ps over all 33,796
-       registers (``clock_insertion``, open), skew 85.1 ps beyond the
-       designed offsets (lanes 0 and 1 27 ps ahead) and 112.1 ps in all; the
-       top's own 2,312 between 387.4 and 430.5 ps, the front end's mean
-       425.0 ps and the lanes' 366.6 to 431.4 ps. clk_pass 303.3 to
-       314.6 ps and clk_fab 68.6 to 72.4 ps at the top. No chain of the
+     - PASS with one open item (run release_1_5). clk_core at SS: lane
+       237.4 to 284.7 ps (skew 47.3 ps), front end 282.2 to 319.1 ps
+       (36.9 ps); flat at the top 357.1 to 471.1 ps over all 34,525
+       registers (``clock_insertion``, open), skew 101.2 ps beyond the
+       designed offsets (lanes 0 and 1 27 ps ahead) and 114.0 ps in all; the
+       top's own 2,312 between 369.9 and 413.0 ps, the front end's mean
+       411.7 ps and the lanes' means 366.4 to 433.1 ps. clk_pass 265.2 to
+       302.3 ps and clk_fab 68.8 to 71.0 ps at the top. No chain of the
        top's tree but the balance's delay lines.
 
 The planted clock-path limit showed a worst lane clock pin of 101 ps at SS
@@ -384,13 +377,14 @@ function.
 Results on the clean-checkout run
 ---------------------------------
 
-In run release_1_3 (``make signoff`` from a clean checkout of commit
-0dc0755, the top built and signed off again at dac7ca8), every project
+In run release_1_5 (``make signoff`` from a clean checkout of commit
+2caa190, the top built and signed off again at 0f64ae5), every project
 check passed in both revisions: the scan shift, the reset run from X, flat
 timing, the row-mask paths, the SLVT share, the pass-through trace, the IR
 split, the clock-path slew, the clock tree (with its insertion item open),
 the DRC markers, the supply pins and the row-mask top. ``make check-faults``
-ran on the same layouts and every planted fault was caught. In run
-release_1_2 the clock-path slew check measured the constraints' new 80 ps
-limit for the first time; before, no constraint file set one. In run release_1_0 flat timing had
-failed in func mode on two scan inputs into the front end.
+last ran in run release_1_3, on that run's layouts, and caught every planted
+fault. In run release_1_2 the clock-path slew check measured the
+constraints' new 80 ps limit for the first time; before, no constraint file
+set one. In run release_1_0 flat timing had failed in func mode on two scan
+inputs into the front end.

@@ -86,28 +86,31 @@ the top's own registers (*Clock distribution* in the floorplan document).
 The trunk balances the top's registers and the partitions' against one
 another, so the block has one clk_core insertion for the chip's tree to
 balance, from the clock pin to the registers of every level
-(``make check-clock-tree``, run release_1_3, in ps):
+(``make check-clock-tree``, run release_1_5, in ps):
 
 ===========================  =======================  =======================  =======================
 Registers                    SS                       TT                       FF
 ===========================  =======================  =======================  =======================
-every level                  357.3 / 415.0 / 469.4    263.8 / 315.1 / 362.9    209.7 / 259.4 / 303.4
-the top's own (2,312)        387.4 / 409.0 / 430.5    286.6 / 309.4 / 328.7    230.7 / 254.5 / 273.1
-front end (17,576)           415.1 / 425.0 / 451.4    313.8 / 323.1 / 344.9    256.7 / 266.8 / 287.9
-lanes (4 x 3,477)            357.3 / 403.4 / 469.4    263.8 / 305.9 / 362.9    209.7 / 250.9 / 303.4
+every level (34,525)         357.1 / 407.2 / 471.1    264.2 / 310.1 / 365.1    210.3 / 255.9 / 305.9
+the top's own (2,312)        369.9 / 384.1 / 413.0    280.8 / 291.1 / 316.7    228.8 / 240.0 / 264.2
+front end (18,305)           405.6 / 411.7 / 442.4    307.3 / 313.9 / 338.2    251.6 / 259.8 / 280.7
+lane 0 (3,477)               357.1 / 366.4 / 404.4    264.2 / 272.4 / 303.2    210.3 / 218.8 / 245.2
+lane 1 (3,477)               381.6 / 390.9 / 428.9    288.2 / 296.3 / 327.1    234.0 / 242.5 / 268.9
+lane 2 (3,477)               421.4 / 430.6 / 468.6    321.6 / 329.7 / 360.5    264.4 / 272.9 / 299.3
+lane 3 (3,477)               423.8 / 433.1 / 471.1    326.1 / 334.3 / 365.1    271.0 / 279.5 / 305.9
 ===========================  =======================  =======================  =======================
 
-Each entry is the least, mean and greatest insertion; the lanes' mean is
-that of the four copies.
+Each entry is the least, mean and greatest insertion.
 
 The chip's tree must deliver clk_core to the pin so that the block's
 registers keep time with the chip's registers that talk to its AXI4 slave
 and its interrupt, whose budgets count from the mean arrival at the top's
-own registers (409.0 ps at SS, 309.4 ps at TT, 254.5 ps at FF). clk_fab reaches its 88
-registers after 68.6 to 72.4 ps at SS and clk_pass its 1,732 after
-303.3 to 314.6 ps. Lanes 0 and 1 are clocked 27 ps ahead of the rest by
-design (lane 0's registers 42.4 ps and lane 1's 21.9 ps before the top's at
-SS), so the spread over all levels is 112.1 ps at SS.
+own registers (384.1 ps at SS, 291.1 ps at TT, 240.0 ps at FF). clk_fab
+reaches its 88 registers after 68.8 to 71.0 ps at SS and clk_pass its 1,732
+after 265.2 to 302.3 ps. Lanes 0 and 1 are clocked 27 ps ahead of the rest
+by design. At SS the mean arrival at lane 0's registers is 17.7 ps before
+the top's own and at lane 1's 6.8 ps after it, so the spread over all
+levels is 114.0 ps, and 101.2 ps with the designed offsets taken out.
 
 The Liberty views carry the insertion: each clock pin of the top's view has
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, indexed by the
