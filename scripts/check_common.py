@@ -130,7 +130,7 @@ class Check:
         print("FAIL  %s [%s]" % (message, key), flush=True)
 
     def fail_over(self, message, key, value, unit="ps"):
-        # A listed miss stays open only up to the figure that its pending row starts with, and 1% above it
+        # A listed miss stays open only up to the figure that its pending row starts with, and fails above it
         key = pending_key(key)
         if key not in self.pending:
             return self.judge(message, key)
@@ -138,7 +138,7 @@ class Check:
         if not match:
             return self.broken("%s, and the pending row %s starts with no figure in %s" % (message, key, unit))
         listed = float(match.group(1))
-        if value > listed + abs(listed) * 0.01:
+        if value > listed:
             self.failures.append(message)
             print("FAIL  %s, worse than the %.1f %s that %s lists [%s]" % (message, listed, unit, key, key), flush=True)
             return

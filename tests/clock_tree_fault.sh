@@ -28,6 +28,21 @@ grep -q "^OPEN  clk_core insertion .*(listed as clock_insertion_1g2)" "$work/key
   || { cat "$work/keys_1g2.log"; echo "fault: the item was not open under clock_insertion_1g2"; exit 1; }
 echo "fault: the grade's insertion item is open only under clock_insertion_1g2"
 
+# Judge release 1.5's top, 471.1 ps at SS, under a pending row of 469.4 ps: an insertion above the listed figure
+# fails, however little above it
+table=tests/cases/clock_tree/top_ss_release_1_5.csv
+echo "fault: an insertion of 471.1 ps judged under a pending row of 469.4 ps"
+echo "clock_insertion  469.4 ps at SS" > "$work/pending_listed"
+if CHECK_GRADE= CHECK_PENDING="$work/pending_listed" python3 scripts/check_clock_tree.py --table "$table" \
+  --out "$work/listed" > "$work/listed.log" 2>&1; then
+  cat "$work/listed.log"
+  echo "fault: an insertion above the listed figure passed"
+  exit 1
+fi
+grep -q "^FAIL  clk_core insertion reaches 471.1 ps at SS, over 450 ps, worse than the 469.4 ps that clock_insertion lists" \
+  "$work/listed.log" || { cat "$work/listed.log"; echo "fault: wrong failure"; exit 1; }
+echo "fault: the insertion above its listed figure failed"
+
 # Hold the lane's clock port at 0 in a copy of its constraints, so that no edge reaches a register
 echo "fault: set_case_analysis 0 on clk_core in a copy of $lane_sdc"
 cp "$lane_sdc" "$work/sdc/"
