@@ -29,6 +29,11 @@ set macro_clock_levels 2
 set clock_trunk_script $flow_root/flow/aida_mvu/trunk.tcl
 set partition_clock_pins {clk_core}
 set trunk_buffer_master BUFx16f_ASAP7_75t_SL
+# A tap drives one partition clock pin beside it and no wire, so it takes a smaller fast buffer than the trunk, with
+# half its input capacitance (1.20 against 2.34 fF at SS) and less delay of its own. Timed again with this tap on run
+# release_1_5's routed top, every partition's registers came 4.4 to 5.8 ps sooner at SS (record Clock distribution,
+# attempt 7).
+set trunk_tap_master BUFx6f_ASAP7_75t_SL
 set trunk_segment 85
 set trunk_ndr clock_trunk
 

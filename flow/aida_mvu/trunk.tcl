@@ -38,7 +38,7 @@ proc trunk_buffer {name net x y {master ""}} {
 # to every load after it, which no routed measurement showed, and the tap keeps the pins off the trunk.
 # A trunk buffer drives at most trunk_segment um of trunk, on wires of twice the width and spacing.
 proc trunk_build {port_net pins} {
-  global block dbu trunk_segment trunk_nets trunk_ndr trunk_buffer_master
+  global block dbu trunk_segment trunk_nets trunk_ndr trunk_buffer_master trunk_tap_master
   set bterm [lindex [$port_net getBTerms] 0]
   set box [$bterm getBBox]
   set port_x [expr {[$box xMax] / double($dbu)}]
@@ -77,7 +77,7 @@ proc trunk_build {port_net pins} {
     set inst [[$iterm getInst] getName]
     set side [expr {$y > $trunk_y ? -1.0 : 1.0}]
     $iterm disconnect
-    $iterm connect [trunk_buffer clock_tap_$inst [lindex $trunk_nets $index] $x [expr {$y + $side}]]
+    $iterm connect [trunk_buffer clock_tap_$inst [lindex $trunk_nets $index] $x [expr {$y + $side}] $trunk_tap_master]
     puts [format "clock: %s/%s on trunk net %d at x %.1f um" $inst [[$iterm getMTerm] getName] $index $x]
   }
 
