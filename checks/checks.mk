@@ -169,7 +169,7 @@ DRC_MARKERS_RUN_ECO := --report $(CHECK_RUNS)/aida_mvu$(GRADE_SUFFIX)_eco/report
 endif
 
 # Every stage input of the 1.1 GHz grade, held to its release while the 1.2 GHz grade builds from settings of its own
-GRADE_BASE_RELEASE ?= 0f64ae5
+GRADE_BASE_RELEASE ?= 1195e63
 GRADE_BASE_INPUTS := flow/lib flow/scripts flow/aida_lane flow/aida_fe flow/aida_mvu \
   $(foreach level,aida_lane aida_fe aida_mvu,flow/constraints/$(level).sdc flow/constraints/$(level)_shift.sdc) \
   tools/synth.tcl tools/synth.mk tools/pnr_hooks.tcl tools/eco.mk eco/rowmask.patch eco/rowmask_bench.patch rtl \
