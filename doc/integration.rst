@@ -86,18 +86,18 @@ the top's own registers (*Clock distribution* in the floorplan document).
 The trunk balances the top's registers and the partitions' against one
 another, so the block has one clk_core insertion for the chip's tree to
 balance, from the clock pin to the registers of every level
-(``make check-clock-tree``, run release_1_5, in ps):
+(``make check-clock-tree``, run release_1_6, in ps):
 
 ===========================  =======================  =======================  =======================
 Registers                    SS                       TT                       FF
 ===========================  =======================  =======================  =======================
-every level (34,525)         357.1 / 407.2 / 471.1    264.2 / 310.1 / 365.1    210.3 / 255.9 / 305.9
-the top's own (2,312)        369.9 / 384.1 / 413.0    280.8 / 291.1 / 316.7    228.8 / 240.0 / 264.2
-front end (18,305)           405.6 / 411.7 / 442.4    307.3 / 313.9 / 338.2    251.6 / 259.8 / 280.7
-lane 0 (3,477)               357.1 / 366.4 / 404.4    264.2 / 272.4 / 303.2    210.3 / 218.8 / 245.2
-lane 1 (3,477)               381.6 / 390.9 / 428.9    288.2 / 296.3 / 327.1    234.0 / 242.5 / 268.9
-lane 2 (3,477)               421.4 / 430.6 / 468.6    321.6 / 329.7 / 360.5    264.4 / 272.9 / 299.3
-lane 3 (3,477)               423.8 / 433.1 / 471.1    326.1 / 334.3 / 365.1    271.0 / 279.5 / 305.9
+every level (34,525)         353.2 / 395.3 / 461.0    261.4 / 299.8 / 355.7    207.6 / 246.3 / 296.5
+the top's own (2,312)        374.2 / 386.8 / 412.6    284.5 / 293.8 / 316.0    232.7 / 242.8 / 263.8
+front end (18,305)           395.5 / 401.6 / 432.3    298.0 / 304.6 / 328.9    242.4 / 250.6 / 271.5
+lane 0 (3,477)               353.2 / 362.4 / 400.5    261.4 / 269.6 / 300.4    207.6 / 216.1 / 242.5
+lane 1 (3,477)               370.9 / 380.1 / 418.1    278.9 / 287.1 / 317.9    225.5 / 234.0 / 260.4
+lane 2 (3,477)               379.3 / 388.6 / 426.6    288.5 / 296.7 / 327.5    236.8 / 245.2 / 271.6
+lane 3 (3,477)               413.7 / 423.0 / 461.0    316.7 / 324.9 / 355.7    261.6 / 270.1 / 296.5
 ===========================  =======================  =======================  =======================
 
 Each entry is the least, mean and greatest insertion.
@@ -105,12 +105,12 @@ Each entry is the least, mean and greatest insertion.
 The chip's tree must deliver clk_core to the pin so that the block's
 registers keep time with the chip's registers that talk to its AXI4 slave
 and its interrupt, whose budgets count from the mean arrival at the top's
-own registers (384.1 ps at SS, 291.1 ps at TT, 240.0 ps at FF). clk_fab
-reaches its 88 registers after 68.8 to 71.0 ps at SS and clk_pass its 1,732
-after 265.2 to 302.3 ps. Lanes 0 and 1 are clocked 27 ps ahead of the rest
-by design. At SS the mean arrival at lane 0's registers is 17.7 ps before
-the top's own and at lane 1's 6.8 ps after it, so the spread over all
-levels is 114.0 ps, and 101.2 ps with the designed offsets taken out.
+own registers (386.8 ps at SS, 293.8 ps at TT, 242.8 ps at FF). clk_fab
+reaches its 88 registers after 68.9 to 71.1 ps at SS and clk_pass its 1,732
+after 261.7 to 297.3 ps. Lanes 0 and 1 are clocked 27 ps ahead of the rest
+by design. At SS the mean arrival at lane 0's registers is 24.4 ps before
+the top's own and at lane 1's 6.7 ps before it, so the spread over all
+levels is 107.8 ps, and 86.8 ps with the designed offsets taken out.
 
 The Liberty views carry the insertion: each clock pin of the top's view has
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, indexed by the

@@ -85,6 +85,12 @@ figures of each attempt are rows ``clock_distribution_N`` of
      - 357.3 to 469.4 ps, skew 112.1 ps (85.1 ps beyond the
        offsets); lane 3 came 8.7 ps later than in attempt 5, on routing
        alone.
+   * - 7
+     - The partitions' taps in ``BUFx6f_ASAP7_75t_SL`` in place of the
+       trunk's ``BUFx16f`` (commit 1195e63), on release 1.5's RTL and front
+       end; run release_1_6
+     - 353.2 to 461.0 ps, skew 107.8 ps (86.8 ps beyond the offsets).
+       Release 1.5's top had reached 471.1 ps; see *Release 1.6: taps*.
 
 Trunk and taps as routed
 ------------------------
@@ -253,13 +259,125 @@ and 6,913 buffers for setup (2,982), so its cells grew from 88,463 to
 93,522 and its utilization from 61.35% to 62.47%; which paths took them
 was not traced.
 
+Release 1.6: taps
+-----------------
+
+Release 1.5 rebuilt the top over its new front end, with the clock stage of
+release 1.3, and the clock tree check measured 357.1 to 471.1 ps at SS, 1.7 ps
+later than release 1.3 at lane 3's registers. The partitions' layouts were
+release 1.3's, so the 1.7 ps came from the top's trunk. Timed flat on release
+1.5's routed top (SS, the flow's extraction), lane 3's tap put out the clock at
+194.0 ps (192.7 in release 1.3). The second trunk segment's wire took 18.8 ps
+(15.0 in release 1.3): the router had taken it round M4 four times, past the
+short M6 pieces that the pass-through's M7 wires leave in the channel, where
+M6 is 50 to 97% full on every track. That segment had 22.5 fF of wire against
+16 to 18 fF on the others, and the next trunk buffer's input took a 61.5 ps
+transition.
+
+Each tap drives one partition pin beside it and no wire, yet it was the
+trunk's buffer. The same routed top was timed again with each tap replaced
+(every tap, the wires as routed), in ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Front end, latest
+     - Lane 2, latest
+     - Lane 3, latest
+   * - ``BUFx16f_ASAP7_75t_SL`` (release 1.5)
+     - 442.4
+     - 468.6
+     - 471.1
+   * - ``BUFx12f_ASAP7_75t_SL``
+     - 438.6
+     - 465.7
+     - 467.4
+   * - ``BUFx6f_ASAP7_75t_SL``
+     - 438.1
+     - 462.4
+     - 465.3
+   * - ``BUFx4f_ASAP7_75t_SL``
+     - 439.3
+     - 463.1
+     - 466.3
+   * - ``BUFx8_ASAP7_75t_SL``
+     - 446.9
+     - 468.8
+     - 473.4
+   * - ``BUFx10_ASAP7_75t_SL``
+     - 444.0
+     - 467.1
+     - 471.1
+
+``BUFx6f`` has half the input capacitance of ``BUFx16f`` (1.20 against
+2.34 fF at SS) on the trunk's far ends and less delay of its own, and put
+every partition's registers 4.4 to 5.8 ps sooner. A ``BUFx24`` trunk was
+slower: with all four trunk buffers swapped, lane 3 reached 489.4 ps.
+
+Commit 1195e63 gives the taps ``BUFx6f`` and the top was built again from its
+clock stage; the partitions' DEFs came out release 1.5's, byte for byte. The
+balance estimated lane 3 at 364.3 ps and lane 2 at 337.5 ps, 26.8 ps short of
+it, less than one whole delay buffer, so lane 2 had none (one before, which
+took 38.6 ps behind the trunk's slow transition). As routed (flat, the flow's
+extraction, in ps at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Delay buffers
+     - Tap output
+     - Registers, mean / latest
+     - Release 1.5, mean / latest
+   * - top's registers
+     - 4
+     - 
+     - 386.8 / 412.6
+     - 384.1 / 413.0
+   * - lane 0
+     - 2
+     - 124.0
+     - 362.4 / 400.5
+     - 366.4 / 404.4
+   * - lane 1
+     - 1
+     - 141.7
+     - 380.1 / 418.1
+     - 390.9 / 428.9
+   * - front end
+     - 0
+     - 143.8
+     - 401.6 / 432.3
+     - 411.7 / 442.4
+   * - lane 2
+     - 0
+     - 149.5
+     - 388.6 / 426.6
+     - 430.6 / 468.6
+   * - lane 3
+     - 0
+     - 184.1
+     - 423.0 / 461.0
+     - 433.1 / 471.1
+
+Of lane 3's 9.9 ps at its tap, 3.5 ps are the tap's own delay; the rest is
+the second segment's route, which came out straighter this time (13.9 ps of
+wire, 19.4 fF): the segment's route through the channel's M6 varies between
+builds by a few ps, which this change does not remove. Lane 2 now sits 1.8 ps
+after the top's registers (0 designed, 46.5 ps in release 1.5), lanes 0 and 1
+24.4 and 6.7 ps before them (27 ps designed), the front end 14.8 ps after.
+The flow read +0.5 / +14.2 ps of setup and hold (+1.9 / +12.7 ps in release
+1.5), flat timing +11.3 / +7.0 ps (+7.4 / +7.0 ps).
+
 What limits it
 --------------
 
-The last lane's clock pin lies 315 um from the port, and its registers sit
-276 to 285 ps behind the pin at SS. Under the 80 ps transition limit the
-trunk needs four segments and a tap to reach it, so its pin sees the clock
-about 190 ps after the port, and its last register about 460 to 470 ps. Three
+The last lane's clock pin lies 315 um from the port, and its latest
+registers sit 277 to 285 ps behind the pin at SS. Under the 80 ps transition
+limit the trunk needs four segments and a tap to reach it, so its pin sees the
+clock 184 to 194 ps after the port (release 1.6 and 1.5), and its last
+register 460 to 470 ps. Three
 segments reached it about 15 ps sooner but broke the transition limit. What
 would meet 450 ps is a shallower lane tree or a clock port nearer the
 channel's middle, which the specification puts on the west edge; neither

@@ -73,6 +73,7 @@ clock_distribution_3,aida_mvu,8_final,1.5,0.0,10.1,,0,,
 clock_distribution_4,aida_mvu,8_final,12.5,0.0,10.1,,0,,
 clock_distribution_5,aida_mvu,8_final,1.3,0.0,10.2,8297,0,,0dc0755
 clock_distribution_6,aida_mvu,8_final,28.9,0.0,10.1,8191,0,3021.0,dac7ca8
+clock_distribution_7,aida_mvu,8_final,0.5,0.0,14.2,4047,0,3033.0,1195e63
 release_1_3,aida_lane,8_final,32.6,0.0,10.3,10,0,4700.8,0dc0755
 release_1_3,aida_lane_eco,eco,32.6,0.0,8.3,,0,4707.8,0dc0755
 release_1_3,aida_fe,8_final,18.7,0.0,5.1,414,0,13921.8,0dc0755
@@ -114,3 +115,4 @@ release_1_5,aida_lane,8_final,18.3,0.0,10.4,10,0,4700.8,2caa190
 release_1_5,aida_fe,8_final,6.1,0.0,7.9,264,0,14470.2,2caa190
 release_1_5_first_top,aida_mvu,8_final,1.9,0.0,12.7,4258,0,3041.5,2caa190
 release_1_5,aida_mvu,8_final,1.9,0.0,12.7,4258,0,3041.5,0f64ae5
+release_1_6,aida_mvu,8_final,0.5,0.0,14.2,4047,0,3033.0,83faf13

@@ -133,32 +133,32 @@ aida_mvu,bench_store_cycles_per_row_pitch48_unaligned,1.25
 aida_mvu,bench_store_cycles_per_row_pitch55_unaligned,1
 aida_mvu,bench_store_cycles_per_row_pitch64_unaligned,2
 aida_mvu,bench_store_cycles_per_row_pitch_minus54_unaligned,1
-aida_mvu,cell_area_um2,3041.48
+aida_mvu,cell_area_um2,3033.03
 aida_mvu,core_area_um2,90851
 aida_mvu,die_area_um2,90851
 aida_mvu,excepted_endpoints,1248
 aida_mvu,exceptions,16
-aida_mvu,hold_slack_ns,0.012497
+aida_mvu,hold_slack_ns,0.01389
 aida_mvu,max_delays_ns,10.909
 aida_mvu,period_ns,0.909
-aida_mvu,power_mw,397.806
-aida_mvu,setup_slack_ns,0.012381
+aida_mvu,power_mw,397.71
+aida_mvu,setup_slack_ns,0.006744
 aida_mvu,synth_cells,13856
 aida_mvu,timed_endpoints,20950
-aida_mvu,wire_length_um,329583
+aida_mvu,wire_length_um,328657
 aida_mvu_eco,bench_axi_max_wait_cycles,6
 aida_mvu_eco,bench_cycles,3948
 aida_mvu_eco,bench_dot_macs_per_cycle,128
-aida_mvu_eco,cell_area_um2,3041.48
+aida_mvu_eco,cell_area_um2,3033.03
 aida_mvu_eco,core_area_um2,90851
 aida_mvu_eco,die_area_um2,90851
 aida_mvu_eco,excepted_endpoints,1248
 aida_mvu_eco,exceptions,16
-aida_mvu_eco,hold_slack_ns,0.012497
+aida_mvu_eco,hold_slack_ns,0.01389
 aida_mvu_eco,max_delays_ns,10.909
 aida_mvu_eco,period_ns,0.909
-aida_mvu_eco,power_mw,397.864
-aida_mvu_eco,setup_slack_ns,0.012357
+aida_mvu_eco,power_mw,397.767
+aida_mvu_eco,setup_slack_ns,0.006628
 aida_mvu_eco,synth_cells,13856
 aida_mvu_eco,timed_endpoints,21030
-aida_mvu_eco,wire_length_um,329583
+aida_mvu_eco,wire_length_um,328657
